@@ -1,0 +1,341 @@
+.. ==========================================================================
+.. spec.rst : Dongola-ROI block specification and implementation plan
+.. ==========================================================================
+
+===============================
+Dongola-ROI block specification
+===============================
+
+1 Design
+========
+
+Dongola-ROI is the readout back end of the logic die of a stacked
+machine-vision sensor. It takes one 8,192-pixel row every 256 cycles from the
+column back end as four 128-bit slice beats per cycle, keeps each row in a
+row bank, and sends every line of every active region of interest (ROI) on
+one of four 128-bit valid/ready streams, each line behind a header beat. It
+is implemented in ASAP7 at 1.0 GHz and signed off at SS, 0.63 V, 100 C, with
+hold also closed at FF.
+
+The block has two levels. Four identical column-quarter partitions
+(``roi_quarter``, instances ``u_quarter0`` to ``u_quarter3`` from west to
+east) each hold one 2,048-column slice: eight row banks, the row-bank writer
+and two ROI extractors. The top level (``dongola_roi``) holds the APB
+register file, the ROI scheduler, the segment issue unit, one station under
+each partition, the reorder crossbar and four packetizers with their stream
+buffers. What is seen at the ports and registers is given in the
+Dongola-ROI interface specification.
+
+2 Names and parameters
+======================
+
+The names below are used by the RTL, the constraints, the flow and the
+sign-off configurations.
+
+.. table:: Names
+
+   ==============================  ===========================================
+   Item                            Name
+   ==============================  ===========================================
+   Top level                       ``dongola_roi``
+   Partition                       ``roi_quarter``, ``u_quarter0`` to ``u_quarter3``
+   Core clock                      ``clk``, 1.0 ns
+   APB clock                       ``pclk``, 10 ns, asynchronous to ``clk``
+   Resets                          ``rst_n`` (core), ``presetn`` (APB), active low
+   Modes                           ``func`` and ``shift`` (both clocks at 10 ns)
+   Test controls                   ``scan_en``, ``test_mode``
+   Sizing parameter                ``ROI_COUNT``, 32 (16 to 48 allowed)
+   ==============================  ===========================================
+
+The shared constants are in the package ``roi_pkg``.
+
+.. table:: Constants
+
+   ==================  =====  ===============================================
+   Constant            Value  Meaning
+   ==================  =====  ===============================================
+   ``QUARTERS``        4      partitions and slices
+   ``STREAMS``         4      output streams
+   ``BANKS``           8      row banks per partition
+   ``EXTRACTORS``      2      extractors per partition
+   ``HAUL_STAGES``     2      registers between the centre and a partition, each way
+   ``LAND_LATENCY``    12     cycles from a command at the issue register to its landing
+   ``STORE_DELAY``     4      cycles from a registered row end to the row counting as stored
+   ``SKID_DEPTH``      16     flop skid entries per stream
+   ``BUFFER_DEPTH``    256    stream buffer entries per stream
+   ==================  =====  ===============================================
+
+3 Units
+=======
+
+Each unit is one module in its own file. Memories, clock gates and
+synchronisers sit behind wrappers.
+
+.. table:: Units
+
+   =======================  =========  =========================================================
+   Module                   Level      Function
+   =======================  =========  =========================================================
+   ``apb_regs``             top, pclk  APB decode, staging table, ``COMMIT`` request, counter reads
+   ``table_crossing``       top        commit handshake synchronisers, Gray counter crossing
+   ``roi_scheduler``        top        tables, sort, row acceptance, banks, window builder, line tasks
+   ``segment_issue``        top        four stream sequencers, extractor ownership, bank arbitration
+   ``station``              top, x4    pixel delay, request launch and read-data capture registers
+   ``reorder_crossbar``     top        read-data hauls, boundary-beat merge, steering to streams
+   ``packetizer``           top, x4    header beat, 16-beat skid, stream buffer, output register
+   ``roi_quarter``          partition  port registers, writer, bank array, two extractors
+   ``row_writer``           partition  beat masks, beat counter, bank write
+   ``bank_array``           partition  eight banks, per-bank address select, read select
+   ``roi_extractor``        partition  held beat, funnel shifter, lane mask, output register
+   ``sram_256x128``         both       wrapper of ``fakeram_256x128``
+   ``clock_gate``           both       wrapper of ``ICGx1_ASAP7_75t_R``
+   ``sync_2ff``             top        two-stage synchroniser
+   ``reset_sync``           both       reset synchroniser with test bypass
+   ``haul_pipe``            top        plain register pipeline for long wires
+   =======================  =========  =========================================================
+
+4 Data flow
+===========
+
+4.1 Write path
+--------------
+
+Each slice of ``pix_data`` is registered in the station under its partition.
+The framing pins are registered once at the centre, where the scheduler
+decides in the next cycle whether a row start is accepted, which bank it
+claims, and whether a frame start copies the row 0 mask. These decisions
+travel to the four stations through ``HAUL_STAGES`` registers, and each
+station delays its slice so that beat 0 reaches the partition's ``pix_``
+pins with ``pix_row_start``. With a row start at the pins in cycle ``t``,
+the partition sees it in cycle ``t+4`` and writes beat ``b`` at the macro
+clock edge that ends cycle ``t+6+b``.
+
+4.2 Window lists
+----------------
+
+A window list is kept in each partition as a 256-bit beat mask, one bit per
+beat of the slice. Overlapping and touching column spans merge in the mask,
+so the stored beats of a row are the union of the active ROIs' spans, each
+beat once. The scheduler builds a list by sending a clear and then one beat
+range per active ROI and partition over ``win_``. The next-row mask is
+rebuilt after every row start, accepted or dropped, for the following row
+number. The row 0 mask is rebuilt after every commit from the pending table.
+At a frame start, every partition copies its row 0 mask into its next-row
+mask, so a row 0 that starts one cycle later already has its list.
+
+4.3 Read path
+-------------
+
+Once a row is stored, the scheduler turns it into line tasks, one per ROI
+that is active on the row, and hands each stream its own tasks in ROI order.
+The segment issue unit steps each task through its landing slots and sends
+one command per slot to the extractors of the partitions that hold the
+slot's beats. The read data returns through the stations and the hauls to
+the crossbar, which merges the two halves of a beat that spans two
+partitions and steers each beat to its stream's packetizer, where the header
+beat is inserted.
+
+5 Read latency
+==============
+
+The specification allows at most 9 cycles from the top's read request to
+aligned data captured at the top. The pipeline has 7, and the table gives
+each register. No further port stage is allowed, and the two spare cycles
+are kept as margin.
+
+.. table:: Read pipeline
+
+   ====  ==================================================  =========
+   Edge  Register                                            Level
+   ====  ==================================================  =========
+   0     request launch, in the station under the partition  top
+   1     request port register                               partition
+   2     bank address and enable at the macro                partition
+   3     bank read register, after the 8:1 bank select       partition
+   4     held and current beats                              partition
+   5     funnel shift, first half                            partition
+   6     funnel shift, second half, lane mask, output port   partition
+   7     capture register, in the station                    top
+   ====  ==================================================  =========
+
+A command leaves the issue register in cycle ``i``, passes one haul register
+and the station launch register (the two forward stages), and is at the
+partition's ``req_`` pins in cycle ``i+2``. Its beat is at the ``rd_`` pins in cycle ``i+8``, in the
+capture register in ``i+9``, at the crossbar after the two return haul
+registers in ``i+11`` and in the crossbar's merge register in ``i+12``, which is
+``LAND_LATENCY``.
+
+A read of a row must reach the macro after the last write of that row. The
+last write is at the edge that ends cycle ``t+261`` for a row started at the
+pins in cycle ``t``, and the row end is registered at the centre in cycle
+``t+256``. A command issued in cycle ``i`` reads the macro at the edge that
+ends cycle ``i+4``, so ``i >= t+258`` is enough. The row counts as stored
+``STORE_DELAY`` = 4 cycles after its registered end, two cycles later than
+needed.
+
+6 ROI scheduler
+===============
+
+6.1 Tables and commit
+---------------------
+
+The core holds two table copies of ``ROI_COUNT`` entries and a start-row
+order for each. One copy is active. The other is pending when a commit has
+filled it and no frame start has activated it yet, and is retired
+otherwise. A commit runs these steps:
+
+1. Wait until the non-active copy is referenced by no row that is being
+   written or is stored, and no frame start is seen in this cycle.
+2. Raise ``row_hold`` and wait two cycles, so that a row or frame start that
+   the timing generator launched against a low ``row_hold`` still finds the
+   row 0 mask intact. If a frame start switched the active copy meanwhile,
+   go back to step 1.
+3. Clear the pending and row 0 valid flags and copy the staged table into
+   the non-active copy in one cycle. The staged table is held stable by the
+   four-phase handshake, so it is sampled as qualified data.
+4. Sort the copy by start row, one entry per cycle (section 6.2).
+5. Build the row 0 mask from the copy (section 6.3).
+6. If the synchronised request is still high, set the pending and row 0
+   valid flags and raise the acknowledge. If it has fallen, an APB reset cut
+   the commit: discard the copy and rebuild the row 0 mask from the active
+   table.
+7. Lower ``row_hold`` (if nothing else holds it), and drop the acknowledge
+   once the request has fallen.
+
+At each frame start, a valid pending copy becomes active, and every
+partition copies its row 0 mask into its next-row mask. If the row 0 mask
+was not valid at that frame start, the next-row mask is rebuilt for row 0 of
+the active table before ``row_hold`` falls.
+
+6.2 Sort by start row
+---------------------
+
+The order of a copy lists its entries by ``row_first``, disabled entries
+last, ties by entry number. Entry ``i`` finds its rank by comparing its key
+``{~enable, row_first}`` with every key in one cycle, and the order array is
+written at that rank in the next. The window builder walks this order and
+stops at the first entry that starts after the target row, so a list costs
+one cycle per ROI that has started.
+
+6.3 Window builder
+------------------
+
+The builder serves one job at a time: the next-row list of the active table
+for a given row number, or the row 0 list of a given copy. A job sends a
+clear to every partition, then walks the order and, for each active ROI,
+sends each partition the beat range that its span covers there. A row start
+or frame start aborts a next-row job, and a new one starts for the new row
+number. A job takes at most ``ROI_COUNT`` + 6 cycles.
+
+6.4 Row acceptance and banks
+----------------------------
+
+The scheduler applies the acceptance rules of the interface specification
+to the registered framing pins, with ``row_hold`` as it was at the pin one
+cycle before the start. It also drops a row start that comes within two
+cycles after any other row start, because the next-row mask of its row
+number cannot be ready then. An accepted row whose ROI set is empty claims
+no bank. Otherwise it claims the lowest free bank and records the bank's
+row number, frame number, table copy and active-ROI vector. The bank is
+released at once when the row is dropped for a bad end.
+
+6.5 Line tasks and bank release
+-------------------------------
+
+Stored rows enter an eight-entry order list. Each stream keeps its own
+pointer into the list, takes the row's ROIs of its stream in rising ROI
+number as tasks, and moves on when none is left. A task carries the bank,
+frame and row numbers, ROI number, line count and the columns ``c0`` and
+``c1``. Each bank counts its tasks that have been handed over and not yet
+reported done. A bank is free again when every stream has passed its row
+and its count is zero.
+
+7 Segment issue
+===============
+
+7.1 Landing slots
+-----------------
+
+A task for columns ``c0`` to ``c1`` has ``N = ((c1 - c0) >> 3) + 1`` data
+beats, phase ``p = c0 mod 8``, first source beat ``B0 = c0 >> 3`` and last
+source beat ``B1 = c1 >> 3``, in the global numbering in which source beat
+``g`` lies in partition ``g >> 8`` at local beat ``g mod 256``. The task
+takes ``N + 1`` landing slots:
+
+- Slot -1 carries the header and reads source beat ``B0``.
+- Slot ``k`` (0 to ``N-1``) sends data beat ``k``. It reads source beat
+  ``B0 + k + 1`` if that beat is not above ``B1``, and emits the beat built
+  from the held beat ``B0 + k`` and the one it reads.
+
+The output lane ``l`` is kept when ``8k + l <= c1 - c0``. Lanes below
+``8 - p`` come from the held beat and lanes from ``8 - p`` on from the read
+one. When the held and read beats lie in different partitions, the slot
+sends two commands: an emit without a read to the held beat's partition,
+with only the lanes below ``8 - p``, and a read with an emit of the other
+lanes to the next partition. The crossbar merges the two halves, which land
+in the same cycle.
+
+7.2 Extractor ownership and arbitration
+---------------------------------------
+
+A stream takes an extractor of a partition at its first command there and
+keeps it until its last command there, so that the held beat is its own.
+In each cycle, a stream issues its next slot when it is not paused, owns or
+can take a free extractor in each partition that the slot uses, and no
+stream of higher priority reads the same bank in the same partition. The
+priority rotates every cycle. Since a task moves only eastward across
+partitions and a stream waits for an extractor only while holding ones to
+the west, no wait can close a cycle.
+
+7.3 Admission and pause
+-----------------------
+
+A stream counts the free places of its packetizer, 272 (skid and buffer)
+less every beat reserved and not yet sent on the link. A task starts, with
+its slot -1, only when ``N + 1`` places are free, and reserves them. A
+started task therefore never waits for the link, and a stream that the link
+has stopped holds no extractor once its started task is issued. The
+packetizer pauses its stream while its buffer holds data and ``out_ready``
+was high in the previous cycle.
+
+7.4 Done reports
+----------------
+
+When a task's last slot is issued, a report of its bank is delayed by 10
+cycles, past the capture register of its last read, and sent to the
+scheduler.
+
+8 Crossbar and packetizer
+=========================
+
+The crossbar registers each partition's read data through two haul stages,
+keeps the lanes that ``rd_mask`` marks, and ORs the beats of each stream
+from all eight extractors into its merge register. The segment issue unit
+sends each stream's slot kind (header, data, last) through a
+``LAND_LATENCY`` delay line, so that it lands with the beat, and writes the
+header fields into a FIFO of eight entries when slot -1 is issued.
+
+A landing beat enters the skid while the stream buffer is empty and no
+buffer read is in flight, and is written into the buffer otherwise. The
+buffer is single-port: a landing write takes the cycle, and a read refills
+the skid in any cycle without a landing. The skid feeds the output register.
+
+9 Clocks, resets and test
+=========================
+
+The APB register file, the staging table and the APB side of the crossing
+are the only ``pclk`` logic. Every crossing is a two-flop synchroniser
+(commit request, acknowledge, counter bits in Gray code) or data held
+stable under a synchronised qualifier (the staged table).
+
+Each domain has one reset synchroniser, whose output is bypassed by
+``test_mode``. All other registers use synchronous resets. The partition's
+``rst_n`` is a registered copy of the core reset, and the partition
+registers it once more at its pin.
+
+Scan is full. Flops are swapped to ``SDFH`` cells and stitched by script.
+The top has eight chains and each partition four, and every chain that
+leaves a partition or changes clock passes a lockup latch. Clock gates are
+``ICGx1`` cells behind ``clock_gate``, with the test enable driven by
+``test_mode``. ``scan_en`` and ``test_mode`` are buffered nets, never
+registered and never on a chain.

@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                  # twice the planned 24,000
+
+[limits]
+ir_drop_pct = 0.5              # quarter share of the 3% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0 # the macro model carries no power
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
