@@ -391,6 +391,8 @@ and the beat ``C`` that the same command reads, by the phase ``p``:
 
 The beat leaves on ``rd_data`` exactly 6 cycles after the command is at the
 ``req_`` pins, with ``rd_valid`` high, ``rd_mask`` equal to ``req_mask`` and
-``rd_tag`` equal to ``req_tag``. With ``p`` = 0 every lane comes from ``H``.
+``rd_tag`` equal to ``req_tag``. While ``rd_valid[e]`` is 0, the data, mask
+and tag of extractor ``e`` are 0. With ``p`` = 0 every lane comes from
+``H``.
 A command with neither bit set does nothing. The data of a lane whose mask
 bit is 1 and that comes from a beat that was not read is undefined.

@@ -151,8 +151,8 @@ are kept as margin.
    0     request launch, in the station under the partition  top
    1     request port register                               partition
    2     bank address and enable at the macro                partition
-   3     bank read register, after the 8:1 bank select       partition
-   4     held and current beats                              partition
+   3     macro read                                          partition
+   4     read register after the 8:1 bank select, held beat  partition
    5     funnel shift, first half                            partition
    6     funnel shift, second half, lane mask, output port   partition
    7     capture register, in the station                    top
@@ -339,3 +339,105 @@ leaves a partition or changes clock passes a lockup latch. Clock gates are
 ``ICGx1`` cells behind ``clock_gate``, with the test enable driven by
 ``test_mode``. ``scan_en`` and ``test_mode`` are buffered nets, never
 registered and never on a chain.
+
+10 Floorplan
+============
+
+The outline is a rectangle of about 850 x 200 um, close to 4:1. The four
+partitions lie west to east in slice order along the north edge. The top
+owns a band 40 um high along the south edge and a centre column about 95 um
+wide between partitions 1 and 2. The channels between partitions 0 and 1
+and between partitions 2 and 3 are plain and 8 um wide. The sizes are
+derived from the first synthesis in the Dongola-ROI floorplan document.
+
+Each partition stands its eight banks upright in one row, in four pairs that
+face a 10 um pin channel. Each bank is flipped so that its clock pin lies at
+its south end. The writer and the extractors sit in the strip between the
+banks and the ports on the south edge. The partition routes on M1 to M6,
+with M1 and M2 rails and M5 and M6 straps, and gives its supply pins on M6.
+
+The band holds the four stations, each directly under its partition, and
+the hauls to the centre. The scheduler, the tables, the APB register file
+and the segment issue unit sit at the centre, so only the APB bus crosses
+the band from the west edge. The centre column holds the four stream
+buffers as two facing pairs at its north end, with the crossbar and the
+packetizers below them and the output pins under it. The top routes signals
+on M1 to M7. Its power grid uses M7 to M9, and is fed from a bump array on
+M9 with a pitch of 50 um per rail.
+
+.. table:: Pins by interface
+
+   ===================================  ======  ======================================
+   Interface                            Edge    Place
+   ===================================  ======  ======================================
+   ``pix_data`` slice ``s``             south   under partition ``s``, bit 0 west
+   framing pins                         south   centre
+   ``clk``                              south   centre
+   ``out_*``                            south   centre group, bit 0 west
+   ``row_hold``, ``rst_n``              west
+   APB, ``pclk``, ``presetn``           west
+   ``scan_*``, ``test_mode``            west
+   partition ports                      south   of the partition
+   ===================================  ======  ======================================
+
+11 Power
+========
+
+The power budget is about 60 mW of logic and 108 mW of memory, taken as
+3 mW for each of the 36 macros because their model carries no power. The
+static IR drop limit of 3% of the supply is shared as 0.5% inside each
+partition and 2.5% in the top, because a block's own grid drops little and
+the top's drop depends on the bump feed. Each bump is given to sign-off as
+source points spread on the M9 straps under its 16 um pad.
+
+12 Timing budgets
+=================
+
+The period is 1.0 ns, with 30 ps of setup uncertainty, 10 ps of hold
+uncertainty and 5% derates on cells and nets, early and late. The macros
+carry a 10% derate because they have a typical view only, and figures that
+rest on it are estimates. Port delays count from the mean clock arrival at
+the registers of the level (``at_mean_arrival``), which is the phase to
+which a neighbour must balance its clock.
+
+.. table:: Top-level port budgets
+
+   ======================  =========  ==========  ==========
+   Ports                   Clock      Input (ps)  Output (ps)
+   ======================  =========  ==========  ==========
+   ``pix_*``               ``clk``    400
+   ``out_ready``           ``clk``    500
+   ``out_data/valid/last`` ``clk``                450
+   ``row_hold``            ``clk``                550
+   ``apb_*``               ``pclk``   4000        4000
+   ======================  =========  ==========  ==========
+
+Every partition port is registered inside the partition next to its pin,
+and every top-level register that drives or captures a partition port sits
+in the station under the partition. A boundary path therefore has a
+register and a short wire on each side of the pin, and each side is given
+half of the period.
+
+.. table:: Partition port budgets
+
+   ======================  =========  ================  ================
+   Ports                   Clock      Max delay (ps)    Min delay (ps)
+   ======================  =========  ================  ================
+   inputs (partition)      ``clk``    500               0
+   outputs (partition)     ``clk``    500               0
+   ======================  =========  ================  ================
+
+Registers on port paths must arrive within 30 ps of their clock's mean
+arrival at every corner. Hold across the boundary is closed in flat timing
+at FF.
+
+13 Clock budget
+===============
+
+The clock enters at the south centre. Its budget at SS is 230 ps from the
+``clk`` pin to each partition's clock pin and 280 ps inside the partition,
+510 ps in all against the limit of 600 ps. Latency is measured with the 5%
+derate and the clock port's driving cell, which add about 50 ps. Skew is
+planned at 80 ps across the whole core domain, flat, against the limit of
+100 ps. The macro clock pins are taken off the macro tree and hung on the
+register tree, so that they are balanced with the flops.
