@@ -1,0 +1,211 @@
+.. ==========================================================================
+.. design_review.rst : review findings against the plan and their fixes
+.. ==========================================================================
+
+========================
+Dongola-ROI design review
+========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below has a failing case. Section 2 holds the findings against
+the first plan, section 3 the cases of a second reading of the plan, and
+section 4 the findings against the changes that the implementation made to
+the plan. The tests named are runs of the top-level testbench
+(Dongola-ROI verification plan) and checks of the flow, and their status is
+given in the run records.
+
+2 Findings against the first plan
+=================================
+
+The first review gave the ten findings below.
+
+.. list-table:: Findings against the first plan
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1
+     - Row 0 starts one cycle after the frame start and is written with the
+       mask of the previous frame's next row, or of the old table after a
+       commit.
+     - serious
+     - The row 0 mask is built when a commit crosses. A frame start copies it
+       into the next-row mask of every partition. ``row_hold`` stays high
+       until both masks are valid.
+     - bench run ``frames``; Murphi model of the bank protocol
+   * - 1.2
+     - One low cycle of ``out_ready`` sends a landing into the single-port
+       stream buffer, and the stream then idles for a whole segment.
+     - serious
+     - 16-beat flop skid in front of the buffer. The buffer is used only when
+       the skid is full, and the stream pauses while the buffer drains.
+     - bench run ``throttle``
+   * - 1.3
+     - Rows without an active ROI claim banks that no segment ever frees, and
+       ``row_hold`` stays high for good.
+     - serious
+     - A row with an empty ROI set claims no bank. A dropped row frees its
+       bank at once.
+     - bench runs ``frames`` and ``errors``; Murphi model
+   * - 1.4
+     - A short row and the next row start race the bank state, and the first
+       read of a row meets its last write.
+     - moderate
+     - Row starts within 256 cycles of the previous accepted start are
+       dropped. A row is stored 4 cycles after its registered end, two more
+       than the write pipeline needs.
+     - bench runs ``errors`` and ``reuse``
+   * - 1.5
+     - Registered ``scan_en`` and ``test_mode`` ports put test controls on
+       the chains and shift each partition one edge late.
+     - moderate
+     - Clock, ``scan_en``, ``test_mode`` and scan ports are not registered.
+       Each ``scan_out`` of a partition leaves through a lockup latch.
+     - scan shift simulation of the assembled netlist
+   * - 1.6
+     - The sustained workload's figure depends on where its ROIs lie.
+     - moderate
+     - Start columns 3, 2051, 4099 and 6143 are fixed, with 256, 257, 258
+       and 257 reads per row in the partitions.
+     - bench run ``workload``, ``FIGURE pixels_per_cycle``
+   * - 1.7
+     - A parallel copy of the ROI table from the west edge does not fit the
+       south band.
+     - serious
+     - The APB register file and its staging table sit at the centre, so
+       only the APB bus crosses the band. The band is 40 um.
+     - global route of the top, congestion map in the run record
+   * - 1.8
+     - The static IR drop split leaves the top too small a share.
+     - serious
+     - 0.5% inside each partition and 2.5% in the top, with each bump
+       modelled as source points under its pad.
+     - ``ir`` check at both levels
+   * - 1.9
+     - The kit's memory model ORs writes, so a reused bank returns the OR of
+       two rows in the project's own simulations.
+     - serious
+     - The project's own overwrite model, named as the macro's model at both
+       levels.
+     - bench run ``reuse`` (complementary data)
+   * - 1.10
+     - 550 ps of clock insertion plus derate and the clock port driver reach
+       the 600 ps limit.
+     - moderate
+     - 230 ps to the partition clock pin and 280 ps inside, 510 ps nominal,
+       reported with derates and driver.
+     - latency and skew report per partition instance and bank group
+
+3 Cases from a second reading
+=============================
+
+A second reading of the plan raised the four cases below.
+
+.. list-table:: Cases from a second reading
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.1
+     - Streams 0, 1 and 2 each have an ROI on columns 0 to 2047, and the
+       link holds streams 0 and 1. Their paused segments keep both
+       extractors of partition 0, so stream 2 stops too.
+     - serious
+     - A task starts only when its stream's packetizer has room for the
+       whole line, and the pause applies only while the link takes beats.
+       A started task therefore always completes, and a stopped stream holds
+       no extractor.
+     - bench run ``stall``; Murphi model with three streams
+   * - 2.2
+     - An asynchronous commit raises ``row_hold`` in the cycle after the
+       timing generator saw it low, and the legal row that follows is
+       dropped.
+     - serious
+     - A row start is judged against ``row_hold`` one cycle before it. The
+       commit raises ``row_hold`` and waits two cycles before it touches the
+       pending table or the row 0 mask.
+     - bench run ``commits``
+   * - 2.3
+     - Row 0 starts long after its frame start, and a commit in between
+       loads a new row 0 mask, so row 0 is stored with the new table's mask
+       while its tasks come from the old one.
+     - serious
+     - At a frame start every partition copies its row 0 mask into its
+       next-row mask. A commit writes only the row 0 mask, which belongs to
+       the pending table.
+     - bench runs ``frames`` and ``commits``
+   * - 2.4
+     - Port delays have no stated clock reference, so the 510 ps insertion
+       decides whether neighbours close.
+     - moderate
+     - Port budgets count from the mean clock arrival at the registers
+       (``at_mean_arrival``), and the interface specification states that
+       phase per corner for integration.
+     - the ``sdc`` and ``clocks`` checks; the value per corner is open
+       until the clock tree is built
+
+4 Findings against the implementation's changes
+===============================================
+
+The changes that the implementation made to the plan were reviewed in the
+same way, and gave the findings below.
+
+.. list-table:: Findings against the implementation's changes
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - With a segment sequencer in each partition, a bank conflict delays
+       the first segment of a line in one partition while the next segment
+       starts on time in the neighbour, so the line's beats interleave at
+       the crossbar and a reorder store of a whole segment is needed.
+     - serious
+     - The sequencers sit in the top's segment issue unit, which sends one
+       command per extractor per cycle. Every beat's landing cycle is then
+       known, and the halves of a boundary beat land together.
+     - bench run ``overlap``; Murphi model of the issue pipeline
+   * - 3.2
+     - An ROI wider than the 272 places of its stream cannot be admitted
+       whole, so fix 2.1 cannot hold.
+     - moderate
+     - The ROI width field is 11 bits, so a line is at most 2,048 pixels
+       (257 beats with its header).
+     - bench run ``overlap`` (2,048-pixel ROIs)
+   * - 3.3
+     - A dropped row start is followed one cycle later by a legal one, whose
+       next-row mask was built for the previous row number.
+     - moderate
+     - A row start within two cycles after any other row start is dropped.
+     - bench run ``errors``
+   * - 3.4
+     - A commit rewrites the table while stored rows of the old table still
+       wait for their tasks, which then read the new table.
+     - serious
+     - Two table copies. A commit waits until no row that is written or
+       stored refers to the copy that it replaces.
+     - bench run ``commits``
+   * - 3.5
+     - An APB reset clears the staging table in the cycle in which the core
+       copies it, so the pending table mixes two tables.
+     - moderate
+     - The core keeps the copy only if the synchronised request is still
+       high after the copy and the sort. Otherwise it discards it.
+     - bench run ``apb_reset``
