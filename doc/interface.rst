@@ -85,6 +85,7 @@ the following hold:
 
 - ``row_hold`` was low in cycle ``t-1``.
 - No accepted row start came in cycles ``t-255`` to ``t-1``.
+- No other row start, accepted or not, came in cycles ``t-2`` and ``t-1``.
 - ``pix_frame_start`` is low in cycle ``t``.
 
 A row start that breaks a rule is a protocol error: its row is dropped and
@@ -92,7 +93,8 @@ the matching error counter advances by one (section 6.3). An accepted row is
 dropped and counted when ``pix_row_end`` is high in one of its beats 0 to 254
 (early end) or low in beat 255 (missing end). A row end outside beat 255 of
 an accepted row, and outside every accepted row, is counted and otherwise
-ignored. A dropped row sends no line on any stream.
+ignored. A row end inside a row that was already dropped is not counted
+again. A dropped row sends no line on any stream.
 
 ``row_hold`` is high during a core reset and for at most 16 cycles after it,
 while no row bank is free, while the window list of the next row is not
@@ -100,8 +102,8 @@ ready (for at most 64 cycles after each row start), and while the row 0
 window list of the next frame is being built (during a commit, and after a
 frame start that came while it was being built). When
 ``row_hold`` was low in cycle ``t-1``, a row start in cycle ``t`` that keeps
-the other two rules is always stored, and a frame start in cycle ``t-1`` or
-``t`` always takes effect.
+the other rules is always stored, and a frame start in cycle ``t-1`` always
+takes effect for it.
 
 A frame start always takes effect and is never an error. A frame start in
 the middle of an accepted row does not disturb that row, which keeps its
@@ -148,11 +150,14 @@ ROI ``i`` is active on row ``r`` when it is enabled and
 
 Software writes a staging copy of the table over APB and then writes
 ``COMMIT``. The core copies the staged table into its pending table, builds
-the row 0 window list from it, and then clears ``COMMIT.busy``. The pending
-table becomes the active table at the first frame start after
-``COMMIT.busy`` reads 0. A frame start during a commit keeps the old active
-table, and the new table then waits for the next frame start. A second
-commit before that frame start replaces the pending table.
+the row 0 window list from it, and acknowledges, after which ``COMMIT.busy``
+clears. The pending table becomes the active table at the first frame start
+after the core has finished the commit, which is no later than the first
+frame start after ``COMMIT.busy`` reads 0. A frame start while
+``COMMIT.busy`` is 1 may find the new table pending or not yet finished, so
+which table it activates is free, and a timing generator that needs a known
+table waits for ``COMMIT.busy`` to read 0. A second commit before that frame
+start replaces the pending table.
 
 While ``COMMIT.busy`` is 1, writes to the staging table and to ``COMMIT``
 are refused with ``apb_pslverr`` and change nothing. Reads are always
@@ -243,8 +248,9 @@ The registers are listed below with their reset values (``presetn``).
    ==================  ======  ======  ===========  ===========================================
 
 The entries of ROI ``i`` (``i`` below ``ROI_COUNT``) are at 0x100 + 16i.
-Address 0x10C + 16i is reserved and reads 0 without an error. Writing 0 to
-``COMMIT[0]`` does nothing.
+Address 0x10C + 16i is reserved: it reads 0 without an error, and a write
+to it is refused with ``apb_pslverr``. Writing 0 to ``COMMIT[0]`` does
+nothing.
 
 6.3 Counters
 ------------
@@ -283,9 +289,11 @@ and a row start in the first cycle in which ``row_hold`` was low.
 A core reset drops every stored row and every packet not yet sent, clears
 the active and pending tables to all disabled, clears the counters and the
 frame number, and drives ``out_valid`` low and ``row_hold`` high. The
-staging table keeps its contents. A commit that is in progress, in any
-phase, completes after the core reset ends, so the staged table becomes the
-pending table and is active from the next frame start.
+staging table keeps its contents. A commit that the core has not yet
+acknowledged completes after the core reset ends, so the staged table
+becomes the pending table and is active from the next frame start. A commit
+that the core had already acknowledged is lost with the pending table, and
+``COMMIT.busy`` clears when the handshake ends.
 
 7.3 APB reset alone
 -------------------
@@ -311,7 +319,7 @@ outcomes, are listed below.
    APB write to ``COMMIT`` while busy               refused with ``apb_pslverr``, the running commit goes on
    Commit while rows of the old table are stored    the commit waits, busy stays 1
    Commit during a frame                            the table is used from the next frame start
-   Frame start during a commit                      the old table stays active for that frame
+   Frame start while ``COMMIT.busy`` is 1           old or new table, the order is free
    Row start while ``row_hold`` was high            row dropped, ``ERRHOLD`` + 1
    Row start in the cycle of a frame start          row dropped, ``ERRGAP`` + 1, row number 0 used
    Two extractors of a quarter on one bank          one waits a cycle, order and data unchanged
