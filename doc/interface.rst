@@ -124,7 +124,7 @@ once when the row is dropped.
 4.1 Fields
 ----------
 
-The table has ``ROI_COUNT`` entries (32 in this implementation). Entry ``i``
+The table has ``ROI_COUNT`` entries (16 in this implementation). Entry ``i``
 describes ROI ``i`` with the fields below.
 
 .. table:: ROI fields

@@ -44,7 +44,7 @@ sign-off configurations.
    Resets                          ``rst_n`` (core), ``presetn`` (APB), active low
    Modes                           ``func`` and ``shift`` (both clocks at 10 ns)
    Test controls                   ``scan_en``, ``test_mode``
-   Sizing parameter                ``ROI_COUNT``, 32 (16 to 48 allowed)
+   Sizing parameter                ``ROI_COUNT``, 16 (16 to 48 allowed)
    ==============================  ===========================================
 
 The shared constants are in the package ``roi_pkg``.
