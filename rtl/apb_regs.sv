@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module apb_regs #(
-  parameter int ROI_COUNT = 32
+  parameter int ROI_COUNT = 16
 ) (
   input  logic                                     pclk,
   input  logic                                     rst_n,

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module roi_scheduler #(
-  parameter int ROI_COUNT = 32
+  parameter int ROI_COUNT = 16
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
