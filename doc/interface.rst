@@ -48,7 +48,7 @@ at the west end of its group.
    ``apb_paddr``          in     12     APB byte address
    ``apb_pwdata``         in     32     APB write data
    ``apb_prdata``         out    32     APB read data
-   ``apb_pready``         out    1      APB ready, always 1
+   ``apb_pready``         out    1      APB ready, 0 only while the APB side is in reset
    ``apb_pslverr``        out    1      APB error
    ``scan_en``            in     1      scan shift enable
    ``test_mode``          in     1      test mode: reset synchronisers bypassed, clock gates open
@@ -203,8 +203,11 @@ accepted, and within a row in rising ROI number. Streams are independent,
 and their relative order is free. A beat is transferred in a cycle in which
 ``out_valid[k]`` and ``out_ready[k]`` are both high. Once ``out_valid[k]``
 is high, it stays high and ``out_data`` and ``out_last`` of stream ``k``
-stay stable until the beat is transferred. With ``out_ready`` held high, a
-stream sends a 2,048-pixel line in 257 consecutive cycles.
+stay stable until the beat is transferred. ``out_valid`` may fall between
+the beats of a packet. With ``out_ready`` held high and no other stream
+reading the same banks, a stream sends a 2,048-pixel line in 257 cycles. A
+bank conflict or an extractor that another stream holds costs the waiting
+stream one cycle or more, and neither changes the data or its order.
 
 A stream whose ``out_ready`` stays low stops only its own packets. It keeps
 the banks of the rows that it has not yet sent, so a long stall ends in
@@ -217,7 +220,9 @@ the banks of the rows that it has not yet sent, so a long stall ends in
 6.1 Access
 ----------
 
-The APB port has no wait states (``apb_pready`` is 1). Addresses are byte
+The APB port has no wait states: ``apb_pready`` is 1, except while the
+APB side is in reset (while ``presetn`` is low and for two ``pclk`` cycles
+after it rises), when it is 0 and an access waits. Addresses are byte
 addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored. A write to
 a read-only or unmapped address, or a refused write (section 4.2), sets
 ``apb_pslverr`` in its access phase and changes nothing. A read of an
@@ -280,8 +285,10 @@ synchroniser in their own domain. The clocks must run during a reset.
    =========  =====================  ===========================================
 
 The first access after a reset may come in the first cycle after its
-release: an APB access in the first ``pclk`` cycle after ``presetn`` rises,
-and a row start in the first cycle in which ``row_hold`` was low.
+release. An APB access in the first ``pclk`` cycle after ``presetn`` rises
+is held by ``apb_pready`` until the synchroniser has released the APB side,
+and then completes. A row start may come in the first cycle after one in
+which ``row_hold`` was low.
 
 7.2 Core reset alone
 --------------------

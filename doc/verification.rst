@@ -1,0 +1,210 @@
+.. ==========================================================================
+.. verification.rst : top-level testbench runs and their checks
+.. ==========================================================================
+
+=============================
+Dongola-ROI verification plan
+=============================
+
+1 Testbench
+===========
+
+The top-level testbench ``dongola_roi_tb`` drives ``dongola_roi`` at its
+ports and checks every output against the reference model, the package
+``roi_model``. Both are written from the Dongola-ROI interface specification
+and see nothing inside the design. The bench runs under Verilator
+(``--binary --timing``), with ``clk`` at ``+period_ns`` (1.0 ns by default)
+and ``pclk`` at 10 ns with an unrelated phase.
+
+The timing generator sends rows of 256 beats whose pixels are a hash of a
+row key and the column, so every expected pixel can be recomputed. It
+samples ``row_hold`` at the end of each cycle and starts a row in the next
+cycle only when the acceptance rules allow it, except where a run injects
+a protocol error on purpose. The model takes the framing pins, ``row_hold``
+as seen at the pin, the APB commits and both resets, decides which rows are
+accepted, stored or dropped, counts the errors, numbers frames and rows,
+applies the table activation rule and queues the expected packets of each
+stream in order.
+
+2 Checks
+========
+
+The checks below are made in every run, on every cycle after the first
+reset has acted. Sections are those of the interface specification.
+
+.. list-table:: Checks made in every run
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Rule
+     - Section
+   * - Beats
+     - Every beat of every stream: header fields, data lanes, zero lanes
+       above ``c1``, ``out_last`` on the last data beat only.
+     - 5.1
+   * - Packet order
+     - Per stream in the order of row acceptance, then in rising ROI
+       number.
+     - 5.2
+   * - Handshake
+     - ``out_valid`` stays high and the beat stays stable until it is
+       taken.
+     - 5.2
+   * - Lost and repeated beats
+     - Every expected packet arrives once and nothing else arrives.
+     - 5.2
+   * - Stream progress
+     - A stream that owes packets moves within 20,000 cycles of
+       ``out_ready`` high.
+     - 5.2
+   * - Unknown values
+     - ``out_valid``, ``out_last``, ``row_hold``, ``apb_pready`` and
+       ``apb_pslverr``, in four-state simulators only.
+     - 2
+   * - Core reset
+     - ``row_hold`` high and ``out_valid`` low at the end of a 16-cycle
+       reset, and ``row_hold`` low at most 16 cycles after it when no
+       commit is running.
+     - 3.2, 7.2
+   * - APB accesses
+     - Read values, reserved bits, and ``apb_pslverr`` on read-only,
+       unmapped and refused accesses.
+     - 4.2, 6.1, 6.2
+   * - Counters
+     - All five read over APB once no counting event came for 100 cycles,
+       and compared exactly.
+     - 6.3
+   * - Row decisions
+     - Every row start that the generator meant as legal is accepted by the
+       model, so the generator itself keeps the rules.
+     - 3.2
+   * - Watchdog
+     - A run fails after 400,000 cycles, or after 60,000 cycles waiting for
+       one step.
+     - none
+
+3 Runs
+======
+
+The runs are listed below with what each covers and the rules or review
+findings that it checks. Findings are numbered as in the Dongola-ROI design
+review. Each run ends by draining every stream with ``out_ready`` high and
+comparing the counters.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Run
+     - Covers
+     - Rules and findings
+   * - ``+test=workload``
+     - Four 2,048-pixel ROIs at columns 3, 2051, 4099 and 6143 on streams 0
+       to 3, rows back to back, ``out_ready`` high. Prints
+       ``FIGURE pixels_per_cycle`` over a window of 16 lines.
+     - 5.2, finding 1.6
+   * - ``+test=overlap``
+     - Overlapping ROIs on one and on several streams, every pixel phase,
+       one-pixel ROIs, column 8191, ROIs across one and two partition
+       boundaries, 2,048-pixel ROIs, a width clipped at column 8191, the
+       highest ROI number, a disabled ROI and one with ``row_last`` below
+       ``row_first``.
+     - 4.1, 5.1, 5.2, findings 3.1, 3.2
+   * - ``+test=stall``
+     - One stream held until all eight banks are taken while the others go
+       on, with ``row_hold`` rising and falling. Streams 0, 1 and 2 on
+       columns 0 to 2047 with streams 0 and 1 held, where stream 2 must
+       deliver every stored line.
+     - 3.3, 5.2, finding 2.1
+   * - ``+test=frames``
+     - ROIs that start late and end early, ten empty rows in a row, a frame
+       start one cycle before row 0 with and without a commit in the
+       previous frame, a frame start long before row 0 and one in the
+       middle of a row.
+     - 3.1, 3.3, 4.2, findings 1.1, 1.3, 2.3
+   * - ``+test=throttle``
+     - One ``out_ready`` drop at each beat position of a 257-beat and of a
+       9-beat line, random ``out_ready``, stalls of 600 and 700 cycles,
+       ready on alternate cycles.
+     - 5.2, finding 1.2
+   * - ``+test=errors``
+     - Row starts while ``row_hold`` was high, 100 cycles after an accepted
+       start, with a frame start and one cycle after another start. Early,
+       missing and stray row ends. A row that starts and ends in one cycle
+       followed at once by a start. Eight dropped rows in a row and eight
+       early starts in a row.
+     - 3.2, 6.3, findings 1.3, 1.4, 3.3
+   * - ``+test=commits``
+     - A commit during a frame, a frame start right after a commit, a
+       second commit before the frame start, writes refused while busy, a
+       frame start during a commit, a commit held while stored rows use the
+       table that it replaces, and the register map.
+     - 4.2, 6.1, 6.2, 8, findings 2.2, 2.3, 3.4
+   * - ``+test=core_reset``
+     - A 16-cycle core reset in the middle of a row and of a packet, a row
+       start in the first cycle that ``row_hold`` allows, staging kept and
+       counters cleared. A core reset at five points of a running commit,
+       which must complete, and one while every bank is held.
+     - 3.2, 7.1, 7.2
+   * - ``+test=apb_reset``
+     - A 4-cycle APB reset at each of 20 ``pclk`` cycles of a commit, from
+       the access phase of the ``COMMIT`` write on, with traffic running.
+       An APB access in the first ``pclk`` cycle after each release.
+       Counters kept.
+     - 7.1, 7.3, finding 3.5
+   * - ``+test=both_resets``
+     - Both resets together at their minimum lengths after random traffic,
+       once with a commit running and once with a stream held, then normal
+       operation.
+     - 7.1, 7.2, 7.3
+   * - ``+test=reuse``
+     - Banks reused by rows with complementary data, spaced and back to
+       back, and a one-pixel ROI at column 8191 read as soon as its row is
+       stored.
+     - 3.3, findings 1.4, 1.9
+   * - ``+test=random +seed=1``
+     - Random tables, commits, frame starts, row gaps, protocol errors and
+       ``out_ready`` patterns, one core reset and one APB reset during a
+       commit.
+     - All of the above
+
+4 Running
+=========
+
+The bench is built from every file in ``rtl/``, ``sim/fakeram_256x128.sv``,
+the kit's sequential cell model, ``model/roi_model.sv`` and
+``tb/dongola_roi_tb.sv``, with ``rtl/roi_pkg.sv`` first:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module dongola_roi_tb <files> -o tb
+   obj_dir/tb +test=workload +period_ns=1
+
+A run passes when its last line is ``BENCH PASS``. A failing run prints
+each error with its cycle, stream, expected and actual beat, and ends with
+``BENCH FAIL``. Every run prints ``FIGURE cycles``, and the workload also
+prints ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` around its
+measuring window.
+
+5 Limits
+========
+
+Where the interface specification leaves the outcome open, the bench
+avoids the case. It issues no frame start between the first 10 cycles of a
+commit and the ``COMMIT.busy`` read of 0, none while a commit cut by an APB
+reset may or may not have completed, and no row end inside a row already
+dropped for an early end. A frame start during a commit is only issued when
+no earlier pending table waits. The model drops a row start that comes
+within two cycles after any other row start and counts it in ``ERRGAP``, as
+the design review's finding 3.3 decided, although the interface
+specification does not state that rule.
+
+The rule that a 2,048-pixel line with ``out_ready`` held high takes 257
+consecutive cycles is measured and printed at the end of each run but not
+enforced, because the conflict table of the interface specification lets a
+bank conflict cost a cycle. Verilator is a two-state simulator, so the
+checks for unknown values only act in a four-state simulation. Nothing
+inside the design is observed, so bank allocation, extractor arbitration
+and the time at which a row counts as stored are checked only through the
+streams.
