@@ -1,0 +1,248 @@
+# ==========================================================================
+# Makefile : Dongola-ROI implementation flow and checks
+# ==========================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_ROOT   ?= build
+LIB_DIR      ?= build/lib
+THREADS      ?= 8
+
+export TMPDIR := /tmp
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+.PHONY: all quarter top pictures ci signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
+	check-floorplan-fails check-flow-fails clean FORCE
+
+all: quarter top
+
+# ==========================================================================
+# levels
+# ==========================================================================
+
+QUARTER := $(BUILD_ROOT)/roi_quarter
+TOP     := $(BUILD_ROOT)/dongola_roi
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+RTL.roi_quarter ?= $(call rtl_files,roi_quarter)
+RTL.dongola_roi ?= $(call rtl_files,dongola_roi)
+
+FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+FAKERAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+
+# per-level settings
+BLACKBOX.roi_quarter    :=
+BLACKBOX.dongola_roi    := roi_quarter
+MACRO_LEFS.roi_quarter  := $(FAKERAM_LEF)
+MACRO_LEFS.dongola_roi  := $(FAKERAM_LEF) $(QUARTER)/roi_quarter.lef
+MACRO_LIBS.roi_quarter  := slow {$(FAKERAM_LIB)} typical {$(FAKERAM_LIB)} fast {$(FAKERAM_LIB)}
+MACRO_LIBS.dongola_roi  := slow {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_slow.lib} \
+	typical {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_typical.lib} fast {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_fast.lib}
+MACRO_LIB_FILES.dongola_roi := $(QUARTER)/roi_quarter_slow.lib $(QUARTER)/roi_quarter_typical.lib $(QUARTER)/roi_quarter_fast.lib
+
+# Wrappers dissolve into their parent module during synthesis.
+FLATTEN := sram_256x128 clock_gate sync_2ff reset_sync haul_pipe
+
+# Vt flavours: LVT flops and clock buffers, LVT and RVT logic. SLVT stays out.
+FLOP_VT   := LVT
+SYNTH_VT  := LVT RVT
+FLOW_VT   := LVT RVT
+PERIOD_PS := 1000
+
+tool_env = DESIGN=$(1) BUILD=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
+	THREADS=$(THREADS) FLOW_VT="$(FLOW_VT)" SDC=flow/constraints/$(1)_func.sdc \
+	MACRO_LEFS="$(MACRO_LEFS.$(1))" MACRO_LIBS="$(MACRO_LIBS.$(1))"
+
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten
+# only when that hash changes, so a stage reruns when the content of its
+# inputs changes, never for their dates alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# One OpenROAD stage, with its log beside its checkpoint.
+define openroad_stage
+	@echo "$(1) $(2)"
+	@$(call tool_env,$(1)) openroad -exit -no_init -no_splash flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
+		|| { tail -30 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
+endef
+
+# ==========================================================================
+# libraries
+# ==========================================================================
+
+# The tools read plain copies of the kit's compressed Liberty files.
+# The SIMPLE FF library of 2025 is left out for the 2021 one that matches
+# the other corners.
+KIT_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*))
+
+$(LIB_DIR)/libs.done: $(KIT_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+	@mkdir -p $(LIB_DIR)
+	@for lib in $(KIT_LIBS); do \
+		case $$lib in \
+			*.gz) gzip -dc $$lib > $(LIB_DIR)/$$(basename $$lib .gz) ;; \
+			*)    cp $$lib $(LIB_DIR)/ ;; \
+		esac; \
+	done
+	@cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LIB_DIR)/
+	@touch $@
+
+# ==========================================================================
+# stages
+# ==========================================================================
+
+$(BUILD_ROOT)/%/synth.sha256: FORCE
+	$(call stamp,$(RTL.$*) flow/synth.tcl,$(RTL.$*) $(SYNTH_VT) $(FLOP_VT) $(PERIOD_PS) $(FLATTEN) $(BLACKBOX.$*))
+
+# The kit's libraries are installed files, so their copies are made once.
+$(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sha256 | $(LIB_DIR)/libs.done
+	@echo "$* synth"
+	@$(call tool_env,$*) RTL="$(RTL.$*)" SYNTH_VT="$(SYNTH_VT)" FLOP_VT=$(FLOP_VT) \
+		FLOP_VT_TAG=$(patsubst %VT,%,$(FLOP_VT)) PERIOD_PS=$(PERIOD_PS) FLATTEN="$(FLATTEN)" \
+		BLACKBOX="$(BLACKBOX.$*)" MACRO_LIBS="$(FAKERAM_LIB)" \
+		yosys -c flow/synth.tcl > $(BUILD_ROOT)/$*/synth.log 2>&1 \
+		|| { tail -30 $(BUILD_ROOT)/$*/synth.log; exit 1; }
+
+# Every OpenROAD stage reads these.
+STAGE_INPUTS = flow/platform.tcl flow/$*/settings.tcl flow/constraints/$*_func.sdc
+
+FLOORPLAN_INPUTS = $(STAGE_INPUTS) flow/floorplan.tcl flow/$*/floorplan.tcl
+
+$(BUILD_ROOT)/%/floorplan.sha256: $(BUILD_ROOT)/%/synth.v FORCE
+	$(call stamp,$< $(FLOORPLAN_INPUTS) $(MACRO_LEFS.$*) $(MACRO_LIB_FILES.$*),$(FLOW_VT))
+
+$(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.sha256
+	$(call openroad_stage,$*,floorplan)
+
+$(BUILD_ROOT)/%/scan_swap.sha256: $(BUILD_ROOT)/%/floorplan.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/scan_swap.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/scan_swap.odb: $(BUILD_ROOT)/%/scan_swap.sha256
+	$(call openroad_stage,$*,scan_swap)
+
+$(BUILD_ROOT)/%/tapcell.sha256: $(BUILD_ROOT)/%/scan_swap.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/tapcell.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/tapcell.odb: $(BUILD_ROOT)/%/tapcell.sha256
+	$(call openroad_stage,$*,tapcell)
+
+$(BUILD_ROOT)/%/pdn.sha256: $(BUILD_ROOT)/%/tapcell.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/pdn.tcl flow/$*/pdn.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/pdn.odb: $(BUILD_ROOT)/%/pdn.sha256
+	$(call openroad_stage,$*,pdn)
+
+$(BUILD_ROOT)/%/place.sha256: $(BUILD_ROOT)/%/pdn.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/place.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/place.sha256
+	$(call openroad_stage,$*,place)
+
+$(BUILD_ROOT)/%/scan_stitch.sha256: $(BUILD_ROOT)/%/place.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/scan_stitch.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/scan_stitch.odb: $(BUILD_ROOT)/%/scan_stitch.sha256
+	$(call openroad_stage,$*,scan_stitch)
+
+$(BUILD_ROOT)/%/detail_place.sha256: $(BUILD_ROOT)/%/scan_stitch.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/detail_place.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/detail_place.odb: $(BUILD_ROOT)/%/detail_place.sha256
+	$(call openroad_stage,$*,detail_place)
+
+# ==========================================================================
+# views of a placed level, for the level above
+# ==========================================================================
+
+$(BUILD_ROOT)/%/abstract.sha256: $(BUILD_ROOT)/%/detail_place.odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/roi_quarter/roi_quarter.lef: $(BUILD_ROOT)/roi_quarter/abstract.sha256
+	@echo "roi_quarter abstract"
+	@$(call tool_env,roi_quarter) VIEW=lef openroad -exit -no_init -no_splash flow/abstract.tcl \
+		> $(QUARTER)/abstract_lef.log 2>&1 || { tail -30 $(QUARTER)/abstract_lef.log; exit 1; }
+
+$(BUILD_ROOT)/roi_quarter/roi_quarter_%.lib: $(BUILD_ROOT)/roi_quarter/abstract.sha256
+	@echo "roi_quarter $* view"
+	@$(call tool_env,roi_quarter) VIEW=$* openroad -exit -no_init -no_splash flow/abstract.tcl \
+		> $(QUARTER)/abstract_$*.log 2>&1 || { tail -30 $(QUARTER)/abstract_$*.log; exit 1; }
+
+QUARTER_VIEWS := $(QUARTER)/roi_quarter.lef $(QUARTER)/roi_quarter_slow.lib \
+	$(QUARTER)/roi_quarter_typical.lib $(QUARTER)/roi_quarter_fast.lib
+
+# The top's floorplan takes the quarter's views.
+$(TOP)/floorplan.sha256: $(QUARTER_VIEWS)
+
+quarter: $(QUARTER)/detail_place.odb $(QUARTER_VIEWS)
+top: $(TOP)/detail_place.odb
+
+FORCE:
+
+# Pictures of the placed levels for the run records.
+RESOLUTION.roi_quarter := 0.25
+RESOLUTION.dongola_roi := 0.8
+
+runs/%_placed.png: $(BUILD_ROOT)/%/detail_place.odb
+	@$(call tool_env,$*) RESOLUTION=$(RESOLUTION.$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD_ROOT)/$*/picture.log 2>&1 \
+		|| { tail $(BUILD_ROOT)/$*/picture.log; exit 1; }
+
+pictures: runs/roi_quarter_placed.png runs/dongola_roi_placed.png
+
+# ==========================================================================
+# checks
+# ==========================================================================
+
+# Floorplan and scan targets of a placed level.
+check-floorplan-%: $(BUILD_ROOT)/%/detail_place.odb
+	@$(call tool_env,$*) openroad -exit -no_init -no_splash flow/check_floorplan.tcl \
+		> $(BUILD_ROOT)/$*/check_floorplan.log 2>&1 \
+		|| { grep -E "FAULT|CHECK|Error" $(BUILD_ROOT)/$*/check_floorplan.log; exit 1; }
+	@grep -E "utilization|scan chains|CHECK" $(BUILD_ROOT)/$*/check_floorplan.log
+
+# The floorplan check must reject a quarter with a turned bank and a pin
+# on the wrong edge.
+check-floorplan-fails: $(QUARTER)/detail_place.odb
+	@$(call tool_env,roi_quarter) openroad -exit -no_init -no_splash tests/cases/floorplan_bad.tcl \
+		> $(QUARTER)/floorplan_bad.log 2>&1 || { tail $(QUARTER)/floorplan_bad.log; exit 1; }
+	@! $(call tool_env,roi_quarter) PLACED_DB=$(QUARTER)/floorplan_bad.odb \
+		openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(QUARTER)/check_floorplan_bad.log 2>&1
+	@grep -q "FAULT memory .* not flipped in y" $(QUARTER)/check_floorplan_bad.log
+	@grep -q "FAULT pin pix_data\[5\] is on the north edge" $(QUARTER)/check_floorplan_bad.log
+	@grep -E "FAULT|CHECK" $(QUARTER)/check_floorplan_bad.log
+	@echo "check-floorplan-fails: the bad floorplan was rejected"
+
+# The flow's own stops must each catch their defect.
+check-flow-fails: $(QUARTER)/detail_place.odb
+	@$(call tool_env,roi_quarter) openroad -exit -no_init -no_splash tests/cases/flow_checks.tcl \
+		> $(QUARTER)/flow_checks.log 2>&1 || { tail $(QUARTER)/flow_checks.log; exit 1; }
+	@grep -E "caught|FLOW CHECKS" $(QUARTER)/flow_checks.log
+
+# ==========================================================================
+# sign-off
+# ==========================================================================
+
+# Each run writes to a folder of its own.
+signoff-design:
+	signoff run signoff/dongola_roi.toml --only lock,design,bench --out build/signoff/dongola_roi.design
+
+early-roi_quarter: $(QUARTER)/detail_place.odb
+	signoff run signoff/roi_quarter.toml --early $< --out build/signoff/roi_quarter.early -j $(THREADS)
+
+early-dongola_roi: $(TOP)/synth.v $(QUARTER_VIEWS)
+	signoff run signoff/dongola_roi.toml --early $< --out build/signoff/dongola_roi.early -j $(THREADS)
+
+early-dongola_roi-placed: $(TOP)/detail_place.odb
+	signoff run signoff/dongola_roi.toml --early $< --out build/signoff/dongola_roi.early_placed -j $(THREADS)
+
+# The continuous-integration set: sources against the bench, the quarter
+# through placement with its checks, and the constraints of both levels.
+ci: signoff-design quarter check-floorplan-roi_quarter check-floorplan-fails check-flow-fails \
+	early-roi_quarter early-dongola_roi
+
+clean:
+	rm -rf $(QUARTER) $(TOP) $(LIB_DIR)

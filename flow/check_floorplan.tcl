@@ -1,0 +1,363 @@
+# ==========================================================================
+# check_floorplan.tcl : placed level against its floorplan and scan plan
+# ==========================================================================
+
+source flow/platform.tcl
+
+set placed  [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/detail_place.odb"}]
+set limits  signoff/$design.limits.toml
+set faults  {}
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "FAULT $text"
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box {object} {
+    set b [$object getBBox]
+    return [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+}
+
+proc bus_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $name} {
+            lappend bits [list 0 $bterm]
+        } elseif {[regexp {^(.*)\[(\d+)\]$} $port -> base index] && $base eq $name} {
+            lappend bits [list $index $bterm]
+        }
+    }
+    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+proc is_filler {inst} {
+    return [string match TAPCELL* [[$inst getMaster] getName]]
+}
+
+# ==========================================================================
+# utilization
+# ==========================================================================
+
+# The scan swap stage recorded the starting utilization: cells and macros
+# over the core at the floorplan, scan flops included.
+read_db $placed
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set property [odb::dbDoubleProperty_find $block start_utilization]
+if {$property eq "NULL"} {
+    fault "the database holds no starting utilization"
+    set start 0.0
+} else {
+    set start [$property getValue]
+}
+puts [format "starting utilization %.3f" $start]
+if {[info exists start_utilization] && abs($start - $start_utilization) > 0.015} {
+    fault [format "starting utilization %.3f, planned %.3f" $start $start_utilization]
+}
+
+set now [utilization]
+puts [format "placed utilization %.3f" $now]
+if {$now > $start + 0.10} {
+    fault [format "utilization grew from %.3f to %.3f in placement" $start $now]
+}
+
+# ==========================================================================
+# macros: orientation, halos and keep-outs
+# ==========================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+foreach inst $macros {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set orient [$inst getOrient]
+    set wanted [dict get {fakeram_256x128 bank_halo roi_quarter quarter_halo} $master]
+    if {$master eq "fakeram_256x128" && $design eq "dongola_roi"} {
+        set wanted buffer_halo
+    }
+    lassign [set $wanted] halo_x halo_y
+
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [microns [$halo xMin]] < $halo_x - 0.001 || [microns [$halo xMax]] < $halo_x - 0.001
+        || [microns [$halo yMin]] < $halo_y - 0.001 || [microns [$halo yMax]] < $halo_y - 0.001} {
+        fault "macro $name lacks its halo of $halo_x by $halo_y um"
+    }
+
+    # A memory stands flipped in y, clock pin to the south.
+    if {$master eq "fakeram_256x128"} {
+        if {$orient ni {MX R180}} {
+            fault "memory $name is in $orient, not flipped in y"
+        }
+        set clock_pin [box [$inst findITerm clk]]
+        if {[lindex $clock_pin 1] > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} {
+            fault "memory $name has its clock pin at its north end"
+        }
+    } elseif {$orient ne "R0"} {
+        fault "block $name is in $orient"
+    }
+}
+
+# Memories in facing pairs: pins of the west one face east, across a
+# channel of 10 um, to the pins of the east one.
+set memories [lsort -integer -index 0 [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+}]]
+foreach {west east} $memories {
+    set west [lindex $west 1]
+    set east [lindex $east 1]
+    set gap [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {[$west getOrient] ne "R180" || [$east getOrient] ne "MX" || abs($gap - 10.0) > 0.1} {
+        fault "memories [$west getName] and [$east getName] do not face a 10 um pin channel"
+    }
+}
+
+# No cell in any macro's halo, nor in a placement blockage.
+set keep_outs {}
+foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} continue
+    lassign [box $inst] x0 y0 x1 y1
+    lappend keep_outs [$inst getName] [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] \
+        [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+}
+foreach blockage [$block getBlockages] {
+    lappend keep_outs blockage [box [$blockage getBBox]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
+    set cell [box $inst]
+    foreach {owner area} $keep_outs {
+        if {[overlap $cell $area]} {
+            if {[incr intruders] <= 5} {
+                fault "cell [$inst getName] lies in the keep-out of $owner"
+            }
+        }
+    }
+}
+
+# ==========================================================================
+# pins: sides and bit order
+# ==========================================================================
+
+proc side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    lassign [box $bterm] x0 y0 x1 y1
+    if {$y0 == [$die yMin]} { return south }
+    if {$x0 == [$die xMin]} { return west }
+    if {$y1 == [$die yMax]} { return north }
+    return east
+}
+
+set south_ports {clk pix_data pix_frame_start pix_row_start pix_row_end out_data out_valid out_last out_ready}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [regsub {\[\d+\]$} [$bterm getName] {}]
+    set wanted south
+    if {$design eq "dongola_roi" && $port ni $south_ports} {
+        set wanted west
+    }
+    if {[side $bterm] ne $wanted} {
+        fault "pin [$bterm getName] is on the [side $bterm] edge, not the $wanted"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getRoutingLevel]
+            if {$layer > [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} {
+                fault "pin [$bterm getName] is above $max_routing_layer"
+            }
+        }
+    }
+}
+
+# Bit 0 at the west end of a south bus, at the south end of a west bus.
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(.*)\[\d+\]$} [$bterm getName] -> base]} {
+        dict set buses $base 1
+    }
+}
+foreach bus [dict keys $buses] {
+    set previous ""
+    foreach bterm [bus_bits $bus] {
+        lassign [box $bterm] x0 y0
+        set place [expr {[side $bterm] eq "south" ? $x0 : $y0}]
+        if {$previous ne "" && $place <= $previous} {
+            fault "bus $bus is out of bit order at [$bterm getName]"
+            break
+        }
+        set previous $place
+    }
+}
+
+# At the top, pixel slice s lies under quarter s and the streams under the
+# centre column.
+if {$design eq "dongola_roi"} {
+    set quarters [lsort -integer -index 0 [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "roi_quarter" ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+    }]]
+    set pixels [bus_bits pix_data]
+    foreach item $quarters slice {0 1 2 3} {
+        lassign [box [lindex $item 1]] qx0 qy0 qx1 qy1
+        foreach bterm [lrange $pixels [expr {128 * $slice}] [expr {128 * $slice + 127}]] {
+            lassign [box $bterm] x0
+            if {$x0 < $qx0 || $x0 > $qx1} {
+                fault "pin [$bterm getName] is not under quarter $slice"
+                break
+            }
+        }
+    }
+    set centre_x0 [lindex [box [lindex $quarters 1 1]] 2]
+    set centre_x1 [lindex [box [lindex $quarters 2 1]] 0]
+    foreach bus {out_data out_valid out_last out_ready clk} {
+        foreach bterm [bus_bits $bus] {
+            lassign [box $bterm] x0
+            if {$x0 < $centre_x0 || $x0 > $centre_x1} {
+                fault "pin [$bterm getName] is not under the centre column"
+                break
+            }
+        }
+    }
+}
+
+# ==========================================================================
+# scan chains
+# ==========================================================================
+
+# Each chain runs from scan_in to scan_out through scan flops, lockup
+# latches and the chains of hardened blocks, one SI load at each step.
+set block_lengths {}
+foreach {master count} $block_chains {
+    set file [open [file dirname $build]/$master/reports/scan_chains.txt]
+    dict set block_lengths $master [gets $file]
+    close $file
+}
+
+set visited {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        fault "chain $chain has no scan_in or scan_out port"
+        continue
+    }
+    set net [$input getNet]
+    set length 0
+    set ends_in_latch 0
+    while {$net ne "NULL" && $net ne [$output getNet]} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                set next [[$inst findITerm QN] getNet]
+                dict incr visited [$inst getName]
+                incr length
+                set ends_in_latch 0
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                set next [[$inst findITerm Q] getNet]
+                set ends_in_latch 1
+            } elseif {[dict exists $block_lengths $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> j]} {
+                set next [[$inst findITerm "scan_out\[$j\]"] getNet]
+                incr length [lindex [dict get $block_lengths $master] $j]
+                set ends_in_latch 1
+            } else {
+                continue
+            }
+            break
+        }
+        set net $next
+        if {$length > 1000000} break
+    }
+    if {$net eq "NULL"} {
+        fault "chain $chain is broken after $length flops"
+        continue
+    }
+    if {!$ends_in_latch} {
+        fault "chain $chain leaves without a lockup latch"
+    }
+    lappend lengths $length
+}
+puts "scan chains: $lengths"
+
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+        if {![dict exists $visited [$inst getName]]} {
+            fault "scan flop [$inst getName] is on no chain"
+            break
+        }
+    }
+}
+if {[llength $lengths] == $scan_chains} {
+    set mean [expr {[tcl::mathop::+ {*}$lengths] / double($scan_chains)}]
+    set spread [expr {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean}]
+    if {$spread > 0.10} {
+        fault [format "chains differ by %.1f%% of their mean length" [expr {100 * $spread}]]
+    }
+}
+
+# ==========================================================================
+# routing and supply layers, against the specification's limits
+# ==========================================================================
+
+set file [open $limits]
+set text [read $file]
+close $file
+regexp {top_layer\s*=\s*"(\w+)"} $text -> top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $text -> top_supply_layer
+if {$max_routing_layer ne $top_layer} {
+    fault "the flow routes signals to $max_routing_layer, the specification to $top_layer"
+}
+if {$supply_pin_layer ne $top_supply_layer} {
+    fault "the grid reaches $supply_pin_layer, the specification $top_supply_layer"
+}
+
+set highest 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                set highest [expr {max($highest, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+}
+set wanted [[[ord::get_db_tech] findLayer $supply_pin_layer] getRoutingLevel]
+if {$highest != $wanted} {
+    fault "the supply grid reaches routing level $highest, not $supply_pin_layer"
+}
+
+# ==========================================================================
+# verdict
+# ==========================================================================
+
+if {[llength $faults]} {
+    puts "FLOORPLAN CHECK FAIL: [llength $faults] faults"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,125 @@
+# ==========================================================================
+# dongola_roi_func.sdc : Dongola-ROI functional mode, ps and fF
+# ==========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ==========================================================================
+# clocks
+# ==========================================================================
+
+create_clock -name clk  -period 1000  [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
+
+# Functional mode: no shift, and clock gates and reset synchronisers in their
+# functional state.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ==========================================================================
+# variation
+# ==========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The stream buffers and banks have one typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ==========================================================================
+# electrical
+# ==========================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ==========================================================================
+# clk interfaces
+# ==========================================================================
+
+set core [at_mean_arrival clk]
+
+# pixel buses and row framing from the column back end
+set_input_delay {*}$core -max 400 [get_ports pix_*]
+set_input_delay {*}$core -min 0   [get_ports pix_*]
+
+# output streams to the link layer
+set_input_delay  {*}$core -max 500 [get_ports out_ready*]
+set_input_delay  {*}$core -min 0   [get_ports out_ready*]
+set_output_delay {*}$core -max 450 [get_ports {out_data* out_valid* out_last*}]
+set_output_delay {*}$core -min 0   [get_ports {out_data* out_valid* out_last*}]
+
+# row hold to the timing generator
+set_output_delay {*}$core -max 550 [get_ports row_hold]
+set_output_delay {*}$core -min 0   [get_ports row_hold]
+
+# Scan ports carry no functional data. A chain ends in a lockup latch,
+# which changes on the falling edge, so the tester keeps 300 ps of the half
+# cycle that follows.
+set_input_delay  {*}$core -max 500 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+# Scan data moves only in the shift mode, where both clocks run at 10 ns.
+# The hops between the west-edge scan pins and the quarters, which cross up
+# to 840 um of the die, are held here to that same ten-cycle window.
+set_multicycle_path 10 -setup -from [get_ports scan_in*]
+set_multicycle_path 9  -hold  -from [get_ports scan_in*]
+set_multicycle_path 10 -setup -to [get_pins {u_quarter*/scan_in*}]
+set_multicycle_path 9  -hold  -to [get_pins {u_quarter*/scan_in*}]
+set_multicycle_path 10 -setup -to [get_ports scan_out*]
+set_multicycle_path 9  -hold  -to [get_ports scan_out*]
+
+# ==========================================================================
+# pclk interface
+# ==========================================================================
+
+set bus [at_mean_arrival pclk]
+
+# APB, 4 ns each way
+set_input_delay  {*}$bus -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$bus -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$bus -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# ==========================================================================
+# resets
+# ==========================================================================
+
+# Both resets are asserted asynchronously and released through the reset
+# synchroniser of their own domain, so they are bounded, not timed to a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# ==========================================================================
+# clock-domain crossings, pclk and clk asynchronous
+# ==========================================================================
+
+# The commit request is a level that two flops synchronise into clk. Its
+# delay is bounded to one clk period so that the synchroniser keeps its
+# resolution time.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_apb/commit_req*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_apb/commit_req*] -to [get_clocks clk]
+
+# The commit acknowledge is a level that two flops synchronise into pclk.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_scheduler/u_commit/commit_ack*] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells u_scheduler/u_commit/commit_ack*] -to [get_clocks pclk]
+
+# The counters cross in Gray code, one bit changing at a time. The bound
+# keeps the bits of a word within one clk period of each other.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_crossing/gray_c*] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells u_crossing/gray_c*] -to [get_clocks pclk]
+
+# The staged table is held still from the last APB write until the commit
+# acknowledge, and the core copies it at least two clk cycles after the
+# synchronised request rises, so it may take two clk periods.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb/g_entry*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_apb/g_entry*] -to [get_clocks clk]

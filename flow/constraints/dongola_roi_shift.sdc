@@ -1,0 +1,75 @@
+# ==========================================================================
+# dongola_roi_shift.sdc : Dongola-ROI scan shift mode, ps and fF
+# ==========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ==========================================================================
+# clocks
+# ==========================================================================
+
+# The tester gives both clocks at 10 ns from one source, so in this mode
+# they are timed together, and a chain that passes from pclk to clk
+# registers does so through a lockup latch.
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
+
+# Scan shift runs in test mode: clock gates open, reset synchronisers
+# bypassed. scan_en stays free, so that both shift and capture are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# ==========================================================================
+# variation
+# ==========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The stream buffers and banks have one typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ==========================================================================
+# electrical
+# ==========================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ==========================================================================
+# clk interfaces, 40% of the period outside each way
+# ==========================================================================
+
+set core [at_mean_arrival clk]
+
+# scan enable and chains
+set_input_delay  {*}$core -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core -min 0    [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0    [get_ports scan_out*]
+
+# The reset synchroniser is bypassed, so the core reset is a plain input.
+set_input_delay  {*}$core -max 4000 [get_ports rst_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_n]
+
+# functional ports, which capture cycles still see
+set_input_delay  {*}$core -max 4000 [get_ports {pix_* out_ready*}]
+set_input_delay  {*}$core -min 0    [get_ports {pix_* out_ready*}]
+set_output_delay {*}$core -max 4000 [get_ports {out_data* out_valid* out_last* row_hold}]
+set_output_delay {*}$core -min 0    [get_ports {out_data* out_valid* out_last* row_hold}]
+
+# ==========================================================================
+# pclk interface
+# ==========================================================================
+
+set bus [at_mean_arrival pclk]
+
+# The APB reset synchroniser is bypassed too.
+set_input_delay  {*}$bus -max 4000 [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  {*}$bus -min 0    [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$bus -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]

@@ -1,0 +1,27 @@
+# ==========================================================================
+# settings.tcl : Dongola-ROI flow settings by stage
+# ==========================================================================
+
+# floorplan
+set quarter_halo       {2.0 2.0}
+set buffer_halo        {1.0 2.0}
+
+# routing, signals on M1 to M7, power alone on M8 and M9, fed by bumps on M9
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+set supply_feed        bumps
+set supply_pin_layer   M9
+
+# placement
+set place_density      0.55
+
+# The top is repaired for setup after the clock tree only. Before it, a
+# repair of its 10,539 failing endpoints had not ended a pass after 15 min.
+set setup_repair       {}
+
+# scan
+set scan_chains        8
+
+# hardened blocks and their scan chains
+set block_chains       {roi_quarter 4}

@@ -1,0 +1,243 @@
+# ==========================================================================
+# platform.tcl : ASAP7 views, corners and checks for OpenROAD stages
+# ==========================================================================
+
+set design    $::env(DESIGN)
+set build     $::env(BUILD)
+set platform  $::env(PLATFORM_DIR)
+set lib_dir   $::env(LIB_DIR)
+
+set_thread_count $::env(THREADS)
+source flow/$design/settings.tcl
+
+# The kit's Liberty files describe some timing groups from output ports
+# (STA-1212), and its SIMPLE RVT FF file has arcs that the slow one lacks
+# (STA-1111). Both are known faults of the kit's views.
+suppress_message STA 1212
+suppress_message STA 1111
+
+# Cells kept out of every repair: the platform's own list, and DFFHQx4,
+# which has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ==========================================================================
+# views
+# ==========================================================================
+
+proc read_technology {} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+
+# Sessions load the slow corner for setup and the fast one for hold. A view
+# of one corner is written in a session of its own. A macro with a single
+# typical view serves every corner.
+proc read_libraries {{corners {slow fast}}} {
+    global lib_dir
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+        foreach vt $::env(FLOW_VT) {
+            foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_*.lib] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach lib [dict get $::env(MACRO_LIBS) $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# The platform's layer resistance and capacitance, with the clock estimated
+# on M5 rather than the platform's average of 51 ohm per um.
+proc set_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# Settings of a linked design: repair cells, parasitics and constraints.
+proc setup_design {} {
+    global dont_use_cells
+    set_dont_use $dont_use_cells
+    set_parasitics
+    read_constraints $::env(SDC)
+}
+
+proc open_stage {checkpoint} {
+    global min_routing_layer max_routing_layer min_clock_layer
+    read_libraries
+    read_db $checkpoint
+    setup_design
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+
+# ==========================================================================
+# checks that stop a stage
+# ==========================================================================
+
+# A constraint that matches nothing is an error.
+proc read_constraints {sdc} {
+    tee -variable messages [list read_sdc $sdc]
+    set unmatched [regexp -all -inline -line {^.*STA-\d+\].*not found.*$} $messages]
+    if {[llength $unmatched]} {
+        error "constraints match nothing: [join $unmatched {; }]"
+    }
+}
+
+# Every endpoint is constrained and every register is clocked. OpenSTA's
+# check leaves out ports that have no delay at all, so each port must also
+# have a timed path, unless it is a clock or held by case analysis.
+proc check_constrained {} {
+    tee -variable messages { check_setup -unconstrained_endpoints -no_clock -loops }
+    if {[regexp -line {^Warning: .*$} $messages found]} {
+        error "constraints incomplete: $found"
+    }
+
+    global build
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach pin [get_property $clock sources] {
+            lappend sources [get_full_name $pin]
+        }
+    }
+    set file $build/reports/ports.txt
+    file mkdir $build/reports
+    report_checks -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -format end > $file
+    set timed {}
+    foreach line [split [read_file $file] "\n"] {
+        dict set timed [lindex $line 0] 1
+    }
+    set untimed {}
+    foreach port [all_outputs] {
+        if {![dict exists $timed [get_full_name $port]]} {
+            lappend untimed [get_full_name $port]
+        }
+    }
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $sources} continue
+        if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} continue
+        report_checks -from $port -format end -group_path_count 1 > $file
+        if {[string match "*No paths found*" [read_file $file]]} {
+            lappend untimed $name
+        }
+    }
+    if {[llength $untimed]} {
+        error "[llength $untimed] ports untimed, first [lrange $untimed 0 4]"
+    }
+}
+
+proc read_file {name} {
+    set channel [open $name]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Each supply pin of each instance is on its supply net.
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, first [lrange $open 0 4]"
+    }
+}
+
+# Each macro is fixed, in the core, on the manufacturing grid, in a legal
+# orientation, and clear of the other macros' halos.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            error "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 R180 MX MY}} {
+            error "macro $name is turned to [$inst getOrient]"
+        }
+        set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set outline $bounds
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set outline [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        }
+        foreach {other other_bounds other_outline} $boxes {
+            if {[overlap $bounds $other_outline] || [overlap $other_bounds $outline]} {
+                error "macro $name overlaps $other or its halo"
+            }
+        }
+        lappend boxes $name $bounds $outline
+    }
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# ==========================================================================
+# reports
+# ==========================================================================
+
+# Area of the cells and macros over the core, taps left out.
+proc utilization {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]]} continue
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+    set core [$block getCoreArea]
+    return [expr {$area / ([$core dx] * double([$core dy]) / ($dbu * $dbu))}]
+}
+
+proc report_stage {stage} {
+    global build
+    file mkdir $build/reports
+    set file $build/reports/$stage.rpt
+    close [open $file w]
+    foreach command {
+        {report_design_area}
+        {report_worst_slack -max}
+        {report_worst_slack -min}
+        {report_tns -max}
+        {report_checks -path_delay max -group_path_count 10 -format end}
+        {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+    } {
+        tee -file $file -append $command
+    }
+}
