@@ -305,6 +305,30 @@ When a task's last slot is issued, a report of its bank is delayed by 10
 cycles, past the capture register of its last read, and sent to the
 scheduler.
 
+7.5 Rules settled by the protocol model
+---------------------------------------
+
+The Murphi models of the bank protocol and the issue pipeline needed the
+rules below, which are part of this specification. The Dongola-ROI protocol
+model document, section 7, gives the full list and the counterexamples.
+
+- A stream passes a row when it takes its last task of the row, and at once
+  when the row has no line for it.
+- Stored rows are served in the order of the order list, never by bank
+  number.
+- A stream takes an extractor at a task's first command in a partition and
+  frees it at that task's last command there. Only the extractor of the
+  task's last read may stay with the stream, and only when the next task
+  starts in that partition and has already been admitted. Without that last
+  condition, two streams whose links have stopped can hold both extractors
+  of a partition and stop a third stream.
+- The first command of a task in a partition is always a read.
+- A slot issues all of its commands in one cycle or none, and the east
+  command of a split slot always emits, with an all-zero lane mask at phase
+  0, so the crossbar always merges two halves.
+- A stream with a stopped link is not paused, so it issues the rest of a
+  started task.
+
 8 Crossbar and packetizer
 =========================
 
