@@ -221,8 +221,9 @@ the banks of the rows that it has not yet sent, so a long stall ends in
 ----------
 
 The APB port has no wait states: ``apb_pready`` is 1, except while the
-APB side is in reset (while ``presetn`` is low and for two ``pclk`` cycles
-after it rises), when it is 0 and an access waits. Addresses are byte
+APB side is in reset, when it is 0 and an access waits. That is from the
+first rising ``pclk`` edge after ``presetn`` falls to the third rising edge
+after it rises. Addresses are byte
 addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored. A write to
 a read-only or unmapped address, or a refused write (section 4.2), sets
 ``apb_pslverr`` in its access phase and changes nothing. A read of an

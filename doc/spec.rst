@@ -330,19 +330,24 @@ model document, section 7, gives the full list and the counterexamples.
   started task.
 
 8 Crossbar and packetizer
-=========================
+========================
 
 The crossbar registers each partition's read data through two haul stages,
 keeps the lanes that ``rd_mask`` marks, and ORs the beats of each stream
 from all eight extractors into its merge register. The segment issue unit
-sends each stream's slot kind (header, data, last) through a
-``LAND_LATENCY`` delay line, so that it lands with the beat, and writes the
-header fields into a FIFO of eight entries when slot -1 is issued.
+sends each stream's slot kind (header or data) through a ``LAND_LATENCY``
+delay line, so that it lands with the beat, and writes the header fields
+into a FIFO of eight entries when slot -1 is issued. The packetizer counts
+the data beats of each line itself, from the width in the header, to place
+``out_last``.
 
 A landing beat enters the skid while the stream buffer is empty and no
 buffer read is in flight, and is written into the buffer otherwise. The
 buffer is single-port: a landing write takes the cycle, and a read refills
-the skid in any cycle without a landing. The skid feeds the output register.
+the skid in any cycle without a landing. The skid head is copied into a
+next-beat register, which feeds the output register, so that ``out_ready``
+drives only the load of the output register and the pop of the next-beat
+register, and never the skid's read select.
 
 9 Clocks, resets and test
 =========================

@@ -79,12 +79,18 @@ module apb_regs #(
   end
 
   assign writable      = (word == ADDR_COMMIT) | (in_table & (entry_register != 2'd3));
-  assign write_allowed = write_access & writable & ~busy;
+  assign write_allowed = write_access & writable & ~busy & apb_pready;
+
+  // ready
+  // An access waits while the APB side is in reset and for one cycle after
+  // it, so that the counter copy of the crossing has been loaded since.
+  always_ff @(posedge pclk) begin
+    apb_pready <= rst_n;
+  end
 
   // error response
   // Writes to read-only, reserved or unmapped words, and writes refused while busy, fail.
-  assign apb_pready  = 1'b1;
-  assign apb_pslverr = access & (apb_pwrite ? ~(writable & ~busy) : ~mapped);
+  assign apb_pslverr = access & apb_pready & (apb_pwrite ? ~(writable & ~busy) : ~mapped);
 
   // commit request, held until acknowledged
   always_ff @(posedge pclk) begin

@@ -173,7 +173,6 @@ module dongola_roi #(
   logic [15:0]               cmd_tag;
   logic [3:0]                land_valid;
   logic [3:0]                land_header;
-  logic [3:0]                land_last;
   logic [3:0]                header_push;
   logic [4*HEADER_BITS-1:0]  header_fields;
   logic [3:0]                pause;
@@ -202,7 +201,6 @@ module dongola_roi #(
     .cmd_tag       (cmd_tag),
     .land_valid    (land_valid),
     .land_header   (land_header),
-    .land_last     (land_last),
     .header_push   (header_push),
     .header_fields (header_fields),
     .pause         (pause),
@@ -618,7 +616,6 @@ module dongola_roi #(
     .test_mode     (test_mode),
     .land_valid    (land_valid[0]),
     .land_header   (land_header[0]),
-    .land_last     (land_last[0]),
     .land_data     (land_data[127:0]),
     .header_push   (header_push[0]),
     .header_fields (header_fields[70:0]),
@@ -636,7 +633,6 @@ module dongola_roi #(
     .test_mode     (test_mode),
     .land_valid    (land_valid[1]),
     .land_header   (land_header[1]),
-    .land_last     (land_last[1]),
     .land_data     (land_data[255:128]),
     .header_push   (header_push[1]),
     .header_fields (header_fields[141:71]),
@@ -654,7 +650,6 @@ module dongola_roi #(
     .test_mode     (test_mode),
     .land_valid    (land_valid[2]),
     .land_header   (land_header[2]),
-    .land_last     (land_last[2]),
     .land_data     (land_data[383:256]),
     .header_push   (header_push[2]),
     .header_fields (header_fields[212:142]),
@@ -672,7 +667,6 @@ module dongola_roi #(
     .test_mode     (test_mode),
     .land_valid    (land_valid[3]),
     .land_header   (land_header[3]),
-    .land_last     (land_last[3]),
     .land_data     (land_data[511:384]),
     .header_push   (header_push[3]),
     .header_fields (header_fields[283:213]),

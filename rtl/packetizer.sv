@@ -10,7 +10,6 @@ module packetizer (
   // landing beat
   input  logic                            land_valid,
   input  logic                            land_header,
-  input  logic                            land_last,
   input  logic [127:0]                    land_data,
 
   // header FIFO write
@@ -74,7 +73,7 @@ module packetizer (
   logic [127:0]           landing_beat;
 
   // The line's beat count rides in bits 104:96 of the header beat, which
-  // are zero on the link, so the output register can find each line's end.
+  // are zero on the link, so the output stage can find each line's end.
   assign header_head = header_entry[header_read];
   assign header_beat = {23'd0, header_head[79:71],
                         4'd0,  header_head[11:0],
@@ -90,9 +89,10 @@ module packetizer (
   // skid and stream buffer control
   // ------------------------------------------------------------------------
 
+  // skid pointers: slot in bits 3:0, lap in bit 4
+  logic [4:0]   skid_write_pointer;
+  logic [4:0]   skid_read_pointer;
   logic [4:0]   skid_count;
-  logic [3:0]   skid_write_slot;
-  logic [3:0]   skid_read_slot;
   logic [8:0]   buffer_count;
   logic [7:0]   buffer_write_address;
   logic [7:0]   buffer_read_address;
@@ -107,6 +107,8 @@ module packetizer (
   logic         skid_pop;
   logic [8:0]   buffer_count_next;
 
+  assign skid_count = skid_write_pointer - skid_read_pointer;
+
   // a landing goes to the skid only behind an empty buffer, so order holds
   assign land_to_skid   = land_valid && buffer_count == 9'd0 && !buffer_read_pending && skid_count != 5'd16;
   assign land_to_buffer = land_valid && !land_to_skid;
@@ -117,28 +119,21 @@ module packetizer (
 
   assign skid_write      = land_to_skid || buffer_read_pending;
   assign skid_write_data = buffer_read_pending ? buffer_read_data : landing_beat;
-  assign skid_pop        = skid_count != 5'd0 && (!out_valid || out_ready);
 
   assign buffer_count_next = buffer_count + {8'd0, land_to_buffer} - {8'd0, buffer_read};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count           <= 5'd0;
-      skid_write_slot      <= 4'd0;
-      skid_read_slot       <= 4'd0;
+      skid_write_pointer   <= 5'd0;
       buffer_count         <= 9'd0;
       buffer_write_address <= 8'd0;
       buffer_read_address  <= 8'd0;
       buffer_read_pending  <= 1'b0;
     end else begin
-      skid_count          <= skid_count + {4'd0, skid_write} - {4'd0, skid_pop};
       buffer_count        <= buffer_count_next;
       buffer_read_pending <= buffer_read;
       if (skid_write) begin
-        skid_write_slot <= skid_write_slot + 4'd1;
-      end
-      if (skid_pop) begin
-        skid_read_slot <= skid_read_slot + 4'd1;
+        skid_write_pointer <= skid_write_pointer + 5'd1;
       end
       if (land_to_buffer) begin
         buffer_write_address <= buffer_write_address + 8'd1;
@@ -174,7 +169,7 @@ module packetizer (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    ((skid_write && skid_write_slot == 4'(i)) || !rst_n),
+      .enable    ((skid_write && skid_write_pointer[3:0] == 4'(i)) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -191,36 +186,83 @@ module packetizer (
   end
 
   // ------------------------------------------------------------------------
-  // output register
+  // output stage: next-beat register and output register
   // ------------------------------------------------------------------------
 
+  // The next beat is taken from the skid head and registered ahead. Every
+  // register that a skid pop changes, the read pointer and line count
+  // included, runs on the clock gate of the next-beat register, so that
+  // out_ready reaches only clock gate enables and a few control flops.
   logic [127:0] skid_head;
   logic [8:0]   line_left;
   logic         expect_header;
-  logic         line_ending;
+  logic         out_advance;
+  logic         out_load;
+  logic         next_valid;
+  logic         next_last;
+  logic [127:0] next_data;
+  logic         next_clk;
+  logic         out_clk;
 
-  assign skid_head     = skid_entry[skid_read_slot];
+  assign skid_head     = skid_entry[skid_read_pointer[3:0]];
   assign expect_header = line_left == 9'd0;
-  assign line_ending   = line_left == 9'd1;
 
+  assign out_advance = !out_valid || out_ready;
+  assign out_load    = next_valid && out_advance;
+  assign skid_pop    = skid_count != 5'd0 && (!next_valid || out_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= skid_pop || (next_valid && !out_advance);
+    end
+  end
+
+  // next beat, with the beat count cleared from a header
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (skid_pop || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (!rst_n) begin
+      skid_read_pointer <= 5'd0;
+      line_left         <= 9'd0;
+      next_last         <= 1'b0;
+    end else begin
+      skid_read_pointer <= skid_read_pointer + 5'd1;
+      line_left         <= expect_header ? skid_head[104:96] : line_left - 9'd1;
+      next_last         <= line_left == 9'd1;
+    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_data <= expect_header ? {32'd0, skid_head[95:0]} : skid_head;
+  end
+
+  // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_last  <= 1'b0;
-      line_left <= 9'd0;
-    end else if (skid_pop) begin
-      out_valid <= 1'b1;
-      out_last  <= line_ending;
-      line_left <= expect_header ? skid_head[104:96] : line_left - 9'd1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+    end else if (out_advance) begin
+      out_valid <= next_valid;
+      out_last  <= next_valid && next_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      out_data <= expect_header ? {32'd0, skid_head[95:0]} : skid_head;
-    end
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= next_data;
   end
 
   // ------------------------------------------------------------------------
@@ -236,5 +278,19 @@ module packetizer (
       sent  <= out_valid && out_ready;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // occupancy assertions
+  // ------------------------------------------------------------------------
+
+  buffer_bound : assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 9'(BUFFER_DEPTH))
+    else $error("stream buffer holds more than 256 beats");
+
+  skid_bound : assert property (@(posedge clk) disable iff (!rst_n) skid_count <= 5'(SKID_DEPTH))
+    else $error("skid holds more than 16 beats");
+
+  landing_place : assert property (@(posedge clk) disable iff (!rst_n)
+                                   !land_valid || land_to_skid || buffer_count < 9'(BUFFER_DEPTH))
+    else $error("landing beat with no free place");
 
 endmodule

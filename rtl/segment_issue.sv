@@ -31,7 +31,6 @@ module segment_issue (
   // landing control per stream
   output logic [3:0]                        land_valid,
   output logic [3:0]                        land_header,
-  output logic [3:0]                        land_last,
 
   // header FIFO writes
   output logic [3:0]                        header_push,
@@ -380,14 +379,14 @@ module segment_issue (
 
   // the granted slot is one register ahead of the issue register
   haul_pipe #(
-    .WIDTH  (12),
+    .WIDTH  (8),
     .STAGES (LAND_LATENCY + 1),
     .RESET  (1'b1)
   ) u_landing (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({issue_valid, issue_valid & issue_header, issue_valid & issue_last}),
-    .q     ({land_valid, land_header, land_last})
+    .d     ({issue_valid, issue_valid & issue_header}),
+    .q     ({land_valid, land_header})
   );
 
   haul_pipe #(

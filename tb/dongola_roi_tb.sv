@@ -741,10 +741,15 @@ module dongola_roi_tb;
   // APB master
   // ==========================================================================
 
+  int released_edges = 0;
+  always @(posedge pclk) begin
+    released_edges <= (presetn === 1'b1) ? released_edges + 1 : 0;
+  end
+
   task automatic apb_monitor();
     forever begin
       @(negedge pclk);
-      if (apb_started && presetn === 1'b1) begin
+      if (apb_started && presetn === 1'b1 && released_edges >= 3) begin
         if ($isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
           fail($sformatf("unknown value: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
         end else if (apb_pready !== 1'b1) begin
@@ -776,6 +781,9 @@ module dongola_roi_tb;
     end
     apb_penable = 1'b1;
     @(negedge pclk);
+    while (apb_pready !== 1'b1 && presetn === 1'b1) begin
+      @(negedge pclk);
+    end
     read_data = apb_prdata;
     error     = apb_pslverr;
     @(posedge pclk);

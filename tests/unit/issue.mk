@@ -48,7 +48,7 @@ unit-issue-verilator:
 unit-issue-icarus:
 	@rm -rf $(ISSUE_BUILD)/issue_icarus
 	@mkdir -p $(ISSUE_BUILD)/issue_icarus
-	iverilog -g2012 -s segment_issue_tb -o $(ISSUE_BUILD)/issue_icarus/segment_issue_tb.vvp $(ISSUE_SRC) \
+	iverilog -g2012 -gsupported-assertions -s segment_issue_tb -o $(ISSUE_BUILD)/issue_icarus/segment_issue_tb.vvp $(ISSUE_SRC) \
 	  > $(ISSUE_BUILD)/issue_icarus/build.log 2>&1 || { cat $(ISSUE_BUILD)/issue_icarus/build.log; exit 1; }
 	timeout 1800 vvp -n $(ISSUE_BUILD)/issue_icarus/segment_issue_tb.vvp > $(ISSUE_BUILD)/issue_icarus/run.log 2>&1; \
 	  status=$$?; tail -n 30 $(ISSUE_BUILD)/issue_icarus/run.log; \
@@ -74,7 +74,7 @@ unit-top-icarus:
 	@test -f "$(ASAP7_SEQ_MODEL)" || { echo "unit-top: cell model $(ASAP7_SEQ_MODEL) not found"; exit 1; }
 	@rm -rf $(ISSUE_BUILD)/top_icarus
 	@mkdir -p $(ISSUE_BUILD)/top_icarus
-	iverilog -g2012 -s top_smoke_tb -o $(ISSUE_BUILD)/top_icarus/top_smoke_tb.vvp $(TOP_SRC) \
+	iverilog -g2012 -gsupported-assertions -s top_smoke_tb -o $(ISSUE_BUILD)/top_icarus/top_smoke_tb.vvp $(TOP_SRC) \
 	  > $(ISSUE_BUILD)/top_icarus/build.log 2>&1 || { cat $(ISSUE_BUILD)/top_icarus/build.log; exit 1; }
 	timeout 1800 vvp -n $(ISSUE_BUILD)/top_icarus/top_smoke_tb.vvp > $(ISSUE_BUILD)/top_icarus/run.log 2>&1; \
 	  status=$$?; tail -n 30 $(ISSUE_BUILD)/top_icarus/run.log; \

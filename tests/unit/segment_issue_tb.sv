@@ -41,7 +41,6 @@ module segment_issue_tb;
   logic [15:0]              cmd_tag;
   logic [3:0]               land_valid;
   logic [3:0]               land_header;
-  logic [3:0]               land_last;
   logic [3:0]               header_push;
   logic [4*HEADER_BITS-1:0] header_fields;
   logic [3:0]               pause;
@@ -70,7 +69,6 @@ module segment_issue_tb;
     .cmd_tag       (cmd_tag),
     .land_valid    (land_valid),
     .land_header   (land_header),
-    .land_last     (land_last),
     .header_push   (header_push),
     .header_fields (header_fields),
     .pause         (pause),
@@ -284,7 +282,6 @@ module segment_issue_tb;
           slots = slots_of(s, n);
           check(n < pushed[s], $sformatf("stream %0d lands before its header push", s));
           check(land_header[s] == (k == 0), $sformatf("stream %0d header flag, task %0d slot %0d", s, n, k - 1));
-          check(land_last[s] == (k == slots - 1), $sformatf("stream %0d last flag, task %0d slot %0d", s, n, k - 1));
           expected = '0;
           if (k > 0) begin
             for (int l = 0; l < 8; l++) begin
