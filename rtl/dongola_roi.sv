@@ -181,6 +181,7 @@ module dongola_roi #(
   segment_issue u_issue (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .task_valid    (task_valid),
     .task_ready    (task_ready),
     .task_bank     (task_bank),
@@ -226,6 +227,14 @@ module dongola_roi #(
   logic [3:0][15:0] cmd_mask_haul;
   logic [3:0][3:0]  cmd_tag_haul;
 
+  // The hauls have a registered copy of the core reset of their own, like
+  // every unit, so no reset net spans the die.
+  logic haul_reset_pipe_n;
+
+  always_ff @(posedge clk) begin
+    haul_reset_pipe_n <= core_rst_n;
+  end
+
   // The station launch register is the second forward stage.
   for (genvar q = 0; q < QUARTERS; q++) begin : g_haul
     haul_pipe #(
@@ -234,7 +243,7 @@ module dongola_roi #(
       .RESET  (1'b1)
     ) u_framing_haul (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (haul_reset_pipe_n),
       .d     ({store_start, frame_copy, win_op[2*q +: 2]}),
       .q     ({store_start_haul[q], frame_copy_haul[q], win_op_haul[q]})
     );
@@ -245,7 +254,7 @@ module dongola_roi #(
       .RESET  (1'b0)
     ) u_window_haul (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (haul_reset_pipe_n),
       .d     ({store_bank, win_target, win_first[8*q +: 8], win_last[8*q +: 8]}),
       .q     ({store_bank_haul[q], win_target_haul[q], win_first_haul[q], win_last_haul[q]})
     );
@@ -256,7 +265,7 @@ module dongola_roi #(
       .RESET  (1'b1)
     ) u_request_haul (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (haul_reset_pipe_n),
       .d     ({cmd_read[2*q +: 2], cmd_emit[2*q +: 2]}),
       .q     ({cmd_read_haul[q], cmd_emit_haul[q]})
     );
@@ -267,7 +276,7 @@ module dongola_roi #(
       .RESET  (1'b0)
     ) u_command_haul (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (haul_reset_pipe_n),
       .d     ({cmd_bank[6*q +: 6], cmd_beat[16*q +: 16], cmd_phase[6*q +: 6], cmd_mask[16*q +: 16], cmd_tag[4*q +: 4]}),
       .q     ({cmd_bank_haul[q], cmd_beat_haul[q], cmd_phase_haul[q], cmd_mask_haul[q], cmd_tag_haul[q]})
     );

@@ -32,6 +32,17 @@ module packetizer (
   localparam int HEADER_DEPTH = 8;
 
   // ------------------------------------------------------------------------
+  // local reset
+  // ------------------------------------------------------------------------
+
+  // Each unit registers the core reset once, so no reset net spans the die.
+  logic reset_pipe_n;
+
+  always_ff @(posedge clk) begin
+    reset_pipe_n <= rst_n;
+  end
+
+  // ------------------------------------------------------------------------
   // header FIFO
   // ------------------------------------------------------------------------
 
@@ -39,13 +50,15 @@ module packetizer (
   logic [HEADER_BITS+8:0] header_entry [HEADER_DEPTH];
   logic [2:0]             header_write;
   logic [2:0]             header_read;
+  logic [2:0]             header_read_next;
   logic [12:0]            header_count;
+  logic [HEADER_BITS+8:0] header_head;
 
   // data beats of the line, ceil(width / 8)
   assign header_count = ({1'b0, header_fields[11:0]} + 13'd7) >> 3;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       header_write <= 3'd0;
       header_read  <= 3'd0;
     end else begin
@@ -64,17 +77,25 @@ module packetizer (
     end
   end
 
+  // The head entry is read into a register in every cycle, so the landing
+  // beat sees no FIFO read select. An entry is pushed a cycle after its
+  // header slot issues and lands more than ten cycles later, so the
+  // register holds it by then.
+  assign header_read_next = header_read + {2'd0, land_valid && land_header};
+
+  always_ff @(posedge clk) begin
+    header_head <= header_entry[header_read_next];
+  end
+
   // ------------------------------------------------------------------------
   // landing beat
   // ------------------------------------------------------------------------
 
-  logic [HEADER_BITS+8:0] header_head;
-  logic [127:0]           header_beat;
-  logic [127:0]           landing_beat;
+  logic [127:0] header_beat;
+  logic [127:0] landing_beat;
 
   // The line's beat count rides in bits 104:96 of the header beat, which
   // are zero on the link, so the output stage can find each line's end.
-  assign header_head = header_entry[header_read];
   assign header_beat = {23'd0, header_head[79:71],
                         4'd0,  header_head[11:0],
                         3'd0,  header_head[24:12],
@@ -91,6 +112,7 @@ module packetizer (
 
   // skid pointers: slot in bits 3:0, lap in bit 4
   logic [4:0]   skid_write_pointer;
+  logic [4:0]   skid_fill_pointer;
   logic [4:0]   skid_read_pointer;
   logic [4:0]   skid_count;
   logic [8:0]   buffer_count;
@@ -103,10 +125,10 @@ module packetizer (
   logic         land_to_buffer;
   logic         buffer_read;
   logic         skid_write;
-  logic [127:0] skid_write_data;
   logic         skid_pop;
   logic [8:0]   buffer_count_next;
 
+  // The write pointer counts the beat in the skid write register too.
   assign skid_count = skid_write_pointer - skid_read_pointer;
 
   // a landing goes to the skid only behind an empty buffer, so order holds
@@ -117,13 +139,12 @@ module packetizer (
   assign buffer_read = !land_valid && buffer_count != 9'd0
                        && ({1'b0, skid_count} + {5'd0, buffer_read_pending}) <= 6'd15;
 
-  assign skid_write      = land_to_skid || buffer_read_pending;
-  assign skid_write_data = buffer_read_pending ? buffer_read_data : landing_beat;
+  assign skid_write = land_to_skid || buffer_read_pending;
 
   assign buffer_count_next = buffer_count + {8'd0, land_to_buffer} - {8'd0, buffer_read};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       skid_write_pointer   <= 5'd0;
       buffer_count         <= 9'd0;
       buffer_write_address <= 8'd0;
@@ -158,9 +179,36 @@ module packetizer (
   );
 
   // ------------------------------------------------------------------------
+  // skid write register
+  // ------------------------------------------------------------------------
+
+  // Landings and refills pass one register before the skid, so that the
+  // choice between them and the buffer's read data never drive the 2,048
+  // skid flops directly. The beat goes to the entry under the fill pointer.
+  logic         fill_valid;
+  logic [127:0] fill_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_pipe_n) begin
+      fill_valid        <= 1'b0;
+      skid_fill_pointer <= 5'd0;
+    end else begin
+      fill_valid <= skid_write;
+      if (fill_valid) begin
+        skid_fill_pointer <= skid_fill_pointer + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_data <= buffer_read_pending ? buffer_read_data : landing_beat;
+  end
+
+  // ------------------------------------------------------------------------
   // skid entries, one clock gate each
   // ------------------------------------------------------------------------
 
+  // Entries are read only after they are written, so they have no reset.
   logic [127:0] skid_entry [SKID_DEPTH];
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
@@ -169,17 +217,13 @@ module packetizer (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    ((skid_write && skid_write_pointer[3:0] == 4'(i)) || !rst_n),
+      .enable    (fill_valid && skid_fill_pointer[3:0] == 4'(i)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= skid_write_data;
-      end
+      entry <= fill_data;
     end
 
     assign skid_entry[i] = entry;
@@ -193,47 +237,64 @@ module packetizer (
   // register that a skid pop changes, the read pointer and line count
   // included, runs on the clock gate of the next-beat register, so that
   // out_ready reaches only clock gate enables and a few control flops.
-  logic [127:0] skid_head;
-  logic [8:0]   line_left;
-  logic         expect_header;
-  logic         out_advance;
-  logic         out_load;
-  logic         next_valid;
-  logic         next_last;
-  logic [127:0] next_data;
-  logic         next_clk;
-  logic         out_clk;
+  logic [127:0]          skid_head;
+  logic [SKID_DEPTH-1:0] skid_read_select;
+  logic [8:0]            line_left;
+  logic                  expect_header;
+  logic                  skid_filled;
+  logic                  pop_ready;
+  logic                  pop_waiting;
+  logic                  out_load;
+  logic                  next_valid;
+  logic                  next_last;
+  logic [127:0]          next_data;
+  logic                  next_clk;
+  logic                  out_clk;
 
-  assign skid_head     = skid_entry[skid_read_pointer[3:0]];
+  // The head is selected by a one-hot copy of the read pointer, which keeps
+  // the select nets of the 2,048 skid flops shallow.
+  always_comb begin
+    skid_head = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_head = skid_head | (skid_entry[i] & {128{skid_read_select[i]}});
+    end
+  end
+
   assign expect_header = line_left == 9'd0;
 
-  assign out_advance = !out_valid || out_ready;
-  assign out_load    = next_valid && out_advance;
-  assign skid_pop    = skid_count != 5'd0 && (!next_valid || out_advance);
+  // out_ready comes late from its pin, so each next value below is prepared
+  // for both of its values and out_ready only selects.
+  assign skid_filled = skid_fill_pointer != skid_read_pointer;
+  assign pop_ready   = skid_filled;
+  assign pop_waiting = skid_filled && !(next_valid && out_valid);
+  assign skid_pop    = out_ready ? pop_ready : pop_waiting;
+  assign out_load    = out_ready ? next_valid : (next_valid && !out_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       next_valid <= 1'b0;
     end else begin
-      next_valid <= skid_pop || (next_valid && !out_advance);
+      next_valid <= out_ready ? pop_ready : (pop_waiting || (next_valid && out_valid));
     end
   end
 
   // next beat, with the beat count cleared from a header
   clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (skid_pop || !rst_n),
+    .enable    (skid_pop || !reset_pipe_n),
     .test_mode (test_mode),
     .gated_clk (next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       skid_read_pointer <= 5'd0;
+      skid_read_select  <= SKID_DEPTH'(1);
       line_left         <= 9'd0;
       next_last         <= 1'b0;
     end else begin
       skid_read_pointer <= skid_read_pointer + 5'd1;
+      skid_read_select  <= {skid_read_select[SKID_DEPTH-2:0], skid_read_select[SKID_DEPTH-1]};
       line_left         <= expect_header ? skid_head[104:96] : line_left - 9'd1;
       next_last         <= line_left == 9'd1;
     end
@@ -243,14 +304,14 @@ module packetizer (
     next_data <= expect_header ? {32'd0, skid_head[95:0]} : skid_head;
   end
 
-  // output register
+  // output register, loaded when it is empty or its beat is taken
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       out_valid <= 1'b0;
       out_last  <= 1'b0;
-    end else if (out_advance) begin
-      out_valid <= next_valid;
-      out_last  <= next_valid && next_last;
+    end else begin
+      out_valid <= out_ready ? next_valid : (out_valid || next_valid);
+      out_last  <= out_ready ? (next_valid && next_last) : (out_valid ? out_last : next_valid && next_last);
     end
   end
 
@@ -270,7 +331,7 @@ module packetizer (
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       pause <= 1'b0;
       sent  <= 1'b0;
     end else begin
@@ -283,13 +344,13 @@ module packetizer (
   // occupancy assertions
   // ------------------------------------------------------------------------
 
-  buffer_bound : assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 9'(BUFFER_DEPTH))
+  buffer_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n) buffer_count <= 9'(BUFFER_DEPTH))
     else $error("stream buffer holds more than 256 beats");
 
-  skid_bound : assert property (@(posedge clk) disable iff (!rst_n) skid_count <= 5'(SKID_DEPTH))
+  skid_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n) skid_count <= 5'(SKID_DEPTH))
     else $error("skid holds more than 16 beats");
 
-  landing_place : assert property (@(posedge clk) disable iff (!rst_n)
+  landing_place : assert property (@(posedge clk) disable iff (!reset_pipe_n)
                                    !land_valid || land_to_skid || buffer_count < 9'(BUFFER_DEPTH))
     else $error("landing beat with no free place");
 

@@ -20,6 +20,17 @@ module reorder_crossbar (
 
   localparam int SOURCES = QUARTERS * EXTRACTORS;
 
+  // ------------------------------------------------------------------------
+  // local reset
+  // ------------------------------------------------------------------------
+
+  // Each unit registers the core reset once, so no reset net spans the die.
+  logic reset_pipe_n;
+
+  always_ff @(posedge clk) begin
+    reset_pipe_n <= rst_n;
+  end
+
   // extractor x in bits 128x, 8x and 2x
   logic [SOURCES-1:0]           haul_valid;
   logic [SOURCES*BEAT_BITS-1:0] haul_data;
@@ -37,7 +48,7 @@ module reorder_crossbar (
       .RESET  (1'b1)
     ) u_valid (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (reset_pipe_n),
       .d     (capture_valid[2*q +: 2]),
       .q     (haul_valid[2*q +: 2])
     );
@@ -48,7 +59,7 @@ module reorder_crossbar (
       .RESET  (1'b0)
     ) u_beat (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (reset_pipe_n),
       .d     ({capture_data[256*q +: 256], capture_mask[16*q +: 16], capture_tag[4*q +: 4]}),
       .q     ({haul_data[256*q +: 256], haul_mask[16*q +: 16], haul_tag[4*q +: 4]})
     );

@@ -104,10 +104,18 @@ module roi_scheduler #(
   logic [2:0]                            task_issue_bank;
   logic                                  bank_left;
 
+  // local reset
+  // The scheduler registers the core reset once, so no reset net spans the die.
+  logic                                  reset_pipe_n;
+
+  always_ff @(posedge clk) begin
+    reset_pipe_n <= rst_n;
+  end
+
   // row acceptance and counters
   row_framing u_framing (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_pipe_n),
     .pix_frame_start (pix_frame_start),
     .pix_row_start   (pix_row_start),
     .pix_row_end     (pix_row_end),
@@ -126,7 +134,7 @@ module roi_scheduler #(
   // commit steps
   commit_control u_commit (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_pipe_n),
     .commit_req    (commit_req),
     .commit_ack    (commit_ack),
     .frame_start   (frame_start),
@@ -151,7 +159,7 @@ module roi_scheduler #(
     .ROI_COUNT (ROI_COUNT)
   ) u_tables (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pipe_n),
     .test_mode      (test_mode),
     .stage_table    (stage_table),
     .load           (copy_load),
@@ -173,7 +181,7 @@ module roi_scheduler #(
     .ROI_COUNT (ROI_COUNT)
   ) u_sorter (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (reset_pipe_n),
     .start  (sort_start),
     .copy   (~active_copy),
     .keys0  (keys0),
@@ -188,7 +196,7 @@ module roi_scheduler #(
     .ROI_COUNT (ROI_COUNT)
   ) u_builder (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_pipe_n),
     .row_start       (row_start),
     .frame_start     (frame_start),
     .active_copy     (active_copy),
@@ -224,7 +232,7 @@ module roi_scheduler #(
     .ROI_COUNT (ROI_COUNT)
   ) u_banks (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_pipe_n),
     .test_mode       (test_mode),
     .claim           (claim),
     .claim_row       (row_number),
@@ -254,7 +262,7 @@ module roi_scheduler #(
     .ROI_COUNT (ROI_COUNT)
   ) u_tasks (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_pipe_n),
     .test_mode       (test_mode),
     .port_busy       (walking),
     .list_bank       (list_bank),
@@ -286,7 +294,7 @@ module roi_scheduler #(
 
   // decisions to the partitions
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       store_start <= 1'b0;
       store_bank  <= '0;
       frame_copy  <= 1'b0;
@@ -303,7 +311,7 @@ module roi_scheduler #(
   assign bank_left = |(bank_free & ~(BANKS'(claim) << free_bank));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       row_hold <= 1'b1;
     end else begin
       row_hold <= ~next_valid_next | commit_hold_next | ~bank_left;

@@ -5,6 +5,7 @@
 module segment_issue (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
 
   // line tasks from the scheduler
   input  logic [3:0]                        task_valid,
@@ -43,6 +44,29 @@ module segment_issue (
 
   import roi_pkg::*;
 
+  // ------------------------------------------------------------------------
+  // local reset and pause
+  // ------------------------------------------------------------------------
+
+  // Each unit registers the core reset once, so no reset net spans the die.
+  // The pause is registered at the input, because it comes from the far
+  // packetizers. Admission reserves every place that a started task needs,
+  // so the extra cycle of pause only moves a few more beats to the buffer.
+  logic       reset_pipe_n;
+  logic [3:0] pause_seen;
+
+  always_ff @(posedge clk) begin
+    reset_pipe_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_pipe_n) begin
+      pause_seen <= 4'b0000;
+    end else begin
+      pause_seen <= pause;
+    end
+  end
+
   // slots offered by the sequencers
   logic [3:0] grant;
   logic [3:0] slot_ready;
@@ -71,7 +95,8 @@ module segment_issue (
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     stream_sequencer u_sequencer (
       .clk                 (clk),
-      .rst_n               (rst_n),
+      .rst_n               (reset_pipe_n),
+      .test_mode           (test_mode),
       .task_valid          (task_valid[s]),
       .task_ready          (task_ready[s]),
       .task_bank           (task_bank[3*s +: 3]),
@@ -81,7 +106,7 @@ module segment_issue (
       .task_line           (task_line[12*s +: 12]),
       .task_c0             (task_c0[13*s +: 13]),
       .task_c1             (task_c1[13*s +: 13]),
-      .pause               (pause[s]),
+      .pause               (pause_seen[s]),
       .sent                (sent[s]),
       .grant               (grant[s]),
       .slot_ready          (slot_ready[s]),
@@ -108,7 +133,7 @@ module segment_issue (
   end
 
   // ------------------------------------------------------------------------
-  // extractor ownership
+  // requests from registered state
   // ------------------------------------------------------------------------
 
   // per stream, one bit per partition: owns an extractor, and which one
@@ -119,34 +144,19 @@ module segment_issue (
   logic [7:0] busy;
 
   logic [3:0] none_free;
-  logic [3:0] one_free;
-  logic [3:0] two_free;
-  logic [3:0] take       [STREAMS];
-  logic [3:0] take_index [STREAMS];
+  logic [3:0] take      [STREAMS];
+  logic [3:0] contender;
+  logic [3:0] conflict  [STREAMS];
 
+  // A stream takes the lowest-numbered free extractor of a partition.
   always_comb begin
     for (int q = 0; q < QUARTERS; q++) begin
       none_free[q] = busy[2*q] && busy[2*q+1];
-      one_free[q]  = busy[2*q] ^ busy[2*q+1];
-      two_free[q]  = !busy[2*q] && !busy[2*q+1];
     end
     for (int s = 0; s < STREAMS; s++) begin
       take[s] = slot_uses[s] & ~own_valid[s];
     end
   end
-
-  // ------------------------------------------------------------------------
-  // arbitration, rotating priority
-  // ------------------------------------------------------------------------
-
-  logic [1:0] rotate;
-  logic [3:0] contender;
-  logic [3:0] conflict          [STREAMS];
-  logic [3:0] grant_by_rotation [STREAMS];
-  logic [3:0] taken_once;
-  logic [3:0] taken_twice;
-  logic       allowed;
-  logic [1:0] stream;
 
   // a slot competes when it has an extractor in every partition it uses
   always_comb begin
@@ -155,84 +165,101 @@ module segment_issue (
     end
   end
 
-  // pairs that cannot issue together: one bank read twice in a partition,
-  // or the last free extractor of a partition taken twice
+  // Pairs that cannot issue together: one bank read twice in a partition,
+  // or two extractors taken in one partition. Only one take per partition
+  // and cycle is allowed, so a take never depends on another grant.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       for (int other = 0; other < STREAMS; other++) begin
         conflict[s][other] = other != s
                              && (((slot_reads[s] & slot_reads[other]) != 4'b0000 && slot_bank[s] == slot_bank[other])
-                                 || (take[s] & take[other] & one_free) != 4'b0000);
+                                 || (take[s] & take[other]) != 4'b0000);
       end
     end
   end
 
-  // One fixed-order grant per priority rotation, so that the rotation
-  // selects a result instead of steering every comparison.
-  always_comb begin
-    allowed     = 1'b0;
-    stream      = 2'd0;
-    taken_once  = 4'b0000;
-    taken_twice = 4'b0000;
-    for (int rotation = 0; rotation < STREAMS; rotation++) begin
-      grant_by_rotation[rotation] = 4'b0000;
-      taken_once                  = 4'b0000;
-      taken_twice                 = 4'b0000;
-      for (int position = 0; position < STREAMS; position++) begin
-        stream  = 2'(rotation + position);
-        allowed = contender[stream] && (conflict[stream] & grant_by_rotation[rotation]) == 4'b0000
-                  && (take[stream] & two_free & taken_twice) == 4'b0000;
-        grant_by_rotation[rotation][stream] = allowed;
-        if (allowed) begin
-          taken_twice = taken_twice | (taken_once & take[stream]);
-          taken_once  = taken_once | take[stream];
-        end
-      end
-    end
-  end
+  // ------------------------------------------------------------------------
+  // arbitration, rotating priority
+  // ------------------------------------------------------------------------
 
-  assign grant = grant_by_rotation[rotate];
+  // The priority order of each cycle is registered one cycle ahead: bit
+  // other of ahead[s] is set when stream other comes before stream s.
+  logic [1:0] rotate;
+  logic [1:0] rotate_next;
+  logic [3:0] ahead   [STREAMS];
+  logic [3:0] blocked;
+  logic [3:0] granted;
+
+  assign rotate_next = rotate + 2'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       rotate <= 2'd0;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int other = 0; other < STREAMS; other++) begin
+          ahead[s][other] <= other < s;
+        end
+      end
     end else begin
-      rotate <= rotate + 2'd1;
-    end
-  end
-
-  // With two free extractors the lower-numbered taker gets extractor 0.
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int q = 0; q < QUARTERS; q++) begin
-        take_index[s][q] = busy[2*q];
-        for (int lower = 0; lower < STREAMS; lower++) begin
-          if (lower < s && two_free[q] && grant[lower] && take[lower][q]) begin
-            take_index[s][q] = 1'b1;
-          end
+      rotate <= rotate_next;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int other = 0; other < STREAMS; other++) begin
+          ahead[s][other] <= 2'(other - rotate_next) < 2'(s - rotate_next);
         end
       end
     end
   end
 
-  // take at the first command in a partition, give back after the last
-  logic [3:0] own_valid_next [STREAMS];
-  logic [3:0] own_index_next [STREAMS];
+  // A stream issues when no stream before it that issues conflicts with it.
+  // Each pass settles one more place of the order, so three passes settle
+  // all four.
+  always_comb begin
+    granted = contender;
+    blocked = 4'b0000;
+    for (int pass = 0; pass < STREAMS - 1; pass++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        blocked[s] = (ahead[s] & conflict[s] & granted) != 4'b0000;
+      end
+      granted = contender & ~blocked;
+    end
+  end
+
+  assign grant = granted;
+
+  // ------------------------------------------------------------------------
+  // extractor ownership
+  // ------------------------------------------------------------------------
+
+  // Ownership after an issued slot is prepared from registered state, so
+  // that the grant only selects it: take at the first command in a
+  // partition, give back after the last.
+  logic [3:0] own_after       [STREAMS];
+  logic [3:0] index_after     [STREAMS];
+  logic [7:0] occupied_after  [STREAMS];
+  logic [7:0] occupied_now    [STREAMS];
+  logic [1:0] final_partition [STREAMS];
   logic [7:0] busy_next;
+  logic [3:0] take_index;
 
   always_comb begin
+    for (int q = 0; q < QUARTERS; q++) begin
+      take_index[q] = busy[2*q];
+    end
     for (int s = 0; s < STREAMS; s++) begin
-      own_valid_next[s] = own_valid[s];
-      own_index_next[s] = own_index[s];
-      if (grant[s]) begin
-        own_valid_next[s] = own_valid[s] | take[s];
-        own_index_next[s] = (own_index[s] & ~take[s]) | (take_index[s] & take[s]);
-        if (slot_split[s]) begin
-          own_valid_next[s][slot_partition[s]] = 1'b0;
-        end
-        if (slot_last[s]) begin
-          own_valid_next[s][slot_read[s] ? slot_read_partition[s] : slot_partition[s]] = slot_keep[s];
-        end
+      final_partition[s] = slot_read[s] ? slot_read_partition[s] : slot_partition[s];
+      own_after[s]       = own_valid[s] | take[s];
+      index_after[s]     = (own_index[s] & ~take[s]) | (take_index & take[s]);
+      if (slot_split[s]) begin
+        own_after[s][slot_partition[s]] = 1'b0;
+      end
+      if (slot_last[s]) begin
+        own_after[s][final_partition[s]] = slot_keep[s];
+      end
+      for (int q = 0; q < QUARTERS; q++) begin
+        occupied_after[s][2*q]   = own_after[s][q] && !index_after[s][q];
+        occupied_after[s][2*q+1] = own_after[s][q] && index_after[s][q];
+        occupied_now[s][2*q]     = own_valid[s][q] && !own_index[s][q];
+        occupied_now[s][2*q+1]   = own_valid[s][q] && own_index[s][q];
       end
     end
   end
@@ -240,16 +267,12 @@ module segment_issue (
   always_comb begin
     busy_next = 8'd0;
     for (int s = 0; s < STREAMS; s++) begin
-      for (int q = 0; q < QUARTERS; q++) begin
-        if (own_valid_next[s][q]) begin
-          busy_next[2*q + own_index_next[s][q]] = 1'b1;
-        end
-      end
+      busy_next = busy_next | (grant[s] ? occupied_after[s] : occupied_now[s]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       busy <= 8'd0;
       for (int s = 0; s < STREAMS; s++) begin
         own_valid[s] <= 4'b0000;
@@ -258,8 +281,10 @@ module segment_issue (
     end else begin
       busy <= busy_next;
       for (int s = 0; s < STREAMS; s++) begin
-        own_valid[s] <= own_valid_next[s];
-        own_index[s] <= own_index_next[s];
+        if (grant[s]) begin
+          own_valid[s] <= own_after[s];
+          own_index[s] <= index_after[s];
+        end
       end
     end
   end
@@ -285,7 +310,7 @@ module segment_issue (
   logic [2:0]  issue_phase     [STREAMS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       issue_valid <= 4'b0000;
     end else begin
       issue_valid <= grant;
@@ -307,8 +332,8 @@ module segment_issue (
       issue_phase[s]       <= slot_phase[s];
       issue_bank[3*s +: 3] <= slot_bank[s];
       issue_west_index[s]  <= own_valid[s][slot_partition[s]] ? own_index[s][slot_partition[s]]
-                                                              : take_index[s][slot_partition[s]];
-      issue_east_index[s]  <= take_index[s][slot_partition[s] + 2'd1];
+                                                              : take_index[slot_partition[s]];
+      issue_east_index[s]  <= take_index[slot_partition[s] + 2'd1];
     end
   end
 
@@ -356,7 +381,7 @@ module segment_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       cmd_read <= '0;
       cmd_emit <= '0;
     end else begin
@@ -384,7 +409,7 @@ module segment_issue (
     .RESET  (1'b1)
   ) u_landing (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_pipe_n),
     .d     ({issue_valid, issue_valid & issue_header}),
     .q     ({land_valid, land_header})
   );
@@ -395,7 +420,7 @@ module segment_issue (
     .RESET  (1'b1)
   ) u_done_valid (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_pipe_n),
     .d     (issue_valid & issue_last),
     .q     (done_valid)
   );
@@ -406,7 +431,7 @@ module segment_issue (
     .RESET  (1'b0)
   ) u_done_bank (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_pipe_n),
     .d     (issue_bank),
     .q     (done_bank)
   );

@@ -59,11 +59,16 @@ module station (
 );
 
   // ------------------------------------------------------------------------
-  // partition reset
+  // local and partition resets
   // ------------------------------------------------------------------------
 
+  // The core reset is registered once for the station and once more for the
+  // partition, which registers it again at its pin.
+  logic reset_pipe_n;
+
   always_ff @(posedge clk) begin
-    quarter_rst_n <= rst_n;
+    reset_pipe_n  <= rst_n;
+    quarter_rst_n <= reset_pipe_n;
   end
 
   // ------------------------------------------------------------------------
@@ -86,7 +91,7 @@ module station (
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       pix_row_start   <= 1'b0;
       pix_frame_start <= 1'b0;
       win_op          <= 2'd0;
@@ -118,7 +123,7 @@ module station (
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_pipe_n) begin
       capture_valid <= 2'b00;
     end else begin
       capture_valid <= rd_valid;

@@ -5,6 +5,7 @@
 module stream_sequencer (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
 
   // line task from the scheduler
   input  logic                            task_valid,
@@ -17,7 +18,7 @@ module stream_sequencer (
   input  logic [12:0]                     task_c0,
   input  logic [12:0]                     task_c1,
 
-  // packetizer
+  // packetizer, pause registered by the issue unit
   input  logic                            pause,
   input  logic                            sent,
 
@@ -69,6 +70,7 @@ module stream_sequencer (
   logic [12:0] next_c0;
   logic [10:0] next_span;
   logic [8:0]  next_need;
+  logic [8:0]  next_beats;
 
   // active task
   logic [2:0]  active_bank;
@@ -79,6 +81,7 @@ module stream_sequencer (
   logic [12:0] active_c0;
   logic [10:0] active_span;
   logic [8:0]  active_need;
+  logic [8:0]  active_beats;
   logic [7:0]  active_last_mask;
   logic        active_last_reads;
 
@@ -99,6 +102,7 @@ module stream_sequencer (
   logic        start_next;
   logic [12:0] fetch_span;
   logic [12:0] fetch_need;
+  logic [12:0] fetch_beats;
 
   // The next-task register refills only when empty, a cycle after its task
   // starts, so that the grant does not reach the enables of the intake.
@@ -106,9 +110,11 @@ module stream_sequencer (
   assign start_next = next_valid && (!slot_valid || (grant && slot_last));
   assign load_next  = fetch_valid && !next_valid;
 
-  // N + 1 places, (span >> 3) + 2, in one sum to keep the depth low
-  assign fetch_span = fetch_c1 - fetch_c0;
-  assign fetch_need = (fetch_c1 - fetch_c0 + 13'd16) >> 3;
+  // N + 1 places, (span >> 3) + 2, and N data beats, each in one sum to keep
+  // the depth low
+  assign fetch_span  = fetch_c1 - fetch_c0;
+  assign fetch_need  = (fetch_c1 - fetch_c0 + 13'd16) >> 3;
+  assign fetch_beats = (fetch_c1 - fetch_c0 + 13'd8) >> 3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,6 +158,7 @@ module stream_sequencer (
       next_c0    <= fetch_c0;
       next_span  <= fetch_span[10:0];
       next_need  <= fetch_need[8:0];
+      next_beats <= fetch_beats[8:0];
     end
   end
 
@@ -159,23 +166,32 @@ module stream_sequencer (
   // active task
   // ------------------------------------------------------------------------
 
+  // The grant reaches the task and slot registers only through the enables
+  // of their clock gates.
   logic [3:0] last_lane_sum;
+  logic       active_clk;
 
   assign last_lane_sum = {1'b0, next_c0[2:0]} + {1'b0, next_span[2:0]};
 
-  always_ff @(posedge clk) begin
-    if (start_next) begin
-      active_bank       <= next_bank;
-      active_frame      <= next_frame;
-      active_row        <= next_row;
-      active_roi        <= next_roi;
-      active_line       <= next_line;
-      active_c0         <= next_c0;
-      active_span       <= next_span;
-      active_need       <= next_need;
-      active_last_mask  <= 8'hFF >> (3'd7 - next_span[2:0]);
-      active_last_reads <= last_lane_sum[3];
-    end
+  clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (start_next),
+    .test_mode (test_mode),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_bank       <= next_bank;
+    active_frame      <= next_frame;
+    active_row        <= next_row;
+    active_roi        <= next_roi;
+    active_line       <= next_line;
+    active_c0         <= next_c0;
+    active_span       <= next_span;
+    active_need       <= next_need;
+    active_beats      <= next_beats;
+    active_last_mask  <= 8'hFF >> (3'd7 - next_span[2:0]);
+    active_last_reads <= last_lane_sum[3];
   end
 
   assign slot_bank  = active_bank;
@@ -221,6 +237,10 @@ module stream_sequencer (
   // slot register
   // ------------------------------------------------------------------------
 
+  logic slot_load;
+  logic slot_start;
+  logic slot_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
@@ -231,9 +251,22 @@ module stream_sequencer (
     end
   end
 
+  // The register takes the next task's slot -1 after an empty slot or the
+  // last slot, and the following slot otherwise, so only its load waits for
+  // the grant. A last slot without a next task loads values that no one uses.
+  assign slot_load  = grant || (next_valid && !slot_valid);
+  assign slot_start = !slot_valid || slot_last;
+
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_load),
+    .test_mode (test_mode),
+    .gated_clk (slot_clk)
+  );
+
   // slot -1 of the next task reads its first source beat
-  always_ff @(posedge clk) begin
-    if (start_next) begin
+  always_ff @(posedge slot_clk) begin
+    if (slot_start) begin
       slot_header         <= 1'b1;
       slot_last           <= 1'b0;
       slot_held           <= next_c0[12:3];
@@ -250,7 +283,7 @@ module stream_sequencer (
       slot_beat           <= next_c0[10:3];
       slot_west_mask      <= 8'h00;
       slot_east_mask      <= 8'h00;
-    end else if (grant) begin
+    end else begin
       slot_header         <= 1'b0;
       slot_last           <= follow_last;
       slot_held           <= follow_held;
@@ -274,26 +307,40 @@ module stream_sequencer (
   // admission
   // ------------------------------------------------------------------------
 
-  logic [8:0] places_after;
+  logic [8:0] places_plus;
+  logic [8:0] places_left;
+  logic [8:0] places_left_plus;
+  logic [8:0] places_kept;
+  logic [8:0] places_taken;
   logic       admit_next;
   logic       admit_active;
+  logic       admit_kept;
+  logic       admit_taken;
   logic [1:0] final_partition;
 
-  assign places_after = places_free + {8'd0, sent};
-  assign admit_next   = places_after >= next_need;
-  assign admit_active = places_after >= active_need;
+  // The returned place comes late from the packetizer, so every sum and
+  // comparison is made for both of its values and sent only selects. A
+  // returned place counts as one more, so a task of N + 1 places is then
+  // admitted with N free.
+  assign places_plus      = places_free + 9'd1;
+  assign places_left      = places_free - active_need;
+  assign places_left_plus = places_free - active_beats;
+  assign admit_next       = sent ? places_free >= next_beats : places_free >= next_need;
+  assign admit_active     = sent ? places_free >= active_beats : places_free >= active_need;
+
+  // next values without and with an issued slot, so that the grant only selects
+  assign places_kept  = sent ? places_plus : places_free;
+  assign places_taken = slot_header ? (sent ? places_left_plus : places_left) : places_kept;
+  assign admit_kept   = (next_valid && !slot_valid) ? admit_next : admit_active;
+  assign admit_taken  = (next_valid && slot_last) ? admit_next : admit_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       places_free <= 9'(STREAM_PLACES);
       admit       <= 1'b0;
     end else begin
-      if (grant && slot_header) begin
-        places_free <= places_after - active_need;
-      end else begin
-        places_free <= places_after;
-      end
-      admit <= start_next ? admit_next : admit_active;
+      places_free <= grant ? places_taken : places_kept;
+      admit       <= grant ? admit_taken : admit_kept;
     end
   end
 
@@ -308,6 +355,8 @@ module stream_sequencer (
   // header FIFO write
   // ------------------------------------------------------------------------
 
+  logic header_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_push <= 1'b0;
@@ -316,10 +365,15 @@ module stream_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant && slot_header) begin
-      header_fields <= {active_frame, active_row, active_roi, active_line, active_c0, {1'b0, active_span} + 12'd1};
-    end
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (grant && slot_header),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_fields <= {active_frame, active_row, active_roi, active_line, active_c0, {1'b0, active_span} + 12'd1};
   end
 
 endmodule

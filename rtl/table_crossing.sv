@@ -36,11 +36,18 @@ module table_crossing (
     .data_out (commit_ack_p)
   );
 
+  // local core reset, registered once so that no reset net spans the die
+  logic core_reset_pipe_n;
+
+  always_ff @(posedge clk) begin
+    core_reset_pipe_n <= crst_n;
+  end
+
   // counters in Gray code
   // Each counter steps by at most one per clk cycle, so one Gray bit changes at a time and
   // the synchronised word is always a value that the counter held.
   always_ff @(posedge clk) begin
-    if (!crst_n) begin
+    if (!core_reset_pipe_n) begin
       gray_c <= '0;
     end else begin
       for (int k = 0; k < 5; k++) begin

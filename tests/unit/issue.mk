@@ -9,8 +9,8 @@ ASAP7_SEQ_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 
 # segment issue sources, the testbench after the package for its timescale
 ISSUE_TB   := $(ISSUE_ROOT)/tests/unit/segment_issue_tb.sv
-ISSUE_RTL  ?= $(addprefix $(ISSUE_ROOT)/rtl/, roi_pkg.sv haul_pipe.sv stream_sequencer.sv segment_issue.sv)
-ISSUE_SRC   = $(firstword $(ISSUE_RTL)) $(ISSUE_TB) $(wordlist 2,$(words $(ISSUE_RTL)),$(ISSUE_RTL))
+ISSUE_RTL  ?= $(addprefix $(ISSUE_ROOT)/rtl/, roi_pkg.sv clock_gate.sv haul_pipe.sv stream_sequencer.sv segment_issue.sv)
+ISSUE_SRC   = $(firstword $(ISSUE_RTL)) $(ISSUE_TB) $(wordlist 2,$(words $(ISSUE_RTL)),$(ISSUE_RTL)) $(ASAP7_SEQ_MODEL)
 ISSUE_PASS := '^PASS segment_issue_tb$$'
 
 # top sources, taken from the design description

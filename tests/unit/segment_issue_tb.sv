@@ -49,6 +49,7 @@ module segment_issue_tb;
   segment_issue dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (1'b0),
     .task_valid    (task_valid),
     .task_ready    (task_ready),
     .task_bank     (task_bank),
@@ -203,7 +204,7 @@ module segment_issue_tb;
       end
       for (int x = 0; x < 8; x++) begin
         if (cmd_read[x] || cmd_emit[x]) begin
-          check(pause_history[cmd_tag[2*x +: 2]][(cycle - 3) % HISTORY] == 0,
+          check(pause_history[cmd_tag[2*x +: 2]][(cycle - 4) % HISTORY] == 0,
                 $sformatf("stream %0d issued while paused", cmd_tag[2*x +: 2]));
         end
       end
@@ -369,6 +370,8 @@ module segment_issue_tb;
     clear_lists();
     @(negedge clk);
     rst_n = 1'b1;
+    // the unit registers its reset once more
+    @(negedge clk);
   endtask
 
   task automatic clear_statistics();
