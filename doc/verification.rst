@@ -79,6 +79,11 @@ reset has acted. Sections are those of the interface specification.
      - Every row start that the generator meant as legal is accepted by the
        model, so the generator itself keeps the rules.
      - 3.2
+   * - Packet spacing
+     - Where a run arms it, the next line of a row on a stream with
+       ``out_ready`` high starts in the cycle after the last beat of the
+       previous line (section 5).
+     - 5.2
    * - Watchdog
      - A run fails after 400,000 cycles, or after 60,000 cycles waiting for
        one step.
@@ -102,21 +107,32 @@ comparing the counters.
    * - ``+test=workload``
      - Four 2,048-pixel ROIs at columns 3, 2051, 4099 and 6143 on streams 0
        to 3, rows back to back, ``out_ready`` high. Prints
-       ``FIGURE pixels_per_cycle`` over a window of 16 lines.
+       ``FIGURE pixels_per_cycle`` over a window of 16 lines. Then packet
+       spacing on each stream in turn: four lines of a row in one
+       partition with the stream alone, and six lines in one partition
+       while the three other streams wait for its extractors on later rows.
      - 5.2, finding 1.6
    * - ``+test=overlap``
      - Overlapping ROIs on one and on several streams, every pixel phase,
        one-pixel ROIs, column 8191, ROIs across one and two partition
        boundaries, 2,048-pixel ROIs, a width clipped at column 8191, the
        highest ROI number, a disabled ROI and one with ``row_last`` below
-       ``row_first``.
-     - 4.1, 5.1, 5.2, findings 3.1, 3.2
+       ``row_first``. Sixteen ROIs, four streams on every partition, that
+       keep the extractors busier than a row period allows, so that every
+       stream receives beats from both extractors of every partition. Four
+       streams from the first beats of partition 0, so that two wait while
+       one extractor is held and the other becomes free.
+     - 4.1, 5.1, 5.2, 8, findings 3.1, 3.2
    * - ``+test=stall``
      - One stream held until all eight banks are taken while the others go
-       on, with ``row_hold`` rising and falling. Streams 0, 1 and 2 on
-       columns 0 to 2047 with streams 0 and 1 held, where stream 2 must
-       deliver every stored line.
-     - 3.3, 5.2, finding 2.1
+       on, with ``row_hold`` rising and falling. The counterexamples of the
+       Dongola-ROI protocol model: ROIs of columns 1,000 to 2,599 on
+       streams 0, 1 and 2 with streams 0 and 1 stopped from the start,
+       where stream 2 must deliver every stored line, ``row_hold`` must
+       rise and the stopped lines must then arrive intact, and the same
+       with 100-beat lines in partition 0 on the stopped streams. Each
+       stream in turn stopped with nine lines of three ROIs pending.
+     - 3.3, 5.2, finding 2.1, protocol model 6.1 and 6.2
    * - ``+test=frames``
      - ROIs that start late and end early, ten empty rows in a row, a frame
        start one cycle before row 0 with and without a commit in the
@@ -126,7 +142,8 @@ comparing the counters.
    * - ``+test=throttle``
      - One ``out_ready`` drop at each beat position of a 257-beat and of a
        9-beat line, random ``out_ready``, stalls of 600 and 700 cycles,
-       ready on alternate cycles.
+       ready on alternate cycles, and stalls of 40 cycles in every 63 on
+       2,048-pixel lines, so that a full skid stops at each of its entries.
      - 5.2, finding 1.2
    * - ``+test=errors``
      - Row starts while ``row_hold`` was high, 100 cycles after an accepted
@@ -139,7 +156,9 @@ comparing the counters.
      - A commit during a frame, a frame start right after a commit, a
        second commit before the frame start, writes refused while busy, a
        frame start during a commit, a commit held while stored rows use the
-       table that it replaces, and the register map.
+       table that it replaces, and the register map. Every unmapped word
+       below the table, the reserved word of every entry and words above
+       the table, read while ``COMMIT.busy`` is 1 and again while it is 0.
      - 4.2, 6.1, 6.2, 8, findings 2.2, 2.3, 3.4
    * - ``+test=core_reset``
      - A 16-cycle core reset in the middle of a row and of a packet, a row
@@ -161,8 +180,14 @@ comparing the counters.
    * - ``+test=reuse``
      - Banks reused by rows with complementary data, spaced and back to
        back, and a one-pixel ROI at column 8191 read as soon as its row is
-       stored.
-     - 3.3, findings 1.4, 1.9
+       stored. Window edges in reused banks: eight tables of 16 ROIs, each
+       ROI from the first beat of one 16-beat group of one partition, at
+       every group and every offset within a group, with start rows that
+       put odd and even ROI numbers at every rank of the start-row order
+       of both table copies. Each table is committed during the frame of
+       the one before, so that rows of the old table follow the build of
+       the new row 0 window list.
+     - 3.3, 4.2, findings 1.4, 1.9
    * - ``+test=random +seed=1``
      - Random tables, commits, frame starts, row gaps, protocol errors and
        ``out_ready`` patterns, one core reset and one APB reset during a
@@ -191,14 +216,22 @@ measuring window.
 ========
 
 Where the interface specification leaves the outcome open, the bench
-avoids the case. It issues no frame start between the first 10 cycles of a
-commit and the ``COMMIT.busy`` read of 0, none while a commit cut by an APB
+avoids the case or makes every outcome look the same. A frame start during
+a commit is issued only in the first 10 cycles after the ``COMMIT`` write,
+and only when no earlier pending table waits. Which table it activates is
+free, so the model requires every row stored in its frame to have the same
+lines under the old and the new table, and a run that needs the new table
+starts another frame after the ``COMMIT.busy`` read of 0. The bench issues
+no other frame start before that read, none while a commit cut by an APB
 reset may or may not have completed, and no row end inside a row already
-dropped for an early end. A frame start during a commit is only issued when
-no earlier pending table waits. The model drops a row start that comes
-within two cycles after any other row start and counts it in ``ERRGAP``, as
-the design review's finding 3.3 decided, although the interface
-specification does not state that rule.
+dropped for an early end.
+
+The packet spacing check measures a rule that the interface specification
+does not state: with ``out_ready`` held high, the lines of one row on one
+stream that lie in one partition follow each other without an idle cycle,
+unless another stream reads that row's bank in the same partition. It is
+armed only in the workload run, where the table keeps every other stream
+off that row.
 
 The rule that a 2,048-pixel line with ``out_ready`` held high takes 257
 consecutive cycles is measured and printed at the end of each run but not

@@ -12,11 +12,11 @@ package roi_model;
   localparam int ROW_BEATS   = 256;
   localparam int ROW_NUMBERS = 4096;
 
-  // A frame start at most this many cycles after the COMMIT write is taken
-  // as a frame start during the commit. A commit crosses a synchroniser,
-  // sorts and builds a window list, so it cannot finish this early. Later
-  // frame starts before COMMIT.busy reads 0 have no single outcome in the
-  // interface specification, and the testbench never issues them.
+  // The testbench issues a frame start during a commit only in the first
+  // COMMIT_EARLY_CYCLES cycles after the COMMIT write, and otherwise waits
+  // for the COMMIT.busy read of 0. Which table a frame start during a
+  // commit activates is free, so every row stored in its frame must have
+  // the same lines under the old and the new table.
   localparam int COMMIT_EARLY_CYCLES = 10;
 
   // Register map
@@ -206,8 +206,10 @@ package roi_model;
     longint     commit_cycle;
     longint     pending_cycle;
 
-    // Framing state
+    // Framing state, and the other table of a frame that started during a commit
     bit          in_reset;
+    bit          frame_free;
+    roi_table_t  frame_other_table;
     longint      release_cycle;
     int unsigned frame_number;
     int unsigned next_row;
@@ -224,6 +226,8 @@ package roi_model;
     int unsigned row_key;
     bit          row_invert;
     roi_table_t  row_table;
+    bit          row_free;
+    roi_table_t  row_other_table;
 
     // Counters
     int unsigned count_hold;
@@ -251,6 +255,10 @@ package roi_model;
       pending_table           = disabled_table();
       commit_table            = disabled_table();
       row_table               = disabled_table();
+      row_other_table         = disabled_table();
+      frame_other_table       = disabled_table();
+      frame_free              = 0;
+      row_free                = 0;
       pending_valid           = 0;
       pending_unknown         = 0;
       commit_running          = 0;
@@ -372,6 +380,7 @@ package roi_model;
       last_accepted_start = cycle - 1000;
       last_start          = cycle - 1000;
       frame_cycle         = cycle - 1000;
+      frame_free          = 0;
       count_hold          = 0;
       count_gap           = 0;
       count_end           = 0;
@@ -439,6 +448,8 @@ package roi_model;
           row_key             = key;
           row_invert          = invert;
           row_table           = active_table;
+          row_free            = frame_free;
+          row_other_table     = frame_other_table;
           rows_accepted++;
           if (cycle - frame_cycle == 1) begin
             frame_then_row++;
@@ -488,6 +499,8 @@ package roi_model;
         active_table  = pending_table;
         pending_valid = 0;
       end
+      frame_free        = commit_running;
+      frame_other_table = commit_table;
       frame_number  = (frame_number + 1) & 16'hFFFF;
       next_row      = 0;
       count_frames  = (count_frames + 1) & 16'hFFFF;
@@ -505,6 +518,10 @@ package roi_model;
       int          first_column;
       int          final_column;
       rows_stored++;
+      if (row_free && !same_lines(row_table, row_other_table, row_number)) begin
+        flag_stimulus($sformatf("row %0d stored in a frame that started during a commit, with lines that depend on the table",
+                                row_number));
+      end
       for (int roi = 0; roi < ROI_COUNT; roi++) begin
         if (roi_active(row_table[roi], row_number)) begin
           line         = (row_number - int'(row_table[roi].row_first)) % ROW_NUMBERS;
@@ -517,6 +534,20 @@ package roi_model;
           packets_expected++;
         end
       end
+    endfunction
+
+    function bit same_lines(roi_table_t first, roi_table_t second, int row);
+      for (int roi = 0; roi < ROI_COUNT; roi++) begin
+        if (roi_active(first[roi], row) != roi_active(second[roi], row)) begin
+          return 0;
+        end
+        if (roi_active(first[roi], row) &&
+            (first[roi].stream != second[roi].stream || first[roi].row_first != second[roi].row_first ||
+             first[roi].col_first != second[roi].col_first || last_column(first[roi]) != last_column(second[roi]))) begin
+          return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function int unsigned counter_value(bit [11:0] address);

@@ -25,6 +25,7 @@ module dongola_roi_tb;
   localparam int     ERROR_LIMIT       = 20;
   localparam int     QUIET_CYCLES      = 100;
   localparam int     WAIT_LIMIT        = 60000;
+  localparam int     EDGE_ROUNDS       = 8;
 
   typedef enum int {
     ROW_OBEY,
@@ -196,6 +197,12 @@ module dongola_roi_tb;
   bit           line_throttled [4]    = '{1'b0, 1'b0, 1'b0, 1'b0};
   int unsigned  full_lines            = 0;
   int unsigned  gapped_lines          = 0;
+  bit           spacing_armed [4]     = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit           packet_end_valid [4]  = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint       packet_end [4]        = '{0, 0, 0, 0};
+  int unsigned  packet_end_frame [4]  = '{0, 0, 0, 0};
+  int unsigned  packet_end_row [4]    = '{0, 0, 0, 0};
+  int unsigned  spacing_checks        = 0;
   logic [3:0]   valid_before          = '0;
   logic [3:0]   ready_before          = '0;
   logic [511:0] data_before           = '0;
@@ -371,8 +378,9 @@ module dongola_roi_tb;
     if (!in_reset && reset_seen_low) begin
       model.reset_release(cycle);
       for (int stream = 0; stream < 4; stream++) begin
-        beat_index[stream]   = 0;
-        stall_cycles[stream] = 0;
+        beat_index[stream]       = 0;
+        stall_cycles[stream]     = 0;
+        packet_end_valid[stream] = 1'b0;
       end
       core_started       = 1'b1;
       core_release_cycle = cycle;
@@ -507,6 +515,7 @@ module dongola_roi_tb;
     pixels_done += line_packet.pixels(index);
     beats_done[stream]++;
     if (index == 0) begin
+      check_spacing(stream, line_packet);
       line_start[stream]     = cycle;
       line_throttled[stream] = !out_ready[stream];
     end
@@ -523,11 +532,33 @@ module dongola_roi_tb;
       end
     end
     if (index == line_packet.data_beats) begin
+      packet_end_valid[stream] = 1'b1;
+      packet_end[stream]       = cycle;
+      packet_end_frame[stream] = line_packet.frame;
+      packet_end_row[stream]   = line_packet.row;
       void'(model.expected[stream].pop_front());
       beat_index[stream] = 0;
       packets_done[stream]++;
     end else begin
       beat_index[stream] = index + 1;
+    end
+  endfunction
+
+  // Armed only where the lines of a row on the stream lie in one partition
+  // and the table keeps every other stream off that row: with out_ready
+  // high, the next line then starts in the cycle after the last beat of the
+  // previous one.
+  function automatic void check_spacing(int stream, packet line_packet);
+    if (!spacing_armed[stream] || !packet_end_valid[stream] || line_throttled[stream]) begin
+      return;
+    end
+    if (packet_end_frame[stream] != line_packet.frame || packet_end_row[stream] != line_packet.row) begin
+      return;
+    end
+    spacing_checks++;
+    if (cycle != packet_end[stream] + 1) begin
+      fail($sformatf("stream %0d, %s: header %0d cycles after the last beat of the previous line of its row, expected 1",
+                     stream, line_packet.describe(), cycle - packet_end[stream]));
     end
   endfunction
 
@@ -1229,6 +1260,72 @@ module dongola_roi_tb;
     $display("FIGURE steady_end_ns %0d", longint'(real'(cycle) * period_ns));
     $display("INFO workload window %0d cycles, %0d pixels, longest row_hold %0d cycles",
              cycle - start_cycle, pixels_done - start_pixels, hold_high_longest);
+    wait_rows_done();
+    wait_drained();
+    test_spacing();
+  endtask
+
+  // Each row has four lines of one stream in one partition, so the stream
+  // works alone and keeps its extractor from one line to the next.
+  task automatic test_spacing();
+    roi_table_t  table_value;
+    int unsigned checks;
+    int          partition;
+    int          roi;
+    table_value = disabled_table();
+    for (int row = 0; row < 4; row++) begin
+      partition = (row + 1) % 4;
+      for (int line = 0; line < 4; line++) begin
+        roi              = 4 * row + line;
+        table_value[roi] = roi_entry(1, row, row, row, 2048 * partition + 480 * line + 8 * row + (roi % 8),
+                                     250 + 40 * line + 7 * row);
+      end
+    end
+    load_table(table_value);
+    checks = spacing_checks;
+    for (int stream = 0; stream < 4; stream++) begin
+      spacing_armed[stream] = 1'b1;
+    end
+    push_row(255, 1'b1);
+    push_rows(4);
+    wait_rows_done();
+    wait_drained();
+    for (int stream = 0; stream < 4; stream++) begin
+      spacing_armed[stream] = 1'b0;
+    end
+    $display("INFO spacing: %0d pairs of lines checked", spacing_checks - checks);
+    if (spacing_checks - checks != 12) begin
+      fail($sformatf("testbench: %0d of 12 pairs of back-to-back lines checked", spacing_checks - checks));
+    end
+
+    // The same with the three other streams waiting for the partition's
+    // extractors on later rows, which are in other banks
+    checks = spacing_checks;
+    for (int runner = 0; runner < 4; runner++) begin
+      partition   = (runner + 2) % 4;
+      table_value = disabled_table();
+      for (int line = 0; line < 6; line++) begin
+        table_value[line] = roi_entry(1, runner, 0, 0, 2048 * partition + 300 * line + (runner + line) % 8,
+                                      560 + 24 * line);
+      end
+      table_value[6] = roi_entry(1, (runner + 1) % 4, 1, 2, 2048 * partition, 2048);
+      table_value[7] = roi_entry(1, (runner + 2) % 4, 1, 2, 2048 * partition + 805, 400);
+      table_value[8] = roi_entry(1, (runner + 3) % 4, 1, 2, 2048 * partition + 1210, 300);
+      load_table(table_value);
+      spacing_armed[runner] = 1'b1;
+      repeat (2) begin
+        push_row(255, 1'b1);
+        push_rows(2);
+        wait_rows_done();
+        wait_drained();
+      end
+      spacing_armed[runner] = 1'b0;
+    end
+    $display("INFO spacing: %0d pairs of lines checked beside waiting streams", spacing_checks - checks);
+    if (spacing_checks - checks != 40) begin
+      fail($sformatf("testbench: %0d of 40 pairs of back-to-back lines checked beside waiting streams",
+                     spacing_checks - checks));
+    end
   endtask
 
   // ==========================================================================
@@ -1270,6 +1367,34 @@ module dongola_roi_tb;
     load_table(table_value);
     push_row(255, 1'b1);
     push_rows(5);
+    wait_rows_done();
+
+    // Four streams on each partition, more lines than the extractors can
+    // read in a row period, so that the streams fall behind by different
+    // amounts and take either extractor of every partition
+    table_value = disabled_table();
+    for (int roi = 0; roi < ROI_COUNT; roi++) begin
+      table_value[roi] = roi_entry(1, (roi + roi / 4) % 4, 0, 4095, 2048 * (roi / 4) + 97 * (roi % 4) + roi % 8,
+                                  600 + 131 * ((5 * roi) % 7));
+    end
+    load_table(table_value);
+    set_ready(3, READY_RANDOM, 20, 0);
+    push_row(255, 1'b1);
+    push_rows(9);
+    wait_rows_done();
+    wait_drained();
+
+    // Four streams from the first beats of partition 0, so that two of
+    // them wait while one extractor is held and the other becomes free
+    table_value    = disabled_table();
+    table_value[0] = roi_entry(1, 0, 0, 4095, 0, 2048);
+    table_value[1] = roi_entry(1, 1, 0, 4095, 8, 1200);
+    table_value[2] = roi_entry(1, 2, 0, 4095, 16, 320);
+    table_value[3] = roi_entry(1, 3, 0, 4095, 24, 320);
+    load_table(table_value);
+    all_ready_high();
+    push_row(255, 1'b1);
+    push_rows(5);
   endtask
 
   // ==========================================================================
@@ -1278,7 +1403,6 @@ module dongola_roi_tb;
 
   task automatic test_stall();
     roi_table_t table_value;
-    int         delivered;
 
     // One stream stalls until every bank is held
     table_value    = disabled_table();
@@ -1303,11 +1427,44 @@ module dongola_roi_tb;
     wait_rows_done();
     wait_drained();
 
-    // Streams 0 and 1 blocked, stream 2 shares their partition
+    // Counterexamples of the protocol model: streams 0 and 1 stopped from
+    // the start while rows arrive back to back, stream 2 on columns 1,000
+    // to 2,599
+    stopped_pair(1000, 1600);
+    stopped_pair(1000, 800);
+
+    // Each stream in turn stopped with lines of several ROIs pending
+    table_value = disabled_table();
+    for (int roi = 0; roi < 12; roi++) begin
+      table_value[roi] = roi_entry(1, roi % 4, 0, 4095, 683 * roi + 5 * (roi % 3), 1000 + 24 * roi);
+    end
+    load_table(table_value);
+    push_row(255, 1'b1);
+    wait_rows_done();
+    wait_drained();
+    for (int stream = 0; stream < 4; stream++) begin
+      set_ready(stream, READY_LOW, 0, 0);
+      push_rows(3);
+      wait_rows_done();
+      wait_cycles(600);
+      if (model.expected[stream].size() < 9) begin
+        fail($sformatf("testbench: stream %0d stopped with only %0d lines pending",
+                       stream, model.expected[stream].size()));
+      end
+      set_ready(stream, READY_HIGH, 0, 0);
+      wait_drained();
+    end
+  endtask
+
+  // One ROI each on streams 0 and 1 and one of columns 1,000 to 2,599 on
+  // stream 2, with streams 0 and 1 stopped until every bank is held
+  task automatic stopped_pair(int col_first, int width);
+    roi_table_t table_value;
+    int         delivered;
     table_value    = disabled_table();
-    table_value[0] = roi_entry(1, 0, 0, 4095, 0, 2048);
-    table_value[1] = roi_entry(1, 1, 0, 4095, 0, 2048);
-    table_value[2] = roi_entry(1, 2, 0, 4095, 0, 2048);
+    table_value[0] = roi_entry(1, 0, 0, 4095, col_first, width);
+    table_value[1] = roi_entry(1, 1, 0, 4095, col_first, width);
+    table_value[2] = roi_entry(1, 2, 0, 4095, 1000, 1600);
     load_table(table_value);
     set_ready(0, READY_LOW, 0, 0);
     set_ready(1, READY_LOW, 0, 0);
@@ -1315,15 +1472,17 @@ module dongola_roi_tb;
     push_row(255, 1'b1);
     push_rows(11);
     wait_hold_run(800);
-    wait_stream_empty(2, 3000, "while streams 0 and 1 are blocked");
-    $display("INFO banks: stream 2 delivered %0d lines while streams 0 and 1 were blocked",
-             packets_done[2] - delivered);
+    wait_stream_empty(2, 3000, "while streams 0 and 1 are stopped");
+    $display("INFO stopped: stream 2 delivered %0d lines while streams 0 and 1 with %0d-pixel lines were stopped",
+             packets_done[2] - delivered, width);
     if (packets_done[2] - delivered < 8) begin
-      fail($sformatf("stream 2 delivered only %0d lines while streams 0 and 1 were blocked",
+      fail($sformatf("stream 2 delivered only %0d lines while streams 0 and 1 were stopped",
                      packets_done[2] - delivered));
     end
     set_ready(0, READY_HIGH, 0, 0);
     set_ready(1, READY_HIGH, 0, 0);
+    wait_rows_done();
+    wait_drained();
   endtask
 
   // ==========================================================================
@@ -1427,6 +1586,19 @@ module dongola_roi_tb;
     set_ready(0, READY_STALLS, 600, 400);
     set_ready(1, READY_RANDOM, 90, 0);
     push_rows(4);
+    wait_rows_done();
+    wait_drained();
+
+    // Stalls of 40 cycles every 63 on full-width lines, so that a full skid
+    // stops with its read pointer at each of its entries
+    table_value = disabled_table();
+    for (int stream = 0; stream < 4; stream++) begin
+      table_value[stream] = roi_entry(1, stream, 0, 4095, 2048 * stream + stream, 2048);
+      set_ready(stream, READY_STALLS, 40, 23);
+    end
+    load_table(table_value);
+    push_row(255, 1'b1);
+    push_rows(3);
   endtask
 
   // ==========================================================================
@@ -1518,8 +1690,10 @@ module dongola_roi_tb;
     tables[2][3] = roi_entry(1, 3, 0, 4095, 7000, 10);
     tables[3][0] = roi_entry(1, 1, 0, 4095, 500, 600);
     tables[3][3] = roi_entry(1, 3, 0, 4095, 100, 8);
-    tables[4][5] = roi_entry(1, 2, 0, 4095, 6000, 700);
-    tables[4][6] = roi_entry(1, 0, 1, 4095, 1, 1);
+    tables[4][0] = tables[3][0];
+    tables[4][3] = tables[3][3];
+    tables[4][5] = roi_entry(1, 2, 3, 4095, 6000, 700);
+    tables[4][6] = roi_entry(1, 0, 3, 4095, 1, 1);
     tables[5][7] = roi_entry(1, 3, 0, 4095, 5000, 17);
     tables[5][8] = roi_entry(1, 2, 0, 4095, 2047, 3);
     tables[6][9] = roi_entry(1, 1, 0, 4095, 8000, 192);
@@ -1546,7 +1720,8 @@ module dongola_roi_tb;
     push_rows(1);
     wait_rows_done();
 
-    // Frame start during a commit keeps the old table
+    // Frame start during a commit. Which table it activates is free, so the
+    // two tables differ only from row 3 on, and its frame ends at row 2.
     stage_table(tables[4]);
     commit_start();
     frame_request = 1'b1;
@@ -1563,7 +1738,8 @@ module dongola_roi_tb;
     push_rows(1);
     wait_rows_done();
 
-    // A commit waits while stored rows use the table it replaces
+    // A commit waits while stored rows use the table it replaces, which
+    // holds ROI 5 from row 3 on
     set_ready(2, READY_LOW, 0, 0);
     push_rows(5);
     wait_rows_done();
@@ -1586,6 +1762,13 @@ module dongola_roi_tb;
       fail("COMMIT.busy reads 0 while stored rows still use the table that the commit replaces");
     end
     apb_read_now(ADDRESS_TABLE + 12'h044, data, completed);
+
+    // Unmapped and reserved words while busy; busy read 1 after them
+    read_unmapped();
+    apb_read_now(ADDRESS_COMMIT, data, completed);
+    if (data[0] !== 1'b1) begin
+      fail("testbench: COMMIT.busy fell during the reads of unmapped words");
+    end
     set_ready(2, READY_HIGH, 0, 0);
     wait_commit_done();
     push_row(255, 1'b1);
@@ -1593,7 +1776,7 @@ module dongola_roi_tb;
     wait_rows_done();
 
     // Register map
-    apb_align();
+    read_unmapped();
     apb_read_now(ADDRESS_ID, data, completed);
     apb_read_now(ADDRESS_CONFIG, data, completed);
     apb_read_now(12'h00C, data, completed);
@@ -1622,6 +1805,29 @@ module dongola_roi_tb;
     apb_write_now(ADDRESS_COMMIT, 32'h0);
     apb_read_now(ADDRESS_COMMIT, data, completed);
     apb_read_now(ADDRESS_ID, data, completed);
+  endtask
+
+  // Every unmapped word below the table, the reserved word of every entry
+  // and words above the table
+  task automatic read_unmapped();
+    bit [31:0] data;
+    bit        completed;
+    apb_align();
+    apb_read_now(12'h00C, data, completed);
+    apb_read_now(12'h00E, data, completed);
+    for (int word = 12'h024; word < ADDRESS_TABLE; word += 4) begin
+      apb_read_now(12'(word), data, completed);
+    end
+    for (int roi = 0; roi < ROI_COUNT; roi++) begin
+      apb_read_now(ADDRESS_TABLE + 12'(16 * roi + 12), data, completed);
+    end
+    for (int word = 0; word < 16; word++) begin
+      apb_read_now(ADDRESS_TABLE + 12'(16 * ROI_COUNT + 4 * word), data, completed);
+    end
+    apb_read_now(12'h3FC, data, completed);
+    apb_read_now(12'h400, data, completed);
+    apb_read_now(12'h808, data, completed);
+    apb_read_now(12'hFFC, data, completed);
   endtask
 
   // ==========================================================================
@@ -1886,15 +2092,74 @@ module dongola_roi_tb;
     for (int row = 0; row < 8; row++) begin
       push_keyed_row(32'h8000 + row / 2, 1'(row % 2), 0);
     end
+    wait_rows_done();
+
+    // Window edges in reused banks. The next table is committed during the
+    // frame, so that rows of the old table follow the build of the new row 0
+    // window list.
+    load_table(edge_table(0));
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      push_row(255, 1'b1);
+      push_rows((round < 4) ? 17 : 9);
+      if (round < EDGE_ROUNDS - 1) begin
+        stage_table(edge_table(round + 1));
+        wait_queue_below(4);
+        commit_start();
+        wait_commit_done();
+        if (row_queue.size() < 2) begin
+          fail("testbench: fewer than two rows of the old table after a commit in the frame");
+        end
+      end
+      wait_rows_done();
+    end
   endtask
+
+  // Sixteen ROIs, four per partition, each from the first beat of one
+  // 16-beat group. Rounds 0 to 3 start every group at its beat 0 and end it
+  // at beat 15; rounds 4 to 7 start group g at every offset within it and
+  // end in group g + 1. Start rows are a permutation of the ROI numbers, so
+  // every rank of the start-row order holds an odd and an even ROI number
+  // in each table copy.
+  function automatic roi_table_t edge_table(int round);
+    roi_table_t table_value;
+    int         multipliers [EDGE_ROUNDS];
+    int         partition;
+    int         group;
+    int         first_beat;
+    int         last_beat;
+    int         first_column;
+    int         final_column;
+    int         first_row;
+    multipliers = '{5, 11, 3, 13, 7, 9, 15, 5};
+    table_value = disabled_table();
+    for (int roi = 0; roi < ROI_COUNT; roi++) begin
+      partition  = roi % 4;
+      group      = 4 * (roi / 4) + round % 4;
+      first_beat = 16 * group;
+      last_beat  = 16 * group + 15;
+      first_row  = (multipliers[round] * roi + round / 2) % 16;
+      if (round >= 4) begin
+        first_beat = first_beat + (7 * group + 3 * partition) % 16;
+        first_row  = first_row / 2;
+        if (group < 15) begin
+          last_beat = 16 * (group + 1) + (5 * group + partition) % 16;
+        end
+      end
+      first_column    = 2048 * partition + 8 * first_beat + (roi + round) % 8;
+      final_column    = 2048 * partition + 8 * last_beat + 7;
+      table_value[roi] = roi_entry(1, (roi + roi / 4 + round) % 4, first_row, first_row + (roi + round) % 3,
+                                   first_column, final_column - first_column + 1);
+    end
+    return table_value;
+  endfunction
 
   // ==========================================================================
   // Run 12: seeded random mix
   // ==========================================================================
 
-  task automatic random_rows(int count);
+  task automatic random_rows(int count, bit frame_first);
     int choice;
-    if (random_range(0, 9) < 7) begin
+    if (random_range(0, 9) < 7 || frame_first) begin
       push_row(255, 1'b1);
     end
     repeat (count) begin
@@ -1922,12 +2187,14 @@ module dongola_roi_tb;
     bit         completed;
     int         reset_round;
     int         apb_reset_round;
+    bit         frame_in_commit;
     reset_round     = random_range(1, 4);
     apb_reset_round = random_range(1, 4);
     for (int round = 0; round < 6; round++) begin
       table_value = random_table(random_range(1, 8));
       stage_table(table_value);
       commit_start();
+      frame_in_commit = 1'b0;
       if (round == apb_reset_round) begin
         repeat (random_range(0, 15)) begin
           @(posedge pclk);
@@ -1938,18 +2205,21 @@ module dongola_roi_tb;
         stage_table(table_value);
         commit_start();
       end else if (random_range(0, 3) == 0) begin
-        frame_request = 1'b1;
+        frame_request   = 1'b1;
+        frame_in_commit = 1'b1;
       end
       wait_commit_done();
       random_ready();
-      random_rows(random_range(3, 7));
+
+      // A frame that started during the commit may use either table
+      random_rows(random_range(3, 7), frame_in_commit);
       if (round == reset_round) begin
         wait_queue_below(2);
         wait_cycles(random_range(0, 255));
         core_reset_pulse(CORE_RESET_CYCLES);
         commit_start();
         wait_commit_done();
-        random_rows(2);
+        random_rows(2, 1'b0);
       end
       wait_rows_done();
       if (random_range(0, 1) == 0) begin
