@@ -140,7 +140,7 @@ foreach inst $macros {
         [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
 }
 foreach blockage [$block getBlockages] {
-    lappend keep_outs blockage [box [$blockage getBBox]]
+    lappend keep_outs blockage [box $blockage]
 }
 set intruders 0
 foreach inst [$block getInsts] {

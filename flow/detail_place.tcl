@@ -5,14 +5,17 @@
 source flow/platform.tcl
 open_stage $build/scan_stitch.odb
 
-# Lockup latches and new tie-offs join the supply nets.
-global_connect
-
 # The stitched scan nets are new, and some cross the die, so they get their
 # buffers before the cells are legalized.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Lockup latches and the new buffers join the supply nets.
+global_connect
+
+# A repair buffer on a net that crosses a hardened block lies far from any
+# row, so cells may move up to 200 um to a legal site.
+detailed_placement -max_displacement {200 150}
 optimize_mirroring
 check_placement -verbose
 

@@ -129,6 +129,18 @@ proc check_constrained {} {
             lappend untimed $name
         }
     }
+
+    # A port that reaches nothing, or that a tie cell drives, has no path to
+    # time at all.
+    set untimed [lmap name $untimed {
+        set port [get_ports $name]
+        if {$port in [all_inputs]} {
+            report_checks -from $port -unconstrained -format end -group_path_count 1 > $file
+        } else {
+            report_checks -to $port -unconstrained -format end -group_path_count 1 > $file
+        }
+        expr {[string match "*No paths found*" [read_file $file]] ? [continue] : $name}
+    }]
     if {[llength $untimed]} {
         error "[llength $untimed] ports untimed, first [lrange $untimed 0 4]"
     }

@@ -29,8 +29,7 @@ proc port_net {name} {
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {[llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        set gate [$driver getInst]
+        set gate [[$net getFirstOutput] getInst]
         if {![string match ICG* [[$gate getMaster] getName]]} {
             error "clock of [$inst getName] comes from [$gate getName]"
         }
@@ -39,19 +38,20 @@ proc clock_port {inst} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Flops in serpentine order: bands 2 um high, each band walked in the
-# opposite direction to the one before.
-proc serpentine {flops upward} {
+# Flops in serpentine order along one axis: bands 2 um wide across it, each
+# band walked the other way from the one before. Along x for a chain that
+# climbs a column, along y for one that runs along a row.
+proc serpentine {flops axis forward} {
     set band [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set keyed {}
     foreach inst $flops {
         lassign [centre $inst] x y
-        set row [expr {$y / $band}]
-        if {!$upward} {
-            set row [expr {-$row}]
+        if {$axis eq "x"} {
+            lassign [list $y $x] x y
         }
-        set x [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $x $inst]
+        set step [expr {$forward ? $y / $band : -$y / $band}]
+        set across [expr {$step % 2 ? -$x : $x}]
+        lappend keyed [list $step $across $inst]
     }
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
@@ -76,32 +76,30 @@ proc add_lockup {name net clock location} {
 # parts of the chains
 # ==========================================================================
 
-# scan flops of this level, west to east
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list [lindex [centre $inst] 0] $inst]
+        lappend flops $inst
     }
 }
-set flops [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}]
 
-# Chains of hardened blocks, as their own builds counted them. Block chain
-# j of the b-th block joins chain (b * per_block + j) / per_chain, so each
-# chain takes whole block chains from one block.
+# Chains of hardened blocks, as their own builds counted them, each with
+# the place of its scan pins. Block chains j and j+1 of a block go to one
+# chain of this level.
 set segments {}
 foreach {master chain_count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
     set block_lengths [gets $file]
     close $file
-    set instances [lsort -dictionary [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]}
-    }]]
-    foreach name $instances {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
         for {set j 0} {$j < $chain_count} {incr j} {
-            lappend segments [list $name $j [lindex $block_lengths $j]]
+            set pin [[$inst findITerm "scan_in\[$j\]"] getBBox]
+            lappend segments [list [$inst getName] $j [lindex $block_lengths $j] [$pin xMin]]
         }
     }
 }
+set segments [lsort -dictionary -index 0 $segments]
 set per_chain [expr {max(1, [llength $segments] / $scan_chains)}]
 
 set total [llength $flops]
@@ -111,18 +109,30 @@ foreach segment $segments {
 set target [expr {double($total) / $scan_chains}]
 
 # ==========================================================================
-# chains
+# order of each chain
 # ==========================================================================
 
-# Chain k takes its block chains, then as many of this level's flops, in
-# west-to-east order, as bring it to the mean length.
+# The level's flops are cut into one slice per chain, with counts that
+# bring every chain to the mean length. In columns, the slices run west to
+# east and each chain climbs the west half of its slice and comes down the
+# east half, so it starts and ends at the south edge. In rows, for a level
+# whose scan pins are on the west edge, the slices run south to north and
+# each chain runs east along the south half of its slice and back along the
+# north half, taking its block chains where it passes under their pins.
+if {$chain_shape eq "columns"} {
+    set flops [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
+} else {
+    set flops [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 1] $inst}]]
+}
+set flops [lmap item $flops {lindex $item 1}]
+
+set orders   {}
 set taken    0
 set assigned 0
-set lengths  {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set own_segments [lrange $segments [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set own [lrange $segments [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set segment_length 0
-    foreach segment $own_segments {
+    foreach segment $own {
         incr segment_length [lindex $segment 2]
     }
     if {$chain == $scan_chains - 1} {
@@ -134,65 +144,85 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr assigned [expr {$count + $segment_length}]
     set slice [lrange $flops $taken [expr {$taken + $count - 1}]]
     incr taken $count
+    set half [expr {[llength $slice] / 2}]
 
-    # Flops of each clock in turn, pclk before clk; each climbs the west
-    # half of the slice and comes down the east half.
-    set by_clock {}
-    foreach inst $slice {
-        dict lappend by_clock [clock_port $inst] $inst
+    if {$chain_shape eq "columns"} {
+        set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] y 1] \
+            [serpentine [lrange $slice $half end] y 0]]
+    } else {
+        set outward [serpentine [lrange $slice 0 [expr {$half - 1}]] x 1]
+        set back    [serpentine [lrange $slice $half end] x 0]
+        set order $outward
+        foreach inst $back {
+            while {[llength $own] && [lindex [centre $inst] 0] < [lindex $own 0 3]} {
+                lappend order [lindex $own 0]
+                set own [lrange $own 1 end]
+            }
+            lappend order $inst
+        }
+        set order [concat $order $own]
     }
-    set order {}
-    foreach clock [lsort -decreasing [dict keys $by_clock]] {
-        set part [dict get $by_clock $clock]
-        set half [expr {[llength $part] / 2}]
-        lappend order $clock [concat [serpentine [lrange $part 0 [expr {$half - 1}]] 1] \
-            [serpentine [lrange $part $half end] 0]]
-    }
+    lappend orders $order
+}
 
-    # scan_in, this level's flops, then the block chains
+# ==========================================================================
+# stitching
+# ==========================================================================
+
+# Each element is a flop or a block chain. A lockup latch goes wherever the
+# clock changes, and at the end of a chain that ends on a flop of this level.
+set lengths {}
+set latches 0
+set chain -1
+foreach order $orders {
+    incr chain
     set previous [port_net "scan_in\[$chain\]"]
     set previous_clock ""
-    set last_flop ""
+    set previous_place ""
     set length 0
-    foreach {clock part} $order {
+    foreach element $order {
+        if {[llength $element] == 1} {
+            set clock [clock_port $element]
+        } else {
+            set clock clk
+        }
         if {$previous_clock ne "" && $clock ne $previous_clock} {
-            set previous [add_lockup "scan_lockup_${chain}_$previous_clock" $previous $previous_clock [centre $last_flop]]
+            set previous [add_lockup "scan_lockup_${chain}_[incr latches]" $previous $previous_clock $previous_place]
         }
-        foreach inst $part {
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
+
+        if {[llength $element] == 1} {
+            [$element findITerm SI] connect $previous
+            set previous [[$element findITerm QN] getNet]
             if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                [$inst findITerm QN] connect $previous
+                set previous [odb::dbNet_create $block "[$element getName]_scan_q"]
+                [$element findITerm QN] connect $previous
             }
-            set last_flop $inst
+            set previous_clock $clock
+            set previous_place [centre $element]
             incr length
+        } else {
+            lassign $element name j segment_length
+            set inst [$block findInst $name]
+            set input [$inst findITerm "scan_in\[$j\]"]
+            $input disconnect
+            $input connect $previous
+            set output [$inst findITerm "scan_out\[$j\]"]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "${name}_scan_out_$j"]
+                $output connect $previous
+            }
+            set box [$output getBBox]
+            set previous_clock ""
+            set previous_place [list [$box xMin] [$box yMin]]
+            incr length $segment_length
         }
-        set previous_clock $clock
-    }
-    if {$previous_clock ne "" && $previous_clock ne "clk" && [llength $own_segments]} {
-        set previous [add_lockup "scan_lockup_${chain}_$previous_clock" $previous $previous_clock [centre $last_flop]]
-    }
-    foreach segment $own_segments {
-        lassign $segment name j segment_length
-        set inst [$block findInst $name]
-        set input [$inst findITerm "scan_in\[$j\]"]
-        $input disconnect
-        $input connect $previous
-        set output [$inst findITerm "scan_out\[$j\]"]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "${name}_scan_out_$j"]
-            $output connect $previous
-        }
-        incr length $segment_length
     }
 
-    # A chain that ends on a flop of this level leaves through a lockup
-    # latch at its scan_out pin, so that the next block's first flop holds
-    # it; a block chain already ends in one.
+    # A block chain already ends in its own lockup latch. A chain that ends
+    # on a flop of this level gets one at its scan_out pin.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    if {![llength $own_segments]} {
+    if {$previous_clock ne ""} {
         set pin  [$port getBBox]
         set core [$block getCoreArea]
         set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]

@@ -24,7 +24,8 @@ the partition is a hardened block there.
 =============
 
 The table gives the counts of the first synthesis of each level, and of the
-top's RTL as it stood when the top was placed.
+top's RTL as it stood when the top was placed (the partition's RTL did not
+change in between).
 
 .. table:: First synthesis
 
@@ -33,7 +34,7 @@ top's RTL as it stood when the top was placed.
    ====================  ========  ======  =======  ==========  ===========  ==========
    ``roi_quarter``       12,287    2,721   1,175    1,487       11           1,686.8
    ``dongola_roi``       89,655    27,384  7,075    12,005      162          13,510.0
-   ``dongola_roi``,      87,852    27,388  6,932    12,002      174          13,352.6
+   ``dongola_roi``,      77,531    25,023  5,503    10,784      134          11,919.0
    as placed
    ====================  ========  ======  =======  ==========  ===========  ==========
 
@@ -48,12 +49,14 @@ The partition is half the planned 24,000 cells, so its outline was derived
 again (Dongola-ROI floorplan, section 2) at 182.3 x 143.1 um in place of
 185 x 155 um.
 
-The top is 3.2 times the planned 14,000 cells and 3.1 times the locked limit
-of 28,000. Sign-off's size check allows 1.5 times the limit, buffers and ties
-aside, which is 42,000 cells, so it will fail on this RTL. The flops are the
-cause. The four packetizers hold 2,877 flops each (the 16-beat skid of 128-bit
-beats and the output stage), the two table copies 3,313, the crossbar's hauls
-2,736, the staging table 1,633 and the four stations 867 each. Each plain flop
+The top was 6.4 times the planned 14,000 cells at its first synthesis and
+5.5 times as placed, 2.8 times the locked limit of 28,000. Sign-off's size
+check allows 1.5 times the limit, buffers and ties aside, which is 42,000
+cells, so it will fail on this RTL. The flops are the cause. At the first
+synthesis the four packetizers held 2,877 flops each (the 16-beat skid of
+128-bit beats and the output stage), the two table copies 3,313, the
+crossbar's hauls 2,736, the staging table 1,633 and the four stations 867
+each. Each plain flop
 also costs an inverter, because ``DFFHQNx1``, the kit's plain flop below
 ``x4``, has only an inverted output.
 

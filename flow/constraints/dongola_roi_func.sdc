@@ -66,16 +66,6 @@ set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-# Scan data moves only in the shift mode, where both clocks run at 10 ns.
-# The hops between the west-edge scan pins and the quarters, which cross up
-# to 840 um of the die, are held here to that same ten-cycle window.
-set_multicycle_path 10 -setup -from [get_ports scan_in*]
-set_multicycle_path 9  -hold  -from [get_ports scan_in*]
-set_multicycle_path 10 -setup -to [get_pins {u_quarter*/scan_in*}]
-set_multicycle_path 9  -hold  -to [get_pins {u_quarter*/scan_in*}]
-set_multicycle_path 10 -setup -to [get_ports scan_out*]
-set_multicycle_path 9  -hold  -to [get_ports scan_out*]
-
 # ==========================================================================
 # pclk interface
 # ==========================================================================

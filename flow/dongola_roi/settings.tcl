@@ -20,7 +20,8 @@ set place_density      0.55
 # repair of its 10,539 failing endpoints had not ended a pass after 15 min.
 set setup_repair       {}
 
-# scan
+# scan, chains east along the band and back to the west-edge pins
+set chain_shape        rows
 set scan_chains        8
 
 # hardened blocks and their scan chains

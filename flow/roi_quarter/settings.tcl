@@ -17,7 +17,8 @@ set supply_pin_layer   M6
 set place_density      0.55
 set setup_repair       {-max_passes 4}
 
-# scan
+# scan, chains up the columns and back to the south-edge pins
+set chain_shape        columns
 set scan_chains        4
 
 # hardened blocks and their scan chains
