@@ -228,7 +228,7 @@ check-flow-fails: $(QUARTER)/detail_place.odb
 
 # Each run writes to a folder of its own.
 signoff-design:
-	signoff run signoff/dongola_roi.toml --only lock,design,bench --out build/signoff/dongola_roi.design
+	signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants --out build/signoff/dongola_roi.design -j $(THREADS)
 
 early-roi_quarter: $(QUARTER)/detail_place.odb
 	signoff run signoff/roi_quarter.toml --early $< --out build/signoff/roi_quarter.early -j $(THREADS)
@@ -241,8 +241,21 @@ early-dongola_roi-placed: $(TOP)/detail_place.odb
 
 # The continuous-integration set: sources against the bench, the quarter
 # through placement with its checks, and the constraints of both levels.
-ci: signoff-design quarter check-floorplan-roi_quarter check-floorplan-fails check-flow-fails \
-	early-roi_quarter early-dongola_roi
+ci: signoff-design units own-xcheck-rtl own-xcheck-fails quarter check-floorplan-roi_quarter \
+	check-floorplan-fails check-flow-fails early-roi_quarter early-dongola_roi
+
+# unit benches of the partition, the scheduler and the issue side
+units: unit-quarter unit-scheduler unit-issue unit-top
 
 clean:
 	rm -rf $(QUARTER) $(TOP) $(LIB_DIR)
+
+# ==========================================================================
+# unit benches, own checks and the protocol model
+# ==========================================================================
+
+include tests/unit/unit.mk
+include tests/unit/scheduler.mk
+include tests/unit/issue.mk
+include tests/own/own.mk
+include model/murphi/model.mk
