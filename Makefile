@@ -183,12 +183,15 @@ top: $(TOP)/detail_place.odb
 FORCE:
 
 # Pictures of the placed levels for the run records.
-RESOLUTION.roi_quarter := 0.25
-RESOLUTION.dongola_roi := 0.8
+PICTURE_SIZE.roi_quarter := 760 600
+PICTURE_SIZE.dongola_roi := 1700 380
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 runs/%_placed.png: $(BUILD_ROOT)/%/detail_place.odb
-	@$(call tool_env,$*) RESOLUTION=$(RESOLUTION.$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD_ROOT)/$*/picture.log 2>&1 \
+	@DEF=$(BUILD_ROOT)/$*/detail_place.def LEFS="$(KIT_LEFS) $(MACRO_LEFS.$*)" PICTURE=$@ \
+		WIDTH=$(word 1,$(PICTURE_SIZE.$*)) HEIGHT=$(word 2,$(PICTURE_SIZE.$*)) \
+		klayout -zz -r flow/picture.py > $(BUILD_ROOT)/$*/picture.log 2>&1 \
 		|| { tail $(BUILD_ROOT)/$*/picture.log; exit 1; }
 
 pictures: runs/roi_quarter_placed.png runs/dongola_roi_placed.png

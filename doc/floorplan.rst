@@ -145,16 +145,16 @@ for them, are given below.
    Item                                Value         Derivation
    ==================================  ============  ===============================================
    Cells, first synthesis              89,655        of which 27,384 flops and 7,075 buffers
-   Cells, synthesis placed             77,531        11,919.0 um2, of which 25,023 flops
-   Scan swap                           +1,823.9 um2  25,019 x 0.0729 um2
+   Cells, synthesis placed             73,724        11,800.3 um2, of which 26,024 flops
+   Scan swap                           +1,896.7 um2  26,020 x 0.0729 um2
    Partitions                          104,350.8 um2 4 x 182.304 x 143.100
    Stream buffers                      5,617.9 um2   4 x 16.72 x 84.0
    Plain channels                      2,294.1 um2   2 x 8.016 x 143.100
    Room for cells                      40,880 um2    core less partitions, buffers and channels
-   Cell density in that room           33.6%         (11,919.0 + 1,823.9) / 40,880
+   Cell density in that room           33.5%         (11,800.3 + 1,896.7) / 40,880
    ==================================  ============  ===============================================
 
-The top's synthesis is over five times the planned 14,000 cells and 2.8
+The top's synthesis is over five times the planned 14,000 cells and 2.6
 times the locked limit of 28,000, so sign-off's size check, which allows 1.5
 times the limit, will fail. The flops are the main cause. At the first
 synthesis the packetizers' skids and output stages held 2,877 flops each, the

@@ -244,12 +244,41 @@ if {$design eq "dongola_roi"} {
 # ==========================================================================
 
 # Each chain runs from scan_in to scan_out through scan flops, lockup
-# latches and the chains of hardened blocks, one SI load at each step.
+# latches, repair buffers and the chains of hardened blocks.
 set block_lengths {}
 foreach {master count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
     dict set block_lengths $master [gets $file]
     close $file
+}
+
+# The scan loads of a net, through repair buffers and inverters: scan
+# inputs of flops, lockup latches and block scan inputs, or "port" for the
+# net of the chain's scan_out port.
+proc scan_loads {net last} {
+    global block_lengths
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq $last} {
+            lappend found port
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
+                || ([dict exists $block_lengths $master] && [string match scan_in* $pin])} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
 }
 
 set visited {}
@@ -265,29 +294,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length 0
     set ends_in_latch 0
     while {$net ne "NULL" && $net ne [$output getNet]} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* $master] && $pin eq "SI"} {
-                set next [[$inst findITerm QN] getNet]
-                dict incr visited [$inst getName]
-                incr length
-                set ends_in_latch 0
-            } elseif {[string match DLL* $master] && $pin eq "D"} {
-                set next [[$inst findITerm Q] getNet]
-                set ends_in_latch 1
-            } elseif {[dict exists $block_lengths $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> j]} {
-                set next [[$inst findITerm "scan_out\[$j\]"] getNet]
-                incr length [lindex [dict get $block_lengths $master] $j]
-                set ends_in_latch 1
-            } else {
-                continue
-            }
+        set loads [scan_loads $net [$output getNet]]
+        if {[llength $loads] != 1} {
+            set net "NULL"
             break
         }
-        set net $next
+        set iterm [lindex $loads 0]
+        if {$iterm eq "port"} break
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set net [[$inst findITerm QN] getNet]
+            dict incr visited [$inst getName]
+            incr length
+            set ends_in_latch 0
+        } elseif {[string match DLL* $master]} {
+            set net [[$inst findITerm Q] getNet]
+            set ends_in_latch 1
+        } else {
+            regexp {scan_in\[(\d+)\]} [[$iterm getMTerm] getName] -> j
+            set net [[$inst findITerm "scan_out\[$j\]"] getNet]
+            incr length [lindex [dict get $block_lengths $master] $j]
+            set ends_in_latch 1
+        }
         if {$length > 1000000} break
     }
     if {$net eq "NULL"} {

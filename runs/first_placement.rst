@@ -31,13 +31,15 @@ The table gives the figures of the last run of each level.
    Level            Cells     WNS (ps)  TNS (ps)      Hold (ps) Utilization   Run time
    ===============  ========  ========  ============  ========  ============  ===========
    ``roi_quarter``  12,428    +109.3    0             -14.3     52.0% / 52.2% 4 min
-   ``dongola_roi``  TOP_CELLS TOP_WNS   TOP_TNS       TOP_HOLD  TOP_UTIL      29 min
+   ``dongola_roi``  78,497    -170.7    -7,064.9      -10.1     80.8% / 81.2% 21 min
    ===============  ========  ========  ============  ========  ============  ===========
 
-Utilization is at the floorplan, with the scan flops, and after placement.
-The partition's scan chains hold 680, 681, 680 and 680 flops, the top's
-TOP_CHAINS, the partitions' chains included. Global placement of the
-partition ended at an overflow of 0.099, with 2.2% of the routing tiles
+Utilization is at the floorplan, with the scan flops, and after placement,
+and the top's counts the partitions as macros. The partition's scan chains
+hold 680, 681, 680 and 680 flops, the top's 4,613 each, the partitions'
+chains included. The top was placed from the RTL that gave the 'as placed'
+count of the first synthesis record, and its RTL has changed since. Global
+placement of the partition ended at an overflow of 0.099, with 2.2% of the routing tiles
 estimated over capacity, in the pin channels of the banks.
 
 ``signoff run --early`` gave SIGNOFF PARTIAL on both levels, with lock, taps,
@@ -55,7 +57,7 @@ sdc, constrained and exceptions passing:
 ======================================
 
 The partition meets the target of -50 ps with 159 ps to spare. The top does
-not. Its failing endpoints fall into the groups below, each with its worst
+not. Its 130 failing endpoints fall into the groups below, each with its worst
 slack and the number of endpoints.
 
 .. table:: Failing groups of the top
@@ -63,13 +65,22 @@ slack and the number of endpoints.
    =========  =========  ======================================  ===========================================
    Slack      Endpoints  From                                    To
    =========  =========  ======================================  ===========================================
-   TOP_GROUPS
+   -170.7     97         ``u_packetizer*`` buffer read control   ``u_packetizer*`` fill data
+   -60.0      5          ``u_issue``                             ``u_packetizer*``
+   -35.1      7          ``u_issue`` stream sequencers           ``u_issue`` stream sequencers
+   -35.0      17         ``u_scheduler/u_tables``                ``u_scheduler/u_tasks``
+   -27.6      1          ``scan_lockup_7``                       ``scan_out[7]``
+   -14.8      2          ``u_packetizer*``                       ``out_data``
    =========  =========  ======================================  ===========================================
 
-The core reset leaves one flop of ``u_core_reset`` and reaches about 8,000
-registers over the whole die in one cycle, so it needs registered copies on
-its way to the units. ``out_ready`` arrives 500 ps into the cycle and steers
-all 128 bits of a packetizer's output register. These are matters for the RTL.
+The worst path starts at ``u_packetizer3/buffer_read_pending``, which fans out
+through seven buffers to the 128-bit fill-data select, and ends at
+``u_packetizer3/fill_data[23]``. Its wires cross from the stream buffers at
+the north end of the centre column to the output stage at the pins. In the
+earlier runs of the day, with older RTL, the core reset left one flop and
+reached about 8,000 registers (-268 ps) and ``out_ready`` steered a whole
+output register (-349 ps). The RTL has since given each unit its own reset
+copy and taken ``out_ready`` off the skid select, which the run above shows.
 
 4 Failed runs and their fixes
 =============================
@@ -92,6 +103,8 @@ flow before the run of section 2.
    ``scan_out[7] -1119.78 (VIOLATED)``, scan nets from the   the scan nets are repaired after stitching, and
    stitch left unbuffered across the die                     the top's chains run along the band, so no hop
                                                              crosses the die
+   ``[ERROR DPL-0036]``, ``wire20095``: a repair buffer on a  detailed placement may move a cell 200 um
+   net over a partition, far from any row
    ``6 of 21 exceptions match no path``: multicycle paths    removed with the row-shaped chains, which need
    for the scan hops, on the unstitched netlist              no exception
    ========================================================  ==================================================

@@ -34,7 +34,7 @@ change in between).
    ====================  ========  ======  =======  ==========  ===========  ==========
    ``roi_quarter``       12,287    2,721   1,175    1,487       11           1,686.8
    ``dongola_roi``       89,655    27,384  7,075    12,005      162          13,510.0
-   ``dongola_roi``,      77,531    25,023  5,503    10,784      134          11,919.0
+   ``dongola_roi``,      73,724    26,024  4,730    12,530      146          11,800.3
    as placed
    ====================  ========  ======  =======  ==========  ===========  ==========
 
@@ -50,7 +50,7 @@ again (Dongola-ROI floorplan, section 2) at 182.3 x 143.1 um in place of
 185 x 155 um.
 
 The top was 6.4 times the planned 14,000 cells at its first synthesis and
-5.5 times as placed, 2.8 times the locked limit of 28,000. Sign-off's size
+5.3 times as placed, 2.6 times the locked limit of 28,000. Sign-off's size
 check allows 1.5 times the limit, buffers and ties aside, which is 42,000
 cells, so it will fail on this RTL. The flops are the cause. At the first
 synthesis the four packetizers held 2,877 flops each (the 16-beat skid of
