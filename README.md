@@ -23,13 +23,13 @@ sign-off check that has been run and missed. The RTL is not frozen.
 The figures below name the run that gave each. `signoff bench` is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
 as `make ci` ran it in a clean clone of commit 21421e4, and the placement
-figures are from the run record `runs/first_placement.rst`, whose top-level
-run predates the reset and pause changes of commit 57c44da.
+figures are from the run record `runs/first_placement.rst` (ideal clocks,
+wires estimated from placement).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup WNS at SS after placement, `roi_quarter` | -50 ps (placement goal) | +109.3 ps | first placement |
-| Setup WNS at SS after placement, `dongola_roi` | -50 ps (placement goal) | -307.4 ps, before the reset and pause fixes | first placement |
+| Setup WNS at SS after placement, `dongola_roi` | -50 ps (placement goal) | -170.7 ps, TNS -7,065 ps over 130 endpoints, **miss** | first placement |
 | Sustained throughput, `FIGURE pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
 | Bench, coverage, mutants | pass | pass (12 of 12 runs, lines and branches over 90%, mutant bars met) | signoff bench |
 | Partition starting utilization | 52% | 52.0% | floorplan of `roi_quarter` |
