@@ -42,8 +42,9 @@ count of the first synthesis record, and its RTL has changed since. Global
 placement of the partition ended at an overflow of 0.099, with 2.2% of the routing tiles
 estimated over capacity, in the pin channels of the banks.
 
-``signoff run --early`` gave SIGNOFF PARTIAL on both levels, with lock, taps,
-sdc, constrained and exceptions passing:
+``signoff run --early`` gave SIGNOFF PARTIAL on both placed levels, and on
+the top's synthesized netlist, with lock, taps, sdc, constrained and
+exceptions passing:
 
 .. code-block:: text
 
@@ -52,6 +53,15 @@ sdc, constrained and exceptions passing:
     PASS  constrained  19 of 19 items passed, 52 s
     PASS  sdc          20 of 20 items passed, 52 s
     SIGNOFF PARTIAL roi_quarter (not signed off): 5 passed
+
+    PASS  placement    2 of 2 items passed, 11 s
+    PASS  exceptions   3 of 3 items passed, 104 s
+    PASS  constrained  19 of 19 items passed, 105 s
+    PASS  sdc          21 of 21 items passed, 106 s
+    SIGNOFF PARTIAL dongola_roi (not signed off): 5 passed
+
+``make ci`` took 12 min 27 s on eight threads from a clean copy, the
+partition's flow and checks included.
 
 3 Top-level paths that miss the target
 ======================================
@@ -111,7 +121,16 @@ flow before the run of section 2.
 
 The check of untimed ports in the flow was added after OpenSTA's
 ``check_setup`` was seen to pass an output whose output delay had been
-removed.
+removed. A report of the paths from ``pclk`` to ``clk`` on the placed top
+showed 1,600 paths from staged-table registers that synthesis had named after
+the ``stage_table`` port, outside the crossing's bound. The constraint and
+the crossing entry now name both forms, and the early run above was repeated
+with them (3,440 excepted endpoints, against 240 before).
+
+In the functional mode the scan hops through the lockup latches between
+``pclk`` and ``clk`` registers (about 800 paths) are still timed as
+synchronous paths of one ``clk`` period. They carry no functional data, and
+the shift mode times them at 10 ns.
 
 5 Not run
 =========

@@ -85,7 +85,7 @@ reason = "each counter steps by at most one per clk cycle and crosses in Gray co
 # staged table
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb/g_entry*"]
+from   = ["u_apb/g_entry*", "u_apb/stage_table*"]
 reason = "the staged table is written only while no commit runs, and the core copies it under the synchronised commit request, so it is stable when sampled"
 
 # ==========================================================================

@@ -110,6 +110,7 @@ set_false_path -hold -from [get_cells u_crossing/gray_c*] -to [get_clocks pclk]
 
 # The staged table is held still from the last APB write until the commit
 # acknowledge, and the core copies it at least two clk cycles after the
-# synchronised request rises, so it may take two clk periods.
-set_max_delay 2000 -ignore_clock_latency -from [get_cells u_apb/g_entry*] -to [get_clocks clk]
-set_false_path -hold -from [get_cells u_apb/g_entry*] -to [get_clocks clk]
+# synchronised request rises, so it may take two clk periods. Synthesis
+# names most of its registers after the stage_table port.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells {u_apb/g_entry* u_apb/stage_table*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_apb/g_entry* u_apb/stage_table*}] -to [get_clocks clk]
