@@ -142,7 +142,7 @@ comparing the counters.
    * - ``+test=throttle``
      - One ``out_ready`` drop at each beat position of a 257-beat and of a
        9-beat line, random ``out_ready``, stalls of 600 and 700 cycles,
-       ready on alternate cycles, and stalls of 40 cycles in every 63 on
+       ready on alternate cycles, and stalls of 30 cycles in every 47 on
        2,048-pixel lines, so that a full skid stops at each of its entries.
      - 5.2, finding 1.2
    * - ``+test=errors``

@@ -1589,12 +1589,12 @@ module dongola_roi_tb;
     wait_rows_done();
     wait_drained();
 
-    // Stalls of 40 cycles every 63 on full-width lines, so that a full skid
-    // stops with its read pointer at each of its entries
+    // Stalls of 30 cycles every 47 on full-width lines. A full skid then
+    // stops one entry further on at each stall.
     table_value = disabled_table();
     for (int stream = 0; stream < 4; stream++) begin
       table_value[stream] = roi_entry(1, stream, 0, 4095, 2048 * stream + stream, 2048);
-      set_ready(stream, READY_STALLS, 40, 23);
+      set_ready(stream, READY_STALLS, 30, 17);
     end
     load_table(table_value);
     push_row(255, 1'b1);
