@@ -207,7 +207,11 @@ stay stable until the beat is transferred. ``out_valid`` may fall between
 the beats of a packet. With ``out_ready`` held high and no other stream
 reading the same banks, a stream sends a 2,048-pixel line in 257 cycles. A
 bank conflict or an extractor that another stream holds costs the waiting
-stream one cycle or more, and neither changes the data or its order.
+stream one cycle or more, and neither changes the data or its order. With
+``out_ready[k]`` held high, the lines of one row on stream ``k`` that lie in
+one partition and are at most 1,024 pixels wide follow each other without an
+idle cycle, each header in the cycle after the last beat of the line before,
+unless another stream reads that row's bank in the same partition.
 
 A stream whose ``out_ready`` stays low stops only its own packets. It keeps
 the banks of the rows that it has not yet sent, so a long stall ends in
