@@ -171,41 +171,41 @@ module dongola_roi #(
   logic [23:0]               cmd_phase;
   logic [63:0]               cmd_mask;
   logic [15:0]               cmd_tag;
-  logic [3:0]                land_valid;
-  logic [3:0]                land_header;
+  logic [3:0]                land_valid_ahead;
+  logic [3:0]                land_header_ahead;
   logic [3:0]                header_push;
   logic [4*HEADER_BITS-1:0]  header_fields;
   logic [3:0]                pause;
   logic [3:0]                sent;
 
   segment_issue u_issue (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .task_valid    (task_valid),
-    .task_ready    (task_ready),
-    .task_bank     (task_bank),
-    .task_frame    (task_frame),
-    .task_row      (task_row),
-    .task_roi      (task_roi),
-    .task_line     (task_line),
-    .task_c0       (task_c0),
-    .task_c1       (task_c1),
-    .done_valid    (done_valid),
-    .done_bank     (done_bank),
-    .cmd_read      (cmd_read),
-    .cmd_bank      (cmd_bank),
-    .cmd_beat      (cmd_beat),
-    .cmd_emit      (cmd_emit),
-    .cmd_phase     (cmd_phase),
-    .cmd_mask      (cmd_mask),
-    .cmd_tag       (cmd_tag),
-    .land_valid    (land_valid),
-    .land_header   (land_header),
-    .header_push   (header_push),
-    .header_fields (header_fields),
-    .pause         (pause),
-    .sent          (sent)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .task_valid        (task_valid),
+    .task_ready        (task_ready),
+    .task_bank         (task_bank),
+    .task_frame        (task_frame),
+    .task_row          (task_row),
+    .task_roi          (task_roi),
+    .task_line         (task_line),
+    .task_c0           (task_c0),
+    .task_c1           (task_c1),
+    .done_valid        (done_valid),
+    .done_bank         (done_bank),
+    .cmd_read          (cmd_read),
+    .cmd_bank          (cmd_bank),
+    .cmd_beat          (cmd_beat),
+    .cmd_emit          (cmd_emit),
+    .cmd_phase         (cmd_phase),
+    .cmd_mask          (cmd_mask),
+    .cmd_tag           (cmd_tag),
+    .land_valid_ahead  (land_valid_ahead),
+    .land_header_ahead (land_header_ahead),
+    .header_push       (header_push),
+    .header_fields     (header_fields),
+    .pause             (pause),
+    .sent              (sent)
   );
 
   // ------------------------------------------------------------------------
@@ -620,71 +620,71 @@ module dongola_roi #(
   // ------------------------------------------------------------------------
 
   packetizer u_packetizer0 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .land_valid    (land_valid[0]),
-    .land_header   (land_header[0]),
-    .land_data     (land_data[127:0]),
-    .header_push   (header_push[0]),
-    .header_fields (header_fields[70:0]),
-    .pause         (pause[0]),
-    .sent          (sent[0]),
-    .out_data      (out_data[127:0]),
-    .out_valid     (out_valid[0]),
-    .out_last      (out_last[0]),
-    .out_ready     (out_ready[0])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .land_valid_ahead  (land_valid_ahead[0]),
+    .land_header_ahead (land_header_ahead[0]),
+    .land_data         (land_data[127:0]),
+    .header_push       (header_push[0]),
+    .header_fields     (header_fields[70:0]),
+    .pause             (pause[0]),
+    .sent              (sent[0]),
+    .out_data          (out_data[127:0]),
+    .out_valid         (out_valid[0]),
+    .out_last          (out_last[0]),
+    .out_ready         (out_ready[0])
   );
 
   packetizer u_packetizer1 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .land_valid    (land_valid[1]),
-    .land_header   (land_header[1]),
-    .land_data     (land_data[255:128]),
-    .header_push   (header_push[1]),
-    .header_fields (header_fields[141:71]),
-    .pause         (pause[1]),
-    .sent          (sent[1]),
-    .out_data      (out_data[255:128]),
-    .out_valid     (out_valid[1]),
-    .out_last      (out_last[1]),
-    .out_ready     (out_ready[1])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .land_valid_ahead  (land_valid_ahead[1]),
+    .land_header_ahead (land_header_ahead[1]),
+    .land_data         (land_data[255:128]),
+    .header_push       (header_push[1]),
+    .header_fields     (header_fields[141:71]),
+    .pause             (pause[1]),
+    .sent              (sent[1]),
+    .out_data          (out_data[255:128]),
+    .out_valid         (out_valid[1]),
+    .out_last          (out_last[1]),
+    .out_ready         (out_ready[1])
   );
 
   packetizer u_packetizer2 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .land_valid    (land_valid[2]),
-    .land_header   (land_header[2]),
-    .land_data     (land_data[383:256]),
-    .header_push   (header_push[2]),
-    .header_fields (header_fields[212:142]),
-    .pause         (pause[2]),
-    .sent          (sent[2]),
-    .out_data      (out_data[383:256]),
-    .out_valid     (out_valid[2]),
-    .out_last      (out_last[2]),
-    .out_ready     (out_ready[2])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .land_valid_ahead  (land_valid_ahead[2]),
+    .land_header_ahead (land_header_ahead[2]),
+    .land_data         (land_data[383:256]),
+    .header_push       (header_push[2]),
+    .header_fields     (header_fields[212:142]),
+    .pause             (pause[2]),
+    .sent              (sent[2]),
+    .out_data          (out_data[383:256]),
+    .out_valid         (out_valid[2]),
+    .out_last          (out_last[2]),
+    .out_ready         (out_ready[2])
   );
 
   packetizer u_packetizer3 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .land_valid    (land_valid[3]),
-    .land_header   (land_header[3]),
-    .land_data     (land_data[511:384]),
-    .header_push   (header_push[3]),
-    .header_fields (header_fields[283:213]),
-    .pause         (pause[3]),
-    .sent          (sent[3]),
-    .out_data      (out_data[511:384]),
-    .out_valid     (out_valid[3]),
-    .out_last      (out_last[3]),
-    .out_ready     (out_ready[3])
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .land_valid_ahead  (land_valid_ahead[3]),
+    .land_header_ahead (land_header_ahead[3]),
+    .land_data         (land_data[511:384]),
+    .header_push       (header_push[3]),
+    .header_fields     (header_fields[283:213]),
+    .pause             (pause[3]),
+    .sent              (sent[3]),
+    .out_data          (out_data[511:384]),
+    .out_valid         (out_valid[3]),
+    .out_last          (out_last[3]),
+    .out_ready         (out_ready[3])
   );
 
 endmodule

@@ -7,9 +7,9 @@ module packetizer (
   input  logic                            rst_n,
   input  logic                            test_mode,
 
-  // landing beat
-  input  logic                            land_valid,
-  input  logic                            land_header,
+  // landing beat, its flags one cycle ahead
+  input  logic                            land_valid_ahead,
+  input  logic                            land_header_ahead,
   input  logic [127:0]                    land_data,
 
   // header FIFO write
@@ -43,6 +43,23 @@ module packetizer (
   end
 
   // ------------------------------------------------------------------------
+  // landing flags, the last register of the issue unit's delay line
+  // ------------------------------------------------------------------------
+
+  logic land_valid;
+  logic land_header;
+
+  always_ff @(posedge clk) begin
+    if (!reset_pipe_n) begin
+      land_valid  <= 1'b0;
+      land_header <= 1'b0;
+    end else begin
+      land_valid  <= land_valid_ahead;
+      land_header <= land_header_ahead;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // header FIFO
   // ------------------------------------------------------------------------
 
@@ -52,7 +69,7 @@ module packetizer (
   logic [2:0]             header_read;
   logic [2:0]             header_read_next;
   logic [12:0]            header_count;
-  logic [HEADER_BITS+8:0] header_head;
+  logic [HEADER_BITS+8:0] header_landing;
 
   // data beats of the line, ceil(width / 8)
   assign header_count = ({1'b0, header_fields[11:0]} + 13'd7) >> 3;
@@ -77,14 +94,15 @@ module packetizer (
     end
   end
 
-  // The head entry is read into a register in every cycle, so the landing
-  // beat sees no FIFO read select. An entry is pushed a cycle after its
-  // header slot issues and lands more than ten cycles later, so the
-  // register holds it by then.
+  // The head entry is read into a register in the cycle before its header
+  // slot lands, and the register is zero in every other cycle. No beat of
+  // the partitions lands with a header slot, so the landing beat is the OR
+  // of both and needs no select. An entry is pushed a cycle after its
+  // header slot issues, more than ten cycles before it lands.
   assign header_read_next = header_read + {2'd0, land_valid && land_header};
 
   always_ff @(posedge clk) begin
-    header_head <= header_entry[header_read_next];
+    header_landing <= land_header_ahead ? header_entry[header_read_next] : '0;
   end
 
   // ------------------------------------------------------------------------
@@ -96,15 +114,15 @@ module packetizer (
 
   // The line's beat count rides in bits 104:96 of the header beat, which
   // are zero on the link, so the output stage can find each line's end.
-  assign header_beat = {23'd0, header_head[79:71],
-                        4'd0,  header_head[11:0],
-                        3'd0,  header_head[24:12],
-                        4'd0,  header_head[36:25],
-                        10'd0, header_head[42:37],
-                        4'd0,  header_head[54:43],
-                        header_head[70:55]};
+  assign header_beat = {23'd0, header_landing[79:71],
+                        4'd0,  header_landing[11:0],
+                        3'd0,  header_landing[24:12],
+                        4'd0,  header_landing[36:25],
+                        10'd0, header_landing[42:37],
+                        4'd0,  header_landing[54:43],
+                        header_landing[70:55]};
 
-  assign landing_beat = land_header ? header_beat : land_data;
+  assign landing_beat = land_data | header_beat;
 
   // ------------------------------------------------------------------------
   // skid and stream buffer control
@@ -120,28 +138,44 @@ module packetizer (
   logic [7:0]   buffer_read_address;
   logic         buffer_read_pending;
   logic [127:0] buffer_read_data;
+  logic         refill_valid;
+  logic [127:0] refill_data;
+  logic         refill_clk;
 
+  logic         skid_takes;
+  logic         read_allowed;
   logic         land_to_skid;
   logic         land_to_buffer;
   logic         buffer_read;
   logic         skid_write;
   logic         skid_pop;
-  logic [8:0]   buffer_count_next;
+  logic [8:0]   count_landing;
+  logic [8:0]   count_idle;
+  logic         empty_idle;
+  logic         buffer_filled_next;
 
   // The write pointer counts the beat in the skid write register too.
   assign skid_count = skid_write_pointer - skid_read_pointer;
 
-  // a landing goes to the skid only behind an empty buffer, so order holds
-  assign land_to_skid   = land_valid && buffer_count == 9'd0 && !buffer_read_pending && skid_count != 5'd16;
-  assign land_to_buffer = land_valid && !land_to_skid;
+  // A landing goes to the skid only behind an empty buffer, so order holds,
+  // and a read refills the skid in a cycle without a landing. Both cases
+  // are prepared from registers, so land_valid only selects.
+  assign skid_takes   = buffer_count == 9'd0 && !buffer_read_pending && !refill_valid && skid_count != 5'd16;
+  assign read_allowed = buffer_count != 9'd0
+                        && ({1'b0, skid_count} + {5'd0, buffer_read_pending} + {5'd0, refill_valid}) <= 6'd15;
 
-  // a read refills the skid in a cycle without a landing
-  assign buffer_read = !land_valid && buffer_count != 9'd0
-                       && ({1'b0, skid_count} + {5'd0, buffer_read_pending}) <= 6'd15;
+  assign land_to_skid   = land_valid && skid_takes;
+  assign land_to_buffer = land_valid && !skid_takes;
+  assign buffer_read    = !land_valid && read_allowed;
 
-  assign skid_write = land_to_skid || buffer_read_pending;
+  assign skid_write = land_to_skid || refill_valid;
 
-  assign buffer_count_next = buffer_count + {8'd0, land_to_buffer} - {8'd0, buffer_read};
+  // buffer occupancy after a landing and after a cycle without one
+  assign count_landing = skid_takes ? buffer_count : buffer_count + 9'd1;
+  assign count_idle    = read_allowed ? buffer_count - 9'd1 : buffer_count;
+  assign empty_idle    = read_allowed ? buffer_count == 9'd1 : buffer_count == 9'd0;
+
+  assign buffer_filled_next = land_valid ? !skid_takes : !empty_idle;
 
   always_ff @(posedge clk) begin
     if (!reset_pipe_n) begin
@@ -150,9 +184,11 @@ module packetizer (
       buffer_write_address <= 8'd0;
       buffer_read_address  <= 8'd0;
       buffer_read_pending  <= 1'b0;
+      refill_valid         <= 1'b0;
     end else begin
-      buffer_count        <= buffer_count_next;
+      buffer_count        <= land_valid ? count_landing : count_idle;
       buffer_read_pending <= buffer_read;
+      refill_valid        <= buffer_read_pending;
       if (skid_write) begin
         skid_write_pointer <= skid_write_pointer + 5'd1;
       end
@@ -178,6 +214,19 @@ module packetizer (
     .rdata (buffer_read_data)
   );
 
+  // The read data is registered at the macro, because the skid can lie far
+  // from it.
+  clock_gate u_refill_gate (
+    .clk       (clk),
+    .enable    (buffer_read_pending),
+    .test_mode (test_mode),
+    .gated_clk (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    refill_data <= buffer_read_data;
+  end
+
   // ------------------------------------------------------------------------
   // skid write register
   // ------------------------------------------------------------------------
@@ -185,7 +234,10 @@ module packetizer (
   // Landings and refills pass one register before the skid, so that the
   // choice between them and the buffer's read data never drive the 2,048
   // skid flops directly. The beat goes to the entry under the fill pointer.
+  // The choice has a select register of its own next to the 128 data
+  // multiplexers, without reset, as it only steers data.
   logic         fill_valid;
+  logic         refill_select;
   logic [127:0] fill_data;
 
   always_ff @(posedge clk) begin
@@ -201,7 +253,8 @@ module packetizer (
   end
 
   always_ff @(posedge clk) begin
-    fill_data <= buffer_read_pending ? buffer_read_data : landing_beat;
+    refill_select <= buffer_read_pending;
+    fill_data     <= refill_select ? refill_data : landing_beat;
   end
 
   // ------------------------------------------------------------------------
@@ -242,7 +295,6 @@ module packetizer (
   logic [8:0]            line_left;
   logic                  expect_header;
   logic                  skid_filled;
-  logic                  pop_ready;
   logic                  pop_waiting;
   logic                  out_load;
   logic                  next_valid;
@@ -265,16 +317,15 @@ module packetizer (
   // out_ready comes late from its pin, so each next value below is prepared
   // for both of its values and out_ready only selects.
   assign skid_filled = skid_fill_pointer != skid_read_pointer;
-  assign pop_ready   = skid_filled;
   assign pop_waiting = skid_filled && !(next_valid && out_valid);
-  assign skid_pop    = out_ready ? pop_ready : pop_waiting;
+  assign skid_pop    = out_ready ? skid_filled : pop_waiting;
   assign out_load    = out_ready ? next_valid : (next_valid && !out_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_pipe_n) begin
       next_valid <= 1'b0;
     end else begin
-      next_valid <= out_ready ? pop_ready : (pop_waiting || (next_valid && out_valid));
+      next_valid <= out_ready ? skid_filled : (pop_waiting || (next_valid && out_valid));
     end
   end
 
@@ -335,7 +386,7 @@ module packetizer (
       pause <= 1'b0;
       sent  <= 1'b0;
     end else begin
-      pause <= buffer_count_next != 9'd0 && out_ready;
+      pause <= buffer_filled_next && out_ready;
       sent  <= out_valid && out_ready;
     end
   end

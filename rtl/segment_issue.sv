@@ -29,9 +29,9 @@ module segment_issue (
   output logic [63:0]                       cmd_mask,
   output logic [15:0]                       cmd_tag,
 
-  // landing control per stream
-  output logic [3:0]                        land_valid,
-  output logic [3:0]                        land_header,
+  // landing control per stream, one cycle ahead of the landing
+  output logic [3:0]                        land_valid_ahead,
+  output logic [3:0]                        land_header_ahead,
 
   // header FIFO writes
   output logic [3:0]                        header_push,
@@ -45,26 +45,14 @@ module segment_issue (
   import roi_pkg::*;
 
   // ------------------------------------------------------------------------
-  // local reset and pause
+  // local reset
   // ------------------------------------------------------------------------
 
   // Each unit registers the core reset once, so no reset net spans the die.
-  // The pause is registered at the input, because it comes from the far
-  // packetizers. Admission reserves every place that a started task needs,
-  // so the extra cycle of pause only moves a few more beats to the buffer.
-  logic       reset_pipe_n;
-  logic [3:0] pause_seen;
+  logic reset_pipe_n;
 
   always_ff @(posedge clk) begin
     reset_pipe_n <= rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_pipe_n) begin
-      pause_seen <= 4'b0000;
-    end else begin
-      pause_seen <= pause;
-    end
   end
 
   // slots offered by the sequencers
@@ -106,7 +94,7 @@ module segment_issue (
       .task_line           (task_line[12*s +: 12]),
       .task_c0             (task_c0[13*s +: 13]),
       .task_c1             (task_c1[13*s +: 13]),
-      .pause               (pause_seen[s]),
+      .pause               (pause[s]),
       .sent                (sent[s]),
       .grant               (grant[s]),
       .slot_ready          (slot_ready[s]),
@@ -140,8 +128,9 @@ module segment_issue (
   logic [3:0] own_valid [STREAMS];
   logic [3:0] own_index [STREAMS];
 
-  // occupied extractors, x = 2q + e
+  // occupied extractors, x = 2q + e, decoded from the ownership registers
   logic [7:0] busy;
+  logic [7:0] occupied [STREAMS];
 
   logic [3:0] none_free;
   logic [3:0] take      [STREAMS];
@@ -150,6 +139,14 @@ module segment_issue (
 
   // A stream takes the lowest-numbered free extractor of a partition.
   always_comb begin
+    busy = 8'd0;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int q = 0; q < QUARTERS; q++) begin
+        occupied[s][2*q]   = own_valid[s][q] && !own_index[s][q];
+        occupied[s][2*q+1] = own_valid[s][q] && own_index[s][q];
+      end
+      busy = busy | occupied[s];
+    end
     for (int q = 0; q < QUARTERS; q++) begin
       none_free[q] = busy[2*q] && busy[2*q+1];
     end
@@ -158,7 +155,11 @@ module segment_issue (
     end
   end
 
-  // a slot competes when it has an extractor in every partition it uses
+  // A slot competes when it has an extractor in every partition it uses.
+  // Its request is registered in the sequencer together with the pause,
+  // which comes from the far packetizers. Admission reserves every place
+  // that a started task needs, so the extra cycle of pause only moves a few
+  // more beats to the buffer.
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       contender[s] = slot_ready[s] && (take[s] & none_free) == 4'b0000;
@@ -235,10 +236,7 @@ module segment_issue (
   // partition, give back after the last.
   logic [3:0] own_after       [STREAMS];
   logic [3:0] index_after     [STREAMS];
-  logic [7:0] occupied_after  [STREAMS];
-  logic [7:0] occupied_now    [STREAMS];
   logic [1:0] final_partition [STREAMS];
-  logic [7:0] busy_next;
   logic [3:0] take_index;
 
   always_comb begin
@@ -255,31 +253,16 @@ module segment_issue (
       if (slot_last[s]) begin
         own_after[s][final_partition[s]] = slot_keep[s];
       end
-      for (int q = 0; q < QUARTERS; q++) begin
-        occupied_after[s][2*q]   = own_after[s][q] && !index_after[s][q];
-        occupied_after[s][2*q+1] = own_after[s][q] && index_after[s][q];
-        occupied_now[s][2*q]     = own_valid[s][q] && !own_index[s][q];
-        occupied_now[s][2*q+1]   = own_valid[s][q] && own_index[s][q];
-      end
-    end
-  end
-
-  always_comb begin
-    busy_next = 8'd0;
-    for (int s = 0; s < STREAMS; s++) begin
-      busy_next = busy_next | (grant[s] ? occupied_after[s] : occupied_now[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_pipe_n) begin
-      busy <= 8'd0;
       for (int s = 0; s < STREAMS; s++) begin
         own_valid[s] <= 4'b0000;
         own_index[s] <= 4'b0000;
       end
     end else begin
-      busy <= busy_next;
       for (int s = 0; s < STREAMS; s++) begin
         if (grant[s]) begin
           own_valid[s] <= own_after[s];
@@ -402,16 +385,17 @@ module segment_issue (
   // landing control and done reports
   // ------------------------------------------------------------------------
 
-  // the granted slot is one register ahead of the issue register
+  // The granted slot is one register ahead of the issue register, and the
+  // packetizer holds the last register of the delay line.
   haul_pipe #(
     .WIDTH  (8),
-    .STAGES (LAND_LATENCY + 1),
+    .STAGES (LAND_LATENCY),
     .RESET  (1'b1)
   ) u_landing (
     .clk   (clk),
     .rst_n (reset_pipe_n),
     .d     ({issue_valid, issue_valid & issue_header}),
-    .q     ({land_valid, land_header})
+    .q     ({land_valid_ahead, land_header_ahead})
   );
 
   haul_pipe #(

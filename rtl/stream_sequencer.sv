@@ -18,7 +18,7 @@ module stream_sequencer (
   input  logic [12:0]                     task_c0,
   input  logic [12:0]                     task_c1,
 
-  // packetizer, pause registered by the issue unit
+  // packetizer
   input  logic                            pause,
   input  logic                            sent,
 
@@ -344,7 +344,28 @@ module stream_sequencer (
     end
   end
 
-  assign slot_ready = slot_valid && !pause && (!slot_header || admit);
+  // The request of the slot is a register, prepared with and without this
+  // cycle's grant from the next values of the slot, its header flag and the
+  // admission. The pause enters it directly, so it is registered once.
+  logic valid_kept;
+  logic valid_taken;
+  logic header_kept;
+  logic ready_kept;
+  logic ready_taken;
+
+  assign valid_kept  = slot_valid || next_valid;
+  assign valid_taken = slot_last ? next_valid : valid_kept;
+  assign header_kept = (next_valid && !slot_valid) || slot_header;
+  assign ready_kept  = valid_kept && (!header_kept || admit_kept);
+  assign ready_taken = valid_taken && (!slot_start || admit_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ready <= 1'b0;
+    end else begin
+      slot_ready <= !pause && (grant ? ready_taken : ready_kept);
+    end
+  end
 
   // The last extractor is kept only for an admitted next task, so that a
   // stream stopped by its link never sits on an extractor.

@@ -39,6 +39,8 @@ module segment_issue_tb;
   logic [23:0]              cmd_phase;
   logic [63:0]              cmd_mask;
   logic [15:0]              cmd_tag;
+  logic [3:0]               land_valid_ahead;
+  logic [3:0]               land_header_ahead;
   logic [3:0]               land_valid;
   logic [3:0]               land_header;
   logic [3:0]               header_push;
@@ -47,34 +49,40 @@ module segment_issue_tb;
   logic [3:0]               sent;
 
   segment_issue dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (1'b0),
-    .task_valid    (task_valid),
-    .task_ready    (task_ready),
-    .task_bank     (task_bank),
-    .task_frame    (task_frame),
-    .task_row      (task_row),
-    .task_roi      (task_roi),
-    .task_line     (task_line),
-    .task_c0       (task_c0),
-    .task_c1       (task_c1),
-    .done_valid    (done_valid),
-    .done_bank     (done_bank),
-    .cmd_read      (cmd_read),
-    .cmd_bank      (cmd_bank),
-    .cmd_beat      (cmd_beat),
-    .cmd_emit      (cmd_emit),
-    .cmd_phase     (cmd_phase),
-    .cmd_mask      (cmd_mask),
-    .cmd_tag       (cmd_tag),
-    .land_valid    (land_valid),
-    .land_header   (land_header),
-    .header_push   (header_push),
-    .header_fields (header_fields),
-    .pause         (pause),
-    .sent          (sent)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
+    .task_valid        (task_valid),
+    .task_ready        (task_ready),
+    .task_bank         (task_bank),
+    .task_frame        (task_frame),
+    .task_row          (task_row),
+    .task_roi          (task_roi),
+    .task_line         (task_line),
+    .task_c0           (task_c0),
+    .task_c1           (task_c1),
+    .done_valid        (done_valid),
+    .done_bank         (done_bank),
+    .cmd_read          (cmd_read),
+    .cmd_bank          (cmd_bank),
+    .cmd_beat          (cmd_beat),
+    .cmd_emit          (cmd_emit),
+    .cmd_phase         (cmd_phase),
+    .cmd_mask          (cmd_mask),
+    .cmd_tag           (cmd_tag),
+    .land_valid_ahead  (land_valid_ahead),
+    .land_header_ahead (land_header_ahead),
+    .header_push       (header_push),
+    .header_fields     (header_fields),
+    .pause             (pause),
+    .sent              (sent)
   );
+
+  // the packetizer holds the last register of the landing delay line
+  always @(posedge clk) begin
+    land_valid  <= land_valid_ahead;
+    land_header <= land_header_ahead;
+  end
 
   // ------------------------------------------------------------------------
   // task lists
