@@ -353,7 +353,10 @@ They are written so that they can be taken into it.
     either partition of a split slot stalls both halves.
 11. An extractor takes one command per cycle. One freed in cycle ``t`` can
     be taken by another stream from cycle ``t+1``. A stream takes the
-    lowest-numbered free extractor and owns at most one per partition.
+    lowest-numbered free extractor and owns at most one per partition. The
+    RTL lets at most one stream take a new extractor in a partition in one
+    cycle. The models allow more and were not run again with that rule,
+    which only delays a taker by a cycle.
 12. The east command of a split slot reads and emits, and its lanes come
     only from the beat that it reads. With phase 0 it still emits, with an
     all-zero lane mask, so the crossbar always merges two halves.

@@ -283,7 +283,11 @@ keeps it until its last command there, so that the held beat is its own.
 In each cycle, a stream issues its next slot when it is not paused, owns or
 can take a free extractor in each partition that the slot uses, and no
 stream of higher priority reads the same bank in the same partition. The
-priority rotates every cycle. Since a task moves only eastward across
+priority rotates every cycle, and the order for the next cycle is
+registered a cycle ahead. At most one stream takes a new extractor in a
+partition in a cycle, and a second taker waits a cycle, so that the choice
+of the lowest-numbered free extractor never depends on another grant.
+Since a task moves only eastward across
 partitions and a stream waits for an extractor only while holding ones to
 the west, no wait can close a cycle.
 
@@ -296,7 +300,8 @@ its slot -1, only when ``N + 1`` places are free, and reserves them. A
 started task therefore never waits for the link, and a stream that the link
 has stopped holds no extractor once its started task is issued. The
 packetizer pauses its stream while its buffer holds data and ``out_ready``
-was high in the previous cycle.
+was high in the previous cycle. The pause is registered once more at the
+issue unit, so it stops new slots one cycle after the packetizer raises it.
 
 7.4 Done reports
 ----------------
@@ -344,7 +349,12 @@ the data beats of each line itself, from the width in the header, to place
 A landing beat enters the skid while the stream buffer is empty and no
 buffer read is in flight, and is written into the buffer otherwise. The
 buffer is single-port: a landing write takes the cycle, and a read refills
-the skid in any cycle without a landing. The skid head is copied into a
+the skid in any cycle without a landing. The buffer's read data is
+registered at the macro, and landings and refills reach the 16 skid entries
+through one skid write register, whose source select is itself registered.
+The last stage of the landing delay line sits in the packetizer, so the
+header beat is formed a cycle ahead and ORed into the landing beat. The skid
+head is copied into a
 next-beat register, which feeds the output register, so that ``out_ready``
 drives only the load of the output register and the pop of the next-beat
 register, and never the skid's read select.
@@ -358,9 +368,12 @@ are the only ``pclk`` logic. Every crossing is a two-flop synchroniser
 stable under a synchronised qualifier (the staged table).
 
 Each domain has one reset synchroniser, whose output is bypassed by
-``test_mode``. All other registers use synchronous resets. The partition's
-``rst_n`` is a registered copy of the core reset, and the partition
-registers it once more at its pin.
+``test_mode``. All other registers use synchronous resets. Each top-level
+unit of the core domain registers the synchronised reset once, so no reset
+net spans the die, and data registers that are written before they are
+read have no reset. The partition's ``rst_n`` is a register in its station
+fed from the station's own copy, and the partition registers it once more
+at its pin.
 
 Scan is full. Flops are swapped to ``SDFH`` cells and stitched by script.
 The top has eight chains and each partition four, and every chain that

@@ -3,3 +3,4 @@ first_synthesis,roi_quarter,synthesis,,,,,,1686.8,first_synthesis.rst
 first_synthesis,dongola_roi,synthesis,,,,,,13510.0,first_synthesis.rst
 first_placement,roi_quarter,detail placement,109.3,0,-14.3,0.099,not run,2031,first_placement.rst
 first_placement,dongola_roi,detail placement,-170.7,-7064.9,-10.1,,not run,14570,first_placement.rst
+rtl_timing,dongola_roi,detail placement,-32.2,-70.4,,,not run,,rtl_timing.rst

@@ -16,8 +16,8 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan. The clock tree, routing, GDS and the
 full sign-off run have not been made yet, so the clock, hold, power and IR
-targets are not measured. The partition meets the placement timing goal;
-the top misses it. `signoff/pending` lists the size of the top, the one
+targets are not measured. Both levels meet the placement timing goal in
+their last runs, the top by a margin that one placement does not settle. `signoff/pending` lists the size of the top, the one
 sign-off check that has been run and missed. The RTL is not frozen.
 
 The figures below name the run that gave each. `signoff bench` is
@@ -29,7 +29,7 @@ wires estimated from placement).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup WNS at SS after placement, `roi_quarter` | -50 ps (placement goal) | +109.3 ps | first placement |
-| Setup WNS at SS after placement, `dongola_roi` | -50 ps (placement goal) | -170.7 ps, TNS -7,065 ps over 130 endpoints, **miss** | first placement |
+| Setup WNS at SS after placement, `dongola_roi` | -50 ps (placement goal) | -32.2 ps, TNS -70.4 ps over 3 endpoints; one placement, which varies widely from run to run | `runs/rtl_timing.rst` |
 | Sustained throughput, `FIGURE pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
 | Bench, coverage, mutants | pass | pass (12 of 12 runs, lines and branches over 90%, mutant bars met) | signoff bench |
 | Partition starting utilization | 52% | 52.0% | floorplan of `roi_quarter` |
