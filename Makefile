@@ -12,8 +12,8 @@ export TMPDIR := /tmp
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all quarter top pictures ci signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
-	check-floorplan-fails check-flow-fails clean FORCE
+.PHONY: all quarter quarter-placed top pictures ci ci-checks signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
+	check-floorplan-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
 
 all: quarter top
 
@@ -67,7 +67,7 @@ endef
 # One OpenROAD stage, with its log beside its checkpoint.
 define openroad_stage
 	@echo "$(1) $(2)"
-	@$(call tool_env,$(1)) openroad -exit -no_init -no_splash flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
+	@$(call tool_env,$(1)) $(3) openroad -exit -no_init -no_splash flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
 		|| { tail -30 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
 endef
 
@@ -154,21 +154,87 @@ $(BUILD_ROOT)/%/detail_place.sha256: $(BUILD_ROOT)/%/scan_stitch.odb FORCE
 $(BUILD_ROOT)/%/detail_place.odb: $(BUILD_ROOT)/%/detail_place.sha256
 	$(call openroad_stage,$*,detail_place)
 
+# Stages on the built tree, each from the checkpoint before it, with the
+# settings and repairs of their own.
+TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl flow/$*/tree_settings.tcl
+
+define tree_stage
+$$(BUILD_ROOT)/%/$(1).sha256: $$(BUILD_ROOT)/%/$(2).odb FORCE
+	$$(call stamp,$$< $$(TREE_INPUTS) flow/$(1).tcl,$$(FLOW_VT))
+
+$$(BUILD_ROOT)/%/$(1).odb: $$(BUILD_ROOT)/%/$(1).sha256
+	$$(call openroad_stage,$$*,$(1))
+endef
+
+$(eval $(call tree_stage,cts,detail_place))
+$(eval $(call tree_stage,cts_repair,cts))
+# The shift hold repair reads the shift constraints.
+$(BUILD_ROOT)/%/shift_hold.sha256: $(BUILD_ROOT)/%/cts_repair.odb FORCE
+	$(call stamp,$< $(TREE_INPUTS) flow/shift_hold.tcl flow/constraints/$*_shift.sdc,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/shift_hold.odb: $(BUILD_ROOT)/%/shift_hold.sha256
+	$(call openroad_stage,$*,shift_hold,SDC=flow/constraints/$*_shift.sdc)
+
+$(eval $(call tree_stage,global_route,shift_hold))
+$(eval $(call tree_stage,detail_route,global_route))
+$(eval $(call tree_stage,eco,detail_route))
+
+# The last stage writes the final database, netlist and parasitics.
+$(BUILD_ROOT)/%/finish.sha256: $(BUILD_ROOT)/%/eco.odb FORCE
+	$(call stamp,$< $(TREE_INPUTS) flow/finish.tcl,$(FLOW_VT))
+
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/finish.sha256
+	$(call openroad_stage,$*,finish)
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+PYTHON_EXE ?= python3
+KIT_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The cells' layouts come from the kit's GDS, the hardened quarter's from
+# its own stream. The banks are abstracts without a layout.
+GDS_IN.roi_quarter := $(KIT_GDS)
+GDS_IN.dongola_roi := $(KIT_GDS) $(QUARTER)/final.gds
+
+# The technology file finds its LEFs relative to the folder of the DEF.
+$(BUILD_ROOT)/%/klayout.lyt: $(BUILD_ROOT)/%/final.odb
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(KIT_LEFS) $(MACRO_LEFS.$*) --reference-dir $(BUILD_ROOT)/$* \
+		> $(BUILD_ROOT)/$*/klayout_tech.log 2>&1 || { cat $(BUILD_ROOT)/$*/klayout_tech.log; exit 1; }
+
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.odb $(BUILD_ROOT)/%/klayout.lyt
+	@echo "$* gds"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD_ROOT)/$*/final.def \
+		-rd in_files="$(GDS_IN.$*)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(BUILD_ROOT)/$*/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD_ROOT)/$*/gds.log 2>&1 \
+		|| { tail -30 $(BUILD_ROOT)/$*/gds.log; rm -f $@; exit 1; }
+	@! grep -i "warning.*via\|error" $(BUILD_ROOT)/$*/gds.log || { rm -f $@; echo "$* gds: errors or lost vias"; exit 1; }
+
+$(TOP)/final.gds: $(QUARTER)/final.gds
+
 # ==========================================================================
 # views of a placed level, for the level above
 # ==========================================================================
 
-$(BUILD_ROOT)/%/abstract.sha256: $(BUILD_ROOT)/%/detail_place.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl,$(FLOW_VT))
+# Views of the routed level, with its tree and extracted parasitics. The
+# continuous-integration run takes them from the placed level instead.
+VIEW_SOURCE ?= final
+
+$(BUILD_ROOT)/%/abstract.sha256: $(BUILD_ROOT)/%/$(VIEW_SOURCE).odb FORCE
+	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl,$(FLOW_VT) $(VIEW_SOURCE))
 
 $(BUILD_ROOT)/roi_quarter/roi_quarter.lef: $(BUILD_ROOT)/roi_quarter/abstract.sha256
 	@echo "roi_quarter abstract"
-	@$(call tool_env,roi_quarter) VIEW=lef openroad -exit -no_init -no_splash flow/abstract.tcl \
+	@$(call tool_env,roi_quarter) VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init -no_splash flow/abstract.tcl \
 		> $(QUARTER)/abstract_lef.log 2>&1 || { tail -30 $(QUARTER)/abstract_lef.log; exit 1; }
 
 $(BUILD_ROOT)/roi_quarter/roi_quarter_%.lib: $(BUILD_ROOT)/roi_quarter/abstract.sha256
 	@echo "roi_quarter $* view"
-	@$(call tool_env,roi_quarter) VIEW=$* openroad -exit -no_init -no_splash flow/abstract.tcl \
+	@$(call tool_env,roi_quarter) VIEW=$* VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init -no_splash flow/abstract.tcl \
 		> $(QUARTER)/abstract_$*.log 2>&1 || { tail -30 $(QUARTER)/abstract_$*.log; exit 1; }
 
 QUARTER_VIEWS := $(QUARTER)/roi_quarter.lef $(QUARTER)/roi_quarter_slow.lib \
@@ -177,8 +243,9 @@ QUARTER_VIEWS := $(QUARTER)/roi_quarter.lef $(QUARTER)/roi_quarter_slow.lib \
 # The top's floorplan takes the quarter's views.
 $(TOP)/floorplan.sha256: $(QUARTER_VIEWS)
 
-quarter: $(QUARTER)/detail_place.odb $(QUARTER_VIEWS)
-top: $(TOP)/detail_place.odb
+quarter: $(QUARTER)/final.gds $(QUARTER_VIEWS)
+quarter-placed: $(QUARTER)/detail_place.odb $(QUARTER_VIEWS)
+top: $(TOP)/final.gds
 
 FORCE:
 
@@ -225,6 +292,22 @@ check-flow-fails: $(QUARTER)/detail_place.odb
 		> $(QUARTER)/flow_checks.log 2>&1 || { tail $(QUARTER)/flow_checks.log; exit 1; }
 	@grep -E "caught|FLOW CHECKS" $(QUARTER)/flow_checks.log
 
+# Every bump source point of the top lies on its rail's M9 straps.
+check-bumps: $(TOP)/pdn.odb
+	@DATABASE=$< SOURCES=signoff/dongola_roi.bumps.toml openroad -exit -no_init -no_splash flow/bumps.tcl \
+		> $(TOP)/bumps.log 2>&1 || { grep -E "FAULT|Error" $(TOP)/bumps.log; exit 1; }
+	@grep "^bumps:" $(TOP)/bumps.log
+
+# A point moved 1 um off its strap must be found.
+check-bumps-fails: $(TOP)/pdn.odb
+	@sed '0,/\["M9",  16.496,  38.475\]/s//["M9",  17.496,  38.475]/' signoff/dongola_roi.bumps.toml \
+		> $(TOP)/bumps_shifted.toml
+	@! cmp -s signoff/dongola_roi.bumps.toml $(TOP)/bumps_shifted.toml
+	@! DATABASE=$< SOURCES=$(TOP)/bumps_shifted.toml openroad -exit -no_init -no_splash flow/bumps.tcl \
+		> $(TOP)/bumps_shifted.log 2>&1
+	@grep "FAULT .*lies on no M9 strap of VDD" $(TOP)/bumps_shifted.log
+	@echo "check-bumps-fails: the shifted point was found"
+
 # ==========================================================================
 # sign-off
 # ==========================================================================
@@ -244,7 +327,10 @@ early-dongola_roi-placed: $(TOP)/detail_place.odb
 
 # The continuous-integration set: sources against the bench, the quarter
 # through placement with its checks, and the constraints of both levels.
-ci: signoff-design units own-xcheck-rtl own-xcheck-fails quarter check-floorplan-roi_quarter \
+ci:
+	$(MAKE) ci-checks VIEW_SOURCE=detail_place
+
+ci-checks: signoff-design units own-xcheck-rtl own-xcheck-fails quarter-placed check-floorplan-roi_quarter \
 	check-floorplan-fails check-flow-fails early-roi_quarter early-dongola_roi
 
 # unit benches of the partition, the scheduler and the issue side

@@ -63,18 +63,27 @@ proc set_parasitics {} {
 }
 
 # Settings of a linked design: repair cells, parasitics and constraints.
-proc setup_design {} {
+# Once the tree is built, the constraints are read with clocks propagated,
+# so that port delays count from the registers' mean clock arrival.
+proc setup_design {{tree 0}} {
     global dont_use_cells
     set_dont_use $dont_use_cells
     set_parasitics
+    if {$tree} {
+        set ::clock_tree_built 1
+        estimate_parasitics -placement
+    }
     read_constraints $::env(SDC)
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
-proc open_stage {checkpoint} {
+proc open_stage {checkpoint {tree 0}} {
     global min_routing_layer max_routing_layer min_clock_layer
     read_libraries
     read_db $checkpoint
-    setup_design
+    setup_design $tree
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
@@ -249,6 +258,9 @@ proc report_stage {stage} {
         {report_tns -max}
         {report_checks -path_delay max -group_path_count 10 -format end}
         {report_checks -path_delay max -fields {slew cap fanout} -digits 1}
+        {report_checks -path_delay min -group_path_count 10 -format end}
+        {report_checks -path_delay min -digits 1}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     } {
         tee -file $file -append $command
     }

@@ -239,17 +239,45 @@ set file [open $build/reports/scan_chains.txt w]
 puts $file $lengths
 close $file
 
-# Tie cells left without a load by the moved scan ports go.
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set net "NULL"
+# The RTL ties the scan outputs low. Tie cells and buffers left without a
+# load by the moved ports go, until none is left.
+proc unloaded {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 0
         }
     }
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    return 1
+}
+
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match {TIE*} [[$inst getMaster] getName]]
+            && ![string match {BUF*} [[$inst getMaster] getName]]} continue
+        if {![unloaded $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
         odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+
+# Each scan port gets its buffer, as every other port has.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set name [string map {[ _ ] {}} $port]
+        set net [[$block findBTerm $port] getNet]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+            -buffer_name ${name}_port_buffer -net_name ${name}_buffered
     }
 }
 

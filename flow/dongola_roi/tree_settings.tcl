@@ -1,0 +1,18 @@
+# ==========================================================================
+# tree_settings.tcl : Dongola-ROI settings of the stages after placement
+# ==========================================================================
+
+# clock tree: LVT buffers, the banks hung on the register tree
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_macro         fakeram_256x128
+
+# repair after the tree; hold keeps 15 ps for the flat timing of both levels
+set setup_margin        5
+set hold_margin         15
+set hold_buffer_percent 30
+set tree_setup_repair   {-repair_tns 100}
+
+# routing
+set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,33 @@
+# ==========================================================================
+# global_route.tcl : global routing and repair on routed estimates
+# ==========================================================================
+
+source flow/platform.tcl
+source flow/tree.tcl
+open_stage $build/shift_hold.odb 1
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $build/reports/congestion.rpt \
+    -verbose
+
+# ASAP7's technology gives no antenna rules, so there is nothing to repair.
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# Repair on the routed estimates, then the changed nets are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair
+repair_hold
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build/global_route.odb

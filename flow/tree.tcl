@@ -1,0 +1,16 @@
+# ==========================================================================
+# tree.tcl : settings and repairs of the stages on the built tree
+# ==========================================================================
+
+source flow/$design/tree_settings.tcl
+
+# Hold repair. The platform's list bars the HB delay cells, which the
+# other repairs should not use; hold repair may, since one of them does
+# the work of several buffers.
+proc repair_hold {} {
+    global hold_margin hold_buffer_percent
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $delay_cells
+}
