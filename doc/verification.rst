@@ -194,6 +194,56 @@ comparing the counters.
        commit.
      - All of the above
 
+3.1 Row 0 away from its frame start
+-----------------------------------
+
+The ``frames`` run ends with the case of finding 2.3, which
+``+test=row_zero`` also runs alone. That selection is not one of the
+sign-off bench's runs, which are limited to twelve, so the ``frames`` run
+carries the case there. It adds about 12,500 cycles and 1.1 s to that run.
+
+The case first fills every bank. Four full-width ROIs on the four streams
+are active, and stream 0 is stopped until ``row_hold`` has been high for 300
+cycles, so every beat of every bank holds a pixel of an earlier row with a
+key of its own. Table A is then committed and activated by a frame start in
+cycle F, and table B is staged before F and committed with a ``COMMIT``
+write that completes after F. Row 0 starts in cycle F+500, F+1 or F+2 and
+is followed by rows 1 and 2. A second frame start with three rows then uses
+B. The two tables are listed below.
+
+.. table:: Tables of the row 0 case
+
+   ===  ======  ========  ============  ========  ============
+   ROI  Stream  A rows    A columns     B rows    B columns
+   ===  ======  ========  ============  ========  ============
+   0    0       0 to 2    101 to 611    0 to 2    503 to 1002
+   1    1       0 to 2    4000 to 4499  0 to 2    4000 to 4499
+   2    2       0         6502 to 6901  1 to 2    6502 to 6901
+   3    3       disabled                0 to 2    2101 to 3000
+   4    3       1 to 2    2300 to 2599  disabled
+   ===  ======  ========  ============  ========  ============
+
+The row 0 window lists therefore hold beats of A alone in partitions 0 and
+3, beats of B alone in partitions 0 and 1, and common beats in partitions
+0, 1 and 2. In the late case the ``COMMIT`` write lands at F+27 and
+``COMMIT.busy`` reads 0 at F+117, so the partitions hold B's row 0 list
+when row 0 starts, and row 0 must still be written with A's list and sent
+as A's lines. A beat of A that is not written returns a pixel of the
+earlier row, and a line of B on row 0 is an unexpected packet. In the two
+early cases the commit runs while row 0 is written and before row 1 starts.
+The run fails on its own stimulus when row 0 misses its cycle, when the
+``COMMIT`` write does not come after F, or when the late case's commit has
+not finished before row 0.
+
+A row writer that goes on copying the row 0 mask into the next-row mask
+from a frame start until the next row start or next-row update
+(``tests/cases/row_zero_next_frame_mask.patch``) passes all twelve runs
+without this case, and fails the case on the first data beat of row 0 in
+partition 3 (ROI 2 on stream 2).
+``make bench-row-zero`` runs the case alone on the RTL and
+``make bench-row-zero-fails`` runs it on a patched copy, where it must fail
+on a data beat of row 0.
+
 4 Running
 =========
 

@@ -56,6 +56,7 @@ module dongola_roi_tb;
     int          offset;
     int          end_beat;
     bit          frame_before;
+    int          frame_lead;
     bit          frame_with;
     int          idle_before;
     bit          key_given;
@@ -161,6 +162,9 @@ module dongola_roi_tb;
   bit           owner_invert          = 1'b0;
   longint       last_row_start        = -1000;
   bit           head_frame_done       = 1'b0;
+  longint       head_frame_cycle      = -1000;
+  int unsigned  frames_issued         = 0;
+  longint       lead_row_start        = -1000;
   bit           frame_request         = 1'b0;
   int unsigned  next_key              = 1;
   bit           next_frame_start      = 1'b0;
@@ -620,6 +624,7 @@ module dongola_roi_tb;
     request.kind         = ROW_OBEY;
     request.end_beat     = end_beat;
     request.frame_before = frame_before;
+    request.frame_lead   = 1;
     request.idle_before  = idle_before;
     return request;
   endfunction
@@ -659,14 +664,23 @@ module dongola_roi_tb;
       case (request.kind)
         ROW_OBEY: begin
           if (request.frame_before && !head_frame_done) begin
-            if (row_legal(upcoming + 1, request) && model.frame_start_allowed(upcoming)) begin
+            if (row_legal(upcoming + request.frame_lead, request) && model.frame_start_allowed(upcoming)) begin
               next_frame_start = 1'b1;
               head_frame_done  = 1'b1;
+              head_frame_cycle = upcoming;
+              frames_issued++;
             end
           end else if (row_legal(upcoming, request) && !next_row_end &&
+                       (!request.frame_before || upcoming >= head_frame_cycle + request.frame_lead) &&
                        (!request.frame_with || model.frame_start_allowed(upcoming))) begin
             start_row        = 1'b1;
             next_frame_start = request.frame_with;
+            if (request.frame_with) begin
+              frames_issued++;
+            end
+            if (request.frame_before) begin
+              lead_row_start = upcoming;
+            end
           end
         end
         ROW_HOLD_ERROR: begin
@@ -698,6 +712,7 @@ module dongola_roi_tb;
         model.frame_start_allowed(upcoming)) begin
       next_frame_start = 1'b1;
       frame_request    = 1'b0;
+      frames_issued++;
     end
 
     // Beats of the row that owns the pixel bus
@@ -1538,6 +1553,112 @@ module dongola_roi_tb;
     wait_cycles(100);
     request_frame();
     push_rows(2);
+
+    // Row 0 long after its frame start, with a commit in between
+    test_row_zero();
+  endtask
+
+  // ==========================================================================
+  // Row 0 away from its frame start, part of run 4 or alone
+  // ==========================================================================
+
+  // Table A is activated by the frame start and table B is committed after
+  // it. Their row 0 window lists overlap in part: beats of A alone lie in
+  // partitions 0 and 3, of B alone in partitions 0 and 1, and of both in
+  // partitions 0 to 2. B also has a line on row 0 that A has not.
+  function automatic roi_table_t row_zero_table(bit second);
+    roi_table_t table_value;
+    table_value = disabled_table();
+    if (!second) begin
+      table_value[0] = roi_entry(1, 0, 0, 2, 101, 511);
+      table_value[1] = roi_entry(1, 1, 0, 2, 4000, 500);
+      table_value[2] = roi_entry(1, 2, 0, 0, 6502, 400);
+      table_value[4] = roi_entry(1, 3, 1, 2, 2300, 300);
+    end else begin
+      table_value[0] = roi_entry(1, 0, 0, 2, 503, 500);
+      table_value[1] = roi_entry(1, 1, 0, 2, 4000, 500);
+      table_value[2] = roi_entry(1, 2, 1, 2, 6502, 400);
+      table_value[3] = roi_entry(1, 3, 0, 2, 2101, 900);
+    end
+    return table_value;
+  endfunction
+
+  // Every beat of every bank is written by rows of full-width ROIs until
+  // the pool runs out. Each row has its own key, so a beat that a later row
+  // fails to write returns pixels of another row.
+  task automatic fill_banks();
+    roi_table_t table_value;
+    wait_rows_done();
+    all_ready_high();
+    wait_drained();
+    table_value = disabled_table();
+    for (int stream = 0; stream < 4; stream++) begin
+      table_value[stream] = roi_entry(1, stream, 0, 4095, 2048 * stream, 2048);
+    end
+    load_table(table_value);
+    set_ready(0, READY_LOW, 0, 0);
+    push_row(255, 1'b1);
+    push_rows(9);
+    wait_hold_run(300);
+    set_ready(0, READY_HIGH, 0, 0);
+    wait_rows_done();
+    wait_drained();
+  endtask
+
+  // Frame start in cycle F activates A, and row 0 starts in cycle F + lead.
+  // The COMMIT write of B comes after F, so the frame start cannot pick B.
+  task automatic row_zero_case(int lead);
+    row_request_t request;
+    int unsigned  frames;
+    longint       started;
+    longint       frame_cycle;
+    longint       write_cycle;
+    longint       done_cycle;
+    load_table(row_zero_table(1'b0));
+    stage_table(row_zero_table(1'b1));
+    request            = obey_row(255, 1'b1, 0);
+    request.frame_lead = lead;
+    frames             = frames_issued;
+    row_queue.push_back(request);
+    push_rows(2);
+    started = cycle;
+    while (frames_issued == frames) begin
+      wait_cycles(1);
+      check_wait(started, "the frame start before a late row 0");
+    end
+    frame_cycle = head_frame_cycle;
+    commit_start();
+    write_cycle = model.commit_cycle;
+    wait_commit_done();
+    done_cycle = model.pending_cycle;
+    wait_rows_done();
+    $display("INFO row_zero: frame start at %0d, COMMIT write at +%0d, COMMIT.busy read 0 at +%0d, row 0 at +%0d",
+             frame_cycle, write_cycle - frame_cycle, done_cycle - frame_cycle, lead_row_start - frame_cycle);
+    if (lead_row_start - frame_cycle != lead) begin
+      fail($sformatf("testbench: row 0 started %0d cycles after its frame start, expected %0d",
+                     lead_row_start - frame_cycle, lead));
+    end
+    if (write_cycle <= frame_cycle) begin
+      fail("testbench: COMMIT write not after the frame start");
+    end
+    if (lead > ROW_BEATS && done_cycle >= lead_row_start) begin
+      fail("testbench: commit not finished before the late row 0");
+    end
+
+    // B from the next frame start on
+    push_row(255, 1'b1);
+    push_rows(2);
+    wait_rows_done();
+    wait_drained();
+  endtask
+
+  task automatic test_row_zero();
+    int leads [3];
+    leads = '{500, 1, 2};
+    fill_banks();
+    foreach (leads[i]) begin
+      row_zero_case(leads[i]);
+    end
   endtask
 
   // ==========================================================================
@@ -2285,6 +2406,7 @@ module dongola_roi_tb;
       "both_resets": test_both_resets();
       "reuse":       test_reuse();
       "random":      test_random();
+      "row_zero":    test_row_zero();
       default: begin
         fail({"unknown test ", test_name});
         end_run();
