@@ -26,9 +26,9 @@ from ``make model`` on four threads of an AMD EPYC host.
    ==================  ============================================  ===========  ========  ======
    Model               Size                                          States       Run time  Result
    ==================  ============================================  ===========  ========  ======
-   banks.m             2 partitions, 3 banks, 3 streams,             13,003,252   171 s     pass
+   banks.m             2 partitions, 3 banks, 3 streams,             13,003,252   169 s     pass
                        2 extractors per partition, 3 places
-   issue_pipeline.m    2 partitions, 2 banks, 3 streams,             2,504,454    62 s      pass
+   issue_pipeline.m    2 partitions, 2 banks, 3 streams,             2,428,998    60 s      pass
                        2 extractors per partition, 2 beats per
                        partition, lines of 1 to 3 beats
    ==================  ============================================  ===========  ========  ======
@@ -164,7 +164,9 @@ In every clock rule, each stream with a task either issues its next slot or
 stalls. It issues when it is not paused, when it owns or can take an
 extractor in every partition that the slot uses, and when no stream of
 higher priority reads the same bank in the same partition in that cycle.
-The priority rotates every cycle. Each extractor keeps its held beat and
+At most one stream takes a new extractor in a partition in a cycle, so a
+stream that needs one waits when a stream of higher priority has taken one
+there in that cycle. The priority rotates every cycle. Each extractor keeps its held beat and
 the stream and source beat that it came from, and each command's beat and
 the stream's slot kind land one register later. Tasks arrive between clock
 edges, so a stream can start a new task in the cycle after its last slot.
@@ -183,6 +185,7 @@ The checks are listed below.
    Check                                           Error
    ==============================================  ===============================================
    no two extractors read one bank in a cycle      two extractors read one bank in one cycle
+   one new extractor per partition and cycle       two extractors taken in one partition in one cycle
    one command per extractor per cycle             two commands on one extractor in one cycle
    held beat belongs to the owning stream          held beat belongs to another stream or beat
    and is the slot's beat
@@ -227,6 +230,8 @@ shortest that rumur found.
    issue_no_bank_arbitration     no bank arbitration in a partition                   two extractors read one bank in one cycle
    issue_release_at_last_read    extractor freed at its last read                     emit without a held beat
    issue_reuse_in_cycle          extractor freed and taken again in one cycle         two commands on one extractor in one cycle
+   issue_two_takes               two streams take extractors of one partition         two extractors taken in one partition in one cycle
+                                 in one cycle
    issue_east_half_late          east half of a split beat one register late          halves of a split beat land apart
    ============================  ===================================================  ===========================================
 
@@ -353,10 +358,11 @@ They are written so that they can be taken into it.
     either partition of a split slot stalls both halves.
 11. An extractor takes one command per cycle. One freed in cycle ``t`` can
     be taken by another stream from cycle ``t+1``. A stream takes the
-    lowest-numbered free extractor and owns at most one per partition. The
-    RTL lets at most one stream take a new extractor in a partition in one
-    cycle. The models allow more and were not run again with that rule,
-    which only delays a taker by a cycle.
+    lowest-numbered free extractor and owns at most one per partition. At
+    most one stream takes a new extractor in a partition in one cycle, and
+    a second taker waits a cycle. The issue pipeline model holds this rule.
+    The row-bank model issues one stream's slot per rule, so two takes
+    never meet in it.
 12. The east command of a split slot reads and emits, and its lanes come
     only from the beat that it reads. With phase 0 it still emits, with an
     all-zero lane mask, so the crossbar always merges two halves.

@@ -354,6 +354,7 @@ ruleset pause0 : boolean; pause1 : boolean; pause2 : boolean do
   var
     pause  : array [stream_t] of boolean;
     taken  : array [partition_t] of array [extractor_t] of boolean;
+    took   : array [partition_t] of boolean;
     bank_read : array [partition_t] of array [bank_t] of boolean;
     choice : array [partition_t] of extractor_t;
     c      : command_r;
@@ -370,6 +371,7 @@ ruleset pause0 : boolean; pause1 : boolean; pause2 : boolean do
     land();
 
     for p : partition_t do
+      took[p] := false;
       for e : extractor_t do
         taken[p][e] := false;
       end;
@@ -394,7 +396,9 @@ ruleset pause0 : boolean; pause1 : boolean; pause2 : boolean do
           ok := true;
           undefine choice;
 
-          -- an extractor it owns or a free one, and a bank no other stream reads
+          -- an extractor it owns or a free one, and a bank no other stream
+          -- reads. Only one stream takes a new extractor in a partition in
+          -- a cycle, and a second taker waits.
           for p : partition_t do
             c := command(t, k, p);
             if c.used then
@@ -406,7 +410,7 @@ ruleset pause0 : boolean; pause1 : boolean; pause2 : boolean do
                     choice[p] := e;
                   end;
                 end;
-                if isundefined(choice[p]) then
+                if isundefined(choice[p]) | took[p] then
                   ok := false;
                 end;
               end;
@@ -429,6 +433,10 @@ ruleset pause0 : boolean; pause1 : boolean; pause2 : boolean do
                   end;
                   taken[p][choice[p]] := true;
                   if !streams[s].owns[p] then
+                    if took[p] then
+                      error "two extractors taken in one partition in one cycle";
+                    end;
+                    took[p] := true;
                     x.busy := true;
                     x.owner := s;
                     streams[s].owns[p] := true;

@@ -5,7 +5,7 @@
 MODEL_TOP     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 MODEL_SOURCE  := $(MODEL_TOP)/model/murphi
 MODEL_CASES   := $(MODEL_TOP)/tests/cases/murphi
-MODEL_BUILD   := $(MODEL_TOP)/build/model
+MODEL_BUILD   ?= $(MODEL_TOP)/build/model
 MODEL_NAMES   := banks issue_pipeline
 MODEL_FAULTS  := $(sort $(basename $(notdir $(wildcard $(MODEL_CASES)/*.patch))))
 MODEL_THREADS := 4
