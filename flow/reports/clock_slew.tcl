@@ -1,0 +1,120 @@
+# ==========================================================================
+# clock_slew.tcl : slew at every clock pin against its limit
+# ==========================================================================
+
+set title "clock-path slew in $::env(TOP_DESIGN), mode $::env(MODE), corner $::env(CORNER), ps"
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# OpenSTA's limit at a pin is the least of the constraints' and the
+# Liberty's, so the report names what the constraints add.
+set channel [open $::env(SDC)]
+set constraints [regexp -all -inline -line {^\s*set_max_transition\s.*$} [read $channel]]
+close $channel
+if {[llength $constraints]} {
+    foreach line $constraints {
+        put_line "constraint: [string trim $line]"
+    }
+} else {
+    put_line "constraints set no max transition"
+}
+
+# Leaf pins that the clocks reach. The outputs of the tree's dummy loads
+# have no net and drive nothing, so they are left out.
+set clock_pins {}
+set nets {}
+set floating 0
+foreach inst [sta::network_leaf_instances] {
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![sta::is_clock $pin]} continue
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            incr floating
+            continue
+        }
+        dict set clock_pins [get_full_name $pin] $pin
+        dict set nets [get_full_name $net] $net
+    }
+    $pins finish
+}
+if {![dict size $clock_pins]} {
+    error "no pin is reached by a clock"
+}
+
+# limit, slew and slack of each pin of each clock net
+set checks {}
+dict for {name net} $nets {
+    set text [capture {report_check_types -max_slew -net $net -max_count 1000000 -no_line_splits}]
+    set rows [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text]
+    foreach {line pin limit slew slack} $rows {
+        if {[dict exists $clock_pins $pin]} {
+            dict set checks $pin [list $limit $slew $slack]
+        }
+    }
+}
+
+# OpenSTA applies a library's default_max_transition to output pins only.
+# A clock input with no other limit, such as a macro's, is held to the
+# default of its own library.
+set defaults {}
+foreach file $library_files {
+    set channel [open $file]
+    set head [read $channel 20000]
+    close $channel
+    if {[regexp {library\s*\(\s*"?([^\s")]+)} $head -> library]
+        && [regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $head -> value]
+        && [regexp {time_unit\s*:\s*"1(ns|ps)"} $head -> unit]} {
+        dict set defaults $library [expr {$unit eq "ns" ? 1000.0 * $value : $value}]
+    }
+}
+set defaulted {}
+dict for {name pin} $clock_pins {
+    if {[dict exists $checks $name]} continue
+    set library [lindex [split [get_full_name [[$pin instance] liberty_cell]] /] 0]
+    if {![dict exists $defaults $library]} continue
+    set limit [dict get $defaults $library]
+    set slew  [get_property $pin slew_max]
+    dict set checks $name [list $limit $slew [expr {$limit - $slew}]]
+    dict incr defaulted $library
+}
+
+# worst pin of each level
+set worst {}
+set counts {}
+set unlimited {}
+dict for {name pin} $clock_pins {
+    if {![dict exists $checks $name]} {
+        lappend unlimited $name
+        continue
+    }
+    set check [dict get $checks $name]
+    set owner top
+    foreach quarter $quarters {
+        if {[string first $quarter/ $name] == 0} {
+            set owner $quarter
+        }
+    }
+    dict incr counts $owner
+    if {![dict exists $worst $owner] || [lindex $check 2] < [lindex [dict get $worst $owner] 3]} {
+        dict set worst $owner [list $name {*}$check]
+    }
+}
+
+dict for {library count} $defaulted {
+    put_line [format "%d pins held to the default_max_transition of %s, %.1f ps" $count $library [dict get $defaults $library]]
+}
+put_line [format "%-14s %6s %8s %8s %8s  %s" group pins slew limit slack "worst pin"]
+foreach owner [concat $quarters top] {
+    if {![dict exists $worst $owner]} continue
+    lassign [dict get $worst $owner] name limit slew slack
+    put_line [format "%-14s %6d %8.1f %8.1f %8.1f  %s  %s" $owner [dict get $counts $owner] $slew $limit $slack $name \
+        [verdict [expr {$slack >= 0}]]]
+}
+put_line [format "%-14s %6d" "without net" $floating]
+put_line [format "%-14s %6d  %s" "without limit" [llength $unlimited] [verdict [expr {![llength $unlimited]}]]]
+foreach name [lrange $unlimited 0 4] {
+    put_line "  no limit: $name"
+}
+
+finish_report "clock slew $::env(MODE) $corner"

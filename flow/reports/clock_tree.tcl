@@ -1,0 +1,91 @@
+# ==========================================================================
+# clock_tree.tcl : clock latency and skew across both levels
+# ==========================================================================
+
+set title "clock latency and skew of $::env(CLOCK) in $::env(TOP_DESIGN), mode $::env(MODE), corner $::env(CORNER), ps"
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Latency is the late arrival of the rising edge at each flop and macro
+# clock pin, from the clock port with its driving cell and derates, so
+# skew is the spread of those arrivals.
+set groups    {}
+set latest    {}
+set earliest  {}
+set unclocked {}
+foreach pin [all_registers -clock $::env(CLOCK) -edge_triggered -clock_pins] {
+    set inst  [$pin instance]
+    set name  [get_full_name $inst]
+    set owner top
+    foreach quarter $quarters {
+        if {[string first $quarter/ $name] == 0} {
+            set owner $quarter
+        }
+    }
+    if {[get_property $inst ref_name] in $::env(MACRO_CELLS)} {
+        set kind [expr {$owner eq "top" ? "stream buffers" : "banks"}]
+    } else {
+        set kind registers
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict lappend groups "$owner $kind" $arrival
+    dict lappend groups "all sinks" $arrival
+    if {$latest eq "" || $arrival > [lindex $latest 1]} {
+        set latest [list [get_full_name $pin] $arrival]
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+        set earliest [list [get_full_name $pin] $arrival]
+    }
+}
+if {![dict exists $groups "all sinks"]} {
+    error "no register or macro is clocked by $::env(CLOCK)"
+}
+
+# table in the order of the floorplan, west to east, then the top
+put_line "limits: insertion $::env(INSERTION_LIMIT) ps, skew $::env(SKEW_LIMIT) ps"
+put_line [format "%-26s %6s %8s %8s %8s" group count min max skew]
+set order {}
+foreach owner [concat $quarters top] {
+    foreach kind {registers banks "stream buffers"} {
+        if {[dict exists $groups "$owner $kind"]} {
+            lappend order "$owner $kind"
+        }
+    }
+}
+lappend order "all sinks"
+foreach group $order {
+    set arrivals [dict get $groups $group]
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set skew [expr {$high - $low}]
+    put_line [format "%-26s %6d %8.1f %8.1f %8.1f  %s" $group [llength $arrivals] $low $high $skew \
+        [verdict [expr {$high <= $::env(INSERTION_LIMIT) && $skew <= $::env(SKEW_LIMIT)}]]]
+}
+# Arrival at each quarter's clock pin, read at the leaf pins just inside
+# it, against the budget of the specification.
+foreach quarter $quarters {
+    set arrivals {}
+    set connected [[get_pins $quarter/$::env(QUARTER_CLOCK_PIN)] connected_pin_iterator]
+    while {[$connected has_next]} {
+        set pin [$connected next]
+        if {[$pin is_load] && [$pin is_leaf] && [string first $quarter/ [get_full_name $pin]] == 0} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    $connected finish
+    if {![llength $arrivals]} {
+        error "no leaf pin on the clock pin of $quarter"
+    }
+    put_line [format "%-26s %15.1f  budget %s at SS" "$quarter clock pin" [tcl::mathfunc::max {*}$arrivals] $::env(PIN_BUDGET)]
+}
+put_line [format "earliest sink %8.1f  %s" [lindex $earliest 1] [lindex $earliest 0]]
+put_line [format "latest sink   %8.1f  %s" [lindex $latest 1] [lindex $latest 0]]
+put_line [format "%-26s %6d  %s" "sinks without arrival" [llength $unclocked] [verdict [expr {![llength $unclocked]}]]]
+foreach name [lrange $unclocked 0 4] {
+    put_line "  no arrival: $name"
+}
+
+finish_report "clock tree $::env(MODE) $corner"
