@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: all quarter quarter-placed top pictures ci ci-checks signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
+.PHONY: all quarter quarter-placed top pictures ci ci-checks signoff signoff-roi_quarter signoff-dongola_roi signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
 	check-floorplan-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
 
 all: quarter top
@@ -313,6 +313,19 @@ check-bumps-fails: $(TOP)/pdn.odb
 # ==========================================================================
 
 # Each run writes to a folder of its own.
+#
+# make signoff builds both levels from the sources to GDS, runs sign-off on
+# each, then the project's own reports and simulations on the final views.
+signoff: OWN_SCAN_STAGE   := final
+signoff: OWN_XCHECK_STAGE := final
+signoff: signoff-roi_quarter signoff-dongola_roi reports own-scan own-xcheck-netlist
+
+signoff-roi_quarter: $(QUARTER)/final.gds $(QUARTER_VIEWS)
+	signoff run signoff/roi_quarter.toml --out build/signoff/roi_quarter -j $(THREADS)
+
+signoff-dongola_roi: $(TOP)/final.gds $(QUARTER_VIEWS) $(QUARTER)/final.gds
+	signoff run signoff/dongola_roi.toml --out build/signoff/dongola_roi -j $(THREADS)
+
 signoff-design:
 	signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants --out build/signoff/dongola_roi.design -j $(THREADS)
 
@@ -346,5 +359,7 @@ clean:
 include tests/unit/unit.mk
 include tests/unit/scheduler.mk
 include tests/unit/issue.mk
+include tests/unit/case3.mk
 include tests/own/own.mk
+include tests/own/reports.mk
 include model/murphi/model.mk

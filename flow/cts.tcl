@@ -6,6 +6,7 @@ source flow/platform.tcl
 source flow/tree.tcl
 open_stage $build/detail_place.odb
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 proc centre {inst} {
@@ -15,6 +16,72 @@ proc centre {inst} {
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The latest arrival of a rising clock at a pin at SS, in ps.
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![string match "* slow *" " [$path tag] "]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no clock arrival at $name"
+    }
+    return $latest
+}
+
+proc mean_register_arrival {} {
+    set sum   0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+        set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# A block's own insertion delay at SS, from the longest clock tree path of
+# its slow view.
+proc block_insertion {master} {
+    foreach lib [dict get $::env(MACRO_LIBS) slow] {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {![regexp "cell \\(\"?$master\"?\\)" $text]} continue
+        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            return $value
+        }
+    }
+    error "no clock tree path for $master in the slow views"
+}
+
+# The register nearest a place on the register tree built from a net.
+proc nearest_register {place root} {
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || ![string match "*_${root}_regs" [$net getName]]} continue
+        set span [distance $place [centre $inst]]
+        if {$best eq "" || $span < [lindex $best 0]} {
+            set best [list $span $inst]
+        }
+    }
+    return [lindex $best 1]
 }
 
 # The tree builder gives the banks a macro tree of their own, clocked well
@@ -41,12 +108,24 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# A hardened block's clock pin also leaves the net. The tree builder would
+# balance the block's own insertion delay by a chain of delay buffers at
+# the root of the register tree, which adds it to every register.
+set blocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tree_macro} continue
+    set iterm [$inst findITerm clk]
+    lappend blocks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf             $clock_root_buffer \
     -buf_list             $clock_buffers \
     -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$clock_tree_options
 
 # Each bank joins the leaf of the nearest of its registers. Its 50 ps of
 # input hold is then met by delay cells in the hold repair.
@@ -64,6 +143,51 @@ foreach bank $banks {
     set leaf [[[lindex $best 1] findITerm CLK] getNet]
     [$inst findITerm clk] connect $leaf
     puts "clock of [$inst getName] joins [$leaf getName]"
+}
+
+# Each block joins the tree where its registers, behind the block's own
+# insertion delay, are clocked with the level's registers: on the net,
+# among those above the register leaf nearest its clock pin, whose arrival
+# at SS best matches the registers' mean arrival less that delay. A buffer
+# beside the block's pin drives it.
+if {[llength $blocks]} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    set registers [mean_register_arrival]
+    foreach item $blocks {
+        lassign $item inst root
+        set pin    [$inst findITerm clk]
+        set place  [pin_centre $pin]
+        set insertion [block_insertion [[$inst getMaster] getName]]
+        set target [expr {$registers - $insertion}]
+        set net    [[[nearest_register $place $root] findITerm CLK] getNet]
+        set best   ""
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set off [expr {abs($arrival + $block_buffer_delay - $target)}]
+            if {$best eq "" || $off < [lindex $best 0]} {
+                set best [list $off $net $arrival]
+            }
+            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        lassign $best off net arrival
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "[$inst getName]_clock_buffer"]
+        set output [odb::dbNet_create $block "[$inst getName]_clock"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $output setSigType CLOCK
+        $pin connect $output
+        lassign $place x y
+        $buffer setLocation $x [expr {max($y - 5000, [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock of %s joins %s at %.1f ps, for registers at %.1f ps and %.1f ps inside" \
+            [$inst getName] [$net getName] $arrival $registers $insertion]
+    }
+    global_connect
 }
 
 # The tree's buffers go to legal sites.

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/cts.odb 1
+open_tree_stage $build/cts.odb
 
 # The constraints are read again with the tree built, so port delays now
 # count from the registers' mean arrival at each corner.

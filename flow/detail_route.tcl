@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/global_route.odb 1
+open_tree_stage $build/global_route.odb
 
 detailed_route \
     -output_drc           $build/reports/route_drc.rpt \

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/detail_route.odb 1
+open_tree_stage $build/detail_route.odb
 
 set block [ord::get_db_block]
 
@@ -16,44 +16,45 @@ foreach corner {slow fast} {
 }
 report_stage eco_before
 
-# Each net's pins and each cell's place before the repair.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getOrigin]@[$inst getOrient]"
-    }
-    return [lsort $pins]
-}
-set before {}
-foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
+# A level that meets timing and its electrical limits is left as it is.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+tee -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical  [regexp -all {VIOLATED} $limits]
+puts "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical electrical misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    puts "eco: nothing to repair"
+    write_db $build/eco.odb
+    exit
 }
 
+# The router's own routes are not kept in the database, so they are made
+# again; incremental routing then follows every repair.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-puts "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# Routing only the changed nets again left breaks in nets beside them, so
+# every signal net is routed again on the new guides.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "eco: $destroyed nets to route again"
+
 detailed_route \
-    -output_drc           $build/reports/eco_drc.rpt \
-    -droute_end_iter      64 \
-    -verbose              1
+    -output_drc      $build/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
 
 write_db $build/eco.odb

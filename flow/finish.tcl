@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/eco.odb 1
+open_tree_stage $build/eco.odb
 
 filler_placement $filler_cells
 global_connect

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/shift_hold.odb 1
+open_tree_stage $build/shift_hold.odb
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -22,7 +22,7 @@ report_stage global_route_before_repair
 # Repair on the routed estimates, then the changed nets are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair
+repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_stage $build/cts_repair.odb 1
+open_tree_stage $build/cts_repair.odb
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is
 # held at 1, so the registers behind the gates would have no shift hold

@@ -14,3 +14,11 @@ proc repair_hold {} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     set_dont_use $delay_cells
 }
+
+# A stage on the built tree. Nets of high fanout, such as the read
+# selects that fan out to every bank's data, are split by repair.
+proc open_tree_stage {checkpoint} {
+    global max_fanout
+    open_stage $checkpoint 1
+    set_max_fanout $max_fanout [current_design]
+}

@@ -6,13 +6,18 @@
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macro         fakeram_256x128
+set block_buffer_delay 20
+set clock_tree_options {}
 
-# repair after the tree; hold keeps 15 ps for the flat timing of both levels
+# repair after the tree; hold keeps 15 ps for the flat timing of both levels,
+# and setup at global route 30 ps for the extracted wires
 set setup_margin        5
+set route_setup_margin  30
+set max_fanout          24
 set hold_margin         15
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
 
 # routing
 set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
-set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -58,13 +58,15 @@ own-xcheck-rtl:
 	@$(OWN_SIMULATE) xcheck_rtl xcheck_tb $(OWN_BUILD)/xcheck 600 \
 		$(OWN_XCHECK) $(OWN_RTL) $(OWN_FAKERAM) $(OWN_ICG_MODEL)
 
-# the synthesized top with the synthesized quarter
+# The top's netlist with the quarter's, synthesized or final.
+OWN_XCHECK_STAGE ?= synth
+
 own-xcheck-netlist: $(OWN_LVT_MODELS)
-	@for netlist in $(OWN_TOP)/synth.v $(OWN_QUARTER)/synth.v; do \
+	@for netlist in $(OWN_TOP)/$(OWN_XCHECK_STAGE).v $(OWN_QUARTER)/$(OWN_XCHECK_STAGE).v; do \
 	  test -f $$netlist || { echo "FAIL xcheck_netlist: netlist $$netlist not built"; exit 1; }; \
 	done
 	@$(OWN_SIMULATE) xcheck_netlist xcheck_tb $(OWN_BUILD)/xcheck 3600 \
-		$(OWN_XCHECK) $(OWN_TOP)/synth.v $(OWN_QUARTER)/synth.v $(OWN_FAKERAM) $(OWN_CELLS)
+		$(OWN_XCHECK) $(OWN_TOP)/$(OWN_XCHECK_STAGE).v $(OWN_QUARTER)/$(OWN_XCHECK_STAGE).v $(OWN_FAKERAM) $(OWN_CELLS)
 
 # The output register of the packetizer loses the reset of out_last, which
 # the check must report as unknown once the core reset has ended.
