@@ -146,7 +146,9 @@ A second reading of the plan raised the four cases below.
      - At a frame start every partition copies its row 0 mask into its
        next-row mask. A commit writes only the row 0 mask, which belongs to
        the pending table.
-     - bench runs ``frames`` and ``commits``
+     - bench run ``row_zero`` (also at the end of ``frames``): row 0 at
+       F+500, F+1 and F+2 with a commit landing after F; a writer that keeps
+       copying the row 0 mask fails it and passes every other run
    * - 2.4
      - Port delays have no stated clock reference, so the 510 ps insertion
        decides whether neighbours close.

@@ -333,6 +333,8 @@ model document, section 7, gives the full list and the counterexamples.
   0, so the crossbar always merges two halves.
 - A stream with a stopped link is not paused, so it issues the rest of a
   started task.
+- At most one stream takes a new extractor in a partition in one cycle; a
+  second taker waits a cycle.
 
 8 Crossbar and packetizer
 ========================
