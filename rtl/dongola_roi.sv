@@ -622,6 +622,7 @@ module dongola_roi #(
   packetizer u_packetizer0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .pin_rst_n         (rst_n),
     .test_mode         (test_mode),
     .land_valid_ahead  (land_valid_ahead[0]),
     .land_header_ahead (land_header_ahead[0]),
@@ -639,6 +640,7 @@ module dongola_roi #(
   packetizer u_packetizer1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .pin_rst_n         (rst_n),
     .test_mode         (test_mode),
     .land_valid_ahead  (land_valid_ahead[1]),
     .land_header_ahead (land_header_ahead[1]),
@@ -656,6 +658,7 @@ module dongola_roi #(
   packetizer u_packetizer2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .pin_rst_n         (rst_n),
     .test_mode         (test_mode),
     .land_valid_ahead  (land_valid_ahead[2]),
     .land_header_ahead (land_header_ahead[2]),
@@ -673,6 +676,7 @@ module dongola_roi #(
   packetizer u_packetizer3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .pin_rst_n         (rst_n),
     .test_mode         (test_mode),
     .land_valid_ahead  (land_valid_ahead[3]),
     .land_header_ahead (land_header_ahead[3]),

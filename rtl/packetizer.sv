@@ -7,6 +7,9 @@ module packetizer (
   input  logic                            rst_n,
   input  logic                            test_mode,
 
+  // reset pin of the block, read only by the assertions below
+  input  logic                            pin_rst_n,
+
   // landing beat, its flags one cycle ahead
   input  logic                            land_valid_ahead,
   input  logic                            land_header_ahead,
@@ -395,13 +398,18 @@ module packetizer (
   // occupancy assertions
   // ------------------------------------------------------------------------
 
-  buffer_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n) buffer_count <= 9'(BUFFER_DEPTH))
+  // The registers hold any value until the reset has passed the
+  // synchroniser and this unit's own register, so the checks also wait for
+  // the reset pin, which the environment holds low from the start.
+  buffer_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n || !pin_rst_n)
+                                  buffer_count <= 9'(BUFFER_DEPTH))
     else $error("stream buffer holds more than 256 beats");
 
-  skid_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n) skid_count <= 5'(SKID_DEPTH))
+  skid_bound : assert property (@(posedge clk) disable iff (!reset_pipe_n || !pin_rst_n)
+                                skid_count <= 5'(SKID_DEPTH))
     else $error("skid holds more than 16 beats");
 
-  landing_place : assert property (@(posedge clk) disable iff (!reset_pipe_n)
+  landing_place : assert property (@(posedge clk) disable iff (!reset_pipe_n || !pin_rst_n)
                                    !land_valid || land_to_skid || buffer_count < 9'(BUFFER_DEPTH))
     else $error("landing beat with no free place");
 
