@@ -261,7 +261,15 @@ runs/%_placed.png: $(BUILD_ROOT)/%/detail_place.odb
 		klayout -zz -r flow/picture.py > $(BUILD_ROOT)/$*/picture.log 2>&1 \
 		|| { tail $(BUILD_ROOT)/$*/picture.log; exit 1; }
 
-pictures: runs/roi_quarter_placed.png runs/dongola_roi_placed.png
+# The routed picture shows the wires on M4 and above.
+runs/%_routed.png: $(BUILD_ROOT)/%/final.odb $(BUILD_ROOT)/%/klayout.lyt
+	@ROUTED=1 TECH=$(BUILD_ROOT)/$*/klayout.lyt LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+		DEF=$(BUILD_ROOT)/$*/final.def LEFS="$(KIT_LEFS) $(MACRO_LEFS.$*)" PICTURE=$@ \
+		WIDTH=$(word 1,$(PICTURE_SIZE.$*)) HEIGHT=$(word 2,$(PICTURE_SIZE.$*)) \
+		klayout -zz -r flow/picture.py > $(BUILD_ROOT)/$*/picture_routed.log 2>&1 \
+		|| { tail $(BUILD_ROOT)/$*/picture_routed.log; exit 1; }
+
+pictures: runs/roi_quarter_placed.png runs/dongola_roi_placed.png runs/roi_quarter_routed.png runs/dongola_roi_routed.png
 
 # ==========================================================================
 # checks

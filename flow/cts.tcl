@@ -127,8 +127,10 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$clock_tree_options
 
-# Each bank joins the leaf of the nearest of its registers. Its 50 ps of
-# input hold is then met by delay cells in the hold repair.
+# Each bank gets a clock buffer of its own beside its clock pin, driven by
+# the net above the register leaf nearest to it, so that it is clocked
+# with those registers. On the leaf itself its 25 fF of pin capacitance
+# slowed the leaf's edges beyond the clock slew limit.
 foreach bank $banks {
     lassign $bank inst names
     set place [centre $inst]
@@ -140,10 +142,22 @@ foreach bank $banks {
             set best [list $span $other]
         }
     }
-    set leaf [[[lindex $best 1] findITerm CLK] getNet]
-    [$inst findITerm clk] connect $leaf
-    puts "clock of [$inst getName] joins [$leaf getName]"
+    set leaf   [[[lindex $best 1] findITerm CLK] getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    set net    [[$driver findITerm A] getNet]
+    set pin    [$inst findITerm clk]
+    set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] "[$inst getName]_clock_buffer"]
+    set output [odb::dbNet_create $block "[$inst getName]_clock"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $output setSigType CLOCK
+    $pin connect $output
+    lassign [pin_centre $pin] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock of [$inst getName] from [$net getName], beside [$leaf getName]"
 }
+global_connect
 
 # Each block joins the tree where its registers, behind the block's own
 # insertion delay, are clocked with the level's registers: on the net,

@@ -9,7 +9,7 @@ open_tree_stage $build/cts.odb
 # The constraints are read again with the tree built, so port delays now
 # count from the registers' mean arrival at each corner.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_repair
 repair_hold
 

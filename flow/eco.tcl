@@ -35,7 +35,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route
 global_route -start_incremental
-repair_design
+
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

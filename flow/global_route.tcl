@@ -21,7 +21,7 @@ report_stage global_route_before_repair
 
 # Repair on the routed estimates, then the changed nets are routed again.
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
 repair_hold
 detailed_placement

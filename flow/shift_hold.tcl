@@ -15,7 +15,7 @@ unset_case_analysis [get_ports test_mode]
 # The scan enable is constant in the functional mode, so its tree is
 # buffered here, where it switches.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_hold
 
 detailed_placement

@@ -22,3 +22,23 @@ proc open_tree_stage {checkpoint} {
     open_stage $checkpoint 1
     set_max_fanout $max_fanout [current_design]
 }
+
+# Slew, capacitance and fanout repair. The scan enable and test mode trees
+# switch only in test, where the functional constraints hold them
+# constant, so they are repaired with both free. The margin leaves room for
+# the extracted wires.
+proc repair_electrical {} {
+    global slew_margin
+    set held {}
+    foreach port {scan_en test_mode} {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value ne "X"} {
+            unset_case_analysis [get_ports $port]
+            lappend held $port $value
+        }
+    }
+    repair_design -slew_margin $slew_margin
+    foreach {port value} $held {
+        set_case_analysis $value [get_ports $port]
+    }
+}

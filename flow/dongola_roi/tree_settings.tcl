@@ -6,6 +6,7 @@
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macro         fakeram_256x128
+set bank_clock_buffer  BUFx4_ASAP7_75t_L
 set block_buffer_delay 20
 # Larger clusters of clock gates and registers take a level or two off the
 # trees across the 843 um band.
@@ -16,6 +17,7 @@ set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter
 set setup_margin        5
 set route_setup_margin  30
 set max_fanout          24
+set slew_margin         20
 set hold_margin         15
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
