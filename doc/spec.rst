@@ -485,3 +485,20 @@ derate and the clock port's driving cell, which add about 50 ps. Skew is
 planned at 80 ps across the whole core domain, flat, against the limit of
 100 ps. The macro clock pins are taken off the macro tree and hung on the
 register tree, so that they are balanced with the flops.
+
+The trees are built by the flow's clock tree stage as follows.
+
+- Each bank and stream buffer leaves the clock net while the tree is
+  built. Afterwards it gets a clock buffer of its own beside its clock pin,
+  driven by the net above the register leaf nearest to it, so that it is
+  clocked with its neighbouring registers. Its 25 fF clock pin on a shared
+  leaf slowed that leaf's edges beyond the 60 ps clock slew limit at TT.
+- Each partition's clock pin also leaves the net. The tree builder would
+  otherwise balance the partition's own insertion delay with a chain of
+  delay buffers at the root of the top's register tree. Afterwards the pin
+  gets a buffer from the tree net whose arrival at SS best matches the top
+  registers' mean arrival less the partition's insertion delay, as its
+  slow timing view gives it, so that the partition's registers are clocked
+  with the top's.
+- The banks' 50 ps input hold is met by hold repair, which may use the HB
+  delay cells.
