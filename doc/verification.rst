@@ -111,7 +111,9 @@ comparing the counters.
        spacing on each stream in turn: four lines of a row in one
        partition with the stream alone, and six lines in one partition
        while the three other streams wait for its extractors on later rows.
-     - 5.2, finding 1.6
+       Then window edges after every bank is filled, and a core reset in
+       the middle of a row (section 3.2).
+     - 3.3, 5.2, 7.2, 9.2, finding 1.6
    * - ``+test=overlap``
      - Overlapping ROIs on one and on several streams, every pixel phase,
        one-pixel ROIs, column 8191, ROIs across one and two partition
@@ -243,6 +245,55 @@ partition 3 (ROI 2 on stream 2).
 ``make bench-row-zero`` runs the case alone on the RTL and
 ``make bench-row-zero-fails`` runs it on a patched copy, where it must fail
 on a data beat of row 0.
+
+3.2 Window edges in the workload run
+------------------------------------
+
+The sign-off check of the ``roi_quarter`` partition drives it through the
+whole design with the ``workload`` run alone, so that run also carries the
+partition's write and read paths. It adds about 24,500 cycles, about 2 s
+of the run's 4.2 s.
+
+First every bank of every partition is filled by rows of full-width ROIs,
+with stream 0 stopped until ``row_hold`` has been high for 300 cycles, so
+all eight banks are written and read, and every beat holds a pixel of a
+row with a key of its own. A window that misses a beat then returns a
+wrong pixel. Four sweep frames follow, each with a table of its own:
+
+- Rounds 0 to 2: ROI ``i`` alone on row ``i`` runs from 16-beat group
+  ``i`` of partition ``r`` to group ``i - 1`` of partition ``r + 1`` (ROI 0
+  ends in group 15 of partition ``r``), so each row has one first edge and
+  one last edge, at every group. Round 0 starts and ends every window on a
+  group edge, rounds 1 and 2 at every beat offset within a group and every
+  pixel lane.
+- Round 3: sixteen windows that start and end inside single groups, at
+  different offsets, on rows 0 to 3.
+
+Row 0 of each sweep frame starts 2 to 137 cycles after its frame start, so
+its window list reaches the writer only through the copy of the row 0 mask
+into the next-row mask, and the frame before ends on an empty list.
+
+The run ends with a 16-cycle core reset in the middle of a row, after
+which the same table is committed again. Its row 0 list has four ranges in
+partition 0 that reach the partition in consecutive cycles, so a row 0
+mask that takes only the last range of such a burst shows on row 0.
+
+Some changes of the partition cannot change any output of
+``dongola_roi``, and the bench does not look for them:
+
+- Extra beats written outside every window of a row, whatever adds them
+  to a mask: the top reads a row only inside its ROIs' spans, which the
+  row writes itself, and no bank is read while a row is written into it.
+- Data in a lane whose ``rd_mask`` bit is 0, or while ``rd_valid`` is 0:
+  the crossbar keeps only valid, masked-in lanes.
+- A register of the partition that keeps its value through a core reset,
+  or the whole partition out of reset: the core reset lasts at least 16
+  cycles with every command input low, which empties the read pipeline;
+  after it the tables are empty, so no row is stored before a commit
+  rebuilds the row 0 mask and a frame start copies it into the next-row
+  mask, and a row start restarts the beat counter.
+- A writer whose beat counter runs on outside a row: the current mask is
+  empty there, so nothing is written.
 
 4 Running
 =========

@@ -26,6 +26,7 @@ module dongola_roi_tb;
   localparam int     QUIET_CYCLES      = 100;
   localparam int     WAIT_LIMIT        = 60000;
   localparam int     EDGE_ROUNDS       = 8;
+  localparam int     EDGE_SWEEPS       = 4;
 
   typedef enum int {
     ROW_OBEY,
@@ -1278,6 +1279,7 @@ module dongola_roi_tb;
     wait_rows_done();
     wait_drained();
     test_spacing();
+    test_window_edges();
   endtask
 
   // Each row has four lines of one stream in one partition, so the stream
@@ -1342,6 +1344,89 @@ module dongola_roi_tb;
                      spacing_checks - checks));
     end
   endtask
+
+  // Every beat of every bank first holds a row of another key, so a beat
+  // that a window misses returns a wrong pixel. Each sweep frame starts
+  // its row 0 later than the cycle after the frame start, where the row 0
+  // list reaches the writer only through the next-row mask, and the frame
+  // before it ends on an empty list.
+  task automatic test_window_edges();
+    roi_table_t   table_value;
+    row_request_t request;
+    int           rows;
+    fill_banks();
+    for (int round = 0; round < EDGE_SWEEPS; round++) begin
+      load_table(sweep_table(round));
+      rows               = (round < EDGE_SWEEPS - 1) ? 16 : 4;
+      request            = obey_row(255, 1'b1, 0);
+      request.frame_lead = 2 + 45 * round;
+      row_queue.push_back(request);
+      push_rows(rows - 1);
+      wait_rows_done();
+    end
+    wait_drained();
+
+    // Core reset in the middle of a row. The row 0 list that follows has
+    // four ranges in partition 0, which reach it in consecutive cycles.
+    table_value = disabled_table();
+    for (int roi = 0; roi < 4; roi++) begin
+      table_value[roi] = roi_entry(1, roi, 0, 4095, 128 * (4 * roi + 1) + roi, 100 + 9 * roi);
+    end
+    load_table(table_value);
+    push_row(255, 1'b1);
+    push_rows(3);
+    wait_packets(1, packets_done[1] + 2);
+    wait_cycles(5);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    commit_start();
+    wait_commit_done();
+    push_row(255, 1'b1);
+    push_rows(2);
+    wait_rows_done();
+  endtask
+
+  // Rounds 0 to 2: ROI i alone on row i, from group i of partition p to
+  // group i - 1 of partition p + 1, so each row has a first edge in p and
+  // a last edge in p + 1 (ROI 0 ends in group 15 of p). Round 0 starts and
+  // ends every window on a group edge, rounds 1 and 2 at every beat offset
+  // and pixel lane. Round 3: sixteen windows inside single groups, all on
+  // rows 0 to 3.
+  function automatic roi_table_t sweep_table(int round);
+    roi_table_t table_value;
+    int         first_low;
+    int         last_low;
+    int         first_beat;
+    int         last_beat;
+    int         first_column;
+    int         final_column;
+    table_value = disabled_table();
+    for (int roi = 0; roi < ROI_COUNT; roi++) begin
+      if (round < EDGE_SWEEPS - 1) begin
+        first_low  = (round == 0) ? 0 : (7 * roi + 5 * round) % 16;
+        last_low   = (round == 0) ? 15 : (3 * roi + 11 * round) % 16;
+        first_beat = 256 * round + 16 * roi + first_low;
+        if (roi == 0) begin
+          last_beat = 256 * round + 240 + last_low;
+        end else begin
+          last_beat = 256 * (round + 1) + 16 * (roi - 1) + last_low;
+        end
+      end else begin
+        first_low  = (5 * roi + 1) % 16;
+        last_low   = first_low + (3 * roi) % (16 - first_low);
+        first_beat = 256 * (roi % 4) + 16 * roi + first_low;
+        last_beat  = 256 * (roi % 4) + 16 * roi + last_low;
+      end
+      first_column     = 8 * first_beat + (roi + round) % 8;
+      final_column     = 8 * last_beat + (5 * roi + 3 * round) % 8;
+      if (final_column < first_column) begin
+        final_column = 8 * last_beat + 7;
+      end
+      table_value[roi] = roi_entry(1, roi % 4, (round < EDGE_SWEEPS - 1) ? roi : 0,
+                                   (round < EDGE_SWEEPS - 1) ? roi : 3,
+                                   first_column, final_column - first_column + 1);
+    end
+    return table_value;
+  endfunction
 
   // ==========================================================================
   // Run 2: overlapping ROIs
