@@ -177,7 +177,19 @@ $(BUILD_ROOT)/%/shift_hold.odb: $(BUILD_ROOT)/%/shift_hold.sha256
 
 $(eval $(call tree_stage,global_route,shift_hold))
 $(eval $(call tree_stage,detail_route,global_route))
-$(eval $(call tree_stage,eco,detail_route))
+# The ECO stage routes every signal net again, which takes about as long
+# as the first detailed route. With ECO_REPAIR.LEVEL = 0 the level keeps
+# its routed database as it is, and its misses stand.
+ECO_REPAIR.roi_quarter ?= 1
+ECO_REPAIR.dongola_roi ?= 0
+
+eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
+
+$(BUILD_ROOT)/%/eco.sha256: $(BUILD_ROOT)/%/detail_route.odb FORCE
+	$(call stamp,$< $(TREE_INPUTS) flow/eco.tcl,$(FLOW_VT)$(if $(call eco_off,$*), eco off))
+
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.sha256
+	$(if $(call eco_off,$*),@echo "$* eco off"; cp $(BUILD_ROOT)/$*/detail_route.odb $@,$(call openroad_stage,$*,eco))
 
 # The last stage writes the final database, netlist and parasitics.
 $(BUILD_ROOT)/%/finish.sha256: $(BUILD_ROOT)/%/eco.odb FORCE
@@ -368,6 +380,7 @@ include tests/unit/unit.mk
 include tests/unit/scheduler.mk
 include tests/unit/issue.mk
 include tests/unit/case3.mk
+include tests/unit/quarter_bench.mk
 include tests/own/own.mk
 include tests/own/reports.mk
 include model/murphi/model.mk

@@ -391,6 +391,7 @@ mask and the current mask. ``win_op`` = 1 clears the target mask and
 mask. When ``pix_row_start`` is high, the current mask is loaded from the
 next-row mask, and the 256 beats starting with that one are written to bank
 ``pix_bank`` at address ``b`` wherever bit ``b`` of the current mask is set.
+A beat whose bit is 0 is not written, and keeps what the bank held.
 The top never sends ``pix_row_start`` less than 256 cycles after the
 previous one, never sends it with ``pix_frame_start``, and never writes a
 mask in the cycle in which the partition loads from it.
@@ -412,7 +413,8 @@ and the beat ``C`` that the same command reads, by the phase ``p``:
 The beat leaves on ``rd_data`` exactly 6 cycles after the command is at the
 ``req_`` pins, with ``rd_valid`` high, ``rd_mask`` equal to ``req_mask`` and
 ``rd_tag`` equal to ``req_tag``. While ``rd_valid[e]`` is 0, the data, mask
-and tag of extractor ``e`` are 0. With ``p`` = 0 every lane comes from
+and tag of extractor ``e`` are 0, except that the data is undefined during a
+core reset of the partition and in the cycle after it. With ``p`` = 0 every lane comes from
 ``H``.
 A command with neither bit set does nothing. The data of a lane whose mask
 bit is 1 and that comes from a beat that was not read is undefined.

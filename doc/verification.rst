@@ -295,6 +295,27 @@ Some changes of the partition cannot change any output of
 - A writer whose beat counter runs on outside a row: the current mask is
   empty there, so nothing is written.
 
+3.3 Partition bench
+-------------------
+
+``tb/roi_quarter_ports_tb.sv`` drives one ``roi_quarter`` at its own ports,
+against a model of the partition interface (Dongola-ROI interface
+specification, section 9). It fills all eight banks, writes rows whose
+window ranges sit at the ends of the slice and at 16-beat group edges,
+then forty rows of random window lists, resets the partition in the middle
+of a row, and reads every bank back in full after each phase. Each cycle
+it checks the read data, mask and tag six cycles after their command,
+zeros while ``rd_valid`` is 0, that commands during a reset never come
+out, and that a reset empties every mask. The ``keep`` runs also check
+that a beat whose mask bit is 0 keeps what the bank held. The top-level
+bench cannot see these, because the top reads only beats inside windows.
+
+Sign-off runs it for the partition as an extra bench (``+test=ports`` and
+``+test=keep`` with two seeds), which counts for the mutants check but not
+at a release. ``make bench-quarter`` runs it alone, and
+``make bench-quarter-fails`` shows that a writer whose window end takes in
+the whole 16-beat group of ``win_last`` fails the ``keep`` runs.
+
 4 Running
 =========
 
