@@ -4,3 +4,6 @@ first_synthesis,dongola_roi,synthesis,,,,,,13510.0,first_synthesis.rst
 first_placement,roi_quarter,detail placement,109.3,0,-14.3,0.099,not run,2031,first_placement.rst
 first_placement,dongola_roi,detail placement,-170.7,-7064.9,-10.1,,not run,14570,first_placement.rst
 rtl_timing,dongola_roi,detail placement,-32.2,-70.4,,,not run,,rtl_timing.rst
+first_full_pass,roi_quarter,cts repair,4.4,0,13.4,,,,first_full_pass.rst
+first_full_pass,roi_quarter,global route,-107.1,-1325.1,1.8,0,,,first_full_pass.rst
+first_full_pass,roi_quarter,final (after ECO),6.0,0,-4.9,0,0,2445.6,first_full_pass.rst

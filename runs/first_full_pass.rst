@@ -1,0 +1,81 @@
+.. ==========================================================================
+.. first_full_pass.rst : partition and top through routing and sign-off
+.. ==========================================================================
+
+==================================
+Run record: first pass to sign-off
+==================================
+
+1 Purpose
+=========
+
+The first pass takes both levels from placement through the clock tree,
+routing and GDS to a full ``signoff run``, however dirty, so that the
+remaining work is known from reports. It uses the flow of commit 2d199c6
+(stages ``cts``, ``cts_repair``, ``shift_hold``, ``global_route``,
+``detail_route``, ``eco`` and ``finish`` after detailed placement), run by
+``make quarter`` and then ``make top`` with 8 threads; the top's stages
+from global routing on ran with 11.
+
+2 Partition
+===========
+
+2.1 Flow
+--------
+
+.. table:: ``roi_quarter`` by stage, flow reports (SS setup, FF hold)
+
+   ============================  ==========  =========  ============================
+   Stage                         Setup WNS   Hold WNS   Notes
+   ============================  ==========  =========  ============================
+   ``cts_repair``                +4.4 ps     +13.4 ps   2,577 hold buffers
+   ``shift_hold``                met         +15.0 ps   32 hold buffers, shift mode
+   ``global_route``              -107.1 ps   +1.8 ps    no overflow; 105 hold buffers
+   routed, extracted (``eco``)   -95.4 ps    -5.2 ps    43 slew misses before repair
+   ``finish`` (after the ECO)    +6.0 ps     -4.9 ps    0 router violations
+   ============================  ==========  =========  ============================
+
+Setup repair at global routing reached +31 ps, and hold repair, detailed
+placement and incremental routing took it to -107 ps on the read-select
+broadcast of the bank array (``bank_returning`` through four buffers to
+the 1,024-bit read multiplexer). The ECO stage repaired slew (the scan
+enable tree and the read-select buffers) and setup on the extracted
+wires, inserted 38 hold buffers and routed every signal net again, with
+no router violation left.
+
+The partition's own insertion delay in its slow view is 240.8 ps, inside
+the 280 ps of the clock budget. The area report (``flow/reports/area.tcl``
+on ``final.odb``) gives a starting utilization of 52.0% and a final one of
+54.2%, 16,781 standard cells of 2,445.6 um2, no SLVT cell, and 2,782 hold
+buffers of 283.1 um2, which is 11.58% of standard-cell area against the
+limit of 10%. Most are HB4xp67 delay cells on the banks' 1,100 input pins,
+which need 50 ps of hold.
+
+2.2 Sign-off
+------------
+
+``signoff run signoff/roi_quarter.toml`` on these views (18 minutes with
+4 cores) passed 24 checks, among them drc, lvs, equiv, rtl, gatesim,
+routing, electrical, crossings, constrained, exceptions, sdc, grid, ir
+(0.289%, 2.02 mV) and power (51.2 mW). Setup slack at SS is +6.0 ps,
+clock latency 240.7 ps and skew 51.8 ps. It missed:
+
+- ``slack``: hold at FF, -4.9 ps at one endpoint, a bank's ``wd_in[2]``,
+  in both modes;
+- ``clocks``: clock pin slew at TT, 133.6 ps against 60 ps at five pins of
+  one gated leaf (the read registers of ``u_bank_array``);
+- ``mutants``: 24 of 30, against 26, with the top-level bench alone.
+
+The run was repeated with ``--record`` after the partition bench was added
+as an extra bench (commit 36b0a3a). It passed 25 checks, mutants among
+them, and missed only ``slack`` and ``clocks`` as above; its figures are in
+``runs/signoff.csv``, and the two misses stand in ``signoff/pending``.
+
+An earlier pass, with the banks on the register leaves and 5.4 um between
+the M5 straps, gave 0.585% of static drop and 102 ps of clock slew at TT;
+the bank clock buffers and straps every 2.7 um removed both.
+
+3 Top
+=====
+
+(Filled in below as the top's stages complete.)
