@@ -127,10 +127,52 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$clock_tree_options
 
-# Each bank gets a clock buffer of its own beside its clock pin, driven by
-# the net above the register leaf nearest to it, so that it is clocked
-# with those registers. On the leaf itself its 25 fF of pin capacitance
-# slowed the leaf's edges beyond the clock slew limit.
+# Arrivals on the built tree, with the clocks propagated.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+# The net, among a clock net and those above it in the tree, whose driver's
+# arrival at SS plus a buffer's delay best matches a target. Gives the net
+# and that arrival.
+proc tree_net {net target delay} {
+    set best ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set off [expr {abs($arrival + $delay - $target)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off $net $arrival]
+        }
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [lrange $best 1 2]
+}
+
+# A clock buffer beside a macro's clock pin, driven by a net of the tree.
+proc hang {inst net master} {
+    global db block
+    set pin    [$inst findITerm clk]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "[$inst getName]_clock_buffer"]
+    set output [odb::dbNet_create $block "[$inst getName]_clock"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $output setSigType CLOCK
+    $pin connect $output
+    lassign [pin_centre $pin] x y
+    $buffer setLocation $x [expr {max($y - 2000, [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Each bank gets a clock buffer of its own beside its clock pin; on a
+# register leaf its 25 fF of pin capacitance slowed the leaf's edges beyond
+# the clock slew limit. The buffer hangs on the tree net above the register
+# leaf nearest to the bank whose arrival is the bank's lead ahead of that
+# leaf. Clocked ahead of the registers that feed it, a bank needs fewer
+# hold buffers for its 50 ps input hold, and its read data, 218 ps after
+# its clock, keeps its hold margin at the registers that take it.
 foreach bank $banks {
     lassign $bank inst names
     set place [centre $inst]
@@ -143,66 +185,31 @@ foreach bank $banks {
         }
     }
     set leaf   [[[lindex $best 1] findITerm CLK] getNet]
-    set driver [[$leaf getFirstOutput] getInst]
-    set net    [[$driver findITerm A] getNet]
-    set pin    [$inst findITerm clk]
-    set buffer [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] "[$inst getName]_clock_buffer"]
-    set output [odb::dbNet_create $block "[$inst getName]_clock"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $output setSigType CLOCK
-    $pin connect $output
-    lassign [pin_centre $pin] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "clock of [$inst getName] from [$net getName], beside [$leaf getName]"
+    set driver [$leaf getFirstOutput]
+    set target [expr {[pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $bank_clock_lead}]
+    lassign [tree_net $leaf $target $block_buffer_delay] net arrival
+    hang $inst $net $bank_clock_buffer
+    puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
 }
-global_connect
 
 # Each block joins the tree where its registers, behind the block's own
 # insertion delay, are clocked with the level's registers: on the net,
 # among those above the register leaf nearest its clock pin, whose arrival
-# at SS best matches the registers' mean arrival less that delay. A buffer
-# beside the block's pin drives it.
+# at SS best matches the registers' mean arrival less that delay.
 if {[llength $blocks]} {
-    estimate_parasitics -placement
-    set_propagated_clock [all_clocks]
-    sta::worst_slack_cmd max
     set registers [mean_register_arrival]
     foreach item $blocks {
         lassign $item inst root
-        set pin    [$inst findITerm clk]
-        set place  [pin_centre $pin]
         set insertion [block_insertion [[$inst getMaster] getName]]
         set target [expr {$registers - $insertion}]
-        set net    [[[nearest_register $place $root] findITerm CLK] getNet]
-        set best   ""
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set off [expr {abs($arrival + $block_buffer_delay - $target)}]
-            if {$best eq "" || $off < [lindex $best 0]} {
-                set best [list $off $net $arrival]
-            }
-            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-        lassign $best off net arrival
-        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "[$inst getName]_clock_buffer"]
-        set output [odb::dbNet_create $block "[$inst getName]_clock"]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $output setSigType CLOCK
-        $pin connect $output
-        lassign $place x y
-        $buffer setLocation $x [expr {max($y - 5000, [[$block getCoreArea] yMin])}]
-        $buffer setPlacementStatus PLACED
+        set start  [[[nearest_register [pin_centre [$inst findITerm clk]] $root] findITerm CLK] getNet]
+        lassign [tree_net $start $target $block_buffer_delay] net arrival
+        hang $inst $net $clock_root_buffer
         puts [format "clock of %s joins %s at %.1f ps, for registers at %.1f ps and %.1f ps inside" \
             [$inst getName] [$net getName] $arrival $registers $insertion]
     }
-    global_connect
 }
+global_connect
 
 # The tree's buffers go to legal sites.
 detailed_placement

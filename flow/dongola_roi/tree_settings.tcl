@@ -7,6 +7,7 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macro         fakeram_256x128
 set bank_clock_buffer  BUFx4_ASAP7_75t_L
+set bank_clock_lead    40
 set block_buffer_delay 20
 # Larger clusters of clock gates and registers take a level or two off the
 # trees across the 843 um band.

@@ -7,8 +7,11 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macro         fakeram_256x128
 set bank_clock_buffer  BUFx4_ASAP7_75t_L
+set bank_clock_lead    40
 set block_buffer_delay 20
-set clock_tree_options {}
+# Leaf clusters of at most 30 um; a wider one left five read registers
+# 45 um from their leaf buffer, with 134 ps of clock slew at TT.
+set clock_tree_options {-sink_clustering_max_diameter 30}
 
 # repair after the tree; hold keeps 15 ps for the flat timing of both levels,
 # and setup at global route 30 ps for the extracted wires
