@@ -78,4 +78,39 @@ the bank clock buffers and straps every 2.7 um removed both.
 3 Top
 =====
 
-(Filled in below as the top's stages complete.)
+3.1 Clock tree and repair
+-------------------------
+
+The top was synthesized again for the packetizer change of commit 471ffe1
+and taken through floorplan, grid, placement and its eight scan chains
+(4,676 or 4,677 elements each, the quarters' chains included). The tree
+stage hung the four stream buffers on their own clock buffers and each
+quarter's clock pin on the tree net at 370 ps, for top registers at a mean
+of 640.2 ps at SS (placement estimates) and the quarter's 240.8 ps of
+insertion. The tree builder put 150 clock gates on a tree of their own and
+balanced it against the register tree with chains of delay buffers, which
+left the top's register latency near 640 ps at SS, above the 600 ps limit.
+
+.. table:: ``dongola_roi`` by stage, flow reports (SS setup, FF hold)
+
+   ================  ==========  =========  =====================================
+   Stage             Setup WNS   Hold WNS   Notes
+   ================  ==========  =========  =====================================
+   ``cts_repair``    -157.4 ps   -327.5 ps  4,487 repair buffers, 18,889 hold buffers
+   ``shift_hold``    met         +12.6 ps   shift mode, test mode free; 8,067 hold buffers
+   ================  ==========  =========  =====================================
+
+Hold repair at ``cts_repair`` found 25,977 endpoints in violation. Most
+were scan hops and data paths inside the packetizers and the issue unit,
+between registers behind different clock gates, some 30 to 110 ps apart
+at FF, and a few hundred scan hops between ``pclk`` and ``clk`` through
+lockup latches, up to -334 ps, which hold repair could not meet. Those
+hops carry no data in the functional mode; commit dae5c3f gives them the
+crossings' bound and no hold check, and with it the functional hold at FF
+of the ``shift_hold`` database reads +2.2 ps (same placement estimates).
+
+3.2 Routing
+-----------
+
+Global routing of the top ran into overflow and into the router's extra
+iterations (up to 50), at about 1.5 minutes each.

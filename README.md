@@ -9,39 +9,48 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![Placed partition roi_quarter](runs/roi_quarter_placed.png)
+![Routed partition roi_quarter, wires on M4 and above](runs/roi_quarter_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The clock tree, routing, GDS and the
-full sign-off run have not been made yet, so the clock, hold, power and IR
-targets are not measured. Both levels meet the placement timing goal in
-their last runs, the top by a margin that one placement does not settle. `signoff/pending` lists the size of the top, the one
-sign-off check that has been run and missed. The RTL is not frozen.
+The design is **not signed off**. The partition `roi_quarter` has been
+taken through the clock tree, routing, an ECO and GDS, and `signoff run`
+has run on it in full: 25 checks pass, and two miss (hold at FF by 4.9 ps
+at one bank pin, and clock slew at TT at five clock pins), both listed in
+`signoff/pending`. The top level `dongola_roi` has been taken through its
+clock tree and repair; its routing and sign-off run are not complete in
+the run recorded here (`runs/first_full_pass.rst`).
 
-The figures below name the run that gave each. `signoff bench` is
+**RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+The figures below name the run that gave each. "First pass" is the run
+recorded in `runs/first_full_pass.rst` (flow of commit 2d199c6);
+"partition sign-off" is `signoff run signoff/roi_quarter.toml --record` on
+that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
-as `make ci` ran it in a clean clone of commit 21421e4, and the placement
-figures are from the run record `runs/first_placement.rst` (ideal clocks,
-wires estimated from placement).
+as `make ci` ran it in a clean clone of commit a87d104.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at SS after placement, `roi_quarter` | -50 ps (placement goal) | +109.3 ps | first placement |
-| Setup WNS at SS after placement, `dongola_roi` | -50 ps (placement goal) | -32.2 ps, TNS -70.4 ps over 3 endpoints; one placement, which varies widely from run to run | `runs/rtl_timing.rst` |
-| Sustained throughput, `FIGURE pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
-| Bench, coverage, mutants | pass | pass (12 of 12 runs, lines and branches over 90%, mutant bars met) | signoff bench |
-| Partition starting utilization | 52% | 52.0% | floorplan of `roi_quarter` |
+| Setup WNS at SS, `roi_quarter`, routed | 0 | +6.0 ps | partition sign-off |
+| Hold WNS at FF, `roi_quarter`, routed | 0 | -4.9 ps, one endpoint, **miss** | partition sign-off |
+| Partition clock insertion at SS | 280 ps | 240.7 ps | partition sign-off |
+| Partition clock skew | 100 ps | 51.8 ps | partition sign-off |
+| Clock pin slew at TT, `roi_quarter` | 60 ps | 133.6 ps at 5 pins, **miss** | partition sign-off |
+| Static IR drop, partition | 0.5% | 0.289% (2.02 mV) | partition sign-off |
+| DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition sign-off |
+| Hold buffers, `roi_quarter` | under 10% of cell area | 11.58%, **miss** | `flow/reports/area.tcl` on the first pass |
+| SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
+| Partition starting utilization | 52% | 52.0% (54.2% final) | `flow/reports/area.tcl` on the first pass |
 | Plain channels between partitions | 10 um at most | 8.016 um | floorplan of `dongola_roi` |
-| SLVT share of cells | 35% at most | 0% (SLVT is not used) | synthesis and repair settings |
+| Sustained throughput, `pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
+| Bench, coverage, mutants (top) | pass | pass; lines 99.3%, branches 98.6%, mutants 28 of 30 and 20 of 20 | signoff bench |
+| Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition sign-off |
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
-| Clock insertion delay | 600 ps at most | not measured, no clock tree | |
-| Clock skew, core domain | 100 ps at most | not measured, no clock tree | |
-| Hold at FF, hold buffers | met, under 10% of cell area | not measured, no clock tree | |
-| Static IR drop | 0.5% partition, 2.5% top | not measured | |
-| DRC, LVS | clean | not run, no GDS | |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top | |
+| Top timing, IR drop, DRC | met, 2.5%, clean | not measured on a routed top | |
 
 ## Documents
 
@@ -58,16 +67,19 @@ wires estimated from placement).
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
-ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
-`make model` needs `rumur` (Debian package), and runs outside CI.
+with Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), Verilator,
+Icarus Verilog, KLayout (for GDS and pictures) and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
+`rumur` (Debian package), and runs outside CI.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench` with mutants, the partition's flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check and its bad-input case |
-| `make quarter`, `make top` | synthesis, floorplan, power grid, scan and placement of each level |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the unit benches, the four-state reset simulation and its bad case, the partition's flow through placement with its checks, and `signoff run --early` on both levels |
+| `make quarter`, `make top` | each level from synthesis to its final database, netlist, parasitics and GDS; the partition's abstract and one timing view per corner |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own reports (`make reports`: flat timing, clock latency and skew, clock slew, area) and the scan shift and four-state simulations on the final netlists |
+| `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails` | each own check on its bad input, which it must reject |
 | `make model` | the Murphi models of the bank protocol and the issue pipeline |
 | `make pictures` | the layout pictures under `runs/` |
 
