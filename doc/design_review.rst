@@ -156,8 +156,10 @@ A second reading of the plan raised the four cases below.
      - Port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival``), and the interface specification states that
        phase per corner for integration.
-     - the ``sdc`` and ``clocks`` checks; the value per corner is open
-       until the clock tree is built
+     - the ``sdc`` and ``clocks`` checks; the partition's phase per corner
+       stands in the interface specification, section 10 (partition
+       sign-off of the first pass); the top's is open until the top is
+       routed
 
 4 Findings against the implementation's changes
 ===============================================

@@ -414,7 +414,31 @@ The beat leaves on ``rd_data`` exactly 6 cycles after the command is at the
 ``req_`` pins, with ``rd_valid`` high, ``rd_mask`` equal to ``req_mask`` and
 ``rd_tag`` equal to ``req_tag``. While ``rd_valid[e]`` is 0, the data, mask
 and tag of extractor ``e`` are 0, except that the data is undefined during a
-core reset of the partition and in the cycle after it. With ``p`` = 0 every lane comes from
-``H``.
+core reset of the partition and in the cycle after it. With ``p`` = 0 every
+lane comes from ``H``.
 A command with neither bit set does nothing. The data of a lane whose mask
 bit is 1 and that comes from a beat that was not read is undefined.
+
+10 Port timing reference
+========================
+
+Every port delay of either level counts from the mean arrival of its clock
+at that level's registers (``at_mean_arrival`` in the constraints), not
+from the clock pin. That mean is the phase to which a neighbour balances
+its own clock: a neighbour whose registers are clocked at the same phase
+sees the budgets of the Dongola-ROI block specification, section 12.
+
+.. table:: Mean clock arrival at the registers, from the clock pin
+
+   ===============  =========  =========  =========  =====================================
+   Level            SS         TT         FF         Run
+   ===============  =========  =========  =========  =====================================
+   ``roi_quarter``  240.7 ps   174.0 ps   137.2 ps   partition sign-off, first pass
+   ``dongola_roi``  open       open       open       needs the routed top
+   ===============  =========  =========  =========  =====================================
+
+The top places each partition's clock pin on its tree so that the
+partition's registers arrive with the top's own, and the hand-off
+constraints of the partition are written against the partition's mean,
+so the top's stations and the partition's port registers meet at one
+phase at every corner.
