@@ -93,16 +93,6 @@ set_false_path -hold -from [get_ports presetn]
 # clock-domain crossings, pclk and clk asynchronous
 # ==========================================================================
 
-# Scan hops between the domains. A chain that changes clock passes a lockup
-# latch of the clock that it leaves. In this mode scan_en is held at 0, so
-# no scan flop takes its scan input and a hop carries no data; the two
-# clocks are asynchronous, so a hop keeps the crossings' bound and has no
-# hold check. The shift mode times every hop.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through [get_pins scan_lockup_*/Q] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -through [get_pins scan_lockup_*/Q] -to [get_clocks pclk]
-
 # The commit request is a level that two flops synchronise into clk. Its
 # delay is bounded to one clk period so that the synchroniser keeps its
 # resolution time.
