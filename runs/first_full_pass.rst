@@ -105,9 +105,13 @@ were scan hops and data paths inside the packetizers and the issue unit,
 between registers behind different clock gates, some 30 to 110 ps apart
 at FF, and a few hundred scan hops between ``pclk`` and ``clk`` through
 lockup latches, up to -334 ps, which hold repair could not meet. Those
-hops carry no data in the functional mode; commit dae5c3f gives them the
+hops carry no data in the functional mode. Commit dae5c3f gave them the
 crossings' bound and no hold check, and with it the functional hold at FF
-of the ``shift_hold`` database reads +2.2 ps (same placement estimates).
+of the ``shift_hold`` database read +2.2 ps (same placement estimates);
+but sign-off's exceptions check found that these exceptions match no path
+in any mode, on the synthesized netlist and on the ``shift_hold``
+database, so commit d497741 took them back. The cause was not found;
+the hops stay timed as one-cycle paths.
 
 3.2 Routing
 -----------
