@@ -75,6 +75,24 @@ An earlier pass, with the banks on the register leaves and 5.4 um between
 the M5 straps, gave 0.585% of static drop and 102 ps of clock slew at TT;
 the bank clock buffers and straps every 2.7 um removed both.
 
+2.3 Second partition pass
+--------------------------
+
+The flow of commit 8f2a8f4 (banks clocked 40 ps ahead of their nearest
+register leaf, leaf clusters of 30 um) was run on the partition alone in a
+build root of its own (``make BUILD_ROOT=build/pass2``, 6 threads, 56
+minutes). Hold repair after the tree reported 972 hold buffers, against
+2,577 in the first pass, and hold at FF was met after the ECO (+12.5 ps).
+But setup missed by 164.8 ps after the ECO, on the read-select broadcast
+of the bank array (``bank_returning`` to the read multiplexer, through a
+buffer with 315 ps of wire), and the area report counted 2,935 cells named
+as hold buffers (12.42% of cell area), more than the resizer's own counts
+of inserted hold buffers add up to (1,227); the difference was not traced.
+The read-select broadcast decides the partition's setup in both passes:
+one register bit drives the select of 128 lanes across the bank strip. A
+copy of the select for each group of lanes, placed with its lanes, is the
+change that the next pass needs; it is an RTL change.
+
 3 Top
 =====
 

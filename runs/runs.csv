@@ -7,3 +7,5 @@ rtl_timing,dongola_roi,detail placement,-32.2,-70.4,,,not run,,rtl_timing.rst
 first_full_pass,roi_quarter,cts repair,4.4,0,13.4,,,,first_full_pass.rst
 first_full_pass,roi_quarter,global route,-107.1,-1325.1,1.8,0,,,first_full_pass.rst
 first_full_pass,roi_quarter,final (after ECO),6.0,0,-4.9,0,0,2445.6,first_full_pass.rst
+pass2 (commit 8f2a8f4),roi_quarter,cts repair,6.4,0,13.1,,,,first_full_pass.rst
+pass2 (commit 8f2a8f4),roi_quarter,final (after ECO),-164.8,-5159.5,12.5,0,0,,first_full_pass.rst
