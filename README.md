@@ -21,6 +21,12 @@ at one bank pin, and clock slew at TT at five clock pins), both listed in
 clock tree and repair; its routing and sign-off run are not complete in
 the run recorded here (`runs/first_full_pass.rst`).
 
+The flow changed after that pass (commit 8f2a8f4: banks clocked 40 ps
+ahead of their registers, narrower leaf clusters). Its partition pass,
+in a build root of its own, met hold but missed setup by 164.8 ps on the
+bank array's read-select broadcast, which decides the partition's setup
+in both passes (`runs/first_full_pass.rst`, section 2.3).
+
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
