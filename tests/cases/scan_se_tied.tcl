@@ -9,16 +9,34 @@ read_db $::env(SCAN_BAD_BASE)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The next flop of a chain from a net: its SI load, found through the port
+# buffer and any hold buffers that repair put on the hop.
+proc next_flop {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    if {$depth == 0} {
+        return "NULL"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set flop [next_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+            if {$flop ne "NULL"} {
+                return $flop
+            }
+        }
+    }
+    return "NULL"
+}
+
 # walk chain 2 along its SI pins
 set net [[$block findBTerm {scan_in[2]}] getNet]
 set flop "NULL"
 for {set step 0} {$step < 100} {incr step} {
-    set flop "NULL"
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            set flop [$iterm getInst]
-        }
-    }
+    set flop [next_flop $net 20]
     if {$flop eq "NULL"} {
         error "chain 2 has no SI load after $step flops"
     }
