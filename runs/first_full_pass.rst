@@ -134,5 +134,29 @@ the hops stay timed as one-cycle paths.
 3.2 Routing
 -----------
 
-Global routing of the top ran into overflow and into the router's extra
-iterations (up to 50), at about 1.5 minutes each.
+Global routing of the top (11 threads) met overflow after its first
+pass and went into the router's extra iterations, up to 50, at 1.5 to 5
+minutes each; 40 had run after 80 minutes, when this record was written,
+and the top had no routed database. The top holds 26,956 hold buffers
+from the two repairs after the tree, and the band under the quarters and
+the centre column are where its cells crowd. No detailed routing, GDS,
+flat timing, latency and skew report or sign-off run of the top exists
+from this pass.
+
+4 Next pass
+===========
+
+- Top clock tree: the 150 clock gates on a tree of their own, balanced
+  against the register tree by delay buffers, give the top's registers
+  about 640 ps of latency at SS and skews of 30 to 110 ps at FF between
+  gated and free branches; hold repair then needed 26,956 buffers, which
+  crowd global routing. The gates need to join the register tree's
+  levels, or the tree to be built with the gates as its sinks.
+- Scan hops between ``pclk`` and ``clk`` in the functional mode: timed as
+  one-cycle paths, up to -334 ps of hold that repair cannot meet;
+  exceptions through the lockup latches matched no path in sign-off.
+- Partition read select: a copy of ``bank_returning`` for each group of
+  lanes, placed with its lanes (an RTL change, called for by the setup
+  reports of both partition passes).
+- Partition clock slew at TT: leaf clusters of 30 um are in the flow of
+  commit 8f2a8f4, not yet measured by sign-off.

@@ -18,8 +18,9 @@ taken through the clock tree, routing, an ECO and GDS, and `signoff run`
 has run on it in full: 25 checks pass, and two miss (hold at FF by 4.9 ps
 at one bank pin, and clock slew at TT at five clock pins), both listed in
 `signoff/pending`. The top level `dongola_roi` has been taken through its
-clock tree and repair; its routing and sign-off run are not complete in
-the run recorded here (`runs/first_full_pass.rst`).
+clock tree and repair, but its global routing had not converged when the
+record was written, so the top has no routed database, GDS, flat timing
+or sign-off run yet (`runs/first_full_pass.rst`, sections 3 and 4).
 
 The flow changed after that pass (commit 8f2a8f4: banks clocked 40 ps
 ahead of their registers, narrower leaf clusters). Its partition pass,
@@ -35,7 +36,8 @@ recorded in `runs/first_full_pass.rst` (flow of commit 2d199c6);
 "partition sign-off" is `signoff run signoff/roi_quarter.toml --record` on
 that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
-as `make ci` ran it in a clean clone of commit a87d104.
+as `make ci` ran it in a clean clone of commit a87d104 (`make ci` passed
+again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
