@@ -136,8 +136,10 @@ the hops stay timed as one-cycle paths.
 
 Global routing of the top (11 threads) met overflow after its first
 pass and went into the router's extra iterations, up to 50, at 1.5 to 5
-minutes each; 40 had run after 80 minutes, when this record was written,
-and the top had no routed database. The top holds 26,956 hold buffers
+minutes each. After all 50, in about 120 minutes, overflow remained: the
+router took the non-default rules off the clock nets and began another
+round of extra iterations, and the run was stopped at its fifteenth,
+after 150 minutes in all. The top has no routed database. The top holds 26,956 hold buffers
 from the two repairs after the tree, and the band under the quarters and
 the centre column are where its cells crowd. No detailed routing, GDS,
 flat timing, latency and skew report or sign-off run of the top exists

@@ -18,9 +18,9 @@ taken through the clock tree, routing, an ECO and GDS, and `signoff run`
 has run on it in full: 25 checks pass, and two miss (hold at FF by 4.9 ps
 at one bank pin, and clock slew at TT at five clock pins), both listed in
 `signoff/pending`. The top level `dongola_roi` has been taken through its
-clock tree and repair, but its global routing had not converged when the
-record was written, so the top has no routed database, GDS, flat timing
-or sign-off run yet (`runs/first_full_pass.rst`, sections 3 and 4).
+clock tree and repair, but its global routing did not converge (overflow
+after 50 extra iterations, stopped after 150 minutes), so the top has no
+routed database, GDS, flat timing or sign-off run yet (`runs/first_full_pass.rst`, sections 3 and 4).
 
 The flow changed after that pass (commit 8f2a8f4: banks clocked 40 ps
 ahead of their registers, narrower leaf clusters). Its partition pass,
