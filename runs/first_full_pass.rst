@@ -139,7 +139,11 @@ pass and went into the router's extra iterations, up to 50, at 1.5 to 5
 minutes each. After all 50, in about 120 minutes, overflow remained: the
 router took the non-default rules off the clock nets and began another
 round of extra iterations, and the run was stopped at its fifteenth,
-after 150 minutes in all. The top has no routed database. The top holds 26,956 hold buffers
+after 150 minutes in all. A second try on a copy of the ``shift_hold``
+database, with ``-allow_congestion`` and 10 congestion iterations, kept
+restarting its extra iterations as it took non-default rules off further
+clock nets, and was stopped after 65 minutes without a congestion report.
+The top has no routed database. The top holds 26,956 hold buffers
 from the two repairs after the tree, and the band under the quarters and
 the centre column are where its cells crowd. No detailed routing, GDS,
 flat timing, latency and skew report or sign-off run of the top exists
