@@ -151,10 +151,11 @@ proc tree_net {net target delay} {
     return [lrange $best 1 2]
 }
 
-# A clock buffer beside a macro's clock pin, driven by a net of the tree.
-proc hang {inst net master} {
+# A clock buffer beside a clock pin, driven by a net of the tree, placed
+# the given distance below the pin.
+proc hang {inst net master {pin_name clk} {below 2000}} {
     global db block
-    set pin    [$inst findITerm clk]
+    set pin    [$inst findITerm $pin_name]
     set buffer [odb::dbInst_create $block [$db findMaster $master] "[$inst getName]_clock_buffer"]
     set output [odb::dbNet_create $block "[$inst getName]_clock"]
     [$buffer findITerm A] connect $net
@@ -162,9 +163,302 @@ proc hang {inst net master} {
     $output setSigType CLOCK
     $pin connect $output
     lassign [pin_centre $pin] x y
-    $buffer setLocation $x [expr {max($y - 2000, [[$block getCoreArea] yMin])}]
+    $buffer setLocation $x [expr {max($y - $below, [[$block getCoreArea] yMin])}]
     $buffer setPlacementStatus PLACED
 }
+
+# The clock port that a clock net comes from, through the tree's buffers.
+proc root_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# The clock pins of the registers below a net, through the tree's buffers.
+proc register_pins {net} {
+    set pins {}
+    if {$net eq "NULL"} {
+        return $pins
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pins {*}[register_pins [[$inst findITerm Y] getNet]]
+        } elseif {[string match {*DF*} $master]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# A buffer taken out of the tree, its loads moved to its input net.
+proc bypass {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        foreach bterm [$output getBTerms] {
+            $bterm disconnect
+            $bterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+    }
+}
+
+# Clock gates. The tree builder puts the gates on a tree of their own and
+# balances it against the register tree with delay buffers (CTS-0033);
+# across the top's band that put its registers near 640 ps at SS, and
+# balanced gated against free registers only to 30 to 110 ps at FF. For
+# each clock in gate_clocks, those delay buffers are taken out, and the
+# gates leave their tree for the register tree: the gates that would join
+# one net of it share a clock buffer at their centre, on the net above the
+# register leaf nearest to them whose arrival, plus the buffer and the
+# gates' own insertion delay to their registers, best matches the free
+# registers' mean. The gates' tree, which then drives nothing, is removed.
+if {[llength $gate_clocks]} {
+    set bypassed 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $gate_clocks [lindex [split [$inst getName] _] end]] >= 0
+            && [string match delaybuf_* [$inst getName]]} {
+            bypass $inst
+            incr bypassed
+        }
+    }
+    puts "$bypassed delay buffers taken out"
+}
+
+# A clock port whose net runs to the tree's root buffer gives the port's
+# driving cell that whole wire: at the top, 108 ps at SS on the clk port.
+# A buffer at the port takes the wire.
+if {![info exists port_clock_buffers]} {
+    set port_clock_buffers {}
+}
+foreach port $port_clock_buffers {
+    set bterm  [$block findBTerm $port]
+    set net    [$bterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${port}_port_clock_buffer"]
+    set output [odb::dbNet_create $block "${port}_port_clock"]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}] \
+        [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
+    puts "$port drives its tree through [$buffer getName]"
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# The net, among a register-tree net and those above it down to a level,
+# whose driver's arrival at SS plus a delay best matches a target. The tree
+# builder names a net of level n clknet_n_...
+proc gate_net {net target delay} {
+    global gate_top_level
+    set best ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[regexp {^clknet_(\d+)_} [$net getName] -> level] && $level < $gate_top_level} break
+        set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set off [expr {abs($arrival + $delay - $target)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off $net $arrival]
+        }
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [lrange $best 1 2]
+}
+
+# The clock pins of the registers below a group of gates.
+proc group_pins {gates} {
+    set pins {}
+    foreach gate $gates {
+        lappend pins {*}[register_pins [[$gate findITerm GCLK] getNet]]
+    }
+    return $pins
+}
+
+foreach gate_clock $gate_clocks {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [string match "*_${gate_clock}_regs" [$net getName]]} {
+            lappend free "[$inst getName]/CLK"
+        }
+    }
+    if {![llength $free]} {
+        puts "$gate_clock: no register outside the clock gates, the gates stay"
+        continue
+    }
+    set registers [mean_arrival $free]
+    puts [format "%s: %d free registers at %.1f ps" $gate_clock [llength $free] $registers]
+    set gates {}
+    set above {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {[root_port $clock] ne $gate_clock} continue
+        set pins [register_pins [[$inst findITerm GCLK] getNet]]
+        if {![llength $pins]} {
+            error "clock gate [$inst getName] clocks no register"
+        }
+        set insertion [expr {[mean_arrival $pins] - [pin_arrival [$inst getName]/CLK]}]
+        lappend gates [list $inst $insertion]
+        # the buffers above the gate, the gates' tree's own
+        while {$clock ne "NULL" && ![llength [$clock getBTerms]]} {
+            set driver [$clock getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]] || [string match "*_regs" [$clock getName]]
+                || [string match *_port_clock_buffer [$buffer getName]]} break
+            dict set above [$buffer getName] 1
+            set clock [[$buffer findITerm A] getNet]
+        }
+    }
+
+    # Gates that join one net share a clock buffer at their centre, so that
+    # the net takes one load and one wire for them, up to gate_group gates
+    # a buffer, taken from west to east.
+    set groups {}
+    foreach item $gates {
+        lassign $item inst insertion
+        set target [expr {$registers - $insertion}]
+        set leaf [[[nearest_register [pin_centre [$inst findITerm CLK]] $gate_clock] findITerm CLK] getNet]
+        lassign [gate_net $leaf $target $gate_buffer_delay] net arrival
+        dict lappend groups [$net getName] [list $inst $leaf [lindex [pin_centre [$inst findITerm CLK]] 0]]
+        [$inst findITerm CLK] disconnect
+    }
+    set chunks {}
+    foreach {name members} $groups {
+        set members [lsort -integer -index 2 $members]
+        set count [expr {([llength $members] + $gate_group - 1) / $gate_group}]
+        set size  [expr {([llength $members] + $count - 1) / $count}]
+        for {set i 0} {$i < [llength $members]} {incr i $size} {
+            lappend chunks $name [lrange $members $i [expr {$i + $size - 1}]]
+        }
+    }
+    set hung {}
+    foreach {name members} $chunks {
+        set xs 0
+        set ys 0
+        foreach member $members {
+            lassign [pin_centre [[lindex $member 0] findITerm CLK]] x y
+            incr xs $x
+            incr ys $y
+        }
+        set count  [llength $members]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${gate_clock}_gate_buffer_[llength $hung]"]
+        set output [odb::dbNet_create $block "${gate_clock}_gate_clock_[llength $hung]"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $name]
+        [$buffer findITerm Y] connect $output
+        foreach member $members {
+            [[lindex $member 0] findITerm CLK] connect $output
+        }
+        $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+        $buffer setPlacementStatus PLACED
+        lappend hung [list $buffer [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
+        puts "[llength $members] clock gates of $gate_clock join $name"
+    }
+
+    # the tree builder's dummy loads on the gates' tree
+    foreach name [dict keys $above] {
+        set net [[[$block findInst $name] findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [[$inst findITerm Y] getNet] eq "NULL"} {
+                dict set above [$inst getName] 1
+            }
+        }
+    }
+    # the gates' tree, now without loads
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach name [dict keys $above] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+            lappend dead $inst $net
+        }
+        if {![llength $dead]} break
+        foreach {inst net} $dead {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "$removed buffers of the gates' tree removed"
+
+    # The loads and wires of the new buffers move the arrivals. Each gate
+    # buffer then moves, along the tree above its first gate's leaf, by
+    # the measured offset of its registers from the free registers' mean.
+    for {set round 0} {$round < $gate_rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set registers [mean_arrival $free]
+        set moved 0
+        set worst 0.0
+        foreach item $hung {
+            lassign $item buffer leaf members
+            set off [expr {[mean_arrival [group_pins $members]] - $registers}]
+            set worst [expr {max($worst, abs($off))}]
+            set net [[$buffer findITerm A] getNet]
+            set driver [$net getFirstOutput]
+            set now [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            lassign [gate_net $leaf [expr {$now - $off}] 0] better arrival
+            puts [format "round %d: %s %+.1f ps from the free registers' %.1f ps, on %s" \
+                $round [$buffer getName] $off $registers [$net getName]]
+            if {abs($off) < $gate_tolerance || $better eq $net} continue
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $better
+            incr moved
+        }
+        puts [format "round %d: %s gates within %.1f ps of the free registers, %d gate buffers moved" \
+            $round $gate_clock $worst $moved]
+        if {!$moved} break
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 # Each bank gets a clock buffer of its own beside its clock pin; on a
 # register leaf its 25 fF of pin capacitance slowed the leaf's edges beyond
@@ -186,6 +480,13 @@ foreach bank $banks {
     }
     set leaf   [[[lindex $best 1] findITerm CLK] getNet]
     set driver [$leaf getFirstOutput]
+    if {$bank_clock_lead eq ""} {
+        # no lead: the net that drives the leaf's buffer, the buffer at the pin
+        set net [[[$driver getInst] findITerm A] getNet]
+        hang $inst $net $bank_clock_buffer clk 0
+        puts "clock of [$inst getName] from [$net getName], beside [$leaf getName]"
+        continue
+    }
     set target [expr {[pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $bank_clock_lead}]
     lassign [tree_net $leaf $target $block_buffer_delay] net arrival
     hang $inst $net $bank_clock_buffer

@@ -162,7 +162,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set order [concat $order $own]
     }
-    lappend orders $order
+
+    # Flops of any clock but the core clock close the chain. The one change
+    # of clock is then from the core clock, through a latch open in its low
+    # phase, which keeps half a core cycle of hold margin. Placed by
+    # location, the top's chains changed clock 830 times, and each latch
+    # that the APB clock opened fed a core flop at the APB clock's falling
+    # edge, between core edges: 415 hold misses of up to 264 ps at FF.
+    set late {}
+    set order [lmap element $order {
+        if {[llength $element] == 1 && [clock_port $element] ne "clk"} {
+            lappend late $element
+            continue
+        }
+        set element
+    }]
+    lappend orders [concat $order $late]
 }
 
 # ==========================================================================

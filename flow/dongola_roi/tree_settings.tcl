@@ -12,6 +12,22 @@ set block_buffer_delay 20
 # Larger clusters of clock gates and registers take a level or two off the
 # trees across the 843 um band.
 set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter 150 -sink_clustering_size 24 -sink_clustering_max_diameter 60}
+# The core clock's gates leave the tree builder's gate tree for the
+# register tree, and its delay buffers are taken out (see cts.tcl). The APB
+# clock's 48 gates and 246 free registers keep the tree builder's tree.
+set gate_clocks        {clk}
+# clock ports that get a buffer of their own beside the pin
+set port_clock_buffers {clk}
+# Rounds of gate buffer moves, the offset in ps that a move needs, and the
+# highest tree level that a gate buffer may join: levels 0 and 1 are the
+# trunk across the band, whose every load moves all registers.
+set gate_rounds        3
+set gate_tolerance     10
+set gate_top_level     2
+# at most this many gates share a gate buffer, whose delay and wire are
+# taken as this many ps when a net is first chosen
+set gate_group         8
+set gate_buffer_delay  35
 
 # repair after the tree; hold keeps 15 ps for the flat timing of both levels,
 # and setup at global route 30 ps for the extracted wires

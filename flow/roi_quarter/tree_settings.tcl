@@ -7,11 +7,16 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macro         fakeram_256x128
 set bank_clock_buffer  BUFx4_ASAP7_75t_L
-set bank_clock_lead    40
 set block_buffer_delay 20
-# Leaf clusters of at most 30 um; a wider one left five read registers
-# 45 um from their leaf buffer, with 134 ps of clock slew at TT.
-set clock_tree_options {-sink_clustering_max_diameter 30}
+set clock_tree_options {}
+# Each bank's buffer hangs on the net above its nearest register leaf, with
+# no lead. A lead of 40 ps with leaf clusters of 30 um (second partition
+# pass) met hold but missed setup by 164.8 ps on the read select, so the
+# partition keeps the tree of its first pass.
+set bank_clock_lead    {}
+# The partition's clock gates stay on the tree builder's own gate tree:
+# across 185 um its delay buffers cost about 36 ps.
+set gate_clocks        {}
 
 # repair after the tree; hold keeps 15 ps for the flat timing of both levels,
 # and setup at global route 30 ps for the extracted wires
