@@ -167,6 +167,17 @@ proc hang {inst net master {pin_name clk} {below 2000}} {
     $buffer setPlacementStatus PLACED
 }
 
+# A buffer that joins a tree net stands beside the net's driver, so that
+# the net takes only its input pin and the buffer drives the wire: hung at
+# its loads instead, gate and partition buffers put long wires on nodes
+# of the register tree and slowed every register below them.
+proc beside_driver {buffer net} {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # The clock port that a clock net comes from, through the tree's buffers.
 proc root_port {net} {
     while {$net ne "NULL"} {
@@ -234,7 +245,7 @@ proc bypass {inst} {
 # balanced gated against free registers only to 30 to 110 ps at FF. For
 # each clock in gate_clocks, those delay buffers are taken out, and the
 # gates leave their tree for the register tree: the gates that would join
-# one net of it share a clock buffer at their centre, on the net above the
+# one net of it share a clock buffer beside the net's driver, on the net above the
 # register leaf nearest to them whose arrival, plus the buffer and the
 # gates' own insertion delay to their registers, best matches the free
 # registers' mean. The gates' tree, which then drives nothing, is removed.
@@ -349,9 +360,8 @@ foreach gate_clock $gate_clocks {
         }
     }
 
-    # Gates that join one net share a clock buffer at their centre, so that
-    # the net takes one load and one wire for them, up to gate_group gates
-    # a buffer, taken from west to east.
+    # Gates that join one net share a clock buffer beside the net's driver,
+    # up to gate_group gates a buffer, taken from west to east.
     set groups {}
     foreach item $gates {
         lassign $item inst insertion
@@ -372,14 +382,6 @@ foreach gate_clock $gate_clocks {
     }
     set hung {}
     foreach {name members} $chunks {
-        set xs 0
-        set ys 0
-        foreach member $members {
-            lassign [pin_centre [[lindex $member 0] findITerm CLK]] x y
-            incr xs $x
-            incr ys $y
-        }
-        set count  [llength $members]
         set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${gate_clock}_gate_buffer_[llength $hung]"]
         set output [odb::dbNet_create $block "${gate_clock}_gate_clock_[llength $hung]"]
         $output setSigType CLOCK
@@ -388,8 +390,7 @@ foreach gate_clock $gate_clocks {
         foreach member $members {
             [[lindex $member 0] findITerm CLK] connect $output
         }
-        $buffer setLocation [expr {$xs / $count}] [expr {$ys / $count}]
-        $buffer setPlacementStatus PLACED
+        beside_driver $buffer [$block findNet $name]
         lappend hung [list $buffer [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
         puts "[llength $members] clock gates of $gate_clock join $name"
     }
@@ -428,33 +429,65 @@ foreach gate_clock $gate_clocks {
     }
     puts "$removed buffers of the gates' tree removed"
 
-    # The loads and wires of the new buffers move the arrivals. Each gate
-    # buffer then moves, along the tree above its first gate's leaf, by
-    # the measured offset of its registers from the free registers' mean.
+    # The loads and wires of the new buffers move the arrivals, so each
+    # group is measured again against the free registers' mean: an early
+    # group gets delay buffers in front of its gate buffer, a late one
+    # loses its own delay buffers and then moves up the tree above its
+    # first gate's leaf. The last round only measures.
     for {set round 0} {$round < $gate_rounds} {incr round} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
         set registers [mean_arrival $free]
-        set moved 0
+        set changed 0
         set worst 0.0
         foreach item $hung {
             lassign $item buffer leaf members
             set off [expr {[mean_arrival [group_pins $members]] - $registers}]
             set worst [expr {max($worst, abs($off))}]
-            set net [[$buffer findITerm A] getNet]
-            set driver [$net getFirstOutput]
-            set now [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            lassign [gate_net $leaf [expr {$now - $off}] 0] better arrival
-            puts [format "round %d: %s %+.1f ps from the free registers' %.1f ps, on %s" \
-                $round [$buffer getName] $off $registers [$net getName]]
-            if {abs($off) < $gate_tolerance || $better eq $net} continue
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $better
-            incr moved
+            if {abs($off) < $gate_tolerance || $round == $gate_rounds - 1} continue
+            set input  [$buffer findITerm A]
+            set net    [$input getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {$off < 0} {
+                set count [expr {max(1, round(-$off / $gate_delay_step))}]
+                lassign [pin_centre $input] x y
+                for {set i 0} {$i < $count} {incr i} {
+                    set delay  [odb::dbInst_create $block [$db findMaster $gate_delay_buffer] "[$buffer getName]_delay_[incr ::gate_delays]"]
+                    set output [odb::dbNet_create $block "[$delay getName]_clock"]
+                    $output setSigType CLOCK
+                    [$delay findITerm A] connect $net
+                    [$delay findITerm Y] connect $output
+                    $delay setLocation $x $y
+                    $delay setPlacementStatus PLACED
+                    set net $output
+                }
+                $input disconnect
+                $input connect $net
+                set action "$count delay buffers"
+            } elseif {[string match "[$buffer getName]_delay_*" [$driver getName]]} {
+                set count [expr {max(1, round($off / $gate_delay_step))}]
+                for {set i 0} {$i < $count} {incr i} {
+                    set driver [[[$input getNet] getFirstOutput] getInst]
+                    if {![string match "[$buffer getName]_delay_*" [$driver getName]]} break
+                    bypass $driver
+                }
+                set action "$i delay buffers fewer"
+            } else {
+                set now [pin_arrival [$driver getName]/Y]
+                lassign [gate_net $leaf [expr {$now - $off}] 0] better arrival
+                if {$better eq $net} continue
+                $input disconnect
+                $input connect $better
+                beside_driver $buffer $better
+                set action "up to [$better getName]"
+            }
+            incr changed
+            puts [format "round %d: %s %+.1f ps from the free registers' %.1f ps: %s" \
+                $round [$buffer getName] $off $registers $action]
         }
-        puts [format "round %d: %s gates within %.1f ps of the free registers, %d gate buffers moved" \
-            $round $gate_clock $worst $moved]
-        if {!$moved} break
+        puts [format "round %d: %s gates within %.1f ps of the free registers, %d groups changed" \
+            $round $gate_clock $worst $changed]
+        if {!$changed} break
     }
 }
 estimate_parasitics -placement
@@ -506,6 +539,7 @@ if {[llength $blocks]} {
         set start  [[[nearest_register [pin_centre [$inst findITerm clk]] $root] findITerm CLK] getNet]
         lassign [tree_net $start $target $block_buffer_delay] net arrival
         hang $inst $net $clock_root_buffer
+        beside_driver [$block findInst "[$inst getName]_clock_buffer"] $net
         puts [format "clock of %s joins %s at %.1f ps, for registers at %.1f ps and %.1f ps inside" \
             [$inst getName] [$net getName] $arrival $registers $insertion]
     }

@@ -10,10 +10,20 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route \
+# A routing that keeps overflow after its congestion iterations stops the
+# stage, with its database and congestion report kept for the reasons.
+tee -variable messages [list global_route \
     -congestion_iterations  50 \
     -congestion_report_file $build/reports/congestion.rpt \
-    -verbose
+    -allow_congestion \
+    -verbose]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
+    error "no congestion report from global routing"
+}
+if {$overflow > 0} {
+    write_db $build/global_route_congested.odb
+    error "global routing left $overflow overflows (see reports/congestion.rpt)"
+}
 
 # ASAP7's technology gives no antenna rules, so there is nothing to repair.
 estimate_parasitics -global_routing

@@ -18,24 +18,36 @@ set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter
 set gate_clocks        {clk}
 # clock ports that get a buffer of their own beside the pin
 set port_clock_buffers {clk}
-# Rounds of gate buffer moves, the offset in ps that a move needs, and the
-# highest tree level that a gate buffer may join: levels 0 and 1 are the
-# trunk across the band, whose every load moves all registers.
-set gate_rounds        3
+# Rounds of gate balancing (the last only measures), the offset in ps that
+# a change needs, and the highest tree level that a gate buffer may join:
+# levels 0 and 1 are the trunk. A gate buffer stands beside its net's
+# driver, so on the trunk it drives a wire across much of the band: moved
+# up to level 1, two groups of the fourth packetizer's skid gates went from
+# 81 to 179 ps late at SS. At level 2 at most, they stay 75 ps late at FF
+# (trial runs under build/topdev8 and the top's build of 22:21).
+set gate_rounds        5
 set gate_tolerance     10
 set gate_top_level     2
-# at most this many gates share a gate buffer, whose delay and wire are
-# taken as this many ps when a net is first chosen
+# At most this many gates share a gate buffer. When a net is first chosen,
+# the buffer and its wire count this many ps, which errs early, since a
+# delay buffer corrects an early group more exactly than a move up does.
 set gate_group         8
-set gate_buffer_delay  35
+set gate_buffer_delay  50
+# the delay buffer and its delay at SS in ps, with its wire and load as
+# measured in trial runs (from 21 to 40 ps a buffer)
+set gate_delay_buffer  BUFx2_ASAP7_75t_L
+set gate_delay_step    26
 
-# repair after the tree; hold keeps 15 ps for the flat timing of both levels,
-# and setup at global route 30 ps for the extracted wires
+# Repair after the tree; setup at global route keeps 30 ps for the
+# extracted wires. Hold keeps 5 ps: the partition keeps the 15 ps that flat
+# timing of both levels takes from its own paths, and at the top a margin
+# of 15 ps sent 23,578 endpoints, most of them scan hops, to hold repair
+# (cts_repair, 20,178 buffers).
 set setup_margin        5
 set route_setup_margin  30
 set max_fanout          24
 set slew_margin         20
-set hold_margin         15
+set hold_margin         5
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
 
