@@ -169,8 +169,8 @@ proc hang {inst net master {pin_name clk} {below 2000}} {
 
 # A buffer that joins a tree net stands beside the net's driver, so that
 # the net takes only its input pin and the buffer drives the wire: hung at
-# its loads instead, gate and partition buffers put long wires on nodes
-# of the register tree and slowed every register below them.
+# their loads instead, gate buffers put long wires on nodes of the register
+# tree and slowed every register below them.
 proc beside_driver {buffer net} {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
@@ -245,7 +245,7 @@ proc bypass {inst} {
 # balanced gated against free registers only to 30 to 110 ps at FF. For
 # each clock in gate_clocks, those delay buffers are taken out, and the
 # gates leave their tree for the register tree: the gates that would join
-# one net of it share a clock buffer beside the net's driver, on the net above the
+# one net of it share a clock buffer, fed from beside the driver of the net above the
 # register leaf nearest to them whose arrival, plus the buffer and the
 # gates' own insertion delay to their registers, best matches the free
 # registers' mean. The gates' tree, which then drives nothing, is removed.
@@ -360,8 +360,11 @@ foreach gate_clock $gate_clocks {
         }
     }
 
-    # Gates that join one net share a clock buffer beside the net's driver,
-    # up to gate_group gates a buffer, taken from west to east.
+    # Gates that join one net share a clock buffer at their centre, up to
+    # gate_group gates a buffer, taken from west to east. A feed buffer
+    # beside the net's driver drives the wire to it. With the gate buffer
+    # itself beside the driver, its wire to gates 100 um and more away left
+    # the fourth packetizer's skid gates 75 ps late at FF.
     set groups {}
     foreach item $gates {
         lassign $item inst insertion
@@ -382,16 +385,29 @@ foreach gate_clock $gate_clocks {
     }
     set hung {}
     foreach {name members} $chunks {
-        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${gate_clock}_gate_buffer_[llength $hung]"]
-        set output [odb::dbNet_create $block "${gate_clock}_gate_clock_[llength $hung]"]
+        set number [llength $hung]
+        set feed   [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${gate_clock}_gate_feed_$number"]
+        set wire   [odb::dbNet_create $block "${gate_clock}_gate_feed_clock_$number"]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "${gate_clock}_gate_buffer_$number"]
+        set output [odb::dbNet_create $block "${gate_clock}_gate_clock_$number"]
+        $wire setSigType CLOCK
         $output setSigType CLOCK
-        [$buffer findITerm A] connect [$block findNet $name]
+        [$feed findITerm A] connect [$block findNet $name]
+        [$feed findITerm Y] connect $wire
+        [$buffer findITerm A] connect $wire
         [$buffer findITerm Y] connect $output
+        set xs 0
+        set ys 0
         foreach member $members {
             [[lindex $member 0] findITerm CLK] connect $output
+            lassign [pin_centre [[lindex $member 0] findITerm CLK]] x y
+            incr xs $x
+            incr ys $y
         }
-        beside_driver $buffer [$block findNet $name]
-        lappend hung [list $buffer [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
+        beside_driver $feed [$block findNet $name]
+        $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend hung [list $feed $buffer [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
         puts "[llength $members] clock gates of $gate_clock join $name"
     }
 
@@ -441,7 +457,7 @@ foreach gate_clock $gate_clocks {
         set changed 0
         set worst 0.0
         foreach item $hung {
-            lassign $item buffer leaf members
+            lassign $item feed buffer leaf members
             set off [expr {[mean_arrival [group_pins $members]] - $registers}]
             set worst [expr {max($worst, abs($off))}]
             if {abs($off) < $gate_tolerance || $round == $gate_rounds - 1} continue
@@ -473,12 +489,15 @@ foreach gate_clock $gate_clocks {
                 }
                 set action "$i delay buffers fewer"
             } else {
+                set input  [$feed findITerm A]
+                set net    [$input getNet]
+                set driver [[$net getFirstOutput] getInst]
                 set now [pin_arrival [$driver getName]/Y]
                 lassign [gate_net $leaf [expr {$now - $off}] 0] better arrival
                 if {$better eq $net} continue
                 $input disconnect
                 $input connect $better
-                beside_driver $buffer $better
+                beside_driver $feed $better
                 set action "up to [$better getName]"
             }
             incr changed
@@ -539,12 +558,177 @@ if {[llength $blocks]} {
         set start  [[[nearest_register [pin_centre [$inst findITerm clk]] $root] findITerm CLK] getNet]
         lassign [tree_net $start $target $block_buffer_delay] net arrival
         hang $inst $net $clock_root_buffer
-        beside_driver [$block findInst "[$inst getName]_clock_buffer"] $net
         puts [format "clock of %s joins %s at %.1f ps, for registers at %.1f ps and %.1f ps inside" \
             [$inst getName] [$net getName] $arrival $registers $insertion]
     }
 }
 global_connect
+
+# ==========================================================================
+# scan order by clock leaf
+# ==========================================================================
+
+# The clock port behind a register's clock pin, through buffers and gates.
+proc register_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# The chain stage that follows a net: the input pin on the net, or behind
+# buffers on it, of a flop's SI, a lockup latch, a block's scan input or a
+# scan output port. Gives {kind inst entry}, where entry is the pin on the
+# net itself.
+proc chain_next {net {entry ""}} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm $entry]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        set here   [expr {$entry eq "" ? $iterm : $entry}]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst $here]
+        } elseif {[string match scan_lockup* [$inst getName]] && $pin eq "D"} {
+            lappend found [list latch $inst $here]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            lappend found [list block $inst $here]
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[chain_next $output $here]
+            }
+        }
+    }
+    return $found
+}
+
+# Hold at FF is checked on every scan hop in both modes, and flops placed
+# side by side often sit on leaves of different branches of the tree. Each
+# run of consecutive core-clock flops of a chain, joined directly, QN to
+# SI, is put in the order of its clock leaves: the leaves in the order in
+# which the run first passes them, and each leaf's flops in their order in
+# the run. The flops of each chain stay the same.
+proc reorder_chains {} {
+    set block [ord::get_db_block]
+    set reordered 0
+    set runs 0
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set stages {}
+        while 1 {
+            set found [chain_next $net]
+            if {[llength $found] != 1} {
+                error "scan chain $chain: [llength $found] stages follow [$net getName]"
+            }
+            lassign [lindex $found 0] kind inst entry
+            lappend stages [lindex $found 0]
+            if {$kind eq "port"} break
+            switch $kind {
+                flop  { set net [[$inst findITerm QN] getNet] }
+                latch { set net [[$inst findITerm Q] getNet] }
+                block {
+                    set pin [[$entry getMTerm] getName]
+                    regexp {\[(\d+)\]} $pin -> j
+                    set net [[$inst findITerm "scan_out\[$j\]"] getNet]
+                }
+            }
+            if {$net eq "NULL"} {
+                error "scan chain $chain ends at [$inst getName]"
+            }
+        }
+        # runs of core-clock flops joined directly
+        set run {}
+        lappend stages {end {} {}}
+        foreach stage $stages {
+            lassign $stage kind inst entry
+            set joined [expr {[llength $run] && $kind eq "flop"
+                && [$entry getInst] eq $inst
+                && [$entry getNet] eq [[[lindex $run end 1] findITerm QN] getNet]}]
+            if {$kind eq "flop" && [register_clock $inst] eq "clk" && ([llength $run] == 0 || $joined)} {
+                lappend run $stage
+                continue
+            }
+            if {[llength $run] > 2} {
+                incr reordered [reorder_run $run $stage]
+                incr runs
+            }
+            set run {}
+            if {$kind eq "flop" && [register_clock $inst] eq "clk"} {
+                lappend run $stage
+            }
+        }
+    }
+    puts "scan order: $reordered flops of $runs runs moved to follow their clock leaves"
+}
+
+# One run in leaf order; after is the stage that follows it, whose entry
+# pin takes the run's last output.
+proc reorder_run {run after} {
+    set first [[lindex $run 0 1] findITerm SI]
+    set input [$first getNet]
+    set leaves {}
+    foreach stage $run {
+        set inst [lindex $stage 1]
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    dict for {leaf insts} $leaves {
+        lappend order {*}$insts
+    }
+    set moved 0
+    foreach stage $run new $order {
+        if {[lindex $stage 1] ne $new} {
+            incr moved
+        }
+    }
+    if {!$moved} {
+        return 0
+    }
+    foreach stage $run {
+        [[lindex $stage 1] findITerm SI] disconnect
+    }
+    set net $input
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    lassign $after kind inst entry
+    if {$kind ne "end"} {
+        if {$kind eq "port" && $entry eq ""} {
+            $inst disconnect
+            $inst connect $net
+        } else {
+            $entry disconnect
+            $entry connect $net
+        }
+    }
+    return $moved
+}
+
+if {[info exists scan_reorder] && $scan_reorder} {
+    reorder_chains
+}
 
 # The tree's buffers go to legal sites.
 detailed_placement

@@ -12,8 +12,11 @@ foreach {layer adjustment} $route_adjustments {
 
 # A routing that keeps overflow after its congestion iterations stops the
 # stage, with its database and congestion report kept for the reasons.
+if {![info exists route_iterations]} {
+    set route_iterations 50
+}
 tee -variable messages [list global_route \
-    -congestion_iterations  50 \
+    -congestion_iterations  $route_iterations \
     -congestion_report_file $build/reports/congestion.rpt \
     -allow_congestion \
     -verbose]

@@ -16,6 +16,8 @@ set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter
 # register tree, and its delay buffers are taken out (see cts.tcl). The APB
 # clock's 48 gates and 246 free registers keep the tree builder's tree.
 set gate_clocks        {clk}
+# scan runs put in the order of their clock leaves (see cts.tcl)
+set scan_reorder       1
 # clock ports that get a buffer of their own beside the pin
 set port_clock_buffers {clk}
 # Rounds of gate balancing (the last only measures), the offset in ps that
@@ -51,6 +53,8 @@ set hold_margin         5
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
 
-# routing
+# routing; the top's earlier routings iterated for two hours with overflow
+# left, so it gets 15 congestion iterations before the stage stops
+set route_iterations   15
 set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
