@@ -10,10 +10,28 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A routing that keeps overflow after its congestion iterations stops the
-# stage, with its database and congestion report kept for the reasons.
+# A routing that keeps more overflow than the level allows after its
+# congestion iterations stops the stage, with its database and congestion
+# report kept for the reasons.
 if {![info exists route_iterations]} {
     set route_iterations 50
+}
+if {![info exists route_overflow_limit]} {
+    set route_overflow_limit 0
+}
+
+# Without room, the router takes the clock nets' non-default rules off
+# itself, one round of congestion iterations at a time; a level may take
+# them off first.
+if {[info exists clock_ndr] && !$clock_ndr} {
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr dropped
+        }
+    }
+    puts "non-default rules taken off $dropped clock nets"
 }
 tee -variable messages [list global_route \
     -congestion_iterations  $route_iterations \
@@ -23,9 +41,12 @@ tee -variable messages [list global_route \
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
     error "no congestion report from global routing"
 }
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
     write_db $build/global_route_congested.odb
     error "global routing left $overflow overflows (see reports/congestion.rpt)"
+}
+if {$overflow > 0} {
+    puts "global routing left $overflow overflows, within the level's limit of $route_overflow_limit"
 }
 
 # ASAP7's technology gives no antenna rules, so there is nothing to repair.

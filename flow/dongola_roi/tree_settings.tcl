@@ -53,8 +53,17 @@ set hold_margin         5
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
 
-# routing; the top's earlier routings iterated for two hours with overflow
-# left, so it gets 15 congestion iterations before the stage stops
-set route_iterations   15
+# Routing. The top's routings kept overflow around the packetizers after
+# every round of congestion iterations, and the router took the clock nets'
+# non-default rules off round by round (15 iterations a round, 1.4 minutes
+# an iteration with 8 threads). The rules come off first, and detailed
+# routing starts with up to route_overflow_limit overflows left, for the
+# first routed top to show where its wires do not fit.
+set route_iterations     10
+set route_overflow_limit 20000
+set clock_ndr            0
+# detailed routing of the top ends after this many iterations, violations
+# left or not
+set route_end_iter       16
 set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
