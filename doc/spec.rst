@@ -502,3 +502,20 @@ The trees are built by the flow's clock tree stage as follows.
   with the top's.
 - The banks' 50 ps input hold is met by hold repair, which may use the HB
   delay cells.
+- At the top, the tree builder puts the 102 core-clock gates on a gate tree
+  of their own and balances it against the register tree with delay
+  buffers, which put the top's registers near 640 ps at SS. The flow takes
+  those delay buffers out and hangs the gates on the register tree: the
+  gates that would join one tree net share a gate buffer at their centre,
+  fed by a buffer beside the net's driver, on the net whose arrival plus
+  the gates' own insertion delay best matches the free registers' mean.
+  Rounds of measurement then add delay buffers in front of early groups
+  and move late ones up the tree, no higher than level 2. The APB clock's
+  gates keep the tree builder's tree.
+- A buffer beside the ``clk`` port drives the wire to the tree's root, so
+  that the port's driving cell sees one pin.
+- Each run of directly joined core-clock flops of a top scan chain is put
+  in the order of its clock leaves, so that scan hops rarely cross between
+  branches of the tree. The chains keep their flops, lengths and ends, and
+  the flops of the APB clock close each chain, so that each chain changes
+  clock once, from ``clk``, through a lockup latch open in the low phase.

@@ -9,3 +9,6 @@ first_full_pass,roi_quarter,global route,-107.1,-1325.1,1.8,0,,,first_full_pass.
 first_full_pass,roi_quarter,final (after ECO),6.0,0,-4.9,0,0,2445.6,first_full_pass.rst
 pass2 (commit 8f2a8f4),roi_quarter,cts repair,6.4,0,13.1,,,,first_full_pass.rst
 pass2 (commit 8f2a8f4),roi_quarter,final (after ECO),-164.8,-5159.5,12.5,0,0,,first_full_pass.rst
+top_tree_and_route (commit 1c3e5e8),dongola_roi,cts repair,-81.8,-579.0,1.0,,,,top_tree_and_route.rst
+top_tree_and_route (commit 1c3e5e8),dongola_roi,shift hold,,,3.8,,,,top_tree_and_route.rst
+top_tree_and_route (commit 17509cd),dongola_roi,global route,,,,76222,,,top_tree_and_route.rst

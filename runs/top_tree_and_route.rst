@@ -1,0 +1,156 @@
+.. ==========================================================================
+.. top_tree_and_route.rst : the top's clock tree, scan order and routing
+.. ==========================================================================
+
+=========================================================
+Run record: the top's clock tree, scan order and routing
+=========================================================
+
+1 Purpose
+=========
+
+The first pass left the top (``dongola_roi``) unrouted: its tree put the
+registers near 640 ps at SS, hold repair added 26,956 buffers, and global
+routing iterated for two hours with overflow left (runs/first_full_pass.rst).
+This pass finds the causes in the tree and the scan chains, changes the
+flow, and takes the top again from scan stitching to global routing. All
+figures come from the runs named below, with the partition views of the
+first pass.
+
+2 Partition rebuilt
+===================
+
+The partition keeps the tree of its first pass (``bank_clock_lead`` empty,
+no leaf diameter in ``flow/roi_quarter/tree_settings.tcl``), because the
+second pass (banks 40 ps ahead, leaf clusters of 30 um) met hold but missed
+setup by 164.8 ps. ``make THREADS=8 quarter`` with the flow of commit
+43ba83a rebuilt it from the clock tree on: its ``final.def``, LEF and three
+Liberty views have the same md5 sums as the first pass's. Later script
+edits made each changed stage run again, and each gave the same database
+(the stamps of the stages after it did not change). The first pass's
+sign-off figures (runs/first_full_pass.rst, section 2.2) therefore stand
+for the flow of this pass.
+
+3 Causes found
+==============
+
+Each figure in this section is from an OpenROAD session on a clock tree
+checkpoint, at FF for hold and SS for arrival, with placement-estimated
+wires, which listed every hold endpoint below zero slack by launch and
+capture clock and endpoint pin, or the clock arrival of every register.
+The intermediate tree had the gates on the register tree with their gate
+buffers at the gates' centre on the tree net itself, and no scan reorder;
+its make run was stopped after ``cts_repair`` (20,178 hold buffers with a
+15 ps margin). These sessions are not part of the flow.
+
+.. table:: Hold endpoints before repair, by kind
+
+   =========================  ====================  ====================  ====================
+   Kind                       first pass            intermediate tree     this pass
+                              (``cts.odb``)         (build of 21:48)      (``cts.odb``)
+   =========================  ====================  ====================  ====================
+   clk to clk, SI pin         8,968, -181.0 ns      7,805, -86.3 ns       1,525, -18.6 ns
+   clk to clk, D pin          3,902, -129.9 ns      1,686, -36.8 ns       1,619, -37.1 ns
+   pclk latch to clk SI       415, -89.8 ns         0                     0
+   bank ``wd_in`` pins        337, -6.3 ns          333, -6.7 ns          343, -7.1 ns
+   all                        14,066, -410.6 ns     10,057, -132.2 ns     3,719, -65.3 ns
+   =========================  ====================  ====================  ====================
+
+- The tree builder treats the 102 core-clock gates as macro sinks, builds
+  them a tree of their own and balances it against the register tree with
+  54 delay buffers (CTS-0033). The delay buffers on the register tree's
+  root set the top's registers near 640 ps at SS; ``-delay_buffer_derate
+  0`` left their number unchanged.
+- The clock port's driving cell drove the wire to the tree's root: 108 ps
+  at SS on ``clk``.
+- Chains stitched by place alone changed clock 1,680 times; each lockup
+  latch opened by ``pclk`` fed a ``clk`` flop at the falling ``pclk`` edge,
+  between core edges (415 misses of up to 264 ps).
+- Neighbouring flops on a chain often sit on leaves of different branches
+  of the tree, so most scan hops saw the tree's full spread.
+
+4 Flow changes
+==============
+
+Commits 43ba83a to 17509cd; the trials ran the clock tree stage alone on
+the first pass's detailed placement, in build/topdev2 to build/topdev8.
+
+- Scan chains take the flops of any clock but ``clk`` at their end: 30
+  lockup latches in the eight chains, against 1,680.
+- The delay buffers of ``clk`` are taken out, a buffer stands beside the
+  ``clk`` port, and the gates leave their tree for the register tree, in
+  groups of up to eight on a gate buffer at their centre, fed by a buffer
+  beside the tree net's driver. Five rounds measure each group against
+  the free registers' mean and add delay buffers in front of early groups
+  or move late ones up the tree, no higher than level 2.
+- After the tree, each run of directly joined core-clock flops of a chain
+  is put in the order of its clock leaves (22,931 flops in 16 runs moved).
+- Top hold repair keeps 5 ps instead of 15 ps.
+- Global routing takes the clock nets' non-default rules off first (the
+  router did so itself, round by round), runs ten congestion iterations,
+  and stops the stage when more than 20,000 overflows are left.
+
+Trials that did not stay: gate buffers beside the net's driver (wires of
+100 um and more to the gates left the fourth packetizer's skid gates 75 ps
+late at FF, build/topdev8), moves up to level 1 (two groups went from 81 to
+179 ps late at SS), gate buffers at the gates' centre on the tree net
+itself (their wires slowed the register tree: free registers spread over
+64 ps at FF, build/topdev2), and delay chains on the tree builder's own gate
+tree (moves up that tree overshot by up to 170 ps, build/topdev4).
+
+5 Top from scan stitching to global routing
+===========================================
+
+``make THREADS=8 build/dongola_roi/shift_hold.odb`` with the flow of commit
+1c3e5e8, then the global routing stage with the flow of commit 17509cd,
+8 threads (run by hand with make's own command and stamp, since make
+would first have run the partition's changed routing stages again at
+another thread count).
+
+.. table:: ``dongola_roi`` by stage, flow reports (SS setup, FF hold)
+
+   ================  ==========  =========  ====================================================
+   Stage             Setup WNS   Hold WNS   Notes
+   ================  ==========  =========  ====================================================
+   ``cts``           -           -          free registers 556.6 ps mean at SS (527.9-604.3),
+                                            368.9 ps at FF (347.8-409.7); 79 of 102 gates within
+                                            30 ps of them at FF, the worst 86.2 ps late
+   ``cts_repair``    -81.8 ps    +1.0 ps    TNS -579.0 ps, all at clock gate enables and
+                                            ``row_hold``; 4,506 repair and 1,253 hold buffers
+   ``shift_hold``    met         +3.8 ps    4,714 hold buffers, 1,820 endpoints, most of them
+                                            ``pclk`` to ``clk`` capture paths of the shift mode
+   ``global_route``  -           -          76,222 overflows, stage stopped
+   ================  ==========  =========  ====================================================
+
+The hold buffers fell from 26,956 in the first pass to 5,967. Gated
+registers reach up to 662.5 ps at SS (the refill gate of the second
+packetizer), over the 600 ps limit; the free registers reach 604.3 ps.
+
+Global routing left overflow on M2 (44,078), M4 (19,351), M3 (8,018), M6
+(4,358), M5 (404) and M7 (13), with M5 17% and M7 3% used
+(build/dongola_roi/global_route.log). The router's congestion report lists
+16,539 gcells with 33,163 overflows in all; runs/dongola_roi_congestion.png
+(generated by ``flow/congestion_map.py`` from that report and the placed
+DEF, ``make runs/dongola_roi_congestion.png``) shows them: the band under
+the third partition's west half, from x = 470 to 560 um, and stripes across
+that partition, where the top has no horizontal layer below M8.
+
+6 Open
+======
+
+- The top is not routed. The band east of the centre column carries more
+  east-west wiring than M2, M4 and M6 give it. The next pass needs the
+  centre column's logic (packetizers and crossbar) held in the column and
+  the band by placement regions, or a wider column, and to judge it at
+  global routing first.
+- Clock gate enables miss setup by up to 81.8 ps: the gates are clocked
+  their own insertion delay (about 145 ps) ahead of the registers, and
+  ``out_ready`` reaches ``u_next_gate`` combinationally after 500 ps of
+  input delay.
+- 23 gate groups stay more than 30 ps from the free registers at FF.
+- ``make own-scan-top`` on the reordered trial tree (build/topdev8 after the
+  reorder) shifted every chain without error but reported 777 capture
+  errors in chains 2 and 6, all in the chains' last flops, which are the
+  ``pclk`` flops. The netlist simulates with zero-delay cells, and the
+  ``pclk`` tree keeps its delay buffers, so a race between tree depths is
+  the likely cause; it was not traced.

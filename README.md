@@ -11,22 +11,28 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 
 ![Routed partition roi_quarter, wires on M4 and above](runs/roi_quarter_routed.png)
 
+![Global routing overflow of the top's second pass over its floorplan, partitions and stream buffers outlined](runs/dongola_roi_congestion.png)
+
 ## Status
 
 The design is **not signed off**. The partition `roi_quarter` has been
 taken through the clock tree, routing, an ECO and GDS, and `signoff run`
 has run on it in full: 25 checks pass, and two miss (hold at FF by 4.9 ps
 at one bank pin, and clock slew at TT at five clock pins), both listed in
-`signoff/pending`. The top level `dongola_roi` has been taken through its
-clock tree and repair, but its global routing did not converge (overflow
-after 50 extra iterations, stopped after 150 minutes), so the top has no
-routed database, GDS, flat timing or sign-off run yet (`runs/first_full_pass.rst`, sections 3 and 4).
+`signoff/pending`. The top level `dongola_roi` is **not routed**. Its
+second pass (`runs/top_tree_and_route.rst`) rebuilt its clock tree with the
+clock gates on the register tree, put its scan runs in clock-leaf order and
+cut its hold buffers from 26,956 to 5,967, but global routing still left
+76,222 overflows, in the band east of the centre column and across the
+third partition, so the stage stopped. The top has no detailed routing,
+GDS, flat timing or sign-off run yet.
 
-The flow changed after that pass (commit 8f2a8f4: banks clocked 40 ps
-ahead of their registers, narrower leaf clusters). Its partition pass,
-in a build root of its own, met hold but missed setup by 164.8 ps on the
-bank array's read-select broadcast, which decides the partition's setup
-in both passes (`runs/first_full_pass.rst`, section 2.3).
+The partition keeps the tree of its first pass: the second partition pass
+(commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
+hold but missed setup by 164.8 ps on the bank array's read-select
+broadcast (`runs/first_full_pass.rst`, section 2.3). Rebuilt with the
+current flow, the partition's final DEF and views are byte-identical to
+its first pass (`runs/top_tree_and_route.rst`, section 2).
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -36,7 +42,9 @@ recorded in `runs/first_full_pass.rst` (flow of commit 2d199c6);
 "partition sign-off" is `signoff run signoff/roi_quarter.toml --record` on
 that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
-as `make ci` ran it in a clean clone of commit a87d104 (`make ci` passed
+as `make ci` ran it in a clean clone of commit a87d104; the top's "second
+pass" is the run recorded in `runs/top_tree_and_route.rst` (flow of
+commits 1c3e5e8 and 17509cd, 8 threads) (`make ci` passed
 again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 
 | Target | Limit | Measured | Run |
@@ -57,7 +65,9 @@ again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition sign-off |
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top | |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top; at the top's tree, before repair and routing: free registers 527.9 to 604.3 ps at SS, gated up to 662.5 ps, **miss** | top clock tree, second pass (estimated wires) |
+| Top setup and hold after tree repair | 0 | setup -81.8 ps at clock gate enables, **miss**; hold +1.0 ps | top `cts_repair`, second pass |
+| Top global routing overflow | 0 | 76,222, **miss**, not routed | top `global_route`, second pass |
 | Top timing, IR drop, DRC | met, 2.5%, clean | not measured on a routed top | |
 
 ## Documents
@@ -90,6 +100,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 | `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails` | each own check on its bad input, which it must reject |
 | `make model` | the Murphi models of the bank protocol and the issue pipeline |
 | `make pictures` | the layout pictures under `runs/` |
+| `make runs/dongola_roi_congestion.png` | the overflow map of a global routing that stopped, from its congestion report |
 
 A stage reruns when the content of its inputs changes. `build/` is kept out
 of the repository.
