@@ -135,14 +135,41 @@ DEF, ``make runs/dongola_roi_congestion.png``) shows them: the band under
 the third partition's west half, from x = 470 to 560 um, and stripes across
 that partition, where the top has no horizontal layer below M8.
 
+Global routing of the top's global placement alone (``place.odb``, no
+tree, no hold buffers, same layer adjustments, five congestion
+iterations, in a session outside the flow) left 25,925 overflows (M2
+13,213, M4 7,231, M3 3,703, M6 1,491) in the same place, so the tree and
+the hold buffers add to the overflow but do not cause it. Counted from the
+placed DEF, the band under the third partition's west half (x = 469 to
+560 um) holds 6,265 cells, 3,459 of them the second packetizer's and 1,340
+the third station's; the second packetizer's stream buffer stands in the
+centre column at x = 403 um, 84 um tall from y = 99.6 um, with its pins
+along that edge, and the third and fourth packetizers' logic lies further east
+(x = 560 to 651 um) than their stream buffers. Their buffer nets run from
+the column's upper half to the band, and where the band is full, the
+router crosses the third partition, which has no horizontal layer for it.
+The same routing of a global placement at a target density of 0.45 in
+place of 0.55 (build/topdens) left 51,826 overflows: spread wider, the
+cells took longer wires. A trial that fenced the first two packetizers
+into the band west of the column and the other two east of it (x = 200
+to 373 and 470 to 643 um) stopped in global placement (GPL-0301,
+utilization 357%); the reason for that figure was not traced.
+
+By the cell sizes of the kit's LEFs and the placed DEF, the top's
+standard cells cover 14,489 um2, of which the four packetizers 6,851 um2
+(1,707 to 1,726 um2 each), the scheduler 1,871 um2, the crossbar 1,528 um2
+and the issue unit 1,455 um2. The centre column below its stream buffers
+is 95 x 59 um, about 5,600 um2, so the packetizers cannot all stand
+beside their buffers as the plan has them.
+
 6 Open
 ======
 
 - The top is not routed. The band east of the centre column carries more
-  east-west wiring than M2, M4 and M6 give it. The next pass needs the
-  centre column's logic (packetizers and crossbar) held in the column and
-  the band by placement regions, or a wider column, and to judge it at
-  global routing first.
+  east-west wiring than M2, M4 and M6 give it. The next pass needs each
+  packetizer's logic held next to its stream buffer (placement regions in
+  the column and the band beside it), or a wider column or taller band,
+  and to judge it at global routing of the placement first.
 - Clock gate enables miss setup by up to 81.8 ps: the gates are clocked
   their own insertion delay (about 145 ps) ahead of the registers, and
   ``out_ready`` reaches ``u_next_gate`` combinationally after 500 ps of
