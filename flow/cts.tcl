@@ -134,12 +134,14 @@ sta::worst_slack_cmd max
 
 # The net, among a clock net and those above it in the tree, whose driver's
 # arrival at SS plus a buffer's delay best matches a target. Gives the net
-# and that arrival.
-proc tree_net {net target delay} {
+# and that arrival. With a top level, the search stops below the nets of
+# that level, which the tree builder names clknet_LEVEL_...
+proc tree_net {net target delay {top_level -1}} {
     set best ""
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
+        if {[regexp {^clknet_(\d+)_} [$net getName] -> level] && $level < $top_level} break
         set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         set off [expr {abs($arrival + $delay - $target)}]
         if {$best eq "" || $off < [lindex $best 0]} {
@@ -289,27 +291,6 @@ foreach port $port_clock_buffers {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# The net, among a register-tree net and those above it down to a level,
-# whose driver's arrival at SS plus a delay best matches a target. The tree
-# builder names a net of level n clknet_n_...
-proc gate_net {net target delay} {
-    global gate_top_level
-    set best ""
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        if {[regexp {^clknet_(\d+)_} [$net getName] -> level] && $level < $gate_top_level} break
-        set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set off [expr {abs($arrival + $delay - $target)}]
-        if {$best eq "" || $off < [lindex $best 0]} {
-            set best [list $off $net $arrival]
-        }
-        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return [lrange $best 1 2]
-}
-
 # The clock pins of the registers below a group of gates.
 proc group_pins {gates} {
     set pins {}
@@ -370,7 +351,7 @@ foreach gate_clock $gate_clocks {
         lassign $item inst insertion
         set target [expr {$registers - $insertion}]
         set leaf [[[nearest_register [pin_centre [$inst findITerm CLK]] $gate_clock] findITerm CLK] getNet]
-        lassign [gate_net $leaf $target $gate_buffer_delay] net arrival
+        lassign [tree_net $leaf $target $gate_buffer_delay $gate_top_level] net arrival
         dict lappend groups [$net getName] [list $inst $leaf [lindex [pin_centre [$inst findITerm CLK]] 0]]
         [$inst findITerm CLK] disconnect
     }
@@ -493,7 +474,7 @@ foreach gate_clock $gate_clocks {
                 set net    [$input getNet]
                 set driver [[$net getFirstOutput] getInst]
                 set now [pin_arrival [$driver getName]/Y]
-                lassign [gate_net $leaf [expr {$now - $off}] 0] better arrival
+                lassign [tree_net $leaf [expr {$now - $off}] 0 $gate_top_level] better arrival
                 if {$better eq $net} continue
                 $input disconnect
                 $input connect $better
