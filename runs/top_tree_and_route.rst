@@ -150,7 +150,10 @@ the column's upper half to the band, and where the band is full, the
 router crosses the third partition, which has no horizontal layer for it.
 The same routing of a global placement at a target density of 0.45 in
 place of 0.55 (build/topdens) left 51,826 overflows: spread wider, the
-cells took longer wires. A trial that fenced the first two packetizers
+cells took longer wires. At 0.65 (build/topdens65) it left 9,104
+(M2 4,049, M3 2,179, M4 2,164, M5 367, M6 331, M7 14), still in the band
+east of the column and the third partition's south-west corner, so the
+flow's top density is now 0.65. A trial that fenced the first two packetizers
 into the band west of the column and the other two east of it (x = 200
 to 373 and 470 to 643 um) stopped in global placement (GPL-0301,
 utilization 357%); the reason for that figure was not traced.
