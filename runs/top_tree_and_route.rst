@@ -152,8 +152,11 @@ The same routing of a global placement at a target density of 0.45 in
 place of 0.55 (build/topdens) left 51,826 overflows: spread wider, the
 cells took longer wires. At 0.65 (build/topdens65) it left 9,104
 (M2 4,049, M3 2,179, M4 2,164, M5 367, M6 331, M7 14), still in the band
-east of the column and the third partition's south-west corner, so the
-flow's top density is now 0.65. A trial that fenced the first two packetizers
+east of the column and the third partition's south-west corner, and at
+0.75 (build/topdens75) 799 (M2 385, M4 179, M3 127, M6 61, M5 36, M7 11).
+The flow's top density is now 0.75, and the top runs again from its
+floorplan with it; this record has no figure of that run. A trial that
+fenced the first two packetizers
 into the band west of the column and the other two east of it (x = 200
 to 373 and 470 to 643 um) stopped in global placement (GPL-0301,
 utilization 357%); the reason for that figure was not traced.
@@ -168,11 +171,13 @@ beside their buffers as the plan has them.
 6 Open
 ======
 
-- The top is not routed. The band east of the centre column carries more
-  east-west wiring than M2, M4 and M6 give it. The next pass needs each
-  packetizer's logic held next to its stream buffer (placement regions in
-  the column and the band beside it), or a wider column or taller band,
-  and to judge it at global routing of the placement first.
+- The top is not routed. At a placement density of 0.55 the band east of
+  the centre column carried more east-west wiring than M2, M4 and M6 give
+  it; packed at 0.75, the placement alone routes globally with 799
+  overflows. Whether the tree, the hold buffers and the repairs leave room
+  at that density is not known yet. If not, each packetizer's logic held
+  next to its stream buffer, or a wider column or taller band, are the
+  next steps, judged at global routing of the placement first.
 - Clock gate enables miss setup by up to 81.8 ps: the gates are clocked
   their own insertion delay (about 145 ps) ahead of the registers, and
   ``out_ready`` reaches ``u_next_gate`` combinationally after 500 ps of

@@ -15,10 +15,10 @@ set supply_pin_layer   M9
 
 # placement
 # Routed after placement alone, 0.55 left 25,925 global routing overflows
-# in the band east of the centre column, 0.45 left 51,826 and 0.65 left
-# 9,104: packed closer, the cells take shorter wires
+# in the band east of the centre column, 0.45 left 51,826, 0.65 left 9,104
+# and 0.75 left 799: packed closer, the cells take shorter wires
 # (runs/top_tree_and_route.rst).
-set place_density      0.65
+set place_density      0.75
 
 # The top is repaired for setup after the clock tree only. Before it, a
 # repair of its 10,539 failing endpoints had not ended a pass after 15 min.

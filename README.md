@@ -24,8 +24,10 @@ second pass (`runs/top_tree_and_route.rst`) rebuilt its clock tree with the
 clock gates on the register tree, put its scan runs in clock-leaf order and
 cut its hold buffers from 26,956 to 5,967, but global routing still left
 76,222 overflows, in the band east of the centre column and across the
-third partition, so the stage stopped. The top has no detailed routing,
-GDS, flat timing or sign-off run yet.
+third partition, so the stage stopped. Routing the placement alone showed
+that a denser placement takes shorter wires (25,925 overflows at a target
+density of 0.55, 799 at 0.75), so the top now places at 0.75. The top has
+no detailed routing, GDS, flat timing or sign-off run yet.
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
