@@ -573,13 +573,13 @@ proc register_clock {inst} {
 
 # The chain stage that follows a net: the input pin on the net, or behind
 # buffers on it, of a flop's SI, a lockup latch, a block's scan input or a
-# scan output port. Gives {kind inst entry}, where entry is the pin on the
-# net itself.
+# scan output port. Gives {kind inst entry pin}, where entry is the pin on
+# the net itself and pin the stage's own input.
 proc chain_next {net {entry ""}} {
     set found {}
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend found [list port $bterm $entry]
+            lappend found [list port $bterm $entry $bterm]
         }
     }
     foreach iterm [$net getITerms] {
@@ -589,11 +589,11 @@ proc chain_next {net {entry ""}} {
         set pin    [[$iterm getMTerm] getName]
         set here   [expr {$entry eq "" ? $iterm : $entry}]
         if {[string match SDF* $master] && $pin eq "SI"} {
-            lappend found [list flop $inst $here]
+            lappend found [list flop $inst $here $iterm]
         } elseif {[string match scan_lockup* [$inst getName]] && $pin eq "D"} {
-            lappend found [list latch $inst $here]
+            lappend found [list latch $inst $here $iterm]
         } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-            lappend found [list block $inst $here]
+            lappend found [list block $inst $here $iterm]
         } elseif {[string match BUF* $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
@@ -622,15 +622,16 @@ proc reorder_chains {} {
             if {[llength $found] != 1} {
                 error "scan chain $chain: [llength $found] stages follow [$net getName]"
             }
-            lassign [lindex $found 0] kind inst entry
+            lassign [lindex $found 0] kind inst entry pin
             lappend stages [lindex $found 0]
             if {$kind eq "port"} break
             switch $kind {
                 flop  { set net [[$inst findITerm QN] getNet] }
                 latch { set net [[$inst findITerm Q] getNet] }
                 block {
-                    set pin [[$entry getMTerm] getName]
-                    regexp {\[(\d+)\]} $pin -> j
+                    if {![regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> j]} {
+                        error "scan chain $chain enters [$inst getName] at [[$pin getMTerm] getName]"
+                    }
                     set net [[$inst findITerm "scan_out\[$j\]"] getNet]
                 }
             }
@@ -640,9 +641,9 @@ proc reorder_chains {} {
         }
         # runs of core-clock flops joined directly
         set run {}
-        lappend stages {end {} {}}
+        lappend stages {end {} {} {}}
         foreach stage $stages {
-            lassign $stage kind inst entry
+            lassign $stage kind inst entry pin
             set joined [expr {[llength $run] && $kind eq "flop"
                 && [$entry getInst] eq $inst
                 && [$entry getNet] eq [[[lindex $run end 1] findITerm QN] getNet]}]
@@ -694,7 +695,7 @@ proc reorder_run {run after} {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
     }
-    lassign $after kind inst entry
+    lassign $after kind inst entry pin
     if {$kind ne "end"} {
         if {$kind eq "port" && $entry eq ""} {
             $inst disconnect
