@@ -12,3 +12,6 @@ pass2 (commit 8f2a8f4),roi_quarter,final (after ECO),-164.8,-5159.5,12.5,0,0,,fi
 top_tree_and_route (commit 1c3e5e8),dongola_roi,cts repair,-81.8,-579.0,1.0,,,,top_tree_and_route.rst
 top_tree_and_route (commit 1c3e5e8),dongola_roi,shift hold,,,3.8,,,,top_tree_and_route.rst
 top_tree_and_route (commit 17509cd),dongola_roi,global route,,,,76222,,,top_tree_and_route.rst
+top third pass (commit 605b2ee),dongola_roi,detail placement,0.0,0,-21.0,,,,top_tree_and_route.rst
+top third pass (commit 605b2ee),dongola_roi,cts repair,-49.8,-108.9,2.3,,,,top_tree_and_route.rst
+top third pass (commit 605b2ee),dongola_roi,shift hold,,,3.8,,,,top_tree_and_route.rst

@@ -154,8 +154,8 @@ cells took longer wires. At 0.65 (build/topdens65) it left 9,104
 (M2 4,049, M3 2,179, M4 2,164, M5 367, M6 331, M7 14), still in the band
 east of the column and the third partition's south-west corner, and at
 0.75 (build/topdens75) 799 (M2 385, M4 179, M3 127, M6 61, M5 36, M7 11).
-The flow's top density is now 0.75, and the top runs again from its
-floorplan with it; this record has no figure of that run. A trial that
+The flow's top density is now 0.75, and the top ran again from its
+floorplan with it (section 7). A trial that
 fenced the first two packetizers
 into the band west of the column and the other two east of it (x = 200
 to 373 and 470 to 643 um) stopped in global placement (GPL-0301,
@@ -167,6 +167,30 @@ standard cells cover 14,489 um2, of which the four packetizers 6,851 um2
 and the issue unit 1,455 um2. The centre column below its stream buffers
 is 95 x 59 um, about 5,600 um2, so the packetizers cannot all stand
 beside their buffers as the plan has them.
+
+7 Third pass of the top, density 0.75
+=====================================
+
+``make THREADS=8 build/dongola_roi/global_route.odb`` with the flow of
+commit 605b2ee (commit 10a3cf9 stopped in the clock tree stage: a repair
+buffer in front of a partition's scan input hid the chain number from the
+scan reorder; commit 605b2ee fixed it).
+
+.. table:: ``dongola_roi`` by stage at density 0.75, flow reports
+
+   ================  ==========  =========  ====================================================
+   Stage             Setup WNS   Hold WNS   Notes
+   ================  ==========  =========  ====================================================
+   ``detail_place``  0.0 ps      -21.0 ps   ideal clocks; largest move 42.0 um
+   ``cts``           -           -          free registers 472.0 ps at SS at the first
+                                            measurement; gate groups within 75.6 ps of them
+                                            after five rounds; 24,666 flops of 23 runs reordered
+   ``cts_repair``    -49.8 ps    +2.3 ps    TNS -108.9 ps; 4,953 hold endpoints, 1,737 hold
+                                            buffers
+   ``shift_hold``    met         +3.8 ps    1,768 endpoints, 3,577 hold buffers
+   ================  ==========  =========  ====================================================
+
+Its global routing was running when this record was written.
 
 6 Open
 ======
