@@ -155,7 +155,7 @@ cells took longer wires. At 0.65 (build/topdens65) it left 9,104
 east of the column and the third partition's south-west corner, and at
 0.75 (build/topdens75) 799 (M2 385, M4 179, M3 127, M6 61, M5 36, M7 11).
 The flow's top density is now 0.75, and the top ran again from its
-floorplan with it (section 7). A trial that
+floorplan with it (section 6). A trial that
 fenced the first two packetizers
 into the band west of the column and the other two east of it (x = 200
 to 373 and 470 to 643 um) stopped in global placement (GPL-0301,
@@ -168,7 +168,7 @@ and the issue unit 1,455 um2. The centre column below its stream buffers
 is 95 x 59 um, about 5,600 um2, so the packetizers cannot all stand
 beside their buffers as the plan has them.
 
-7 Third pass of the top, density 0.75
+6 Third pass of the top, density 0.75
 =====================================
 
 ``make THREADS=8 build/dongola_roi/global_route.odb`` with the flow of
@@ -192,7 +192,7 @@ scan reorder; commit 605b2ee fixed it).
 
 Its global routing was running when this record was written.
 
-6 Open
+7 Open
 ======
 
 - The top is not routed. At a placement density of 0.55 the band east of
