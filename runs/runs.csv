@@ -15,3 +15,4 @@ top_tree_and_route (commit 17509cd),dongola_roi,global route,,,,76222,,,top_tree
 top third pass (commit 605b2ee),dongola_roi,detail placement,0.0,0,-21.0,,,,top_tree_and_route.rst
 top third pass (commit 605b2ee),dongola_roi,cts repair,-49.8,-108.9,2.3,,,,top_tree_and_route.rst
 top third pass (commit 605b2ee),dongola_roi,shift hold,,,3.8,,,,top_tree_and_route.rst
+top third pass (commit 605b2ee),dongola_roi,global route (before repair),,,,16935,,,top_tree_and_route.rst

@@ -190,7 +190,12 @@ scan reorder; commit 605b2ee fixed it).
    ``shift_hold``    met         +3.8 ps    1,768 endpoints, 3,577 hold buffers
    ================  ==========  =========  ====================================================
 
-Its global routing was running when this record was written.
+Its global routing (clock non-default rules off on 324 nets, ten
+congestion iterations, 9 min 5 s) left 16,935 overflows (M2 8,668, M4
+5,022, M3 1,447, M6 1,443, M5 315, M7 40), against 76,222 in the second
+pass. That is within the top's limit of 20,000, so the stage went on to
+repair on the routed estimates; it was still running when this record
+was written, and no detailed routing was started.
 
 7 Open
 ======
@@ -198,10 +203,10 @@ Its global routing was running when this record was written.
 - The top is not routed. At a placement density of 0.55 the band east of
   the centre column carried more east-west wiring than M2, M4 and M6 give
   it; packed at 0.75, the placement alone routes globally with 799
-  overflows. Whether the tree, the hold buffers and the repairs leave room
-  at that density is not known yet. If not, each packetizer's logic held
-  next to its stream buffer, or a wider column or taller band, are the
-  next steps, judged at global routing of the placement first.
+  overflows, and with the tree, hold buffers and repairs 16,935 remain.
+  Each packetizer's logic held next to its stream buffer, or a wider
+  column or taller band, are the next steps, judged at global routing of
+  the placement first.
 - Clock gate enables miss setup by up to 81.8 ps: the gates are clocked
   their own insertion delay (about 145 ps) ahead of the registers, and
   ``out_ready`` reaches ``u_next_gate`` combinationally after 500 ps of

@@ -26,8 +26,10 @@ cut its hold buffers from 26,956 to 5,967, but global routing still left
 76,222 overflows, in the band east of the centre column and across the
 third partition, so the stage stopped. Routing the placement alone showed
 that a denser placement takes shorter wires (25,925 overflows at a target
-density of 0.55, 799 at 0.75), so the top now places at 0.75. The top has
-no detailed routing, GDS, flat timing or sign-off run yet.
+density of 0.55, 799 at 0.75), so the top now places at 0.75; its third
+pass left 16,935 overflows at global routing after the tree and hold
+repair. The top has no detailed routing, GDS, flat timing or sign-off run
+yet.
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
@@ -45,8 +47,9 @@ recorded in `runs/first_full_pass.rst` (flow of commit 2d199c6);
 that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
 as `make ci` ran it in a clean clone of commit a87d104; the top's "second
-pass" is the run recorded in `runs/top_tree_and_route.rst` (flow of
-commits 1c3e5e8 and 17509cd, 8 threads) (`make ci` passed
+pass" and "third pass" are the runs recorded in `runs/top_tree_and_route.rst`
+(flow of commits 1c3e5e8 and 17509cd, and of commit 605b2ee at a placement
+density of 0.75; 8 threads) (`make ci` passed
 again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 
 | Target | Limit | Measured | Run |
@@ -68,8 +71,8 @@ again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
 | Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top; at the top's tree, before repair and routing: free registers 527.9 to 604.3 ps at SS, gated up to 662.5 ps, **miss** | top clock tree, second pass (estimated wires) |
-| Top setup and hold after tree repair | 0 | setup -81.8 ps at clock gate enables, **miss**; hold +1.0 ps | top `cts_repair`, second pass |
-| Top global routing overflow | 0 | 76,222, **miss**, not routed | top `global_route`, second pass |
+| Top setup and hold after tree repair | 0 | setup -49.8 ps, **miss**; hold +2.3 ps | top `cts_repair`, third pass |
+| Top global routing overflow | 0 | 16,935, **miss**, not routed | top `global_route`, third pass |
 | Top timing, IR drop, DRC | met, 2.5%, clean | not measured on a routed top | |
 
 ## Documents
