@@ -194,8 +194,10 @@ Its global routing (clock non-default rules off on 324 nets, ten
 congestion iterations, 9 min 5 s) left 16,935 overflows (M2 8,668, M4
 5,022, M3 1,447, M6 1,443, M5 315, M7 40), against 76,222 in the second
 pass. That is within the top's limit of 20,000, so the stage went on to
-repair on the routed estimates; it was still running when this record
-was written, and no detailed routing was started.
+repair on the routed estimates. Its electrical repair, inside the
+router's incremental session, had not finished its first pass over
+96,381 nets after 25 minutes, and the run was stopped; no detailed
+routing was started.
 
 7 Open
 ======
