@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 .SECONDARY:
 .DELETE_ON_ERROR:
 .PHONY: all quarter quarter-placed top pictures ci ci-checks signoff signoff-roi_quarter signoff-dongola_roi signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
-	check-floorplan-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
+	check-floorplan-fails check-floorplan-top-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
 
 all: quarter top
 
@@ -310,6 +310,18 @@ check-floorplan-fails: $(QUARTER)/detail_place.odb
 	@grep -q "FAULT pin pix_data\[5\] is on the north edge" $(QUARTER)/check_floorplan_bad.log
 	@grep -E "FAULT|CHECK" $(QUARTER)/check_floorplan_bad.log
 	@echo "check-floorplan-fails: the bad floorplan was rejected"
+
+# At the top, the check must reject an east quarter that is not mirrored
+# and a pixel pin out of line with its quarter's pin.
+check-floorplan-top-fails: $(TOP)/detail_place.odb
+	@$(call tool_env,dongola_roi) openroad -exit -no_init -no_splash tests/cases/floorplan_top_bad.tcl \
+		> $(TOP)/floorplan_bad.log 2>&1 || { tail $(TOP)/floorplan_bad.log; exit 1; }
+	@! $(call tool_env,dongola_roi) PLACED_DB=$(TOP)/floorplan_top_bad.odb \
+		openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(TOP)/check_floorplan_bad.log 2>&1
+	@grep -q "FAULT quarter .* is in R0, not MY" $(TOP)/check_floorplan_bad.log
+	@grep -q "FAULT pin pix_data\[5\] is not under pin pix_data\[5\] of quarter 0" $(TOP)/check_floorplan_bad.log
+	@grep -E "FAULT|CHECK" $(TOP)/check_floorplan_bad.log
+	@echo "check-floorplan-top-fails: the bad floorplan was rejected"
 
 # The flow's own stops must each catch their defect.
 check-flow-fails: $(QUARTER)/detail_place.odb

@@ -14,7 +14,8 @@ Dongola-ROI is laid out as a rectangle of about 4.6:1. The four
 east in slice order. The top level owns a band along the south edge, with the
 four stations under their partitions, and a centre column between partitions
 1 and 2, with the four stream buffers at its north end. Every pin of a
-partition is on its south edge, facing its station. The pixel buses and the
+partition is on its south edge, facing its station; the two east partitions
+are mirrored so that all read ports face the centre column. The pixel buses and the
 output streams leave the top on its south edge, the APB, reset, row hold and
 test pins on its west edge.
 
@@ -165,8 +166,18 @@ inverted output.
 3.1 Partitions and stream buffers
 ---------------------------------
 
-The partitions stand in R0 with their tops flush with the core, each origin on
-the M5 track pitch so that their pins meet the top's tracks. Each has a halo
+The partitions stand with their tops flush with the core, partitions 0 and 1
+in R0 and partitions 2 and 3 mirrored in x (MY), so that the read ports of
+every partition, at the east end of its south edge when unmirrored, face the
+centre column. In the top's first three passes all four stood in R0, and the
+read data of partitions 2 and 3 crossed the whole pin row of partition 2 on
+its way west: global routing overflowed in the band there and nowhere under
+partition 1 (runs/top_tree_and_route.rst). A partition's pins lie 0.012 um
+past the M5 track pitch of 0.048 um from its west edge, and the partition is
+a whole number of pitches wide, so an unmirrored origin lies on the pitch and
+a mirrored one 0.024 um off it; either way the pins meet the top's tracks.
+The mirrored pair therefore stands 0.024 um west of the places in the table
+above, which narrows the centre column to 95.016 um. Each has a halo
 of 2.0 um, and a hard placement blockage fills each plain channel. The stream
 buffers follow the banks' rules: flipped in y, the west one of a pair also in
 x, a 10.016 um pin channel, and halos of 1.0 um at the sides and 2.0 um at
@@ -176,16 +187,17 @@ the ends.
 --------
 
 South-edge pins are on M5, west-edge pins on M4, each bus in bit order with
-bit 0 at the west end, or at the south end on the west edge. The groups are
-listed below.
+bit 0 at the west end, or at the south end on the west edge, except the
+pixel bus, which follows its partitions' pins. The groups are listed below.
 
 .. table:: Top-level pin groups
 
    ==========================================  =====  ==========================================
    Group                                       Edge   Place
    ==========================================  =====  ==========================================
-   ``pix_data`` slice s                        south  under partition s, in line with its pixel
-                                                      pins, pitch 0.336 um
+   ``pix_data`` slice s                        south  under partition s, each bit straight under
+                                                      the partition's own pin, pitch 0.336 um,
+                                                      bit order reversed under a mirrored one
    Streams 0 and 1: ``out_data``, then         south  west of the clock, pitch 0.144 um
    ``out_valid``, ``out_last``, ``out_ready``
    ``pix_frame_start``, ``pix_row_start``,     south  just west of the clock

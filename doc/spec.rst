@@ -388,7 +388,9 @@ registered and never on a chain.
 ============
 
 The outline is a rectangle of about 850 x 200 um, close to 4:1. The four
-partitions lie west to east in slice order along the north edge. The top
+partitions lie west to east in slice order along the north edge, the two
+east of the centre column mirrored so that every partition's read ports face
+it. The top
 owns a band 40 um high along the south edge and a centre column about 95 um
 wide between partitions 1 and 2. The channels between partitions 0 and 1
 and between partitions 2 and 3 are plain and 8 um wide. The sizes are

@@ -111,8 +111,22 @@ foreach inst $macros {
         if {[lindex $clock_pin 1] > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} {
             fault "memory $name has its clock pin at its north end"
         }
-    } elseif {$orient ne "R0"} {
-        fault "block $name is in $orient"
+    } elseif {$orient ni {R0 MY}} {
+        fault "block $name is in $orient, not upright with its pins to the south"
+    }
+}
+
+# At the top, the read ports of every quarter face the centre column: the
+# two west quarters stand in R0, the two east ones mirrored in x.
+if {$design eq "dongola_roi"} {
+    set blocks [lsort -integer -index 0 [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "roi_quarter" ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+    }]]
+    foreach item $blocks wanted {R0 R0 MY MY} {
+        set inst [lindex $item 1]
+        if {[$inst getOrient] ne $wanted} {
+            fault "quarter [$inst getName] is in [$inst getOrient], not $wanted with its read ports to the centre column"
+        }
     }
 }
 
@@ -196,6 +210,10 @@ foreach bterm [$block getBTerms] {
         dict set buses $base 1
     }
 }
+# At the top the pixel bus follows its quarters' own pins instead (below).
+if {$design eq "dongola_roi"} {
+    dict unset buses pix_data
+}
 foreach bus [dict keys $buses] {
     set previous ""
     foreach bterm [bus_bits $bus] {
@@ -217,13 +235,16 @@ if {$design eq "dongola_roi"} {
     }]]
     set pixels [bus_bits pix_data]
     foreach item $quarters slice {0 1 2 3} {
-        lassign [box [lindex $item 1]] qx0 qy0 qx1 qy1
+        set inst [lindex $item 1]
+        set bit 0
         foreach bterm [lrange $pixels [expr {128 * $slice}] [expr {128 * $slice + 127}]] {
-            lassign [box $bterm] x0
-            if {$x0 < $qx0 || $x0 > $qx1} {
-                fault "pin [$bterm getName] is not under quarter $slice"
+            lassign [box $bterm] x0 y0 x1
+            lassign [box [$inst findITerm "pix_data\[$bit\]"]] px0 py0 px1
+            if {abs(($x0 + $x1) - ($px0 + $px1)) > 2} {
+                fault "pin [$bterm getName] is not under pin pix_data\[$bit\] of quarter $slice"
                 break
             }
+            incr bit
         }
     }
     set centre_x0 [lindex [box [lindex $quarters 1 1]] 2]

@@ -54,13 +54,29 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
 # Repair on the routed estimates, then the changed nets are routed again.
-global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
-repair_hold
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+# A level may name fewer repairs (route_repairs) or none: each runs inside
+# the router's incremental session, which reroutes every net a repair
+# touches.
+if {![info exists route_repairs]} {
+    set route_repairs {electrical setup hold}
+}
+if {[llength $route_repairs]} {
+    global_route -start_incremental
+    if {"electrical" in $route_repairs} {
+        repair_electrical
+    }
+    if {"setup" in $route_repairs} {
+        repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
+    }
+    if {"hold" in $route_repairs} {
+        repair_hold
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+} else {
+    puts "global routing: no repair at this level"
+}
 
 estimate_parasitics -global_routing
 report_stage global_route

@@ -47,12 +47,21 @@ proc set_halo {name x y} {
 
 # The quarters fill the core's north edge west to east in slice order. An
 # 8 um channel separates quarters 0 and 1, and 2 and 3, and the centre
-# column of 95 um lies between quarters 1 and 2. Each origin is on the M5
-# track pitch, so the quarters' pins stay on the top's tracks.
+# column of 95 um lies between quarters 1 and 2. The two east quarters are
+# mirrored in x (MY), so that the read ports of every quarter, at the east
+# end of its south edge, face the centre column: unmirrored, the read data
+# of quarters 2 and 3 crossed the whole of quarter 2's pin row on its way
+# west, and the top's global routing overflowed there
+# (runs/top_tree_and_route.rst). A quarter's pins lie 0.012 um past the
+# M5 track pitch of 0.048 um from its west edge, and the quarter is a whole
+# number of pitches wide, so an unmirrored origin lies on the pitch and a
+# mirrored one half a pitch off it; either way the pins meet the top's
+# tracks.
 set quarter_width  182.304
 set quarter_height 143.100
 set channel        8.016
 set centre_width   95.040
+set quarter_orient {R0 R0 MY MY}
 
 set quarters [instances_of roi_quarter]
 if {[llength $quarters] != 4} {
@@ -62,10 +71,11 @@ if {[llength $quarters] != 4} {
 set quarter_y [expr {[microns [$core yMax]] - $quarter_height}]
 set x [microns [$core xMin]]
 set quarter_x {}
-foreach name $quarters gap [list $channel $centre_width $channel 0] {
-    place_macro -macro_name $name -location [list $x $quarter_y] -orientation R0 -exact
+foreach name $quarters gap [list $channel $centre_width $channel 0] orient $quarter_orient {
+    set origin [expr {$orient eq "MY" ? $x - 0.024 : $x}]
+    place_macro -macro_name $name -location [list $origin $quarter_y] -orientation $orient -exact
     set_halo $name {*}$quarter_halo
-    lappend quarter_x $x
+    lappend quarter_x $origin
     set x [expr {$x + $quarter_width + $gap}]
 }
 
@@ -171,11 +181,20 @@ proc place_west {names y pitch} {
     return $y
 }
 
-# Pixel slice s lies under quarter s, in line with the quarter's own pixel
-# pins, at the same pitch.
+# Pixel slice s lies under quarter s, each bit straight under the
+# quarter's own pin, so in reverse order under a mirrored quarter.
 set pixel_bits [bus_bits pix_data]
-foreach x $quarter_x slice {0 1 2 3} {
-    place_south [lrange $pixel_bits [expr {128 * $slice}] [expr {128 * $slice + 127}]] [expr {$x + 4.0}] 0.336
+foreach name $quarters slice {0 1 2 3} {
+    set inst [$block findInst $name]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        set iterm [$inst findITerm "pix_data\[$bit\]"]
+        if {$iterm eq "NULL"} {
+            error "quarter $name has no pin pix_data\[$bit\]"
+        }
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        place_south [list [lindex $pixel_bits [expr {128 * $slice + $bit}]]] $x 0
+    }
 }
 
 # The output streams lie under the centre column, streams 0 and 1 west of

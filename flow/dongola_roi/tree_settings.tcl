@@ -62,6 +62,11 @@ set tree_setup_repair   {-repair_tns 100}
 set route_iterations     10
 set route_overflow_limit 20000
 set clock_ndr            0
+# The electrical repair on routed estimates had not ended its first pass
+# over 96,381 nets after 25 minutes with 8 threads in the router's
+# incremental session (runs/top_tree_and_route.rst), so the top goes to
+# detailed routing with the repairs made on the tree's estimates.
+set route_repairs        {}
 # detailed routing of the top ends after this many iterations, violations
 # left or not
 set route_end_iter       16
