@@ -16,3 +16,7 @@ top third pass (commit 605b2ee),dongola_roi,detail placement,0.0,0,-21.0,,,,top_
 top third pass (commit 605b2ee),dongola_roi,cts repair,-49.8,-108.9,2.3,,,,top_tree_and_route.rst
 top third pass (commit 605b2ee),dongola_roi,shift hold,,,3.8,,,,top_tree_and_route.rst
 top third pass (commit 605b2ee),dongola_roi,global route (before repair),,,,16935,,,top_tree_and_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,detail placement,0.0,0,-20.9,,,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,cts repair,-68.0,-216.2,1.8,,,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,shift hold,,,4.2,,,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,global route (router's estimates),-357.5,,-234.4,7462,,,top_first_route.rst
