@@ -9,6 +9,7 @@ LIB_DIR      ?= build/lib
 THREADS      ?= 8
 
 export TMPDIR := /tmp
+comma := ,
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -299,29 +300,29 @@ check-floorplan-%: $(BUILD_ROOT)/%/detail_place.odb
 		|| { grep -E "FAULT|CHECK|Error" $(BUILD_ROOT)/$*/check_floorplan.log; exit 1; }
 	@grep -E "utilization|scan chains|CHECK" $(BUILD_ROOT)/$*/check_floorplan.log
 
+# A bad copy of a level's placement, written by a case script, must fail
+# the floorplan check with both of the given faults: level, case script,
+# bad database, then the two faults' patterns.
+define floorplan_fails
+	@$(call tool_env,$(1)) openroad -exit -no_init -no_splash tests/cases/$(2).tcl \
+		> $(BUILD_ROOT)/$(1)/floorplan_bad.log 2>&1 || { tail $(BUILD_ROOT)/$(1)/floorplan_bad.log; exit 1; }
+	@! $(call tool_env,$(1)) PLACED_DB=$(BUILD_ROOT)/$(1)/$(3).odb \
+		openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(BUILD_ROOT)/$(1)/check_floorplan_bad.log 2>&1
+	@grep -q "$(4)" $(BUILD_ROOT)/$(1)/check_floorplan_bad.log
+	@grep -q "$(5)" $(BUILD_ROOT)/$(1)/check_floorplan_bad.log
+	@grep -E "FAULT|CHECK" $(BUILD_ROOT)/$(1)/check_floorplan_bad.log
+	@echo "$@: the bad floorplan was rejected"
+endef
+
 # The floorplan check must reject a quarter with a turned bank and a pin
 # on the wrong edge.
 check-floorplan-fails: $(QUARTER)/detail_place.odb
-	@$(call tool_env,roi_quarter) openroad -exit -no_init -no_splash tests/cases/floorplan_bad.tcl \
-		> $(QUARTER)/floorplan_bad.log 2>&1 || { tail $(QUARTER)/floorplan_bad.log; exit 1; }
-	@! $(call tool_env,roi_quarter) PLACED_DB=$(QUARTER)/floorplan_bad.odb \
-		openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(QUARTER)/check_floorplan_bad.log 2>&1
-	@grep -q "FAULT memory .* not flipped in y" $(QUARTER)/check_floorplan_bad.log
-	@grep -q "FAULT pin pix_data\[5\] is on the north edge" $(QUARTER)/check_floorplan_bad.log
-	@grep -E "FAULT|CHECK" $(QUARTER)/check_floorplan_bad.log
-	@echo "check-floorplan-fails: the bad floorplan was rejected"
+	$(call floorplan_fails,roi_quarter,floorplan_bad,floorplan_bad,FAULT memory .* not flipped in y,FAULT pin pix_data\[5\] is on the north edge)
 
 # At the top, the check must reject an east quarter that is not mirrored
 # and a pixel pin out of line with its quarter's pin.
 check-floorplan-top-fails: $(TOP)/detail_place.odb
-	@$(call tool_env,dongola_roi) openroad -exit -no_init -no_splash tests/cases/floorplan_top_bad.tcl \
-		> $(TOP)/floorplan_bad.log 2>&1 || { tail $(TOP)/floorplan_bad.log; exit 1; }
-	@! $(call tool_env,dongola_roi) PLACED_DB=$(TOP)/floorplan_top_bad.odb \
-		openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(TOP)/check_floorplan_bad.log 2>&1
-	@grep -q "FAULT quarter .* is in R0, not MY" $(TOP)/check_floorplan_bad.log
-	@grep -q "FAULT pin pix_data\[5\] is not under pin pix_data\[5\] of quarter 0" $(TOP)/check_floorplan_bad.log
-	@grep -E "FAULT|CHECK" $(TOP)/check_floorplan_bad.log
-	@echo "check-floorplan-top-fails: the bad floorplan was rejected"
+	$(call floorplan_fails,dongola_roi,floorplan_top_bad,floorplan_top_bad,FAULT quarter .* is in R0$(comma) not MY,FAULT pin pix_data\[5\] is not under pin pix_data\[5\] of quarter 0)
 
 # The flow's own stops must each catch their defect.
 check-flow-fails: $(QUARTER)/detail_place.odb

@@ -122,3 +122,97 @@ worst endpoint (``u_issue/cmd_mask[2]``). A session on ``global_route.odb``
   estimate, among them a leaf net of 180 um (``clknet_6_53__leaf_clk_regs``)
   that feeds three stream buffers' clock buffers.
 
+6 Detailed routing
+==================
+
+``detailed_route`` ran on the 7,462-overflow guides with 8 threads and the
+top's limit of 16 iterations (``route_end_iter``), with up to 29.9 GB of
+memory.
+
+.. table:: Violations after each iteration
+
+   =========  ==========  ========
+   Iteration  Violations  Time
+   =========  ==========  ========
+   0          76,979      27.0 min
+   1          18,016      28.0 min
+   2          13,711      20.4 min
+   3          3,571       13.3 min
+   4          2,607       7.3 min
+   5          2,104       7.1 min
+   6          2,000       5.2 min
+   7          1,952       4.4 min
+   8          1,821       9.5 min
+   9          1,720       10.3 min
+   10         1,636       18.8 min
+   11         1,485       13.6 min
+   12         1,405       16.9 min
+   13         1,298       26.1 min
+   =========  ==========  ========
+
+A trial route of the third pass's database (16,935 overflows, 6 threads,
+outside the flow) had 95,044 violations at 80% of its first iteration and
+26 GB of memory when it was stopped, to leave the memory to this pass.
+
+7 Trial: bounded clock wires
+============================
+
+A trial outside the flow (a copy of the flow with a clock-wire bound, from
+this pass's ``detail_place.odb``, 6 threads) ran ``repair_clock_nets
+-max_wire_length 60`` after the tree builder, after the gate groups were
+hung and after the partitions' clock pins were hung, and chose each
+partition's tree net by its arrival plus 45 ps for every 60 um of wire to
+the pin.
+
+.. table:: Bounded clock wires against this pass
+
+   ==============================  ==================  ==================
+   Figure                          This pass           Trial
+   ==============================  ==================  ==================
+   repeaters added                 none                61 + 21 + 22
+   free registers, mean at SS      490.5 ps            550.3 ps
+   partition clock pins at SS      (not measured)      348.4 to 394.8 ps,
+                                                       target 309.5 ps
+   ``cts_repair`` setup            -68.0 ps            -111.4 ps
+                                   (TNS -216.2 ps)     (TNS -1,921.3 ps)
+   ``cts_repair`` hold             +1.8 ps             +1.2 ps
+   global routing overflow         7,462               7,471
+   setup, router's estimates       -357.5 ps           -401.5 ps
+   hold, router's estimates        -234.4 ps           -102.3 ps
+   ==============================  ==================  ==================
+
+Bounding the clock wires took 132 ps off the hold miss on routed estimates
+but put every register 60 ps later and left the setup miss on the same
+endpoints (``u_issue/cmd_mask``), whose data wires the router's estimate
+makes three to five times slower than placement's. The trial is not in the
+flow.
+
+8 What this record does not hold
+================================
+
+At the commit of this record, detailed routing of the pass was in its
+fifteenth iteration of sixteen. The finishing stage (fillers, final
+netlist, extraction), the top's GDS, ``signoff run`` on the top, the flat
+reports and the scan flush of the final netlists were set to start when it
+ends (sign-off without the decks first, then ``drc`` and ``lvs`` on the
+GDS), and have no figures here. A later record gives them.
+
+9 Next steps
+============
+
+1. The top repairs only on placement estimates, which read 300 to 400 ps
+   better than the router's on its long wires. Its long data wires need
+   buffers before routing (a wire length bound in the electrical repair at
+   placement, or setup repair alone on routed estimates), judged at global
+   routing before the next detailed route.
+2. The partitions' clock pins need wires of their own from near the root,
+   with repeaters (section 7), and the top's tree, at 490 to 550 ps to its
+   registers before routing, leaves little of the 600 ps insertion limit
+   once the partitions' 240.8 ps are added: a shallower tree from a root
+   at the band's centre.
+3. The 7,462 overflows left lie where the read ports come down; the
+   capture registers there are packed at the top's density of 0.75.
+   Padding or a lower density in those two bands is the next floorplan
+   step, again judged at global routing.
+4. Detailed routing from this guide took about four hours at 8 threads;
+   the next pass starts it only with no overflow.

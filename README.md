@@ -17,19 +17,23 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 
 The design is **not signed off**. The partition `roi_quarter` has been
 taken through the clock tree, routing, an ECO and GDS, and `signoff run`
-has run on it in full: 25 checks pass, and two miss (hold at FF by 4.9 ps
-at one bank pin, and clock slew at TT at five clock pins), both listed in
-`signoff/pending`. The top level `dongola_roi` is **not routed**. Its
-second pass (`runs/top_tree_and_route.rst`) rebuilt its clock tree with the
-clock gates on the register tree, put its scan runs in clock-leaf order and
-cut its hold buffers from 26,956 to 5,967, but global routing still left
-76,222 overflows, in the band east of the centre column and across the
-third partition, so the stage stopped. Routing the placement alone showed
-that a denser placement takes shorter wires (25,925 overflows at a target
-density of 0.55, 799 at 0.75), so the top now places at 0.75; its third
-pass left 16,935 overflows at global routing after the tree and hold
-repair. The top has no detailed routing, GDS, flat timing or sign-off run
-yet.
+has run on it in full: 26 checks pass, and two stay open (hold at FF by
+4.9 ps at one bank pin, and clock slew at TT at five clock pins), both
+listed in `signoff/pending` (verdict SIGNOFF OPEN, run of 26 December on
+the partition rebuilt by the flow of commit 01eefbf, byte-identical to its
+first pass).
+
+The top level `dongola_roi` is in its fourth pass (`runs/top_first_route.rst`).
+Its two east partitions now stand mirrored, so that every partition's read
+ports face the centre column; global routing then left 7,462 overflows
+(16,935 in the third pass, 76,222 in the second), in two narrow bands where
+the read ports come down, and detailed routing was started on that guide:
+76,979 violations after its first iteration, 1,298 after its fourteenth of
+sixteen. On the router's estimates the top misses setup by 357.5 ps and
+hold by 234.4 ps, mostly through long clock wires to the partitions' clock
+pins and long repair-buffer wires. The top has no finished routing, GDS,
+flat timing or sign-off run at the commit of this status; the run record
+says what was still running.
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
@@ -49,7 +53,8 @@ that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 as `make ci` ran it in a clean clone of commit a87d104; the top's "second
 pass" and "third pass" are the runs recorded in `runs/top_tree_and_route.rst`
 (flow of commits 1c3e5e8 and 17509cd, and of commit 605b2ee at a placement
-density of 0.75; 8 threads) (`make ci` passed
+density of 0.75; 8 threads), and its "fourth pass" the run recorded in
+`runs/top_first_route.rst` (flow of commit 01eefbf, 8 threads) (`make ci` passed
 again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 
 | Target | Limit | Measured | Run |
@@ -71,8 +76,9 @@ again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
 | Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top; at the top's tree, before repair and routing: free registers 527.9 to 604.3 ps at SS, gated up to 662.5 ps, **miss** | top clock tree, second pass (estimated wires) |
-| Top setup and hold after tree repair | 0 | setup -49.8 ps, **miss**; hold +2.3 ps | top `cts_repair`, third pass |
-| Top global routing overflow | 0 | 16,935, **miss**, not routed | top `global_route`, third pass |
+| Top setup and hold after tree repair | 0 | setup -68.0 ps, **miss**; hold +1.8 ps | top `cts_repair`, fourth pass |
+| Top global routing overflow | 0 | 7,462, **miss** | top `global_route`, fourth pass |
+| Top setup and hold on the router's estimates | 0 | setup -357.5 ps, hold -234.4 ps, **miss** | top `global_route`, fourth pass |
 | Top timing, IR drop, DRC | met, 2.5%, clean | not measured on a routed top | |
 
 ## Documents
