@@ -148,6 +148,7 @@ memory.
    11         1,485       13.6 min
    12         1,405       16.9 min
    13         1,298       26.1 min
+   14         1,280       41.9 min, most of it on one thread
    =========  ==========  ========
 
 A trial route of the third pass's database (16,935 overflows, 6 threads,
@@ -191,11 +192,15 @@ flow.
 ================================
 
 At the commit of this record, detailed routing of the pass was in its
-fifteenth iteration of sixteen. The finishing stage (fillers, final
+sixteenth and last iteration. The finishing stage (fillers, final
 netlist, extraction), the top's GDS, ``signoff run`` on the top, the flat
 reports and the scan flush of the final netlists were set to start when it
 ends (sign-off without the decks first, then ``drc`` and ``lvs`` on the
 GDS), and have no figures here. A later record gives them.
+
+``make ci`` passed in a clean clone of commit cf371e3 (16 min 1 s, 4
+threads), with the floorplan check's failure targets in their shared
+recipe.
 
 9 Next steps
 ============
