@@ -185,8 +185,19 @@ the pin.
 Bounding the clock wires took 132 ps off the hold miss on routed estimates
 but put every register 60 ps later and left the setup miss on the same
 endpoints (``u_issue/cmd_mask``), whose data wires the router's estimate
-makes three to five times slower than placement's. The trial is not in the
-flow.
+makes three to five times slower than placement's.
+
+A second trial added a bound of 100 um on data wires to the electrical
+repairs (``repair_design -max_wire_length 100`` at placement, after scan
+stitching and on the tree) and ran from this pass's ``pdn.odb`` to global
+routing: ``cts_repair`` setup -134.0 ps (TNS -2,521.5 ps), hold +2.0 ps;
+hold buffers 4,459 + 4,021; 7,446 overflows; setup -384.3 ps and hold
+-103.9 ps on the router's estimates. Its worst path (``u_issue/cmd_emit[1]``)
+still has an inverter (INVx2) driving 28.9 fF with 206.5 ps of delay and
+an AND2x2 driving 35.9 fF on the router's estimate, and its launch clock
+arrives 133 ps after its capture clock: the router's wires around the
+congested bands are longer than any bound that placement can see. Neither
+trial is in the flow.
 
 8 What this record does not hold
 ================================
