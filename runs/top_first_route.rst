@@ -126,8 +126,8 @@ worst endpoint (``u_issue/cmd_mask[2]``). A session on ``global_route.odb``
 ==================
 
 ``detailed_route`` ran on the 7,462-overflow guides with 8 threads and the
-top's limit of 16 iterations (``route_end_iter``), with up to 29.9 GB of
-memory.
+top's ``route_end_iter`` of 16, under which the router runs iterations 0 to
+16, with up to 29.9 GB of memory.
 
 .. table:: Violations after each iteration
 
@@ -149,6 +149,7 @@ memory.
    12         1,405       16.9 min
    13         1,298       26.1 min
    14         1,280       41.9 min, most of it on one thread
+   15         1,243       33.8 min
    =========  ==========  ========
 
 A trial route of the third pass's database (16,935 overflows, 6 threads,
@@ -203,7 +204,7 @@ trial is in the flow.
 ================================
 
 At the commit of this record, detailed routing of the pass was in its
-sixteenth and last iteration. The finishing stage (fillers, final
+last iteration (16), on one thread. The finishing stage (fillers, final
 netlist, extraction), the top's GDS, ``signoff run`` on the top, the flat
 reports and the scan flush of the final netlists were set to start when it
 ends (sign-off without the decks first, then ``drc`` and ``lvs`` on the

@@ -28,8 +28,8 @@ Its two east partitions now stand mirrored, so that every partition's read
 ports face the centre column; global routing then left 7,462 overflows
 (16,935 in the third pass, 76,222 in the second), in two narrow bands where
 the read ports come down, and detailed routing was started on that guide:
-76,979 violations after its first iteration, 1,280 after its fifteenth of
-sixteen. On the router's estimates the top misses setup by 357.5 ps and
+76,979 violations after its first iteration, 1,243 after its sixteenth of
+seventeen. On the router's estimates the top misses setup by 357.5 ps and
 hold by 234.4 ps, mostly through long clock wires to the partitions' clock
 pins and long repair-buffer wires. The top has no finished routing, GDS,
 flat timing or sign-off run at the commit of this status; the run record
