@@ -20,3 +20,5 @@ top fourth pass (commit 01eefbf),dongola_roi,detail placement,0.0,0,-20.9,,,,top
 top fourth pass (commit 01eefbf),dongola_roi,cts repair,-68.0,-216.2,1.8,,,,top_first_route.rst
 top fourth pass (commit 01eefbf),dongola_roi,shift hold,,,4.2,,,,top_first_route.rst
 top fourth pass (commit 01eefbf),dongola_roi,global route (router's estimates),-357.5,,-234.4,7462,,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,detail route,,,,,1214,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,flat timing (routed; setup SS / hold FF),-381.5,-32673.3,-132.4,,,,top_first_route.rst

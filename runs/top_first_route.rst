@@ -150,6 +150,7 @@ top's ``route_end_iter`` of 16, under which the router runs iterations 0 to
    13         1,298       26.1 min
    14         1,280       41.9 min, most of it on one thread
    15         1,243       33.8 min
+   16         1,214       81.5 min
    =========  ==========  ========
 
 A trial route of the third pass's database (16,935 overflows, 6 threads,
@@ -200,19 +201,54 @@ arrives 133 ps after its capture clock: the router's wires around the
 congested bands are longer than any bound that placement can see. Neither
 trial is in the flow.
 
-8 What this record does not hold
-================================
+8 Routed top: first figures
+===========================
 
-At the commit of this record, detailed routing of the pass was in its
-last iteration (16), on one thread. The finishing stage (fillers, final
-netlist, extraction), the top's GDS, ``signoff run`` on the top, the flat
-reports and the scan flush of the final netlists were set to start when it
-ends (sign-off without the decks first, then ``drc`` and ``lvs`` on the
-GDS), and have no figures here. A later record gives them.
+Detailed routing ended at 10:14 after iteration 16 with 1,214 violations
+(6 h 5 min in all). The make run went on: ``eco`` is off at the top, so
+``finish`` took the routed database as it was (fillers, final netlist,
+OpenRCX parasitics), and the GDS followed (``make THREADS=8
+build/dongola_roi/final.gds``). Then ``make report-flat`` and ``make
+report-clocks`` ran on both levels' final netlists, with each partition's
+SPEF by instance path; both fail their limits (figures in ps):
 
-``make ci`` passed in a clean clone of commit cf371e3 (16 min 1 s, 4
-threads), with the floorplan check's failure targets in their shared
-recipe.
+.. table:: Flat timing of the routed top (``flow/reports/flat_timing.tcl``)
+
+   ======  ======  ================================  ================================
+   Mode    Corner  Setup                             Hold
+   ======  ======  ================================  ================================
+   func    SS      WNS -381.5, TNS -32,673.3,        WNS -126.5, 614 endpoints
+                   538 endpoints (``u_issue/cmd_*``)
+   func    FF      WNS +35.5                         WNS -132.4, TNS -50,250.4,
+                                                     1,886 endpoints
+   shift   SS      met                               WNS -126.5, 333 endpoints
+   shift   FF      met                               WNS -132.4, 934 endpoints
+   ======  ======  ================================  ================================
+
+The worst hold endpoints are ``u_station3/capture_data`` and the crossbar's
+third haul. The partitions' clock pins arrive at 363.2 to 427.7 ps at SS,
+against the plan's budget of 230 ps (section 5: their buffers hang on the
+long first-level nets).
+
+.. table:: Clock latency of ``clk`` on the routed top (``flow/reports/clock_tree.tcl``)
+
+   =====================  ========================  ========================
+   Group                  SS, min to max (skew)     FF, min to max (skew)
+   =====================  ========================  ========================
+   partition registers    558.5 to 681.6 (57.7 in   375.3 to 480.7 (45.5 in
+                          each)                     each)
+   top registers          573.3 to 875.0 (301.8)    381.5 to 651.3 (269.8)
+   top stream buffers     716.2 to 797.6 (81.3)     494.0 to 565.1 (71.1)
+   all sinks              558.5 to 875.0 (316.6)    375.3 to 651.3 (275.9)
+   =====================  ========================  ========================
+
+Against the 600 ps insertion and 100 ps skew limits, every group at SS and
+the top's registers at FF miss. The ``finish`` stage's own report agrees on
+setup (-381.5 ps at SS) and reads hold at -123.7 ps.
+
+Not run on this database by the time of this record: ``signoff run`` on the
+top (a run of its timing checks had started), ``make report-slew`` and
+``report-area``, and the scan flush of the final netlists.
 
 9 Next steps
 ============

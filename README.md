@@ -28,12 +28,13 @@ Its two east partitions now stand mirrored, so that every partition's read
 ports face the centre column; global routing then left 7,462 overflows
 (16,935 in the third pass, 76,222 in the second), in two narrow bands where
 the read ports come down, and detailed routing was started on that guide:
-76,979 violations after its first iteration, 1,243 after its sixteenth of
+76,979 violations after its first iteration and 1,214 after the last of
 seventeen. On the router's estimates the top misses setup by 357.5 ps and
 hold by 234.4 ps, mostly through long clock wires to the partitions' clock
-pins and long repair-buffer wires. The top has no finished routing, GDS,
-flat timing or sign-off run at the commit of this status; the run record
-says what was still running.
+pins and long repair-buffer wires. Routing ended with 1,214 violations, and
+the routed top reads -381.5 ps of setup at SS and -132.4 ps of hold at FF
+in flat timing, with clock insertion up to 875.0 ps; no `signoff run` on
+the top has finished yet (`runs/top_first_route.rst`, section 8).
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
@@ -75,7 +76,11 @@ again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition sign-off |
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | not measured on a routed top; at the top's tree, before repair and routing: free registers 527.9 to 604.3 ps at SS, gated up to 662.5 ps, **miss** | top clock tree, second pass (estimated wires) |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 558.5 to 875.0 ps at SS over all sinks, skew 316.6 ps (275.9 ps at FF), **miss** | `make report-clocks`, routed fourth pass |
+| Clock at the partitions' pins, SS | 230 ps | 363.2 to 427.7 ps, **miss** | `make report-clocks`, routed fourth pass |
+| Flat setup WNS at SS, routed top | 0 | -381.5 ps (538 endpoints), **miss** | `make report-flat`, routed fourth pass |
+| Flat hold WNS at FF, routed top | 0 | -132.4 ps (1,886 endpoints), **miss** | `make report-flat`, routed fourth pass |
+| Detailed routing violations, top | 0 | 1,214 after 17 iterations, **miss** | top `detail_route`, fourth pass |
 | Top setup and hold after tree repair | 0 | setup -68.0 ps, **miss**; hold +1.8 ps | top `cts_repair`, fourth pass |
 | Top global routing overflow | 0 | 7,462, **miss** | top `global_route`, fourth pass |
 | Top setup and hold on the router's estimates | 0 | setup -357.5 ps, hold -234.4 ps, **miss** | top `global_route`, fourth pass |
