@@ -43,6 +43,11 @@ MACRO_LIBS.dongola_roi  := slow {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_slow.lib}
 	typical {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_typical.lib} fast {$(FAKERAM_LIB) $(QUARTER)/roi_quarter_fast.lib}
 MACRO_LIB_FILES.dongola_roi := $(QUARTER)/roi_quarter_slow.lib $(QUARTER)/roi_quarter_typical.lib $(QUARTER)/roi_quarter_fast.lib
 
+# The top keeps every register of its RTL through synthesis, for the proof
+# of its final netlist against the RTL.
+KEEP_REGISTERS.roi_quarter := 0
+KEEP_REGISTERS.dongola_roi := 1
+
 # Wrappers dissolve into their parent module during synthesis.
 FLATTEN := sram_256x128 clock_gate sync_2ff reset_sync haul_pipe
 
@@ -97,14 +102,14 @@ $(LIB_DIR)/libs.done: $(KIT_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # ==========================================================================
 
 $(BUILD_ROOT)/%/synth.sha256: FORCE
-	$(call stamp,$(RTL.$*) flow/synth.tcl,$(RTL.$*) $(SYNTH_VT) $(FLOP_VT) $(PERIOD_PS) $(FLATTEN) $(BLACKBOX.$*))
+	$(call stamp,$(RTL.$*) flow/synth.tcl,$(RTL.$*) $(SYNTH_VT) $(FLOP_VT) $(PERIOD_PS) $(FLATTEN) $(BLACKBOX.$*)$(if $(filter 1,$(KEEP_REGISTERS.$*)), keep registers))
 
 # The kit's libraries are installed files, so their copies are made once.
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sha256 | $(LIB_DIR)/libs.done
 	@echo "$* synth"
 	@$(call tool_env,$*) RTL="$(RTL.$*)" SYNTH_VT="$(SYNTH_VT)" FLOP_VT=$(FLOP_VT) \
 		FLOP_VT_TAG=$(patsubst %VT,%,$(FLOP_VT)) PERIOD_PS=$(PERIOD_PS) FLATTEN="$(FLATTEN)" \
-		BLACKBOX="$(BLACKBOX.$*)" MACRO_LIBS="$(FAKERAM_LIB)" \
+		BLACKBOX="$(BLACKBOX.$*)" KEEP_REGISTERS=$(KEEP_REGISTERS.$*) MACRO_LIBS="$(FAKERAM_LIB)" \
 		yosys -c flow/synth.tcl > $(BUILD_ROOT)/$*/synth.log 2>&1 \
 		|| { tail -30 $(BUILD_ROOT)/$*/synth.log; exit 1; }
 

@@ -652,7 +652,15 @@ proc reorder_chains {} {
                 continue
             }
             if {[llength $run] > 2} {
-                incr reordered [reorder_run $run $stage]
+                # A stage entered through a buffer may share that buffer
+                # with logic, so the flop that drives it keeps its place.
+                set ordered $run
+                set next    $stage
+                if {[lindex $stage 2] ne "" && [lindex $stage 2] ne [lindex $stage 3]} {
+                    set ordered [lrange $run 0 end-1]
+                    set next    [lindex $run end]
+                }
+                incr reordered [reorder_run $ordered $next]
                 incr runs
             }
             set run {}

@@ -35,6 +35,9 @@ foreach macro $::env(MACRO_LIBS) {
 
 # elaboration
 set slang_args [list --top $design --keep-hierarchy --ignore-assertions]
+if {$::env(KEEP_REGISTERS)} {
+    lappend slang_args --no-implicit-memories
+}
 foreach module $::env(BLACKBOX) {
     lappend slang_args --blackboxed-module $module
 }
@@ -52,7 +55,17 @@ foreach module $::env(BLACKBOX) {
 }
 
 # generic synthesis
-synth -top $design -flatten -noabc
+# A level may keep every register of its RTL: arrays of registers stay
+# registers, equal flops are not merged and state machines keep their
+# encoding, so that the final netlist can be proved against the RTL. At
+# the top, merging had also left one flop of the four partitions' haul
+# copies to drive all four long wires.
+if {$::env(KEEP_REGISTERS)} {
+    setattr -set keep 1 t:$*dff*
+    synth -top $design -flatten -noabc -nofsm
+} else {
+    synth -top $design -flatten -noabc
+}
 opt -fast -purge
 
 # Registers keep their RTL names through mapping.
