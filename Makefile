@@ -341,10 +341,12 @@ check-bumps: $(TOP)/pdn.odb
 		> $(TOP)/bumps.log 2>&1 || { grep -E "FAULT|Error" $(TOP)/bumps.log; exit 1; }
 	@grep "^bumps:" $(TOP)/bumps.log
 
-# A point moved 1 um off its strap must be found.
+# The first point moved 1 um east, off its strap, must be found.
 check-bumps-fails: $(TOP)/pdn.odb
-	@sed '0,/\["M9",  16.496,  38.475\]/s//["M9",  17.496,  38.475]/' signoff/dongola_roi.bumps.toml \
-		> $(TOP)/bumps_shifted.toml
+	@awk '!moved && match($$0, /\["M9", +[0-9.]+,/) { \
+		x = substr($$0, RSTART + 6, RLENGTH - 7); \
+		sub(/\["M9", +[0-9.]+,/, sprintf("[\"M9\",  %.3f,", x + 1)); moved = 1 } { print }' \
+		signoff/dongola_roi.bumps.toml > $(TOP)/bumps_shifted.toml
 	@! cmp -s signoff/dongola_roi.bumps.toml $(TOP)/bumps_shifted.toml
 	@! DATABASE=$< SOURCES=$(TOP)/bumps_shifted.toml openroad -exit -no_init -no_splash flow/bumps.tcl \
 		> $(TOP)/bumps_shifted.log 2>&1

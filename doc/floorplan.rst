@@ -131,10 +131,11 @@ column, and its height by the partitions and the band, as the table shows.
    Centre column                       95.040      two facing pairs of stream buffers, 2 x 43.456,
                                                    a 4.064 um gap and 2.016 um to each partition
    Core width                          840.294     4 x 182.304 + 2 x 8.016 + 95.040, rounded to 15,561 sites
-   Band                                39.150      core south edge to the partitions, 145 rows
-   Core height                         182.250     band and partition, 675 rows
+   Band                                63.450      core south edge to the partitions, 235 rows
+                                                   (section 3.3)
+   Core height                         206.550     band and partition, 765 rows
    Die                                 842.886     core and 1.296 um at each side
-   Die height                          184.950     core and 1.350 um at each end
+   Die height                          209.250     core and 1.350 um at each end
    ==================================  ==========  ===============================================
 
 The top's cells at the first synthesis, and the room that the floorplan leaves
@@ -151,8 +152,8 @@ for them, are given below.
    Partitions                          104,350.8 um2 4 x 182.304 x 143.100
    Stream buffers                      5,617.9 um2   4 x 16.72 x 84.0
    Plain channels                      2,294.1 um2   2 x 8.016 x 143.100
-   Room for cells                      40,880 um2    core less partitions, buffers and channels
-   Cell density in that room           33.5%         (11,800.3 + 1,896.7) / 40,880
+   Room for cells                      61,299 um2    core less partitions, buffers and channels
+   Cell density in that room           22.3%         (11,800.3 + 1,896.7) / 61,299
    ==================================  ============  ===============================================
 
 The top's synthesis is over five times the planned 14,000 cells and 2.6
@@ -212,19 +213,27 @@ pixel bus, which follows its partitions' pins. The groups are listed below.
 3.3 Band tracks
 ---------------
 
-East-west wires in the band can use M2, M4 and M6. The band is 40.5 um high
-from the die's edge to the partitions, which gives the tracks below. Under
-partition 1 they carry about 800 wires of read data, requests and window
-lists of partitions 0 and 1.
+East-west wires in the band can use M2, M4 and M6, since the partitions
+block M1 to M6 and the top routes no signal above M7. Every net between
+the west partitions' side of the band and the centre column therefore
+crosses the column's west edge below the partitions, and likewise at its
+east edge. Global routing of the fourth pass, with a band of 39.150 um,
+counted 1,607 nets across the west edge and 1,614 across the east edge,
+twice the first estimate, because the top's units, five times their
+planned size, spread along the band from the column. The band left 7,462
+overflows there, on M2, M4 and M6 (runs/top_first_route.rst). It is now
+63.450 um high, which gives about 1.6 times the tracks and takes the
+outline to 4.0 to 1. The band is 64.8 um high from the die's edge to the
+partitions, which gives the tracks below.
 
 .. table:: East-west tracks in the band
 
    =====  ==========  ======  ==================================================
    Layer  Pitch (um)  Tracks  Note
    =====  ==========  ======  ==================================================
-   M2     0.036       1,050   seven tracks a row, shared with rails and local wiring
-   M4     0.048       843
-   M6     0.064       632     about 75 lost to the supply straps, pitch 5.4 um
+   M2     0.036       1,800   seven tracks a row, shared with rails and local wiring
+   M4     0.048       1,350
+   M6     0.064       1,012   about 120 lost to the supply straps, pitch 5.4 um
    =====  ==========  ======  ==================================================
 
 4 Power grid

@@ -387,12 +387,12 @@ registered and never on a chain.
 10 Floorplan
 ============
 
-The outline is a rectangle of about 850 x 200 um, close to 4:1. The four
+The outline is a rectangle of about 843 x 209 um, 4:1. The four
 partitions lie west to east in slice order along the north edge, the two
 east of the centre column mirrored so that every partition's read ports face
-it. The top
-owns a band 40 um high along the south edge and a centre column about 95 um
-wide between partitions 1 and 2. The channels between partitions 0 and 1
+it. The top owns a band 63 um high along the south edge, which carries every
+east-west wire between the partitions and the column, and a centre column
+about 95 um wide between partitions 1 and 2. The channels between partitions 0 and 1
 and between partitions 2 and 3 are plain and 8 um wide. The sizes are
 derived from the first synthesis in the Dongola-ROI floorplan document.
 
@@ -514,10 +514,18 @@ The trees are built by the flow's clock tree stage as follows.
   Rounds of measurement then add delay buffers in front of early groups
   and move late ones up the tree, no higher than level 2. The APB clock's
   gates keep the tree builder's tree.
+- At the top, a clock wire longer than 100 um gets repeaters: after the
+  tree builder, after the gate groups are hung and after the partitions'
+  clock pins are. A partition's clock pin then takes the net whose arrival,
+  with 55 ps for each repeater on the way to the pin, best matches its
+  target. Unrepeated, the gate feeds and the partitions' clock wires were
+  up to 268 um long, with up to 811 ps of slew at SS once routed.
 - A buffer beside the ``clk`` port drives the wire to the tree's root, so
   that the port's driving cell sees one pin.
 - Each run of directly joined core-clock flops of a top scan chain is put
   in the order of its clock leaves, so that scan hops rarely cross between
-  branches of the tree. The chains keep their flops, lengths and ends, and
+  branches of the tree. Where the stage after a run is entered through a
+  buffer, that buffer can also drive logic, so the run's last flop keeps
+  its place. The chains keep their flops, lengths and ends, and
   the flops of the APB clock close each chain, so that each chain changes
   clock once, from ``clk``, through a lockup latch open in the low phase.

@@ -127,6 +127,19 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$clock_tree_options
 
+# A level may bound the length of a clock wire (clock_max_wire, in um), so
+# that each longer clock net gets repeaters. Unbounded, the gate feeds and
+# the partitions' clock pins, each driven from beside a tree net's driver,
+# took wires of up to 268 um at the top.
+proc repair_long_clock_wires {where} {
+    if {![info exists ::clock_max_wire]} return
+    set before [llength [[ord::get_db_block] getInsts]]
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::clock_max_wire
+    puts "clock wires over $::clock_max_wire um $where: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] repeaters"
+}
+repair_long_clock_wires "after the tree builder"
+
 # Arrivals on the built tree, with the clocks propagated.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -426,6 +439,8 @@ foreach gate_clock $gate_clocks {
     }
     puts "$removed buffers of the gates' tree removed"
 
+    repair_long_clock_wires "to the gate groups"
+
     # The loads and wires of the new buffers move the arrivals, so each
     # group is measured again against the free registers' mean: an early
     # group gets delay buffers in front of its gate buffer, a late one
@@ -526,6 +541,28 @@ foreach bank $banks {
     puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
 }
 
+# With bounded clock wires, a block's clock pin counts clock_repeater_delay
+# for every clock_max_wire um from a net's driver. The net chosen is the
+# one, among the clock net and those above it up to the port's buffer,
+# whose arrival with those repeaters best matches the target.
+proc block_net {net target place} {
+    set best ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set span [expr {[distance $place [pin_centre $driver]] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        set repeaters [expr {int($span / $::clock_max_wire)}]
+        set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set off [expr {abs($arrival + $::block_buffer_delay + $repeaters * $::clock_repeater_delay - $target)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off $net $arrival]
+        }
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [lrange $best 1 2]
+}
+
 # Each block joins the tree where its registers, behind the block's own
 # insertion delay, are clocked with the level's registers: on the net,
 # among those above the register leaf nearest its clock pin, whose arrival
@@ -537,10 +574,23 @@ if {[llength $blocks]} {
         set insertion [block_insertion [[$inst getMaster] getName]]
         set target [expr {$registers - $insertion}]
         set start  [[[nearest_register [pin_centre [$inst findITerm clk]] $root] findITerm CLK] getNet]
-        lassign [tree_net $start $target $block_buffer_delay] net arrival
+        if {[info exists ::clock_max_wire]} {
+            lassign [block_net $start $target [pin_centre [$inst findITerm clk]]] net arrival
+        } else {
+            lassign [tree_net $start $target $block_buffer_delay] net arrival
+        }
         hang $inst $net $clock_root_buffer
         puts [format "clock of %s joins %s at %.1f ps, for registers at %.1f ps and %.1f ps inside" \
             [$inst getName] [$net getName] $arrival $registers $insertion]
+    }
+    repair_long_clock_wires "to the blocks"
+    if {[info exists ::clock_max_wire]} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        foreach item $blocks {
+            set inst [lindex $item 0]
+            puts [format "clock pin of %s at %.1f ps" [$inst getName] [pin_arrival [$inst getName]/clk]]
+        }
     }
 }
 global_connect

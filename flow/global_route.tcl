@@ -33,49 +33,68 @@ if {[info exists clock_ndr] && !$clock_ndr} {
     }
     puts "non-default rules taken off $dropped clock nets"
 }
-tee -variable messages [list global_route \
-    -congestion_iterations  $route_iterations \
-    -congestion_report_file $build/reports/congestion.rpt \
-    -allow_congestion \
-    -verbose]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
-    error "no congestion report from global routing"
+
+# One routing with its congestion iterations, stopped above the level's
+# overflow limit.
+proc route_all {report} {
+    global build route_iterations route_overflow_limit
+    tee -variable messages [list global_route \
+        -congestion_iterations  $route_iterations \
+        -congestion_report_file $build/reports/$report \
+        -allow_congestion \
+        -verbose]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
+        error "no congestion report from global routing"
+    }
+    if {$overflow > $route_overflow_limit} {
+        write_db $build/global_route_congested.odb
+        error "global routing left $overflow overflows (see reports/$report)"
+    }
+    if {$overflow > 0} {
+        puts "global routing left $overflow overflows, within the level's limit of $route_overflow_limit"
+    }
 }
-if {$overflow > $route_overflow_limit} {
-    write_db $build/global_route_congested.odb
-    error "global routing left $overflow overflows (see reports/congestion.rpt)"
-}
-if {$overflow > 0} {
-    puts "global routing left $overflow overflows, within the level's limit of $route_overflow_limit"
-}
+route_all congestion.rpt
 
 # ASAP7's technology gives no antenna rules, so there is nothing to repair.
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
-# Repair on the routed estimates, then the changed nets are routed again.
-# A level may name fewer repairs (route_repairs) or none: each runs inside
-# the router's incremental session, which reroutes every net a repair
-# touches.
+# Repair on the routed estimates. A level may name fewer repairs
+# (route_repairs) or none. Each runs inside the router's incremental
+# session, which reroutes every net that a repair touches, or, with
+# route_repair_session reroute, on the first routing's estimates, after
+# which every net is routed again: at the top, the incremental session had
+# not ended its first electrical pass over 96,381 nets after 25 minutes.
 if {![info exists route_repairs]} {
     set route_repairs {electrical setup hold}
 }
-if {[llength $route_repairs]} {
-    global_route -start_incremental
-    if {"electrical" in $route_repairs} {
+if {![info exists route_repair_session]} {
+    set route_repair_session incremental
+}
+proc route_repair {repairs} {
+    global route_setup_margin tree_setup_repair
+    if {"electrical" in $repairs} {
         repair_electrical
     }
-    if {"setup" in $route_repairs} {
+    if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
     }
-    if {"hold" in $route_repairs} {
+    if {"hold" in $repairs} {
         repair_hold
     }
     detailed_placement
     check_placement -verbose
+}
+if {![llength $route_repairs]} {
+    puts "global routing: no repair at this level"
+} elseif {$route_repair_session eq "incremental"} {
+    global_route -start_incremental
+    route_repair $route_repairs
     global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 } else {
-    puts "global routing: no repair at this level"
+    route_repair $route_repairs
+    route_all congestion_repair.rpt
 }
 
 estimate_parasitics -global_routing

@@ -4,7 +4,7 @@
 
 # outline, derived in the floorplan document
 set die_width     842.886
-set die_height    184.950
+set die_height    209.250
 set core_margin_x 1.296
 set core_margin_y 1.350
 

@@ -9,6 +9,12 @@ set tree_macro         fakeram_256x128
 set bank_clock_buffer  BUFx4_ASAP7_75t_L
 set bank_clock_lead    40
 set block_buffer_delay 20
+# Clock wires over 100 um get repeaters, and a partition's clock pin
+# counts 55 ps for each repeater with its wire. Unbounded, the gate feeds
+# and the partitions' clock pins took wires of up to 268 um, with up to
+# 811 ps of slew at SS on the routed top (runs/top_first_route.rst).
+set clock_max_wire       100
+set clock_repeater_delay 55
 # Larger clusters of clock gates and registers take a level or two off the
 # trees across the 843 um band.
 set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter 150 -sink_clustering_size 24 -sink_clustering_max_diameter 60}
@@ -64,9 +70,11 @@ set route_overflow_limit 20000
 set clock_ndr            0
 # The electrical repair on routed estimates had not ended its first pass
 # over 96,381 nets after 25 minutes with 8 threads in the router's
-# incremental session (runs/top_tree_and_route.rst), so the top goes to
-# detailed routing with the repairs made on the tree's estimates.
-set route_repairs        {}
+# incremental session (runs/top_tree_and_route.rst). The top repairs on
+# the first routing's estimates instead and is then routed again, which
+# took setup from -65.8 to -9.2 ps in 25 minutes (runs/top_fifth_pass.rst).
+set route_repairs        {electrical setup}
+set route_repair_session reroute
 # detailed routing of the top ends after this many iterations, violations
 # left or not
 set route_end_iter       16
