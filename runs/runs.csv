@@ -22,3 +22,9 @@ top fourth pass (commit 01eefbf),dongola_roi,shift hold,,,4.2,,,,top_first_route
 top fourth pass (commit 01eefbf),dongola_roi,global route (router's estimates),-357.5,,-234.4,7462,,,top_first_route.rst
 top fourth pass (commit 01eefbf),dongola_roi,detail route,,,,,1214,,top_first_route.rst
 top fourth pass (commit 01eefbf),dongola_roi,flat timing (routed; setup SS / hold FF),-381.5,-32673.3,-132.4,,,,top_first_route.rst
+top fourth pass (commit 01eefbf),dongola_roi,sign-off (routed; setup SS / hold FF),-381.5,-32740.0,-123.7,,1214,16624,top_signoff.rst
+top fifth pass (commit 9bc4c27),dongola_roi,detail placement,0.0,0,-20.7,,,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,cts repair,-16.4,-68.2,-5.1,,,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,shift hold,,,3.3,,,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,global route (router's estimates; no repair),-76.0,-1782.0,-38.5,0,,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,global route (after repair and second routing),-57.0,-239.4,-26.4,0,,,top_fifth_pass.rst
