@@ -146,6 +146,14 @@ netlists of both levels with no error (``PASS scan_dongola_roi``). The DRC
 deck was still running when this record was first written; section 9
 gives its result.
 
+``make OWN_XCHECK_STAGE=final own-xcheck-netlist`` fails: the four-state
+testbench requires ``scan_out`` to be known in every cycle from the start,
+which held while the RTL tied it low, but in the final netlist each chain
+ends on APB flops that have no reset, so ``scan_out`` stays unknown (1,133
+errors). A copy of the testbench without that one check, outside the
+project, passed on the same netlists: every control output is known after
+reset. The check stays as it is and its miss is listed.
+
 8 Changes that followed
 =======================
 

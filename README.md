@@ -11,7 +11,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 
 ![Routed partition roi_quarter, wires on M4 and above](runs/roi_quarter_routed.png)
 
-![Global routing overflow of the top's second pass over its floorplan, partitions and stream buffers outlined](runs/dongola_roi_congestion.png)
+![Global routing overflow of the top's fourth pass over its floorplan, partitions and stream buffers outlined](runs/dongola_roi_congestion.png)
 
 ## Status
 
@@ -23,18 +23,18 @@ listed in `signoff/pending` (verdict SIGNOFF OPEN, run of 26 December on
 the partition rebuilt by the flow of commit 01eefbf, byte-identical to its
 first pass).
 
-The top level `dongola_roi` is in its fourth pass (`runs/top_first_route.rst`).
-Its two east partitions now stand mirrored, so that every partition's read
-ports face the centre column; global routing then left 7,462 overflows
-(16,935 in the third pass, 76,222 in the second), in two narrow bands where
-the read ports come down, and detailed routing was started on that guide:
-76,979 violations after its first iteration and 1,214 after the last of
-seventeen. On the router's estimates the top misses setup by 357.5 ps and
-hold by 234.4 ps, mostly through long clock wires to the partitions' clock
-pins and long repair-buffer wires. Routing ended with 1,214 violations, and
-the routed top reads -381.5 ps of setup at SS and -132.4 ps of hold at FF
-in flat timing, with clock insertion up to 875.0 ps; no `signoff run` on
-the top has finished yet (`runs/top_first_route.rst`, section 8).
+The top level `dongola_roi` was routed to GDS in its fourth pass and
+`signoff run` has run on it in full, in five parts (`runs/top_signoff.rst`):
+setup -381.5 ps at SS and hold -123.7 ps at FF, 1,214 router violations at
+the two edges of the centre column, 1,489 slew misses, IR drop 2.594% against
+2.5%, and a table bit of the scheduler that the scan reorder had rewired
+(found by `equiv` and `gatesim`). Each miss stands in `signoff/pending`.
+The fifth pass (`runs/top_fifth_pass.rst`) fixes the reorder, keeps the
+top's registers through synthesis, raises the band to 63.45 um, bounds
+clock wires to 100 um and repairs on the router's estimates: global
+routing now leaves no overflow (7,462 before), with setup -9.2 ps in `clk`
+and hold -26.4 ps on the router's estimates (-357.5 and -234.4 ps before).
+Its detailed routing is under way.
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
@@ -54,9 +54,11 @@ that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
 as `make ci` ran it in a clean clone of commit a87d104; the top's "second
 pass" and "third pass" are the runs recorded in `runs/top_tree_and_route.rst`
 (flow of commits 1c3e5e8 and 17509cd, and of commit 605b2ee at a placement
-density of 0.75; 8 threads), and its "fourth pass" the run recorded in
-`runs/top_first_route.rst` (flow of commit 01eefbf, 8 threads) (`make ci` passed
-again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
+density of 0.75; 8 threads), its "fourth pass" the run recorded in
+`runs/top_first_route.rst` (flow of commit 01eefbf, 8 threads), "top
+sign-off" the `signoff run` of that pass recorded in `runs/top_signoff.rst`,
+and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
+commit 9bc4c27, 8 threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,10 +83,12 @@ again in a clean clone of commit 2efeeb9, in 19 min 51 s with 4 threads).
 | Flat setup WNS at SS, routed top | 0 | -381.5 ps (538 endpoints), **miss** | `make report-flat`, routed fourth pass |
 | Flat hold WNS at FF, routed top | 0 | -132.4 ps (1,886 endpoints), **miss** | `make report-flat`, routed fourth pass |
 | Detailed routing violations, top | 0 | 1,214 after 17 iterations, **miss** | top `detail_route`, fourth pass |
-| Top setup and hold after tree repair | 0 | setup -68.0 ps, **miss**; hold +1.8 ps | top `cts_repair`, fourth pass |
-| Top global routing overflow | 0 | 7,462, **miss** | top `global_route`, fourth pass |
-| Top setup and hold on the router's estimates | 0 | setup -357.5 ps, hold -234.4 ps, **miss** | top `global_route`, fourth pass |
-| Top timing, IR drop, DRC | met, 2.5%, clean | not measured on a routed top | |
+| Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
+| Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
+| Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
+| Top sign-off setup and hold, routed | 0 | setup -381.5 ps at SS, hold -123.7 ps at FF, **miss** | top sign-off |
+| Static IR drop, top | 2.5% | 2.594% on VDD, **miss** | top sign-off |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 320.0 ps, 95.6 ps, **miss** | top sign-off |
 
 ## Documents
 
