@@ -66,7 +66,7 @@ The checks gave the verdicts below.
    constrained   pass     19 of 19
    exceptions    pass     3 of 3
    lvs           fail     17 shorts
-   drc           see 7
+   drc           fail     11 rules at the router's violations (section 9)
    levels        open     the partition's own run is OPEN
    goals         pass
    record        error    no row for the top in runs/signoff.csv
@@ -143,8 +143,7 @@ The IR drop on VDD is 2.594% against the top's share of 2.5%, 18.2 mV at
 ``make OWN_SCAN_STAGE=final own-scan-top`` flushed all eight top chains
 (4,676 and 4,677 flops) and the partitions' chains through the final
 netlists of both levels with no error (``PASS scan_dongola_roi``). The DRC
-deck was still running when this record was first written; section 9
-gives its result.
+deck's result is in section 9.
 
 ``make OWN_XCHECK_STAGE=final own-xcheck-netlist`` fails: the four-state
 testbench requires ``scan_out`` to be known in every cycle from the start,
@@ -167,3 +166,17 @@ Besides the fixes in sections 3 to 5, the fifth pass takes:
   tree net with 55 ps for each repeater.
 
 Every miss above stands in signoff/pending with its figure.
+
+9 DRC
+=====
+
+The deck ran for 77 minutes on 323 of the die's 1,615 windows, which it
+draws at random. It found 11 rules broken that stock blocks keep, each at
+the places of the router's violations: ``M6.AUX.3`` (46), ``M4.S.2`` (26),
+``V4.S.1-2-3`` (13), ``M5.S.2`` (10), ``V5.S.1-2-3`` (7), ``M4.AUX.3`` (6),
+``M6.S.2``, ``V3.S.2`` and ``V6.S.1-2-3`` (4 each), ``M4.S.1`` and
+``M7.S.2`` (2 each), at x = 372 to 373 um and 469 to 471 um, and round
+(509.2, 16.4) um. Three of the four ``V6.S.1-2-3`` markers lie on vias of signal nets
+that the routing check also reports (``clknet_leaf_126_clk_regs`` at
+(470.83, 48.14) um, ``net10533`` at (474.19, 48.24) um), not in the grid's
+arrays.
