@@ -28,3 +28,6 @@ top fifth pass (commit 9bc4c27),dongola_roi,cts repair,-16.4,-68.2,-5.1,,,,top_f
 top fifth pass (commit 9bc4c27),dongola_roi,shift hold,,,3.3,,,,top_fifth_pass.rst
 top fifth pass (commit 9bc4c27),dongola_roi,global route (router's estimates; no repair),-76.0,-1782.0,-38.5,0,,,top_fifth_pass.rst
 top fifth pass (commit 9bc4c27),dongola_roi,global route (after repair and second routing),-57.0,-239.4,-26.4,0,,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,detail route,,,,0,0,,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,sign-off (routed; setup SS / hold FF),-57.1,-584.4,-60.1,0,,16269,top_fifth_pass.rst
+top fifth pass (commit 9bc4c27),dongola_roi,flat timing (routed; setup SS / hold FF),-57.1,-592.2,-64.6,,,,top_fifth_pass.rst

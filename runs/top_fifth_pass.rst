@@ -91,3 +91,130 @@ not time; in ``clk`` the worst are ``scan_out[6]`` (-32.6 ps against its
 300 ps budget) and ``u_scheduler/u_builder/win_first`` (-9.2 ps). The hold
 misses are partition 1's read data into ``u_station1/capture_data``, which
 global routing does not repair at the top.
+
+4 Detailed routing and finish
+=============================
+
+Detailed routing ran from the repaired guides with 8 threads and ended
+clean after iteration 7, in 71 minutes with up to 31.5 GB (the fourth pass
+took 6 h 5 min and ended with 1,214 violations).
+
+.. table:: Violations after each iteration
+
+   =========  ============  ============
+   Iteration  Fifth pass    Fourth pass
+   =========  ============  ============
+   0          37,171        76,979
+   1          5,464         18,016
+   2          4,136         13,711
+   3          82            3,571
+   4          8             2,607
+   5          6             2,104
+   6          6             2,000
+   7          0             1,952
+   =========  ============  ============
+
+``eco`` is off at the top, so ``finish`` took the routed database as it was
+(91,668 cells, 16,269.3 um2), and the GDS followed. The finish stage's own
+report reads setup -57.1 ps (TNS -584.4 ps) and hold -65.8 ps, the hold at
+``scan_out``.
+
+An ECO stage that routes only the nets that its repairs touch was tried on
+this database outside the flow (``ECO_REROUTE=changed``, 8 threads). Its
+slew repair inserted 247 buffers, and its setup repair then stopped in the
+router's incremental session with ``GRT-0703`` (no segment of the routing
+connects to a pin). The change was not kept; the top still has no ECO.
+
+5 Own reports
+=============
+
+Each ran on this pass's final netlist and parasitics with the partition's
+first pass (``make REPORT_TOP_DIR=build/pass5/dongola_roi report-flat
+report-clocks report-slew report-area``).
+
+.. table:: Flat timing of both levels (``flow/reports/flat_timing.tcl``), ps
+
+   ======  ======  ================================  ================================
+   Mode    Corner  Setup                             Hold
+   ======  ======  ================================  ================================
+   func    SS      WNS -57.1, TNS -592.2,            WNS -57.3, 35 endpoints
+                   23 endpoints
+   func    FF      WNS +82.5                         WNS -64.6, TNS -7,586.8,
+                                                     795 endpoints
+   shift   SS      WNS +420.7                        WNS -9.5, 10 endpoints
+   shift   FF      WNS +894.2                        WNS -36.6, 434 endpoints
+   ======  ======  ================================  ================================
+
+In the functional mode of these reports, which leave the scan enable free,
+the worst setup endpoints are scan inputs of ``u_apb/stage_table`` behind
+the lockup latches (-57.1 ps), then ``u_scheduler/u_builder/win_first``
+(-41.4 ps); the worst hold endpoints are ``scan_out`` against its 300 ps
+budget (-64.6 ps at FF).
+
+.. table:: Clock latency of ``clk`` (``flow/reports/clock_tree.tcl``), ps
+
+   =====================  ========================  ========================  ========================
+   Group                  SS, fifth pass            SS, fourth pass           FF, fifth pass
+   =====================  ========================  ========================  ========================
+   partition registers    513.5 to 644.9            558.5 to 681.6            325.7 to 424.2
+   top registers          479.5 to 644.7 (165.2)    573.3 to 875.0 (301.8)    309.6 to 425.5 (115.9)
+   top stream buffers     602.6 to 630.7            716.2 to 797.6            399.1 to 414.4
+   all sinks              479.5 to 644.9 (165.4)    558.5 to 875.0 (316.6)    309.6 to 425.5 (115.9)
+   partition clock pins   319.2 to 393.0            363.2 to 427.7            209.4 to 262.3
+   =====================  ========================  ========================  ========================
+
+Insertion is within 600 ps at FF everywhere and at SS for partitions 1 and
+2; at SS, partitions 0 and 3, whose clock pins lie farthest from the root,
+reach 618.1 and 644.9 ps, and the latest top registers 644.7 ps. Skew misses 100 ps at both corners. Clock-path
+slew now passes: 67.8 ps at SS and 153.6 ps at FF at worst on the top's
+tree, against 227 and 320 ps (811.1 ps in the fourth pass). Hold buffers
+are 4.59% of the top's standard-cell area (limit under 10%), and no cell is
+SLVT.
+
+``make OWN_XCHECK_STAGE=final own-xcheck-netlist`` on this pass's netlists
+fails on ``scan_out`` as on the fourth pass (876 errors).
+
+6 Sign-off
+==========
+
+``signoff run signoff/dongola_roi.toml -D top=build/pass5/dongola_roi`` ran
+in the same five parts as on the fourth pass (``--only timing``, ``logic``,
+``layout``, ``function,project`` and ``decks``, folders
+``build/signoff/p5_*``). The rows of signoff/pending that the fixes cleared
+(gatesim, equiv, rtl, routing, lvs) were reported as failing nothing, and
+were taken out.
+
+.. table:: Sign-off of the fifth pass against the fourth
+
+   ============  =============================================  ==================================
+   Check         Fifth pass                                     Fourth pass
+   ============  =============================================  ==================================
+   gatesim       pass                                           fail, rewired table bit
+   equiv         pass                                           fail
+   rtl           pass                                           fail, 356 registers
+   structure     pass                                           fail (unlisted APB bits)
+   crossings     pass                                           fail (unlisted lockup latches)
+   routing       pass                                           fail, 461 shorts
+   lvs           pass (traced)                                  fail, 17 shorts
+   power         264.4 mW                                       265.5 mW
+   ir            VDD pass; VSS 2.520%, miss                     VDD 2.594%, miss
+   slack         setup -57.1 ps at SS (23 endpoints);           setup -381.5 ps (538);
+                 hold -39.6 ps at FF (696), -50.7 ps in shift   hold -123.7 ps (1,832)
+   clocks        port skew 72.5 ps at SS; pin slew 121.7 ps     95.6 ps; 320.0 ps
+                 at TT
+   electrical    55 slew pins at SS, worst 385.9 ps             1,489, worst 984.5 ps
+   size          open, 69,611 cells                             open
+   levels        open (the partition's run is OPEN)             open
+   ============  =============================================  ==================================
+
+The other checks pass as before: lock, design, bench (16 runs, 31.26
+pixels a cycle), coverage, mutants, placement, macros, grid, corners,
+parasitics, sdc, constrained, exceptions and goals. ``record`` has no row
+for the top yet.
+
+The setup misses at SS are the scan inputs of ``u_apb/stage_table`` behind
+the ``pclk`` lockup latch ``scan_lockup_4_3`` (-57.1 ps) and
+``u_scheduler/u_builder/win_first`` from the commit state (-41.4 ps). The
+hold misses are scan hops and APB table paths at FF, which hold repair on
+extracted wires would mend; the top has no ECO yet. The VSS drop lies
+inside partition 2 at (560.1, 134.2) um, 0.02 points over the top's share.

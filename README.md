@@ -11,7 +11,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 
 ![Routed partition roi_quarter, wires on M4 and above](runs/roi_quarter_routed.png)
 
-![Global routing overflow of the top's fourth pass over its floorplan, partitions and stream buffers outlined](runs/dongola_roi_congestion.png)
+![Routed top dongola_roi, fifth pass, wires on M4 and above](runs/dongola_roi_routed.png)
 
 ## Status
 
@@ -23,18 +23,22 @@ listed in `signoff/pending` (verdict SIGNOFF OPEN, run of 26 December on
 the partition rebuilt by the flow of commit 01eefbf, byte-identical to its
 first pass).
 
-The top level `dongola_roi` was routed to GDS in its fourth pass and
-`signoff run` has run on it in full, in five parts (`runs/top_signoff.rst`):
-setup -381.5 ps at SS and hold -123.7 ps at FF, 1,214 router violations at
-the two edges of the centre column, 1,489 slew misses, IR drop 2.594% against
-2.5%, and a table bit of the scheduler that the scan reorder had rewired
-(found by `equiv` and `gatesim`). Each miss stands in `signoff/pending`.
-The fifth pass (`runs/top_fifth_pass.rst`) fixes the reorder, keeps the
-top's registers through synthesis, raises the band to 63.45 um, bounds
-clock wires to 100 um and repairs on the router's estimates: global
-routing now leaves no overflow (7,462 before), with setup -9.2 ps in `clk`
-and hold -26.4 ps on the router's estimates (-357.5 and -234.4 ps before).
-Its detailed routing is under way.
+The top level `dongola_roi` is in its fifth pass (`runs/top_fifth_pass.rst`),
+routed to GDS with no router violation and signed off in five parts: 22
+checks pass (the DRC deck was still running at this writing), and slack, clocks, electrical and IR drop fail by small
+margins, each listed in `signoff/pending` (setup -57.1 ps at SS on 23
+endpoints, hold -39.6 ps at FF in the functional mode and -50.7 ps in the
+shift mode, port skew 72.5 ps, clock pin slew 121.7 ps at TT, 55 slew pins,
+VSS drop 2.520% against 2.5%). Its band is 63.45 um high, since every
+east-west wire between the band and the centre column crosses a column
+edge below the partitions: global routing now leaves no overflow (7,462 in
+the fourth pass), and detailed routing ended clean in 71 minutes (6 hours
+and 1,214 violations before). Clock wires are bounded to 100 um, which
+brought clock insertion to 479.5 to 644.9 ps at SS (558.5 to 875.0 ps
+before) and passes the clock slew limit. The fourth pass's sign-off
+(`runs/top_signoff.rst`) also found a table bit that the scan reorder had
+rewired and registers that synthesis had merged; both are fixed, and
+`equiv`, `rtl` and `gatesim` pass on the fifth pass.
 
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
@@ -58,7 +62,7 @@ density of 0.75; 8 threads), its "fourth pass" the run recorded in
 `runs/top_first_route.rst` (flow of commit 01eefbf, 8 threads), "top
 sign-off" the `signoff run` of that pass recorded in `runs/top_signoff.rst`,
 and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
-commit 9bc4c27, 8 threads).
+commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -78,17 +82,19 @@ commit 9bc4c27, 8 threads).
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition sign-off |
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 558.5 to 875.0 ps at SS over all sinks, skew 316.6 ps (275.9 ps at FF), **miss** | `make report-clocks`, routed fourth pass |
-| Clock at the partitions' pins, SS | 230 ps | 363.2 to 427.7 ps, **miss** | `make report-clocks`, routed fourth pass |
-| Flat setup WNS at SS, routed top | 0 | -381.5 ps (538 endpoints), **miss** | `make report-flat`, routed fourth pass |
-| Flat hold WNS at FF, routed top | 0 | -132.4 ps (1,886 endpoints), **miss** | `make report-flat`, routed fourth pass |
-| Detailed routing violations, top | 0 | 1,214 after 17 iterations, **miss** | top `detail_route`, fourth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 479.5 to 644.9 ps at SS over all sinks, skew 165.4 ps (115.9 ps at FF), **miss** | `make report-clocks`, fifth pass |
+| Clock at the partitions' pins, SS | 230 ps | 319.2 to 393.0 ps, **miss** | `make report-clocks`, fifth pass |
+| Flat setup WNS at SS, routed top | 0 | -57.1 ps (23 endpoints), **miss** | `make report-flat`, fifth pass |
+| Flat hold WNS at FF, routed top | 0 | -64.6 ps (795 endpoints), **miss** | `make report-flat`, fifth pass |
+| Detailed routing violations, top | 0 | 0 after 8 iterations | top `detail_route`, fifth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup -381.5 ps at SS, hold -123.7 ps at FF, **miss** | top sign-off |
-| Static IR drop, top | 2.5% | 2.594% on VDD, **miss** | top sign-off |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 320.0 ps, 95.6 ps, **miss** | top sign-off |
+| Top sign-off setup and hold, routed | 0 | setup -57.1 ps at SS, hold -39.6 ps at FF (-50.7 ps in shift), **miss** | top sign-off, fifth pass |
+| Static IR drop, top | 2.5% | 2.520% on VSS (VDD within), **miss** | top sign-off, fifth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 121.7 ps, 72.5 ps, **miss** | top sign-off, fifth pass |
+| Top clock-path slew against the constraints | 320 ps | 153.6 ps at FF, 67.8 ps at SS | `make report-slew`, fifth pass |
+| Hold buffers, top | under 10% of cell area | 4.59% | `flow/reports/area.tcl`, fifth pass |
 
 ## Documents
 
