@@ -223,7 +223,8 @@ twice the first estimate, because the top's units, five times their
 planned size, spread along the band from the column. The band left 7,462
 overflows there, on M2, M4 and M6 (runs/top_first_route.rst). It is now
 63.450 um high, which gives about 1.6 times the tracks and takes the
-outline to 4.0 to 1. The band is 64.8 um high from the die's edge to the
+outline to 4.0 to 1. Global routing of the fifth pass then left no
+overflow, and detailed routing ended clean (runs/top_fifth_pass.rst). The band is 64.8 um high from the die's edge to the
 partitions, which gives the tracks below.
 
 .. table:: East-west tracks in the band
