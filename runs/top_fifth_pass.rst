@@ -218,3 +218,24 @@ the ``pclk`` lockup latch ``scan_lockup_4_3`` (-57.1 ps) and
 hold misses are scan hops and APB table paths at FF, which hold repair on
 extracted wires would mend; the top has no ECO yet. The VSS drop lies
 inside partition 2 at (560.1, 134.2) um, 0.02 points over the top's share.
+
+7 Next steps
+============
+
+1. Hold at FF (696 endpoints in the functional mode, 2,302 in the shift
+   mode) needs repair on the extracted wires, which the top does not run
+   yet. The next ECO trial opens the router's incremental session without
+   routing every net first, so that the repairs estimate new nets from
+   placement.
+2. Partitions 0 and 3 clock their registers up to 644.9 ps at SS, and
+   partition 3's pin arrives 99 ps after its target, which sets the port
+   skew (72.5 ps). Their clock wires from the root need faster spines, on
+   upper layers with a non-default rule, with the top's registers
+   balanced to them.
+3. Clock pin slew at TT (121.7 ps against 60 ps) needs leaves sized to the
+   typical corner's limit.
+4. The VSS drop inside partition 2 (2.520%) needs a denser top grid or a
+   VSS bump nearer to (560, 134) um.
+5. The scan outputs' hold in the functional mode and the scan inputs
+   behind the lockup latches need either repair at those ports or written
+   exceptions.
