@@ -219,7 +219,19 @@ hold misses are scan hops and APB table paths at FF, which hold repair on
 extracted wires would mend; the top has no ECO yet. The VSS drop lies
 inside partition 2 at (560.1, 134.2) um, 0.02 points over the top's share.
 
-7 Next steps
+7 Partition rebuilt
+===================
+
+The changed scripts (synthesis, clock tree, global routing) are shared with
+the partition, whose settings leave its commands as they were.
+``make BUILD_ROOT=build/qverify2 THREADS=8`` rebuilt it from its RTL with
+the flow of commit 9bc4c27: its detailed-routing DEF, ``final.def``,
+``final.v``, LEF and three Liberty views have the md5 sums of its first
+pass, and ``final.spef`` differs only in its ``*DATE`` line. Its GDS differs
+in md5 and was not compared further. The partition's sign-off of its first
+pass therefore stands for this flow.
+
+8 Next steps
 ============
 
 1. Hold at FF (696 endpoints in the functional mode, 2,302 in the shift
