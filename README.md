@@ -43,9 +43,10 @@ rewired and registers that synthesis had merged; both are fixed, and
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
 hold but missed setup by 164.8 ps on the bank array's read-select
-broadcast (`runs/first_full_pass.rst`, section 2.3). Rebuilt with the
-current flow, the partition's final DEF and views are byte-identical to
-its first pass (`runs/top_tree_and_route.rst`, section 2).
+broadcast (`runs/first_full_pass.rst`, section 2.3). Rebuilt from its RTL
+with the flow of commit 9bc4c27, the partition's final DEF, netlist and
+views are byte-identical to its first pass (`runs/top_fifth_pass.rst`,
+section 7).
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
