@@ -24,8 +24,8 @@ the partition rebuilt by the flow of commit 01eefbf, byte-identical to its
 first pass).
 
 The top level `dongola_roi` is in its fifth pass (`runs/top_fifth_pass.rst`),
-routed to GDS with no router violation and signed off in five parts: 22
-checks pass (the DRC deck was still running at this writing), and slack, clocks, electrical and IR drop fail by small
+routed to GDS with no router violation and signed off in five parts: 23
+checks pass, DRC and traced LVS among them, and slack, clocks, electrical and IR drop fail by small
 margins, each listed in `signoff/pending` (setup -57.1 ps at SS on 23
 endpoints, hold -39.6 ps at FF in the functional mode and -50.7 ps in the
 shift mode, port skew 72.5 ps, clock pin slew 121.7 ps at TT, 55 slew pins,
@@ -74,6 +74,8 @@ commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 | Clock pin slew at TT, `roi_quarter` | 60 ps | 133.6 ps at 5 pins, **miss** | partition sign-off |
 | Static IR drop, partition | 0.5% | 0.289% (2.02 mV) | partition sign-off |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition sign-off |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
+| Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 11.58%, **miss** | `flow/reports/area.tcl` on the first pass |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 52.0% (54.2% final) | `flow/reports/area.tcl` on the first pass |
