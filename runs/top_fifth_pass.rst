@@ -202,7 +202,7 @@ and were taken out.
    lvs           pass (traced)                                  fail, 17 shorts
    drc           pass, 357 of 1,785 windows (78 min)            fail, 11 rules
    power         264.4 mW                                       265.5 mW
-   ir            VDD pass; VSS 2.520%, miss                     VDD 2.594%, miss
+   ir            VDD 2.324%; VSS 2.520%, miss                   VDD 2.594%, miss
    slack         setup -57.1 ps at SS (23 endpoints);           setup -381.5 ps (538);
                  hold -39.6 ps at FF (696), -50.7 ps in shift   hold -123.7 ps (1,832)
    clocks        port skew 72.5 ps at SS; pin slew 121.7 ps     95.6 ps; 320.0 ps
