@@ -119,11 +119,28 @@ took 6 h 5 min and ended with 1,214 violations).
 report reads setup -57.1 ps (TNS -584.4 ps) and hold -65.8 ps, the hold at
 ``scan_out``.
 
-An ECO stage that routes only the nets that its repairs touch was tried on
-this database outside the flow (``ECO_REROUTE=changed``, 8 threads). Its
-slew repair inserted 247 buffers, and its setup repair then stopped in the
-router's incremental session with ``GRT-0703`` (no segment of the routing
-connects to a pin). The change was not kept; the top still has no ECO.
+An ECO stage that routes only the nets that its repairs touch was tried
+three times on this database outside the flow (8 threads), none kept; the
+top still has no ECO.
+
+.. table:: ECO trials on the routed fifth pass
+
+   ===================================  ==============================================
+   Trial                                Outcome
+   ===================================  ==============================================
+   full global routing, then the        slew repair: 247 buffers; setup repair stopped
+   incremental session, repairs         with ``GRT-0703`` (no segment of the routing
+                                        connects to a pin position)
+   incremental session without the      the same stop at the same place
+   full routing first
+   repairs outside the router, changed  repairs done (247 slew buffers, 620 hold
+   cells placed with the others         buffers for 1,208 hold endpoints, setup left
+   locked, wires of 1,427 changed nets  unrepaired), then 2.6 million violations at
+   removed, full global routing, then   60% of the first detailed-routing iteration,
+   detailed routing                     so the router does not route only the
+                                        changed nets this way; stopped
+   ===================================  ==============================================
+
 
 5 Own reports
 =============
@@ -241,9 +258,9 @@ pass therefore stands for this flow.
 
 1. Hold at FF (696 endpoints in the functional mode, 2,302 in the shift
    mode) needs repair on the extracted wires, which the top does not run
-   yet. The next ECO trial opens the router's incremental session without
-   routing every net first, so that the repairs estimate new nets from
-   placement.
+   yet (section 4). The ECO trials point to the router's incremental
+   session: the net behind ``GRT-0703`` is to be found and its wires
+   removed before the repairs.
 2. Partitions 0 and 3 clock their registers up to 644.9 ps at SS, and
    partition 3's pin arrives 99 ps after its target, which sets the port
    skew (72.5 ps). Their clock wires from the root need faster spines, on
