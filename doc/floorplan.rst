@@ -60,18 +60,18 @@ the fixed width, as the table shows.
 
 .. table:: Height of the partition core
 
-   ==================================  ============  ===============================================
-   Item                                Value         Derivation
-   ==================================  ============  ===============================================
-   Cells, first synthesis              12,287        of which 2,721 flops, 11 clock gates, 1,175 buffers
-   Cell area, first synthesis          1,689.7 um2   12,925.5 um2 of instances at the floorplan, less the banks
-   Banks                               11,235.8 um2  8 x 16.72 x 84.0
-   Scan swap                           +198.4 um2    2,721 flops from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
-   Cells and banks at the floorplan    13,123.9 um2
-   Core area at 52%                    25,238 um2    13,123.9 / 0.52
-   Core height                         140.400 um    25,238 / 179.712, rounded to 520 rows of 0.27 um
-   Starting utilization                52.0%         13,123.9 / (179.712 x 140.400)
-   ==================================  ============  ===============================================
+   ==================================  ==============  ===============================================
+   Item                                Value           Derivation
+   ==================================  ==============  ===============================================
+   Cells, first synthesis              12,287          of which 2,721 flops, 11 clock gates, 1,175 buffers
+   Cell area, first synthesis          1,689.7 um2     12,925.5 um2 of instances at the floorplan, less the banks
+   Banks                               11,235.8 um2    8 x 16.72 x 84.0
+   Scan swap                           +198.4 um2      2,721 flops from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
+   Cells and banks at the floorplan    13,123.9 um2    
+   Core area at 52%                    25,238 um2      13,123.9 / 0.52
+   Core height                         140.400 um      25,238 / 179.712, rounded to 520 rows of 0.27 um
+   Starting utilization                52.0%           13,123.9 / (179.712 x 140.400)
+   ==================================  ==============  ===============================================
 
 The die adds a margin of 1.296 um (24 sites) on the west and east and
 1.350 um (5 rows) on the south and north, so the partition is 182.304 x
@@ -143,18 +143,18 @@ for them, are given below.
 
 .. table:: Top-level cell area
 
-   ==================================  ============  ===============================================
-   Item                                Value         Derivation
-   ==================================  ============  ===============================================
-   Cells, first synthesis              89,655        of which 27,384 flops and 7,075 buffers
-   Cells, synthesis placed             73,724        11,800.3 um2, of which 26,024 flops
-   Scan swap                           +1,896.7 um2  26,020 x 0.0729 um2
-   Partitions                          104,350.8 um2 4 x 182.304 x 143.100
-   Stream buffers                      5,617.9 um2   4 x 16.72 x 84.0
-   Plain channels                      2,294.1 um2   2 x 8.016 x 143.100
-   Room for cells                      61,299 um2    core less partitions, buffers and channels
-   Cell density in that room           22.3%         (11,800.3 + 1,896.7) / 61,299
-   ==================================  ============  ===============================================
+   ==================================  ==============  ===============================================
+   Item                                Value           Derivation
+   ==================================  ==============  ===============================================
+   Cells, first synthesis              89,655          of which 27,384 flops and 7,075 buffers
+   Cells, synthesis placed             73,724          11,800.3 um2, of which 26,024 flops
+   Scan swap                           +1,896.7 um2    26,020 x 0.0729 um2
+   Partitions                          104,350.8 um2   4 x 182.304 x 143.100
+   Stream buffers                      5,617.9 um2     4 x 16.72 x 84.0
+   Plain channels                      2,294.1 um2     2 x 8.016 x 143.100
+   Room for cells                      61,299 um2      core less partitions, buffers and channels
+   Cell density in that room           22.3%           (11,800.3 + 1,896.7) / 61,299
+   ==================================  ==============  ===============================================
 
 The top's synthesis is over five times the planned 14,000 cells and 2.6
 times the locked limit of 28,000, so sign-off's size check, which allows 1.5

@@ -337,7 +337,7 @@ model document, section 7, gives the full list and the counterexamples.
   second taker waits a cycle.
 
 8 Crossbar and packetizer
-========================
+=========================
 
 The crossbar registers each partition's read data through two haul stages,
 keeps the lanes that ``rd_mask`` marks, and ORs the beats of each stream
@@ -448,15 +448,15 @@ which a neighbour must balance its clock.
 
 .. table:: Top-level port budgets
 
-   ======================  =========  ==========  ==========
-   Ports                   Clock      Input (ps)  Output (ps)
-   ======================  =========  ==========  ==========
-   ``pix_*``               ``clk``    400
-   ``out_ready``           ``clk``    500
-   ``out_data/valid/last`` ``clk``                450
-   ``row_hold``            ``clk``                550
-   ``apb_*``               ``pclk``   4000        4000
-   ======================  =========  ==========  ==========
+   =========================  =========  ==========  ===========
+   Ports                      Clock      Input (ps)  Output (ps)
+   =========================  =========  ==========  ===========
+   ``pix_*``                  ``clk``    400
+   ``out_ready``              ``clk``    500
+   ``out_data/valid/last``    ``clk``                450
+   ``row_hold``               ``clk``                550
+   ``apb_*``                  ``pclk``   4000        4000
+   =========================  =========  ==========  ===========
 
 Every partition port is registered inside the partition next to its pin,
 and every top-level register that drives or captures a partition port sits

@@ -2,9 +2,9 @@
 .. top_fifth_pass.rst : the top's fifth pass, taller band
 .. ==========================================================================
 
-=========================================
+=============================================
 Run record: the top's fifth pass, taller band
-=========================================
+=============================================
 
 1 Purpose
 =========

@@ -2,9 +2,9 @@
 .. top_signoff.rst : sign-off of the routed fourth pass of the top
 .. ==========================================================================
 
-==================================================
+====================================================
 Run record: sign-off of the top's routed fourth pass
-==================================================
+====================================================
 
 1 Purpose
 =========
@@ -138,7 +138,7 @@ The IR drop on VDD is 2.594% against the top's share of 2.5%, 18.2 mV at
 (560.1, 110.2) um inside partition 2, with the bump array of this outline.
 
 7 Own checks on the same database
-================================
+=================================
 
 ``make OWN_SCAN_STAGE=final own-scan-top`` flushed all eight top chains
 (4,676 and 4,677 flops) and the partitions' chains through the final
