@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the planned 14,000
+cells = 140000                 # twice the corrected 70,000
 
 [limits]
 ir_drop_pct = 2.5              # top share of the 3% static drop
@@ -63,3 +63,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 31.0
+
+# outline at RTL freeze, from the quarters at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 180000

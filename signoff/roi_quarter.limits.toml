@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000                  # twice the planned 24,000
+cells = 25000                  # twice the corrected 12,300
 
 [limits]
 ir_drop_pct = 0.5              # quarter share of the 3% static drop
@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26500
