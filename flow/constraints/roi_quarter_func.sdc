@@ -38,6 +38,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
+# Clock pins are held to 60 ps at TT. The trees are built at SS to 70 ps,
+# which the first trees' ratio of SS to TT slew keeps under 60 ps at TT.
+set_max_transition 70 -clock_path [all_clocks]
+
 # Each side of a boundary path keeps its share of the cycle: the top 500 ps
 # from its station register to the pin, the quarter 470 ps from the pin to
 # its port register, less 30 ps of uncertainty.

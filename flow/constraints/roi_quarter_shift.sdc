@@ -36,6 +36,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
+# Clock pins are held to 60 ps at TT. The trees are built at SS to 70 ps,
+# which the first trees' ratio of SS to TT slew keeps under 60 ps at TT.
+set_max_transition 70 -clock_path [all_clocks]
+
 # The tester and the top launch every input, and capture every output, on
 # clk, with 40% of the 10 ns period each way.
 set outside [at_mean_arrival clk]
