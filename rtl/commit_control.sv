@@ -50,8 +50,17 @@ module commit_control (
   assign sort_start = copy_now;
 
   // row 0 list of the new copy, or of the active copy after a discard or reset
-  assign row0_request = (state == BUILD) | (state == REBUILD);
-  assign row0_copy    = (state == BUILD) ? ~active_copy : active_copy;
+  // The request is decoded from the next state into a register of its own: decoded
+  // from the state, it missed setup at SS through the window builder's load enables.
+  assign row0_copy = (state == BUILD) ? ~active_copy : active_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row0_request <= 1'b1;
+    end else begin
+      row0_request <= (state_next == BUILD) | (state_next == REBUILD);
+    end
+  end
 
   // next state
   // Holding starts two cycles before the copy, so that starts launched against a low row_hold
