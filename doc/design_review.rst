@@ -2,9 +2,9 @@
 .. design_review.rst : review findings against the plan and their fixes
 .. ==========================================================================
 
-========================
+=========================
 Dongola-ROI design review
-========================
+=========================
 
 1 Scope
 =======

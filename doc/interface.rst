@@ -241,21 +241,21 @@ The registers are listed below with their reset values (``presetn``).
 
 .. table:: Register map
 
-   ==================  ======  ======  ===========  ===========================================
-   Address             Name    Access  Reset        Fields
-   ==================  ======  ======  ===========  ===========================================
-   0x000               ID      RO      0x524F4901   identification
-   0x004               CONFIG  RO      ROI_COUNT    [5:0] ROI_COUNT
-   0x008               COMMIT  RW      0x0          write [0]=1: commit; read [0]: busy
-   0x010               ERRHOLD RO      0x0          [15:0] row starts while ``row_hold`` was high
-   0x014               ERRGAP  RO      0x0          [15:0] row starts too close or with a frame start
-   0x018               ERREND  RO      0x0          [15:0] rows dropped for an early or missing end
-   0x01C               ERRSTRAY RO     0x0          [15:0] row ends outside every accepted row
-   0x020               FRAMES  RO      0x0          [15:0] frame starts seen
-   0x100 + 16i         ROWS    RW      0x0          [11:0] row_first, [27:16] row_last
-   0x104 + 16i         COLS    RW      0x0          [12:0] col_first, [26:16] width_m1
-   0x108 + 16i         CTRL    RW      0x0          [0] enable, [5:4] stream
-   ==================  ======  ======  ===========  ===========================================
+   ============  ========  ======  ==========  =================================================
+   Address       Name      Access  Reset       Fields
+   ============  ========  ======  ==========  =================================================
+   0x000         ID        RO      0x524F4901  identification
+   0x004         CONFIG    RO      ROI_COUNT   [5:0] ROI_COUNT
+   0x008         COMMIT    RW      0x0         write [0]=1: commit; read [0]: busy
+   0x010         ERRHOLD   RO      0x0         [15:0] row starts while ``row_hold`` was high
+   0x014         ERRGAP    RO      0x0         [15:0] row starts too close or with a frame start
+   0x018         ERREND    RO      0x0         [15:0] rows dropped for an early or missing end
+   0x01C         ERRSTRAY  RO      0x0         [15:0] row ends outside every accepted row
+   0x020         FRAMES    RO      0x0         [15:0] frame starts seen
+   0x100 + 16i   ROWS      RW      0x0         [11:0] row_first, [27:16] row_last
+   0x104 + 16i   COLS      RW      0x0         [12:0] col_first, [26:16] width_m1
+   0x108 + 16i   CTRL      RW      0x0         [0] enable, [5:4] stream
+   ============  ========  ======  ==========  =================================================
 
 The entries of ROI ``i`` (``i`` below ``ROI_COUNT``) are at 0x100 + 16i.
 Address 0x10C + 16i is reserved: it reads 0 without an error, and a write

@@ -27,12 +27,12 @@ The table gives the figures of the last run of each level.
 
 .. table:: Placed levels
 
-   ===============  ========  ========  ============  ========  ============  ===========
-   Level            Cells     WNS (ps)  TNS (ps)      Hold (ps) Utilization   Run time
-   ===============  ========  ========  ============  ========  ============  ===========
-   ``roi_quarter``  12,428    +109.3    0             -14.3     52.0% / 52.2% 4 min
-   ``dongola_roi``  78,497    -170.7    -7,064.9      -10.1     80.8% / 81.2% 21 min
-   ===============  ========  ========  ============  ========  ============  ===========
+   ===============  ========  ========  ============  =========  =============  ===========
+   Level            Cells     WNS (ps)  TNS (ps)      Hold (ps)  Utilization    Run time
+   ===============  ========  ========  ============  =========  =============  ===========
+   ``roi_quarter``  12,428    +109.3    0             -14.3      52.0% / 52.2%  4 min
+   ``dongola_roi``  78,497    -170.7    -7,064.9      -10.1      80.8% / 81.2%  21 min
+   ===============  ========  ========  ============  =========  =============  ===========
 
 Utilization is at the floorplan, with the scan flops, and after placement,
 and the top's counts the partitions as macros. The partition's scan chains
@@ -98,26 +98,33 @@ copy and taken ``out_ready`` off the skid select, which the run above shows.
 The first placements of the top failed in the ways below, each fixed in the
 flow before the run of section 2.
 
-.. table:: Failed runs
+.. list-table:: Failed runs
+   :header-rows: 1
+   :widths: 55 45
 
-   ========================================================  ==================================================
-   What the tool said                                        Fix
-   ========================================================  ==================================================
-   ``repair_timing`` before the tree: ``Repairing 10539 out  setup repair before the tree left to the
-   of 10539 violating endpoints`` and no pass ended in 15    partition, the top is repaired after its tree
-   minutes
-   ``[WARNING DPL-0004] Placed in rows check failed          the rows in the plain channels are cut, beside
-   (2120)``, end caps in the rows of the plain channels      the placement blockage there
-   ``86 supply pins unconnected, first wire22342/VDD``,      ``global_connect`` after that repair
-   buffers of the repair after stitching
-   ``scan_out[7] -1119.78 (VIOLATED)``, scan nets from the   the scan nets are repaired after stitching, and
-   stitch left unbuffered across the die                     the top's chains run along the band, so no hop
-                                                             crosses the die
-   ``[ERROR DPL-0036]``, ``wire20095``: a repair buffer on a  detailed placement may move a cell 200 um
-   net over a partition, far from any row
-   ``6 of 21 exceptions match no path``: multicycle paths    removed with the row-shaped chains, which need
-   for the scan hops, on the unstitched netlist              no exception
-   ========================================================  ==================================================
+   * - What the tool said
+     - Fix
+   * - ``repair_timing`` before the tree: ``Repairing 10539 out of 10539
+       violating endpoints`` and no pass ended in 15 minutes
+     - setup repair before the tree left to the partition, the top is
+       repaired after its tree
+   * - ``[WARNING DPL-0004] Placed in rows check failed (2120)``, end
+       caps in the rows of the plain channels
+     - the rows in the plain channels are cut, beside the placement
+       blockage there
+   * - ``86 supply pins unconnected, first wire22342/VDD``, buffers of
+       the repair after stitching
+     - ``global_connect`` after that repair
+   * - ``scan_out[7] -1119.78 (VIOLATED)``, scan nets from the stitch
+       left unbuffered across the die
+     - the scan nets are repaired after stitching, and the top's chains
+       run along the band, so no hop crosses the die
+   * - ``[ERROR DPL-0036]``, ``wire20095``: a repair buffer on a net over
+       a partition, far from any row
+     - detailed placement may move a cell 200 um
+   * - ``6 of 21 exceptions match no path``: multicycle paths for the
+       scan hops, on the unstitched netlist
+     - removed with the row-shaped chains, which need no exception
 
 The check of untimed ports in the flow was added after OpenSTA's
 ``check_setup`` was seen to pass an output whose output delay had been

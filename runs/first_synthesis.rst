@@ -2,9 +2,9 @@
 .. first_synthesis.rst : cell counts of the first synthesis of both levels
 .. ==========================================================================
 
-=========================================
+==========================================
 Run record: first synthesis of both levels
-=========================================
+==========================================
 
 1 Run
 =====

@@ -214,16 +214,16 @@ SPEF by instance path; both fail their limits (figures in ps):
 
 .. table:: Flat timing of the routed top (``flow/reports/flat_timing.tcl``)
 
-   ======  ======  ================================  ================================
-   Mode    Corner  Setup                             Hold
-   ======  ======  ================================  ================================
-   func    SS      WNS -381.5, TNS -32,673.3,        WNS -126.5, 614 endpoints
+   ======  ======  ==================================  ================================
+   Mode    Corner  Setup                               Hold
+   ======  ======  ==================================  ================================
+   func    SS      WNS -381.5, TNS -32,673.3,          WNS -126.5, 614 endpoints
                    538 endpoints (``u_issue/cmd_*``)
-   func    FF      WNS +35.5                         WNS -132.4, TNS -50,250.4,
-                                                     1,886 endpoints
-   shift   SS      met                               WNS -126.5, 333 endpoints
-   shift   FF      met                               WNS -132.4, 934 endpoints
-   ======  ======  ================================  ================================
+   func    FF      WNS +35.5                           WNS -132.4, TNS -50,250.4,
+                                                       1,886 endpoints
+   shift   SS      met                                 WNS -126.5, 333 endpoints
+   shift   FF      met                                 WNS -132.4, 934 endpoints
+   ======  ======  ==================================  ================================
 
 The worst hold endpoints are ``u_station3/capture_data`` and the crossbar's
 third haul. The partitions' clock pins arrive at 363.2 to 427.7 ps at SS,
