@@ -319,24 +319,100 @@ a new commit may be written as soon as ``COMMIT.busy`` reads 0.
 8 Conflicts and their outcomes
 ==============================
 
-The cases in which requests meet on one address or resource, and their
-outcomes, are listed below.
+Every case in which two requests can meet on one address, register,
+memory or port is listed below with its outcome. Where the outcome depends
+on timing that the ports do not show, the table says that the order is
+free and gives every outcome that can occur. The last column names the
+section that states the rule.
 
-.. table:: Conflicts
+.. list-table:: Conflicts
+   :header-rows: 1
+   :widths: 36 48 16
 
-   ===============================================  ==========================================================
-   Case                                             Outcome
-   ===============================================  ==========================================================
-   APB write to a staging entry while busy          refused with ``apb_pslverr``, entry unchanged
-   APB write to ``COMMIT`` while busy               refused with ``apb_pslverr``, the running commit goes on
-   Commit while rows of the old table are stored    the commit waits, busy stays 1
-   Commit during a frame                            the table is used from the next frame start
-   Frame start while ``COMMIT.busy`` is 1           old or new table, the order is free
-   Row start while ``row_hold`` was high            row dropped, ``ERRHOLD`` + 1
-   Row start in the cycle of a frame start          row dropped, ``ERRGAP`` + 1, row number 0 used
-   Two extractors of a quarter on one bank          one waits a cycle, order and data unchanged
-   Landing beat and output read on a stream buffer  the landing is written first, reads resume after it
-   ===============================================  ==========================================================
+   * - Case
+     - Outcome
+     - Section
+   * - APB write to a staging entry while ``COMMIT.busy`` is 1
+     - refused with ``apb_pslverr``, entry unchanged
+     - 4.2
+   * - APB write to ``COMMIT`` while ``COMMIT.busy`` is 1
+     - refused with ``apb_pslverr``, the running commit goes on
+     - 4.2
+   * - APB read of the staging table or ``COMMIT`` during a commit
+     - allowed, returns the staged values and busy = 1
+     - 4.2, 6.1
+   * - APB read of a counter while it advances
+     - returns a value that the counter held within the last four ``pclk``
+       cycles
+     - 6.3
+   * - APB access while the APB side is in reset
+     - held by ``apb_pready`` = 0 and completed after the release
+     - 6.1, 7.1
+   * - Commit while stored rows refer to the table that it replaces
+     - the commit waits, busy stays 1
+     - 4.2
+   * - Commit during a frame
+     - the table is used from the next frame start
+     - 4.2
+   * - Second commit before the frame start that activates the first
+     - the second table replaces the pending one
+     - 4.2
+   * - Frame start while ``COMMIT.busy`` is 1
+     - the old or the new table becomes active, the order is free
+     - 4.2
+   * - Frame start during an accepted row
+     - the row keeps its number, frame and table
+     - 3.2
+   * - Row start while ``row_hold`` was high
+     - row dropped, ``ERRHOLD`` + 1
+     - 3.2
+   * - Row start in the cycle of a frame start
+     - row dropped, ``ERRGAP`` + 1, row number 0 used
+     - 3.2
+   * - Row start within 255 cycles of an accepted start, or within two
+       cycles of any start
+     - row dropped, ``ERRGAP`` + 1
+     - 3.2
+   * - Row start that breaks the hold rule and the gap rule
+     - row dropped, ``ERRHOLD`` + 1 only
+     - 6.3
+   * - Row end inside a row already dropped
+     - not counted again
+     - 3.2
+   * - Counter at 65,535 and a further event
+     - the counter wraps to 0
+     - 6.3
+   * - Overlapping ROIs on one row
+     - every ROI's line is sent in full, on a shared stream in rising ROI
+       number; the pixels are stored once
+     - 4.1, 5.2
+   * - Two streams on one bank or one extractor of a partition
+     - one waits a cycle or more, the data and order of every stream are
+       unchanged
+     - 5.2
+   * - Lines of different streams
+     - independent, their relative order is free
+     - 5.2
+   * - Row-bank write and read of one bank
+     - never meet: a row is read only after it counts as stored, 4 cycles
+       after its registered end, and a bank is written again only after it
+       is released
+     - 3.3
+   * - Landing beat and output read on a stream buffer
+     - the landing is written first, reads resume after it
+     - 5.2
+   * - Core reset and APB reset together
+     - each acts as in 7.2 and 7.3; a commit that they cut completes or is
+       discarded, the order is free, and either way no ROI is enabled
+       after both have ended
+     - 7.2, 7.3
+   * - Partition: ``pix_row_start`` with ``pix_frame_start``, or a
+       ``win_`` write to a mask in the cycle in which it is loaded
+     - never sent by the top
+     - 9.2
+   * - Partition: two extractors on one bank in one cycle
+     - never sent by the top
+     - 9.3
 
 9 Partition ports
 =================

@@ -21,10 +21,17 @@ foreach pin [all_registers -clock $::env(CLOCK) -edge_triggered -clock_pins] {
             set owner $quarter
         }
     }
+    # Banks are grouped by the pair that shares a pin channel, and each
+    # stream buffer stands alone.
+    set kind registers
     if {[get_property $inst ref_name] in $::env(MACRO_CELLS)} {
-        set kind [expr {$owner eq "top" ? "stream buffers" : "banks"}]
-    } else {
-        set kind registers
+        set kind macros
+        if {[regexp {g_bank\[(\d+)\]} $name -> bank]} {
+            set pair [expr {$bank / 2 * 2}]
+            set kind "banks $pair-[expr {$pair + 1}]"
+        } elseif {[regexp {u_packetizer(\d+)/} $name -> stream]} {
+            set kind "stream buffer $stream"
+        }
     }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -44,25 +51,40 @@ if {![dict exists $groups "all sinks"]} {
     error "no register or macro is clocked by $::env(CLOCK)"
 }
 
-# table in the order of the floorplan, west to east, then the top
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Table in the order of the floorplan, west to east, then the top. A macro
+# group's lead is the mean of its level's registers less its own mean, so
+# a positive lead clocks the macros early.
 put_line "limits: insertion $::env(INSERTION_LIMIT) ps, skew $::env(SKEW_LIMIT) ps"
-put_line [format "%-26s %6s %8s %8s %8s" group count min max skew]
+put_line [format "%-28s %6s %8s %8s %8s %8s %8s" group count min max mean skew lead]
 set order {}
 foreach owner [concat $quarters top] {
-    foreach kind {registers banks "stream buffers"} {
+    set kinds [lmap group [dict keys $groups] {
+        expr {[string first "$owner " $group] == 0 ? [string range $group [string length "$owner "] end] : [continue]}
+    }]
+    foreach kind [concat registers [lsort -dictionary [lsearch -all -inline -not $kinds registers]]] {
         if {[dict exists $groups "$owner $kind"]} {
-            lappend order "$owner $kind"
+            lappend order [list $owner $kind]
         }
     }
 }
-lappend order "all sinks"
-foreach group $order {
+lappend order [list all sinks]
+foreach entry $order {
+    lassign $entry owner kind
+    set group    "$owner $kind"
     set arrivals [dict get $groups $group]
     set low  [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set skew [expr {$high - $low}]
-    put_line [format "%-26s %6d %8.1f %8.1f %8.1f  %s" $group [llength $arrivals] $low $high $skew \
-        [verdict [expr {$high <= $::env(INSERTION_LIMIT) && $skew <= $::env(SKEW_LIMIT)}]]]
+    set lead ""
+    if {$kind ne "registers" && [dict exists $groups "$owner registers"]} {
+        set lead [format %.1f [expr {[mean [dict get $groups "$owner registers"]] - [mean $arrivals]}]]
+    }
+    put_line [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f %8s  %s" $group [llength $arrivals] $low $high \
+        [mean $arrivals] $skew $lead [verdict [expr {$high <= $::env(INSERTION_LIMIT) && $skew <= $::env(SKEW_LIMIT)}]]]
 }
 # Arrival at each quarter's clock pin, read at the leaf pins just inside
 # it, against the budget of the specification.

@@ -51,15 +51,20 @@ proc capture {command} {
 # inputs
 # ==========================================================================
 
-foreach name {TOP_NETLIST TOP_SPEF QUARTER_NETLIST QUARTER_SPEF SDC MACRO_LIB} {
-    if {![file isfile $::env($name)]} {
-        error "input $name is missing: $::env($name)"
+# With no quarter instances the session holds one level alone.
+set inputs {TOP_NETLIST TOP_SPEF SDC MACRO_LIB}
+if {[llength $quarters]} {
+    lappend inputs QUARTER_NETLIST QUARTER_SPEF
+}
+foreach name $inputs {
+    if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+        error "input $name is missing: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
     }
 }
 
 # kit libraries of one corner, and the macro's single view
 define_corners $corner
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set library_files {}
 foreach flavour $::env(VT_FLAVOURS) {
     set libraries [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${flavour}_${kit_corner}_*.lib]
@@ -75,7 +80,9 @@ foreach library $library_files {
 
 # The quarter is read as a module, not as its timing view.
 read_verilog $::env(TOP_NETLIST)
-read_verilog $::env(QUARTER_NETLIST)
+if {[llength $quarters]} {
+    read_verilog $::env(QUARTER_NETLIST)
+}
 link_design $::env(TOP_DESIGN)
 
 # A cell without Liberty would be a black box that timing passes over.
@@ -94,9 +101,11 @@ if {[dict size $boxes]} {
 
 # Each copy of the quarter gets its own parasitics, so the list of copies
 # must be the netlist's.
-set copies [lsort [lmap cell [get_cells -filter "ref_name == $::env(QUARTER_DESIGN)" *] {get_full_name $cell}]]
-if {$copies ne [lsort $quarters]} {
-    error "instances of $::env(QUARTER_DESIGN) are {$copies}, expected {$quarters}"
+if {[llength $quarters]} {
+    set copies [lsort [lmap cell [get_cells -filter "ref_name == $::env(QUARTER_DESIGN)" *] {get_full_name $cell}]]
+    if {$copies ne [lsort $quarters]} {
+        error "instances of $::env(QUARTER_DESIGN) are {$copies}, expected {$quarters}"
+    }
 }
 
 # ==========================================================================

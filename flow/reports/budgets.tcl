@@ -1,0 +1,96 @@
+# ==========================================================================
+# budgets.tcl : port budgets and clock phase, one corner
+# ==========================================================================
+
+set title "port budgets of $::env(TOP_DESIGN), mode $::env(MODE), corner $::env(CORNER), ps"
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# ==========================================================================
+# clock phase
+# ==========================================================================
+
+# The phase is the mean arrival of a clock at its registers, from the clock
+# port with its driving cell and derates. Every port delay counts from it,
+# and the reference pin is the register that the constraints name for it.
+put_line [format "%-10s %9s %10s %9s  %s" clock phase registers "pin off" "reference pin"]
+foreach clock $::env(BUDGET_CLOCKS) {
+    set phase     [mean_clock_arrival $clock]
+    set registers [dict size [lindex [::clock_arrival::measure $clock] 1]]
+    set pin       [lindex [at_mean_arrival $clock] end]
+    set arrival   [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set offset    [expr {[sta::time_sta_ui [lindex $arrival 1]] - $phase}]
+    put_line [format "%-10s %9.1f %10d %9.1f  %s" $clock $phase $registers $offset [get_full_name $pin]]
+}
+
+# ==========================================================================
+# port groups
+# ==========================================================================
+
+# Each port group of the constraints, with the delay given to the outside
+# and the worst slack left inside at this corner.
+set groups {}
+set clock_of {}
+set sdc [open $::env(SDC)]
+foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^set (\w+) +\[at_mean_arrival (\w+)\]} $line -> name clock]} {
+        dict set clock_of $name $clock
+    }
+    if {[regexp {^set_(input|output)_delay +\{\*\}\$(\w+) +-(max|min) +(-?[0-9.]+) +\[get_ports +(.+)\]$} \
+            $line -> direction name side delay ports]} {
+        dict set groups [list $direction $ports] clock [dict get $clock_of $name]
+        dict set groups [list $direction $ports] $side $delay
+    }
+}
+close $sdc
+if {![dict size $groups]} {
+    error "no port delay found in $::env(SDC)"
+}
+
+proc worst_slack {direction ports side} {
+    set from [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach path [find_timing_paths $from $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+put_line [format "%-52s %-6s %-5s %5s %6s %6s %9s %9s" ports dir clock count max min setup hold]
+dict for {key budget} $groups {
+    lassign $key direction pattern
+    set ports [uplevel #0 "get_ports $pattern"]
+    set max   [expr {[dict exists $budget max] ? [dict get $budget max] : "-"}]
+    set min   [expr {[dict exists $budget min] ? [dict get $budget min] : "-"}]
+    set setup [worst_slack $direction $ports max]
+    set hold  [worst_slack $direction $ports min]
+    set shown [lmap slack [list $setup $hold] {expr {$slack eq "" ? "no path" : [format %.1f $slack]}}]
+    set pass  [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
+    put_line [format "%-52s %-6s %-5s %5d %6s %6s %9s %9s  %s" [string trim $pattern "{}"] $direction \
+        [dict get $budget clock] [llength $ports] $max $min {*}$shown [verdict $pass]]
+}
+
+# ==========================================================================
+# hand-off constraints
+# ==========================================================================
+
+# The constraints as read, with the reference pins written out, so that
+# they need neither the sign-off tool's procedures nor a tree measurement.
+if {[info exists ::env(SDC_OUT)] && $::env(SDC_OUT) ne ""} {
+    write_sdc -no_timestamp -digits 3 $::env(SDC_OUT).body
+    set body [open $::env(SDC_OUT).body]
+    set text [read $body]
+    close $body
+    file delete $::env(SDC_OUT).body
+    set out [open $::env(SDC_OUT) w]
+    puts $out "# [file tail $::env(SDC_OUT)] : $::env(TOP_DESIGN) hand-off constraints, mode $::env(MODE), ps and fF"
+    puts $out "# Written by flow/reports/budgets.tcl from [file tail $::env(SDC)] on the routed level at corner $corner."
+    puts $out "# Port delays count from the reference pins, the registers nearest the mean clock arrival."
+    puts $out $text
+    close $out
+    put_line "constraints written: [file tail $::env(SDC_OUT)]"
+}
+
+finish_report "budgets $::env(MODE) $corner"
