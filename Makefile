@@ -287,7 +287,7 @@ runs/%_placed.png: $(BUILD_ROOT)/%/detail_place.odb
 # The small picture is the top without its signal wires, for the README.
 PICTURE_BLOCKS := BLOCKS=roi_quarter MACROS=fakeram_256x128
 PICTURE_CLOCK.roi_quarter := TRUNK_LAYERS="M5 M6" BRANCH_LAYERS=M4
-PICTURE_CLOCK.dongola_roi := TRUNK_LAYERS="M6 M7" BRANCH_LAYERS="M4 M5"
+PICTURE_CLOCK.dongola_roi := TRUNK_LAYERS="M6 M7" BRANCH_LAYERS="M4 M5" BLOCK_DEFS=roi_quarter=$(QUARTER)/final.def
 PICTURE_LOGS := build/pictures
 
 define routed_picture
@@ -305,7 +305,7 @@ runs/%_routed.png: FORCE
 	$(call routed_picture,$*,$(word 1,$(PICTURE_SIZE.$*)),$(word 2,$(PICTURE_SIZE.$*)))
 
 runs/dongola_roi_small.png: FORCE
-	$(call routed_picture,dongola_roi,800,199,SHOWN=)
+	$(call routed_picture,dongola_roi,800,199,SHOWN= WIRE_PIXELS=1 BRANCH_LAYERS=M5)
 
 pictures: runs/roi_quarter_placed.png runs/dongola_roi_placed.png runs/roi_quarter_routed.png runs/dongola_roi_routed.png \
 	runs/dongola_roi_small.png
@@ -516,15 +516,22 @@ handoff-views: $(filter-out %.sdc,$(HANDOFF_VIEWS))
 # --------------------------------------------------------------------------
 
 # Sessions run $(THREADS) at a time, one thread each. Budgets run at each
-# level in both modes at every corner, and their SS session writes the
-# level's hand-off constraints; flat timing of both levels runs at SS and
+# level in both modes at every corner. Their SS sessions run first and write
+# the level's hand-off constraints, whose reference pins the other corners
+# then measure; flat timing of both levels runs at SS and
 # FF in both modes, and clock latency and skew at SS and FF. The pin
 # report reads each level's hand-off LEF.
-HANDOFF_SESSIONS := \
-	$(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_FIRST := $(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),budgets/$(level)/$(mode)/slow))
+HANDOFF_LATER := \
+	$(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,typical fast, \
 		budgets/$(level)/$(mode)/$(corner)))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,flat_timing/dongola_roi/$(mode)/$(corner))) \
 	$(foreach corner,slow fast,clock_tree/dongola_roi/func/$(corner))
+HANDOFF_SESSIONS := $(HANDOFF_FIRST) $(HANDOFF_LATER)
+HANDOFF_ORDER    := \
+	$(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		budgets/$(level)/$(mode)/$(corner)))) \
+	$(filter-out budgets/%,$(HANDOFF_LATER))
 
 handoff-reports: REPORT_TOP_DIR     = $(abspath $(TOP))
 handoff-reports: REPORT_QUARTER_DIR = $(abspath $(QUARTER))
@@ -542,6 +549,7 @@ define handoff_session
 cd $(abspath $(HANDOFF_REPORTS)) && $(handoff_env.$(2)) MODE=$(3) CORNER=$(4) \
 SDC=$(REPORT_ROOT)/flow/constraints/$(2)_$(3).sdc REPORT=$(abspath $(HANDOFF_REPORTS))/$(call handoff_name,$(1)/$(2)/$(3)/$(4)).txt \
 $(if $(filter budgets/slow,$(1)/$(4)),SDC_OUT=$(abspath $(HANDOFF.$(2)))/$(2)_$(3).sdc) \
+$(if $(filter budgets/typical budgets/fast,$(1)/$(4)),REFERENCE_SDC=$(abspath $(HANDOFF.$(2)))/$(2)_$(3).sdc) \
 $(REPORT_STA) $(REPORT_SCRIPTS)/$(1).tcl > $(call handoff_name,$(1)/$(2)/$(3)/$(4)).log 2>&1
 endef
 
@@ -549,9 +557,12 @@ handoff-reports:
 	$(shell mkdir -p $(HANDOFF_REPORTS)/sessions $(HANDOFF.roi_quarter) $(HANDOFF.dongola_roi))
 	$(foreach session,$(HANDOFF_SESSIONS),$(file >$(HANDOFF_REPORTS)/sessions/$(call handoff_name,$(session)).sh,$(call handoff_script,$(subst /, ,$(session)))))
 	@echo "$(words $(HANDOFF_SESSIONS)) report sessions, $(THREADS) at a time"
-	@ls $(HANDOFF_REPORTS)/sessions/*.sh | xargs -P $(THREADS) -n 1 sh || true
+	@for batch in "$(HANDOFF_FIRST)" "$(HANDOFF_LATER)"; do \
+	  for session in $$batch; do echo $(HANDOFF_REPORTS)/sessions/$$(echo $$session | tr / _).sh; done \
+	    | xargs -P $(THREADS) -n 1 sh || true; \
+	done
 	@for script in budgets flat_timing clock_tree; do \
-	  for session in $(HANDOFF_SESSIONS); do \
+	  for session in $(HANDOFF_ORDER); do \
 	    case $$session in $$script/*) ;; *) continue ;; esac; \
 	    name=$$(echo $$session | tr / _); \
 	    if grep -q "^RESULT" $(HANDOFF_REPORTS)/$$name.txt 2>/dev/null; then \

@@ -156,10 +156,11 @@ A second reading of the plan raised the four cases below.
      - Port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival``), and the interface specification states that
        phase per corner for integration.
-     - the ``sdc`` and ``clocks`` checks; the partition's phase per corner
-       stands in the interface specification, section 10 (partition
-       sign-off of the first pass); the top's is open until the top is
-       routed
+     - the ``sdc`` and ``clocks`` checks; the phase of both levels per
+       corner stands in the interface specification, section 10, and in
+       the integration notes, section 4.2, from the hand-off reports of the
+       top's fifth pass, and the hand-off constraints name the reference
+       pins
 
 4 Findings against the implementation's changes
 ===============================================

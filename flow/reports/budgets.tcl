@@ -22,6 +22,27 @@ foreach clock $::env(BUDGET_CLOCKS) {
     put_line [format "%-10s %9.1f %10d %9.1f  %s" $clock $phase $registers $offset [get_full_name $pin]]
 }
 
+# The hand-off constraints name the reference pins chosen at SS. At other
+# corners their offset from the phase shows how far those constraints
+# count the ports from it.
+if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
+    set sdc [open $::env(REFERENCE_SDC)]
+    set references [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc]]
+    close $sdc
+    set seen {}
+    foreach {- clock name} $references {
+        if {[dict exists $seen $clock]} continue
+        dict set seen $clock $name
+        set pin     [get_pins $name]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+        set offset  [expr {[sta::time_sta_ui [lindex $arrival 1]] - [mean_clock_arrival $clock]}]
+        put_line [format "%-10s hand-off reference pin %s off the phase by %.1f" $clock $name $offset]
+    }
+    if {![dict size $seen]} {
+        error "no reference pin found in $::env(REFERENCE_SDC)"
+    }
+}
+
 # ==========================================================================
 # port groups
 # ==========================================================================

@@ -9,9 +9,11 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![Routed partition roi_quarter, wires on M4 and above](runs/roi_quarter_routed.png)
+![dongola_roi, fifth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M4 and M5 (orange) and M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
-![Routed top dongola_roi, fifth pass, wires on M4 and above](runs/dongola_roi_routed.png)
+The routed pictures of both levels, with their signal wires, are
+`runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
+(`make pictures`).
 
 ## Status
 
@@ -106,6 +108,7 @@ commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 | Block specification (the plan, floorplan, clocking, budgets) | `doc/spec.rst` |
 | Interface specification (ports, registers, behaviour) | `doc/interface.rst` |
 | Floorplan, sizes and port budgets | `doc/floorplan.rst` |
+| Integration notes (placing, clocking, powering and testing the block) | `doc/integration.rst` |
 | Design review table | `doc/design_review.rst` |
 | Verification plan | `doc/verification.rst` |
 | Protocol model | `doc/protocol_model.rst` |
@@ -115,7 +118,8 @@ commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 
 The project needs the installed `signoff` command, which is its sign-off,
 with Yosys (with `read_slang`), OpenROAD, OpenSTA (`sta`), Verilator,
-Icarus Verilog, KLayout (for GDS and pictures) and the ASAP7 platform of
+Icarus Verilog, KLayout (for GDS and pictures), Python 3 with docutils
+(for `make docs-check`) and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 `rumur` (Debian package), and runs outside CI.
 
@@ -125,8 +129,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the unit benches, the four-state reset simulation and its bad case, the partition's flow through placement with its checks, and `signoff run --early` on both levels |
 | `make quarter`, `make top` | each level from synthesis to its final database, netlist, parasitics and GDS; the partition's abstract and one timing view per corner |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own reports (`make reports`: flat timing, clock latency and skew, clock slew, area) and the scan shift and four-state simulations on the final netlists |
-| `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails` | each own check on its bad input, which it must reject |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own reports (`make reports`: flat timing, clock latency and skew, clock slew, area) and the scan shift and four-state simulations on the final netlists, and last `make handoff`; it fails if any part fails |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the hand-off reports (budgets and clock phase per corner, flat timing, clock latency and skew per partition and SRAM group, pins) from the routed databases, into `build/handoff`; `BUILD_ROOT`, `QUARTER` and `HANDOFF_DIR` point it at other builds |
+| `make docs-check` | every document and run record built by docutils, failing on any warning |
+| `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails`, `make handoff-check-fails`, `make docs-check-fails` | each own check on its bad input, which it must reject |
 | `make model` | the Murphi models of the bank protocol and the issue pipeline |
 | `make pictures` | the layout pictures under `runs/` |
 | `make runs/dongola_roi_congestion.png` | the overflow map of a global routing that stopped, from its congestion report |
