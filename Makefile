@@ -617,7 +617,7 @@ handoff-check-fails:
 	cp $(HANDOFF.roi_quarter)/roi_quarter.gds $(HANDOFF_BAD)/dongola_roi/dongola_roi.gds
 	@! $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD) > $(HANDOFF_BAD)/check.log 2>&1
 	@grep "FAULT hand-off file missing or empty: .*roi_quarter_fast.lib" $(HANDOFF_BAD)/check.log
-	@grep "FAULT .*no cell roi_quarter" $(HANDOFF_BAD)/check.log
+	@grep "FAULT cell roi_quarter is placed 0 times" $(HANDOFF_BAD)/check.log
 	@echo "handoff-check-fails: the missing view and the unmerged GDS were found"
 
 # --------------------------------------------------------------------------

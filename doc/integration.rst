@@ -58,9 +58,9 @@ to every arc.
 
 The hand-off constraints are the project's constraints as the timer reads
 them, with every port delay written against a reference pin: the register
-nearest the mean clock arrival at SS (section 4). The netlist of the top
-names the partitions' pins, so the constraints of the top also apply to
-the two netlists read together.
+nearest the mean clock arrival at SS (section 4). The top's constraints
+are written from the two netlists read together, with the parasitics of
+both levels, as the flat reports read them.
 
 3 Placement and pins
 ====================
@@ -76,9 +76,9 @@ supply is fed from bumps on M9 (section 6).
 3.2 Pin groups
 --------------
 
-Every signal pin is on the south or the west edge, 0.096 um deep. The
-groups are listed below from the hand-off LEF, with the centres of bit 0
-and of the last bit (``reports/pins.txt``).
+Every signal pin is a rectangle of 0.024 x 0.192 um at the south or the
+west edge. The groups are listed below from the hand-off LEF, with the
+centres of bit 0 and of the last bit (``reports/pins.txt``).
 
 .. list-table:: Pins of ``dongola_roi`` (run H5)
    :header-rows: 1
@@ -207,8 +207,9 @@ mode). It closes case 2.4 of the Dongola-ROI design review.
    ===============  =========  ========  ========  ========
 
 In the shift mode the constraints find 509.2, 398.0 and 335.1 ps for
-``clk`` at the top and 234.0, 172.0 and 137.6 ps in the partition, since
-the clock gates are held open there and fewer registers count as sinks.
+``clk`` at the top and 234.0, 172.0 and 137.6 ps in the partition, over
+fewer registers (15,336 and 718) that the sign-off tool's procedure counts
+as sinks in that mode. The cause of the smaller count was not examined.
 The partition's figures are its own, from its clock pin, and are the
 phase that its hand-off constraints and timing views count from.
 
@@ -221,19 +222,21 @@ pass).
 The hand-off constraints name one register as the reference pin of each
 clock, the one nearest the mean at SS. At TT and FF the register nearest
 the mean is another one, so a tool that reads the hand-off constraints at
-TT or FF counts the ports from that SS register, which lies within
-REFERENCE_OFFSET of the mean there.
+TT or FF counts the ports from that SS register, which lies within 3 ps of
+the mean there at both levels (``reports/budgets.txt``).
 
 4.3 Skew at the boundary
 ------------------------
 
-The block's setup uncertainty of 30 ps and hold uncertainty of 10 ps are
-the clock skew and jitter that it allows between its own phase and the
-registers of a neighbour. A neighbour's registers on these ports may
-therefore arrive up to 10 ps before or after the block's phase at every
-corner. A larger offset comes out of the neighbour's own share of the
-path: a late neighbour loses setup time on the inputs, and an early one
-must hold its data longer on the inputs and sees less hold margin on the
+The budgets count from the block's phase, so a neighbour that clocks its
+port registers at that phase uses them exactly. The block's setup
+uncertainty of 30 ps and hold uncertainty of 10 ps are its margin for
+jitter and for the offset between a neighbour's clock and the phase, so a
+neighbour may add up to 10 ps of skew against the phase, early or late, at
+every corner, with the budgets unchanged. A larger offset comes out of the
+neighbour's own share of the path: a neighbour clocked late must deliver
+its inputs to the block earlier by the excess, and one clocked early must
+hold them longer and sees that much less hold margin on the block's
 outputs.
 
 Inside the block, the registers on port paths are to arrive within 30 ps
@@ -625,9 +628,9 @@ their causes.
 =======
 
 The figures come from the runs below. Run H5 is the hand-off of the fifth
-pass, with the top's routed database of the flow of commit 9bc4c27 and the
-partition's first pass (flow of commit 2d199c6, which the flow of 9bc4c27
-rebuilds byte for byte).
+pass, by the scripts of commit 022d391, on the top's routed database of
+the flow of commit 9bc4c27 and the partition's first pass (flow of commit
+2d199c6, which the flow of 9bc4c27 rebuilds byte for byte).
 
 .. list-table:: Runs behind the figures
    :header-rows: 1

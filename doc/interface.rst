@@ -504,14 +504,20 @@ from the clock pin. That mean is the phase to which a neighbour balances
 its own clock: a neighbour whose registers are clocked at the same phase
 sees the budgets of the Dongola-ROI block specification, section 12.
 
-.. table:: Mean clock arrival at the registers, from the clock pin
+.. table:: Mean clock arrival at the registers, from the clock pin, functional mode
 
-   ===============  =========  =========  =========  =====================================
-   Level            SS         TT         FF         Run
-   ===============  =========  =========  =========  =====================================
-   ``roi_quarter``  240.7 ps   174.0 ps   137.2 ps   partition sign-off, first pass
-   ``dongola_roi``  open       open       open       needs the routed top
-   ===============  =========  =========  =========  =====================================
+   ===============================  =========  =========  =========  ============================================
+   Level and clock                  SS         TT         FF         Run
+   ===============================  =========  =========  =========  ============================================
+   ``roi_quarter``, ``clk``         240.7 ps   174.0 ps   137.2 ps   partition sign-off, first pass
+   ``dongola_roi``, ``clk``         513.3 ps   396.7 ps   330.8 ps   hand-off reports, fifth pass of the top
+   ``dongola_roi``, ``pclk``        315.6 ps   232.1 ps   185.3 ps   hand-off reports, fifth pass of the top
+   ===============================  =========  =========  =========  ============================================
+
+The top's figures are preliminary, from the fifth routed pass, and are
+replaced from the final database. The Dongola-ROI integration notes,
+section 4, give how they were measured and the skew that a neighbour may
+add.
 
 The top places each partition's clock pin on its tree so that the
 partition's registers arrive with the top's own, and the hand-off
