@@ -456,7 +456,7 @@ signoff:
 	exit $$status
 
 handoff:
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF.roi_quarter) $(HANDOFF.dongola_roi) $(HANDOFF_REPORTS)
 	$(MAKE) handoff-views
 	$(MAKE) handoff-reports
 	$(MAKE) handoff-check
@@ -516,11 +516,11 @@ handoff-views: $(filter-out %.sdc,$(HANDOFF_VIEWS))
 # --------------------------------------------------------------------------
 
 # Sessions run $(THREADS) at a time, one thread each. Budgets run at each
-# level in both modes at every corner. Their SS sessions run first and write
-# the level's hand-off constraints, whose reference pins the other corners
-# then measure; flat timing of both levels runs at SS and
-# FF in both modes, and clock latency and skew at SS and FF. The pin
-# report reads each level's hand-off LEF.
+# level in both modes at every corner. Their SS sessions run first and
+# write the level's hand-off constraints, whose reference pins the other
+# corners then measure. Flat timing of both levels runs at SS and FF in
+# both modes, and clock latency and skew at SS and FF. The pin report
+# reads each level's hand-off LEF.
 HANDOFF_FIRST := $(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),budgets/$(level)/$(mode)/slow))
 HANDOFF_LATER := \
 	$(foreach level,roi_quarter dongola_roi,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,typical fast, \
