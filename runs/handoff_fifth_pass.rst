@@ -60,6 +60,15 @@ own. The clock-to-output of ``rd_data[0]`` at the smallest load is
 320.2 ps in the slow view, 232.3 ps in the typical and 182.4 ps in the
 fast one, so no view carries another corner's delay.
 
+Two views were read back outside the target, in sessions of their own.
+The partition's hand-off constraints, read by a plain OpenSTA session
+without the sign-off tool's procedures, with the partition's netlist and
+SS parasitics, give a worst setup slack of +6.0 ps (the partition's
+sign-off figure), and 166.2 ps setup from ``pix_data`` and 75.5 ps hold to
+``rd_*``, the figures of the budgets report. OpenROAD's LEF reader reads
+the top's LEF as a block of 842.886 x 209.25 um with 1,145 pins, the 1,143
+signal pins and the two supplies.
+
 The top's GDS holds the partition's cell, placed four times
 (``flow/gds_blocks.py``: "roi_quarter: 193741 shapes, 612245 instances
 of cells, placed 4 times in dongola_roi"). Its 36 ``fakeram_256x128`` cells
@@ -240,10 +249,11 @@ will show in yellow once it is built.
 
 ``make signoff`` with the hand-off as its last part was not run, since it
 rebuilds both levels from the sources, and the figures here are the fifth
-pass's. The hand-off views were not read back by any other tool than the
-check, the pin report and the timer sessions above: no LVS of the merged
-GDS beyond the count of the partition's placements, and no chip-level read
-of the top's LEF. ``make ci`` was not run; the hand-off touches none of its
+pass's. Beyond the check, the pin report and the two read-backs of section 2, no
+tool read the hand-off views: no LVS of the merged GDS beyond the count of
+the partition's placements, no read of the top's hand-off constraints
+outside the session that wrote them, and no chip-level placement of the
+top's LEF. ``make ci`` was not run; the hand-off touches none of its
 targets, and the scripts that it shares with them (``flow/abstract.tcl``,
 ``flow/reports/flat_design.tcl``, ``flow/reports/clock_tree.tcl``) keep
 their behaviour when the new settings are absent.
