@@ -610,7 +610,7 @@ each with its figure and the run that gave it.
      - top sign-off, fifth pass
    * - partition hold and hold buffers
      - -4.9 ps at FF at one bank input; hold buffers 11.58% of cell area against under 10%
-     - partition sign-off, first pass
+     - partition sign-off and ``flow/reports/area.tcl``, first pass
    * - ``scan_out`` after reset
      - unknown in a four-state simulation, since each chain ends on APB flops without a reset
      - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``, fifth pass

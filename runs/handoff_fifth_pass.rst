@@ -65,7 +65,12 @@ The partition's hand-off constraints, read by a plain OpenSTA session
 without the sign-off tool's procedures, with the partition's netlist and
 SS parasitics, give a worst setup slack of +6.0 ps (the partition's
 sign-off figure), and 166.2 ps setup from ``pix_data`` and 75.5 ps hold to
-``rd_*``, the figures of the budgets report. OpenROAD's LEF reader reads
+``rd_*``, the figures of the budgets report. The top's functional
+constraints, read the same way with both netlists and the parasitics of
+both levels at SS, give setup -57.1 ps and hold -57.3 ps, as the flat
+report does, and 120.5 ps setup from ``pix_*`` and 15.0 ps from
+``out_ready``, as the budgets report does. Neither session warned about a
+constraint. OpenROAD's LEF reader reads
 the top's LEF as a block of 842.886 x 209.25 um with 1,145 pins, the 1,143
 signal pins and the two supplies.
 
@@ -251,8 +256,7 @@ will show in yellow once it is built.
 rebuilds both levels from the sources, and the figures here are the fifth
 pass's. Beyond the check, the pin report and the two read-backs of section 2, no
 tool read the hand-off views: no LVS of the merged GDS beyond the count of
-the partition's placements, no read of the top's hand-off constraints
-outside the session that wrote them, and no chip-level placement of the
+the partition's placements, and no chip-level placement of the
 top's LEF. ``make ci`` was not run; the hand-off touches none of its
 targets, and the scripts that it shares with them (``flow/abstract.tcl``,
 ``flow/reports/flat_design.tcl``, ``flow/reports/clock_tree.tcl``) keep
