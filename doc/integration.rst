@@ -57,7 +57,7 @@ without the port driving cell, which the timing model would otherwise add
 to every arc.
 
 The hand-off constraints are the project's constraints as the timer reads
-them, with every port delay written against a reference pin: the register
+them, with every port delay written against a reference pin, the register
 nearest the mean clock arrival at SS (section 4). The top's constraints
 are written from the two netlists read together, with the parasitics of
 both levels, as the flat reports read them.
@@ -191,7 +191,7 @@ adds no phase of its own at the block's ports.
 
 Every port delay counts from the mean arrival of its clock at the block's
 registers, from the clock port with its driving cell and the 5% derates.
-That mean is the phase of the block: a neighbour whose registers are
+That mean is the phase of the block, and a neighbour whose registers are
 clocked at the same phase sees exactly the budgets of section 5. The
 phase at each corner is given below (``reports/budgets.txt``, functional
 mode). It closes case 2.4 of the Dongola-ROI design review.
@@ -234,7 +234,7 @@ uncertainty of 30 ps and hold uncertainty of 10 ps are its margin for
 jitter and for the offset between a neighbour's clock and the phase, so a
 neighbour may add up to 10 ps of skew against the phase, early or late, at
 every corner, with the budgets unchanged. A larger offset comes out of the
-neighbour's own share of the path: a neighbour clocked late must deliver
+neighbour's own share of the path. A neighbour clocked late must deliver
 its inputs to the block earlier by the excess, and one clocked early must
 hold them longer and sees that much less hold margin on the block's
 outputs.
@@ -458,7 +458,9 @@ on M9 at a pitch of 50 um for each rail, the two rails staggered by 25 um.
 The bump sites are listed in ``signoff/dongola_roi.bumps.toml``, which
 ``flow/bumps.tcl`` generates from the M9 straps of the top, with rows from
 A in the south and columns from 1 in the west. Each bump is modelled as
-source points on its rail's M9 straps under a pad of 16 um.
+source points on its rail's M9 straps under a pad of 16 um. The LEF gives
+``VDD`` and ``VSS`` as pins with the whole grid's shapes, but the chip
+joins them only through these bumps.
 
 .. table:: Bump map (``signoff/dongola_roi.bumps.toml``, fifth pass)
 
@@ -538,8 +540,8 @@ specification.
    ===========  ==================  =================================================
    Reset        Minimum low time    Ports during and after it
    ===========  ==================  =================================================
-   ``rst_n``    16 ``clk`` cycles   ``row_hold`` high, and for up to 16 cycles after
-                                    it; ``out_valid`` low
+   ``rst_n``    16 ``clk`` cycles   ``out_valid`` low, ``row_hold`` high, and for up
+                                    to 16 cycles after it
    ``presetn``  4 ``pclk`` cycles   ``apb_pready`` low from the first ``pclk`` edge
                                     after the fall to the third after the rise
    ===========  ==================  =================================================
@@ -560,9 +562,9 @@ layout. The figures below rest on it and are estimates:
 
 - every path into or out of a bank or stream buffer, timed with its
   typical clock-to-output of 218 ps and setup and hold of 50 ps, and a 10%
-  derate at every corner;
+  derate at every corner,
 - the hold repair on the bank inputs, and the flat timing and sign-off
-  slack wherever a macro path is the worst;
+  slack wherever a macro path is the worst,
 - the power of the macros (3 mW each) and so the block's power and static
   drop.
 
@@ -585,16 +587,16 @@ each with its figure and the run that gave it.
      - Figure
      - Run
    * - setup at SS, top
-     - -57.1 ps on 23 endpoints: scan inputs of the APB staging table behind the ``pclk`` lockup latch, then the window builder from the commit state (-41.4 ps)
+     - -57.1 ps on 23 endpoints, at the scan inputs of the APB staging table behind the ``pclk`` lockup latch and then the window builder from the commit state (-41.4 ps)
      - top sign-off, fifth pass
    * - hold at FF, top
-     - -39.6 ps in the functional mode (696 endpoints), -50.7 ps in the shift mode (2,302), mostly scan hops and APB table paths; the top has no repair on extracted wires yet
+     - -39.6 ps in the functional mode (696 endpoints), -50.7 ps in the shift mode (2,302), mostly scan hops and APB table paths, with no repair on extracted wires at the top yet
      - top sign-off, fifth pass
    * - hold at the ports at FF
-     - ``scan_out`` -64.6 ps, ``out_ready`` -12.1 ps, pixel inputs -10.4 ps in the functional mode; pixel and ``out_ready`` inputs -8.6 ps in the shift mode
+     - ``scan_out`` -64.6 ps, ``out_ready`` -12.1 ps, pixel inputs -10.4 ps in the functional mode, and the pixel and ``out_ready`` inputs -8.6 ps in the shift mode
      - run H5
    * - clock insertion and skew
-     - up to 644.9 ps at SS against 600 ps; skew 165.4 ps at SS and 115.9 ps at FF against 100 ps; partition clock pins at 319.2 to 393.0 ps against 230 ps
+     - insertion up to 644.9 ps at SS against 600 ps, skew 165.4 ps at SS and 115.9 ps at FF against 100 ps, and the partition clock pins at 319.2 to 393.0 ps against 230 ps
      - run H5
    * - port registers off the phase
      - 72.5 ps at SS against 30 ps, 132 of 1,054 port registers, from partition 3's late clock pin
@@ -609,7 +611,7 @@ each with its figure and the run that gave it.
      - 2.520% against the top's 2.5%
      - top sign-off, fifth pass
    * - partition hold and hold buffers
-     - -4.9 ps at FF at one bank input; hold buffers 11.58% of cell area against under 10%
+     - -4.9 ps at FF at one bank input, and hold buffers on 11.58% of the cell area against under 10%
      - partition sign-off and ``flow/reports/area.tcl``, first pass
    * - ``scan_out`` after reset
      - unknown in a four-state simulation, since each chain ends on APB flops without a reset

@@ -55,7 +55,7 @@ CORNER is ``slow``, ``typical`` and ``fast``, and MODE ``func`` and
 The partition's LEF and its three timing views have the md5 sums of the
 views that the flow wrote for the top's floorplan, so the Makefile already
 wrote them one corner a session and from constraints without the driving
-cell; ``flow/abstract.tcl`` needed no change but an output folder of its
+cell. ``flow/abstract.tcl`` needed no change but an output folder of its
 own. The clock-to-output of ``rd_data[0]`` at the smallest load is
 320.2 ps in the slow view, 232.3 ps in the typical and 182.4 ps in the
 fast one, so no view carries another corner's delay.
@@ -257,7 +257,7 @@ rebuilds both levels from the sources, and the figures here are the fifth
 pass's. Beyond the check, the pin report and the two read-backs of section 2, no
 tool read the hand-off views: no LVS of the merged GDS beyond the count of
 the partition's placements, and no chip-level placement of the
-top's LEF. ``make ci`` was not run; the hand-off touches none of its
+top's LEF. ``make ci`` was not run. The hand-off touches none of its
 targets, and the scripts that it shares with them (``flow/abstract.tcl``,
 ``flow/reports/flat_design.tcl``, ``flow/reports/clock_tree.tcl``) keep
 their behaviour when the new settings are absent.
