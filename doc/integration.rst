@@ -392,7 +392,8 @@ without clock latency, and have no hold check.
 
 In the shift mode every port keeps 4,000 ps of the 10 ns period outside,
 each way, and ``rst_n`` and ``presetn`` are plain inputs, since
-``test_mode`` bypasses their synchronisers.
+``test_mode`` bypasses their synchronisers. The budgets and slacks are
+listed below.
 
 .. list-table:: Port budgets, shift mode (run H5, ps)
    :header-rows: 1
@@ -460,7 +461,7 @@ The bump sites are listed in ``signoff/dongola_roi.bumps.toml``, which
 A in the south and columns from 1 in the west. Each bump is modelled as
 source points on its rail's M9 straps under a pad of 16 um. The LEF gives
 ``VDD`` and ``VSS`` as pins with the whole grid's shapes, but the chip
-joins them only through these bumps.
+joins them only through these bumps. The bump rows are listed below.
 
 .. table:: Bump map (``signoff/dongola_roi.bumps.toml``, fifth pass)
 
@@ -479,7 +480,8 @@ macros' models carry no power, so each of the 36 macros is taken as 3 mW,
 108 mW of that figure, which is therefore an estimate. The static drop
 limit of 3% of the supply is shared between the levels, because their
 drops add: 0.5% inside each partition and 2.5% in the top, from the bumps
-to every cell. The chip's own drop up to the bumps is not part of it.
+to every cell. The chip's own drop up to the bumps is not part of it. The
+worst drop of each level is given below.
 
 .. table:: Static IR drop
 
@@ -499,7 +501,8 @@ The VSS drop misses the top's share by 0.02 points, inside partition 2 at
 
 Scan is full, with ``SDFH`` flops stitched by script, and has eight chains
 at the block's pins. Each partition has four chains of its own, which the
-top's chains pass through, two partition chains in each top chain.
+top's chains pass through, two partition chains in each top chain. The
+chains are listed below.
 
 .. table:: Scan chains (fifth pass, ``scan_chains.txt`` of the top's scan stitch)
 
@@ -533,7 +536,7 @@ Both resets are active low, asserted asynchronously and released through a
 two-flop synchroniser of their own domain. The clocks must run during a
 reset. What each reset clears, and what a reset of one domain alone does,
 is given in sections 7.2 and 7.3 of the Dongola-ROI interface
-specification.
+specification. The minimum lengths are listed below.
 
 .. table:: Resets
 

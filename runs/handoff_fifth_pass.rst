@@ -206,9 +206,9 @@ before ``reports/pins.txt`` was added to its recipe, failed it:
    roi_quarter: 193741 shapes, 612245 instances of cells, placed 4 times in dongola_roi
    HANDOFF CHECK: FAIL
 
-The run of this record passed it, and ``make handoff-check-fails``, on a
-copy without the partition's FF view and with the partition's GDS in place
-of the top's, failed as it must:
+The run of this record passed it, and ``make handoff-check-fails``
+(Makefile of commit c990ac1), on a copy without the partition's FF view
+and with the partition's GDS in place of the top's, failed as it must:
 
 .. code-block:: text
 
