@@ -130,7 +130,7 @@ its sign-off (240.7, 174.0 and 137.2 ps) within rounding.
 =============
 
 ``flow/reports/flat_timing.tcl`` gave the figures of the run record of the
-fifth pass again, as it reads the same files.
+fifth pass again, as it reads the same files. They are listed below.
 
 .. table:: Flat timing of both levels, run of this record, ps
 
