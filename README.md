@@ -130,7 +130,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the unit benches, the four-state reset simulation and its bad case, the partition's flow through placement with its checks, and `signoff run --early` on both levels |
 | `make quarter`, `make top` | each level from synthesis to its final database, netlist, parasitics and GDS; the partition's abstract and one timing view per corner |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own reports (`make reports`: flat timing, clock latency and skew, clock slew, area) and the scan shift and four-state simulations on the final netlists, and last `make handoff`; it fails if any part fails |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the hand-off reports (budgets and clock phase per corner, flat timing, clock latency and skew per partition and SRAM group, pins) from the routed databases, into `build/handoff`; `BUILD_ROOT`, `QUARTER` and `HANDOFF_DIR` point it at other builds |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF per corner, SDC per mode, and the partition's Liberty per corner) and the hand-off reports (budgets and clock phase per corner, flat timing, clock latency and skew per partition and SRAM group, pins) from the routed databases, into `build/handoff`; `BUILD_ROOT`, `QUARTER` and `HANDOFF_DIR` point it at other builds |
 | `make docs-check` | every document and run record built by docutils, failing on any warning |
 | `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails`, `make handoff-check-fails`, `make docs-check-fails` | each own check on its bad input, which it must reject |
 | `make model` | the Murphi models of the bank protocol and the issue pipeline |
