@@ -230,6 +230,20 @@ and with the partition's GDS in place of the top's, failed as it must:
    FAULT tests/cases/docs_bad.rst does not build clean
    docs-check-fails: the short title rule and the malformed table were found
 
+The reports' own bad cases still hold with the changed
+``flow/reports/flat_design.tcl`` and ``flow/reports/clock_tree.tcl``
+(``make report-clocks-fails report-flat-fails`` with
+``REPORT_TOP_DIR=build/pass5/dongola_roi``
+``REPORT_QUARTER_DIR=build/roi_quarter``):
+
+.. code-block:: text
+
+   latest sink     1647.0  u_quarter3/u_row_writer/current_mask[185]$_SDFF_PN0_/CLK
+   all sinks                     36430    479.5   1647.0    553.1   1167.5           FAIL
+   report-clocks-fails: the detoured leaf broke latency and skew
+   parasitics                  4 loaded drivers unannotated, 0 partially, 2337 without load  FAIL
+   report-flat-fails: the missing SPEF and the cut net were found
+
 The verdicts inside the reports do not fail the hand-off: they are the
 figures that integration receives, and the misses stand in
 signoff/pending (``handoff-budgets``, ``report-flat``, ``report-clocks``).
