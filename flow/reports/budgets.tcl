@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # port with its driving cell and derates. Every port delay counts from it,
 # and the reference pin is the register that the constraints name for it.
 put_line [format "%-10s %9s %10s %9s  %s" clock phase registers "pin off" "reference pin"]
+set phases {}
 foreach clock $::env(BUDGET_CLOCKS) {
     set phase     [mean_clock_arrival $clock]
     set registers [dict size [lindex [::clock_arrival::measure $clock] 1]]
@@ -20,6 +21,7 @@ foreach clock $::env(BUDGET_CLOCKS) {
     set arrival   [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
     set offset    [expr {[sta::time_sta_ui [lindex $arrival 1]] - $phase}]
     put_line [format "%-10s %9.1f %10d %9.1f  %s" $clock $phase $registers $offset [get_full_name $pin]]
+    dict set phases $clock $phase
 }
 
 # The hand-off constraints name the reference pins chosen at SS. At other
@@ -109,6 +111,10 @@ if {[info exists ::env(SDC_OUT)] && $::env(SDC_OUT) ne ""} {
     puts $out "# [file tail $::env(SDC_OUT)] : $::env(TOP_DESIGN) hand-off constraints, mode $::env(MODE), ps and fF"
     puts $out "# Written by flow/reports/budgets.tcl from [file tail $::env(SDC)] on the routed level at corner $corner."
     puts $out "# Port delays count from the reference pins, the registers nearest the mean clock arrival."
+    dict for {clock phase} $phases {
+        puts $out [format "# Mean arrival of %s at the registers at this corner: %.1f ps." $clock $phase]
+    }
+    puts $out "# The other corners' means, and the reference pins' offsets there, are in reports/budgets.txt."
     puts $out $text
     close $out
     put_line "constraints written: [file tail $::env(SDC_OUT)]"
