@@ -56,8 +56,8 @@ written in a session that holds its corner alone and from constraints
 without the port driving cell, which the timing model would otherwise add
 to every arc.
 
-The hand-off constraints are the project's constraints as the timer reads
-them, with every port delay written against a reference pin, the register
+The hand-off constraints state the phase of each clock at SS in their
+header, and are the project's constraints as the timer reads them, with every port delay written against a reference pin, the register
 nearest the mean clock arrival at SS (section 4). The top's constraints
 are written from the two netlists read together, with the parasitics of
 both levels, as the flat reports read them.
@@ -633,7 +633,7 @@ their causes.
 =======
 
 The figures come from the runs below. Run H5 is the hand-off of the fifth
-pass, by the scripts of commit 022d391, on the top's routed database of
+pass, by the scripts of commit 7a54f0a, on the top's routed database of
 the flow of commit 9bc4c27 and the partition's first pass (flow of commit
 2d199c6, which the flow of 9bc4c27 rebuilds byte for byte).
 

@@ -18,13 +18,15 @@ have their figures and their faults before the final database exists:
 
    make handoff BUILD_ROOT=build/pass5 QUARTER=build/roi_quarter THREADS=2
 
-The scripts are those of commit 022d391. The top is the fifth pass's
+The scripts are those of commit 7a54f0a. The top is the fifth pass's
 ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``
 (flow of commit 9bc4c27), and the partition its first pass, which that
 flow rebuilds byte for byte (runs/top_fifth_pass.rst, section 7). The run
-wrote only into ``build/handoff``. It took 993 s with two sessions at a
-time: 106 s for the views, 17 minutes for the 18 report sessions and
-20 s for the check, with at most 2.4 GB in one process.
+wrote only into ``build/handoff``. It took 999 s with two sessions at a
+time: 96 s for the views, 17 minutes for the 18 report sessions and
+20 s for the check, with at most 2.4 GB in one process. A run by the
+scripts of commit 022d391, whose constraints lacked only the lines that
+state the phase, gave the same reports.
 
 2 Views
 =======

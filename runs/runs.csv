@@ -31,4 +31,4 @@ top fifth pass (commit 9bc4c27),dongola_roi,global route (after repair and secon
 top fifth pass (commit 9bc4c27),dongola_roi,detail route,,,,0,0,,top_fifth_pass.rst
 top fifth pass (commit 9bc4c27),dongola_roi,sign-off (routed; setup SS / hold FF),-57.1,-584.4,-60.1,0,,16269,top_fifth_pass.rst
 top fifth pass (commit 9bc4c27),dongola_roi,flat timing (routed; setup SS / hold FF),-57.1,-592.2,-64.6,,,,top_fifth_pass.rst
-handoff fifth pass (commit 022d391),dongola_roi,hand-off views and reports (flat setup SS / hold FF),-57.1,-592.2,-64.6,,,,handoff_fifth_pass.rst
+handoff fifth pass (commit 7a54f0a),dongola_roi,hand-off views and reports (flat setup SS / hold FF),-57.1,-592.2,-64.6,,,,handoff_fifth_pass.rst
