@@ -227,8 +227,8 @@ foreach bus [dict keys $buses] {
     }
 }
 
-# At the top, pixel slice s lies under quarter s and the streams under the
-# centre column.
+# At the top, pixel slice s lies under quarter s's pixel pins, the whole
+# bus with bit 0 at the west end, and the streams under the centre column.
 if {$design eq "dongola_roi"} {
     set quarters [lsort -integer -index 0 [lmap inst $macros {
         expr {[[$inst getMaster] getName] eq "roi_quarter" ? [list [[$inst getBBox] xMin] $inst] : [continue]}
@@ -236,16 +236,29 @@ if {$design eq "dongola_roi"} {
     set pixels [bus_bits pix_data]
     foreach item $quarters slice {0 1 2 3} {
         set inst [lindex $item 1]
-        set bit 0
-        foreach bterm [lrange $pixels [expr {128 * $slice}] [expr {128 * $slice + 127}]] {
-            lassign [box $bterm] x0 y0 x1
+        set places {}
+        for {set bit 0} {$bit < 128} {incr bit} {
             lassign [box [$inst findITerm "pix_data\[$bit\]"]] px0 py0 px1
-            if {abs(($x0 + $x1) - ($px0 + $px1)) > 2} {
+            lappend places [list [expr {$px0 + $px1}] $bit]
+        }
+        set places [lsort -integer -index 0 $places]
+        foreach bterm [lrange $pixels [expr {128 * $slice}] [expr {128 * $slice + 127}]] place $places {
+            lassign [box $bterm] x0 y0 x1
+            lassign $place centre bit
+            if {abs(($x0 + $x1) - $centre) > 2} {
                 fault "pin [$bterm getName] is not under pin pix_data\[$bit\] of quarter $slice"
                 break
             }
-            incr bit
         }
+    }
+    set west ""
+    foreach bterm $pixels {
+        lassign [box $bterm] x0
+        if {$west ne "" && $x0 <= $west} {
+            fault "pin [$bterm getName] is not east of the bit before it"
+            break
+        }
+        set west $x0
     }
     set centre_x0 [lindex [box [lindex $quarters 1 1]] 2]
     set centre_x1 [lindex [box [lindex $quarters 2 1]] 0]

@@ -181,19 +181,24 @@ proc place_west {names y pitch} {
     return $y
 }
 
-# Pixel slice s lies under quarter s, each bit straight under the
-# quarter's own pin, so in reverse order under a mirrored quarter.
+# Pixel slice s lies under quarter s, bit 0 at the west end. Under an
+# unmirrored quarter each bit stands straight under the quarter's own pin;
+# under a mirrored one the same places are taken in bit order, so the band
+# turns the slice round.
 set pixel_bits [bus_bits pix_data]
 foreach name $quarters slice {0 1 2 3} {
     set inst [$block findInst $name]
+    set places {}
     for {set bit 0} {$bit < 128} {incr bit} {
         set iterm [$inst findITerm "pix_data\[$bit\]"]
         if {$iterm eq "NULL"} {
             error "quarter $name has no pin pix_data\[$bit\]"
         }
         set box [$iterm getBBox]
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        place_south [list [lindex $pixel_bits [expr {128 * $slice + $bit}]]] $x 0
+        lappend places [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    foreach x [lsort -real $places] bit [lrange $pixel_bits [expr {128 * $slice}] [expr {128 * $slice + 127}]] {
+        place_south [list $bit] $x 0
     }
 }
 
