@@ -196,9 +196,9 @@ pixel bus, which follows its partitions' pins. The groups are listed below.
    ==========================================  =====  ==========================================
    Group                                       Edge   Place
    ==========================================  =====  ==========================================
-   ``pix_data`` slice s                        south  under partition s, each bit straight under
-                                                      the partition's own pin, pitch 0.336 um,
-                                                      bit order reversed under a mirrored one
+   ``pix_data`` slice s                        south  under partition s's own pixel pins, pitch
+                                                      0.336 um, bit 0 at the west end; the band
+                                                      turns the slices of mirrored partitions round
    Streams 0 and 1: ``out_data``, then         south  west of the clock, pitch 0.144 um
    ``out_valid``, ``out_last``, ``out_ready``
    ``pix_frame_start``, ``pix_row_start``,     south  just west of the clock

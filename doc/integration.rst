@@ -160,12 +160,11 @@ centres of bit 0 and of the last bit (``reports/pins.txt``).
      - 0.336
      - y = 10.380 to 37.260, in this order
 
-Each pixel slice lies straight under its partition's own pins, so the
-slices of partitions 2 and 3, which are mirrored, run from east to west:
-bit 128s of slice s is at its west end for s = 0 and 1 and at its east end
-for s = 2 and 3. The specification asks for bit 0 at the west end of every
-bus, so this is listed in section 11. The column back end must follow these
-pin orders, or cross its wires outside the block.
+Each pixel slice lies under its partition's own pixel pins, and every bus
+runs with bit 0 at its west end, slices 0 to 3 west to east. Partitions 2
+and 3 are mirrored, so the band turns their slices round. The fifth pass,
+whose figures this document still quotes, placed those two slices east to
+west; the current floorplan places them in order, from the next pass on.
 
 4 Clocks
 ========
@@ -620,7 +619,7 @@ each with its figure and the run that gave it.
      - unknown in a four-state simulation, since each chain ends on APB flops without a reset
      - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``, fifth pass
    * - pixel bit order
-     - slices 2 and 3 of ``pix_data`` run east to west (section 3.2), while the specification asks for bit 0 at the west end
+     - on the fifth pass, slices 2 and 3 of ``pix_data`` run east to west (section 3.2); the floorplan now places every slice with bit 0 at the west end, which takes effect with the next pass
      - run H5, ``reports/pins.txt``
    * - figures
      - every figure here is from the fifth pass and is to be replaced from the final database
