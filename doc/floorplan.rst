@@ -245,12 +245,18 @@ The partition has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
 The banks' M4 supply bars join the M5 straps that cross them.
 
 The top repeats the rails and the M5 and M6 straps in the band and the
-centre column. M7 straps of 0.544 um at a pitch of 10.8 um cross the whole
-die and join the partitions' M6 pins, M8 and M9 straps of 1.6 um at a pitch
-of 10 um carry power alone, and the bumps feed M9 at a pitch of 50 um for
-each rail. The vias above M6 are given their cut pitch (0.08 um from M6 to
-M8, 0.114 um from M8 to M9), because the kit's default arrays break the cut
-spacing of those layers.
+centre column, with M7 straps of 0.544 um at a pitch of 10.8 um. Over each
+partition the M7 straps have the same width and pitch but are laid from the
+partition's own edge, so that all four partitions, mirrored or not, meet the
+same 17 straps of each rail. A VSS strap lies 0.544 um west and a VDD strap
+0.544 um east of the centre of the partition's M6 pins, because sign-off
+draws a partition's current from each pin at that point and an M6 pin has
+1.3 ohm per um (runs/top_ir_drop.rst). These straps join the partition's
+26 M6 pins of each rail and the M8 straps above. M8 and M9 straps of 1.6 um
+at a pitch of 10 um carry power alone, and the bumps feed M9 at a pitch of
+50 um for each rail. The vias above M6 are given their cut pitch (0.08 um
+from M6 to M8, 0.114 um from M8 to M9), because the kit's default arrays
+break the cut spacing of those layers.
 
 5 Port budgets
 ==============
