@@ -105,8 +105,10 @@ stage run with the committed script on the fifth pass's ``tapcell.odb``
 (``build/pdntry2``), so neither the draft nor the routed wires changed what
 pdngen built. The signal wires are the
 fifth pass's, routed around the old straps, so the trial is a database for
-the ``ir`` check only: its new M7 straps cross M7 signal wires, and its GDS
-is the old one.
+the ``ir`` check only, and its GDS is the old one. The top uses little M7 for
+signals: of the fifth pass's 788 M7 signal segments and 1,578 M6 to M7
+signal vias, 3 segments and 2 vias, of at most four nets, lie within 0.1 um
+of a new strap, and the next pass routes them around it.
 
 ``make BUILD_ROOT=build/pdntry2 -o build/pdntry2/dongola_roi/pdn.odb
 check-bumps check-bumps-fails`` and the same on the trial passed (1,584
@@ -165,9 +167,9 @@ run that names the same GDS.
 ==========
 
 - DRC of the new grid was not run. The deck's check of the top takes over
-  an hour on 357 of 1,785 windows, and the trial's signal wires cross the
-  new straps; the next full pass routes around them and its sign-off runs
-  DRC.
+  an hour on 357 of 1,785 windows, and a few of the trial's signal wires
+  touch the new straps; the next full pass routes around them and its
+  sign-off runs DRC.
 - The figures rest on sign-off's model of a hardened block, which draws the
   partition's current at one point of each pin. The partition draws it
   along the whole length of its pins, so a real pin drops less than this

@@ -96,7 +96,7 @@ commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
 | Top sign-off setup and hold, routed | 0 | setup -57.1 ps at SS, hold -39.6 ps at FF (-50.7 ps in shift), **miss** | top sign-off, fifth pass |
-| Static IR drop, top | 2.5% | VSS 2.520%, **miss**; VDD 2.324% | top sign-off, fifth pass |
+| Static IR drop, top | 2.5% | VSS 2.520%, **miss**; VDD 2.324% (VSS 1.943%, VDD 1.952% on that database with the current grid, `runs/top_ir_drop.rst`) | top sign-off, fifth pass; `signoff run --only ir` on the trial |
 | Top clock pin slew at TT, port skew | 60 ps, 50 ps | 121.7 ps, 72.5 ps, **miss** | top sign-off, fifth pass |
 | Top clock-path slew against the constraints | 320 ps | 153.6 ps at FF, 67.8 ps at SS | `make report-slew`, fifth pass |
 | Hold buffers, top | under 10% of cell area | 4.59% | `flow/reports/area.tcl`, fifth pass |
