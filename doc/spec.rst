@@ -495,33 +495,13 @@ The trees are built by the flow's clock tree stage as follows.
   driven by the net above the register leaf nearest to it, so that it is
   clocked with its neighbouring registers. Its 25 fF clock pin on a shared
   leaf slowed that leaf's edges beyond the 60 ps clock slew limit at TT.
-- Each partition's clock pin also leaves the net. The tree builder would
-  otherwise balance the partition's own insertion delay with a chain of
-  delay buffers at the root of the top's register tree. Afterwards the pin
-  gets a buffer from the tree net whose arrival at SS best matches the top
-  registers' mean arrival less the partition's insertion delay, as its
-  slow timing view gives it, so that the partition's registers are clocked
-  with the top's.
+- At the top, the core clock runs on a designed trunk, and every partition
+  clock pin hangs at one of its ends (section 13.1). The top's registers,
+  clock gates and stream buffers hang on leaf trees that the tree builder
+  grows below taps of the trunk. The APB clock's tree comes from the same
+  run of the tree builder, from its own port.
 - The banks' 50 ps input hold is met by hold repair, which may use the HB
   delay cells.
-- At the top, the tree builder puts the 102 core-clock gates on a gate tree
-  of their own and balances it against the register tree with delay
-  buffers, which put the top's registers near 640 ps at SS. The flow takes
-  those delay buffers out and hangs the gates on the register tree: the
-  gates that would join one tree net share a gate buffer at their centre,
-  fed by a buffer beside the net's driver, on the net whose arrival plus
-  the gates' own insertion delay best matches the free registers' mean.
-  Rounds of measurement then add delay buffers in front of early groups
-  and move late ones up the tree, no higher than level 2. The APB clock's
-  gates keep the tree builder's tree.
-- At the top, a clock wire longer than 100 um gets repeaters: after the
-  tree builder, after the gate groups are hung and after the partitions'
-  clock pins are. A partition's clock pin then takes the net whose arrival,
-  with 55 ps for each repeater on the way to the pin, best matches its
-  target. Unrepeated, the gate feeds and the partitions' clock wires were
-  up to 268 um long, with up to 811 ps of slew at SS once routed.
-- A buffer beside the ``clk`` port drives the wire to the tree's root, so
-  that the port's driving cell sees one pin.
 - Each run of directly joined core-clock flops of a top scan chain is put
   in the order of its clock leaves, so that scan hops rarely cross between
   branches of the tree. Where the stage after a run is entered through a
@@ -529,3 +509,64 @@ The trees are built by the flow's clock tree stage as follows.
   its place. The chains keep their flops, lengths and ends, and
   the flops of the APB clock close each chain, so that each chain changes
   clock once, from ``clk``, through a lockup latch open in the low phase.
+
+13.1 Top clock trunk
+--------------------
+
+The trunk starts at a BUFx12f beside the ``clk`` port at the south centre
+(x = 421.5 um). It rises to a row 3 um below the partitions' south edge,
+runs west and east to the midpoint of each pair of partition clock pins,
+and branches there to a buffer 3 um below each pin. The pin positions are
+read from the placed design, and the flow places the trunk's BUFx12f
+buffers at equal steps of at most 100 um along each leg. Every partition
+clock pin therefore sees the port buffer and five trunk buffers over the
+same wire length, and the inner partitions take their shorter distance
+from the centre back on the leg from the midpoint. The trunk's nets carry
+a non-default rule of twice the width and twice the spacing on M6 and M7,
+which global routing keeps when it takes the other clock nets' rules off.
+The top's clock nets route on M5 to M7.
+
+.. table:: Trunk legs of the placed top, um
+
+   ============================  ======  =====  ======
+   Leg                           Length  Steps  Step
+   ============================  ======  =====  ======
+   port buffer to trunk row      59.5    1      59.5
+   centre to pair midpoint       264.2   3      88.1
+   midpoint to below each pin    95.2    1      95.2
+   buffer to partition pin       3.0     1      3.0
+   ============================  ======  =====  ======
+
+The step is set by the clock-path transition limit of 70 ps at SS. The
+last buffer stands below the pin, so that the long leg from the midpoint
+ends at a buffer input rather than at the partition's 9.6 fF clock pin.
+
+The top's sinks are grouped by areas of 105 x 70 um, clock gates apart
+from registers, and each group gets a tap where the trunk passes nearest
+to it, on the trunk's nets above the midpoints only, so that no tap loads
+one partition's pin alone. A tap is a chain of BUFx4 delay buffers on the
+trunk, then BUFx12f buffers to the group's centre, where the tree builder
+grows the group's leaf tree. Every clock gate's output gets a tree of its
+own, and a clock buffer whose loads see more than the clock-path limit at
+SS is sized up (BUFx4, BUFx8, BUFx12f, BUFx16f). Rounds of measurement at
+SS then add or take out delay buffers at each tap, about 25 ps each, until
+the mean arrival of the tap's registers, behind their gates, is within
+13 ps of the partitions' registers, or the rounds end. A tap that is late
+with a single delay buffer moves up to the trunk net above it. Port
+registers take the tap of their area like every other register, so that
+they stay within 30 ps of the mean.
+
+The partitions' registers and banks lie between the shortest and the
+longest clock-tree path of the partition's slow view (173.8 and 240.8 ps
+at SS in the first pass). The taps are matched to the middle of that
+range, so that the spread of the partition and the spread of the top's
+leaf trees share the skew limit.
+
+Placement estimates give every clock wire the resistance and capacitance
+of M5. The trunk's nets instead get a pi model and Elmore delays of their
+own, from the M6 and M7 values of the platform with the resistance halved
+for the doubled width, on a spanning tree of their pins. After global
+routing, the router's estimate of the layers that it used serves for every
+net. The router does not keep the trunk on M6 and M7: it took M4 and M5
+for most of it, and the partition pins arrive later there than the
+placement estimate gives (runs/top_clock_trunk.rst).

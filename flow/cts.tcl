@@ -54,21 +54,6 @@ proc mean_register_arrival {} {
     return [expr {$sum / $count}]
 }
 
-# A block's own insertion delay at SS, from the longest clock tree path of
-# its slow view.
-proc block_insertion {master} {
-    foreach lib [dict get $::env(MACRO_LIBS) slow] {
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        if {![regexp "cell \\(\"?$master\"?\\)" $text]} continue
-        if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-            return $value
-        }
-    }
-    error "no clock tree path for $master in the slow views"
-}
-
 # The register nearest a place on the register tree built from a net.
 proc nearest_register {place root} {
     set best ""
@@ -120,12 +105,14 @@ foreach inst [$block getInsts] {
 }
 
 repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf             $clock_root_buffer \
-    -buf_list             $clock_buffers \
-    -sink_clustering_enable \
-    -repair_clock_nets \
-    {*}$clock_tree_options
+if {![info exists clock_trunk]} {
+    clock_tree_synthesis \
+        -root_buf             $clock_root_buffer \
+        -buf_list             $clock_buffers \
+        -sink_clustering_enable \
+        -repair_clock_nets \
+        {*}$clock_tree_options
+}
 
 # A level may bound the length of a clock wire (clock_max_wire, in um), so
 # that each longer clock net gets repeaters. Unbounded, the gate feeds and
@@ -134,14 +121,16 @@ clock_tree_synthesis \
 proc repair_long_clock_wires {where} {
     if {![info exists ::clock_max_wire]} return
     set before [llength [[ord::get_db_block] getInsts]]
-    estimate_parasitics -placement
+    estimate_placement
     repair_clock_nets -max_wire_length $::clock_max_wire
     puts "clock wires over $::clock_max_wire um $where: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] repeaters"
 }
-repair_long_clock_wires "after the tree builder"
+if {![info exists clock_trunk]} {
+    repair_long_clock_wires "after the tree builder"
+}
 
 # Arrivals on the built tree, with the clocks propagated.
-estimate_parasitics -placement
+estimate_placement
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
@@ -254,6 +243,11 @@ proc bypass {inst} {
     }
 }
 
+# A level may give one clock a designed trunk, with leaf trees below taps.
+if {[info exists clock_trunk]} {
+    source flow/trunk.tcl
+}
+
 # Clock gates. The tree builder puts the gates on a tree of their own and
 # balances it against the register tree with delay buffers (CTS-0033);
 # across the top's band that put its registers near 640 ps at SS, and
@@ -301,7 +295,7 @@ foreach port $port_clock_buffers {
     $buffer setPlacementStatus PLACED
     puts "$port drives its tree through [$buffer getName]"
 }
-estimate_parasitics -placement
+estimate_placement
 sta::worst_slack_cmd max
 
 # The clock pins of the registers below a group of gates.
@@ -314,7 +308,7 @@ proc group_pins {gates} {
 }
 
 foreach gate_clock $gate_clocks {
-    estimate_parasitics -placement
+    estimate_placement
     sta::worst_slack_cmd max
     set free {}
     foreach inst [$block getInsts] {
@@ -447,7 +441,7 @@ foreach gate_clock $gate_clocks {
     # loses its own delay buffers and then moves up the tree above its
     # first gate's leaf. The last round only measures.
     for {set round 0} {$round < $gate_rounds} {incr round} {
-        estimate_parasitics -placement
+        estimate_placement
         sta::worst_slack_cmd max
         set registers [mean_arrival $free]
         set changed 0
@@ -505,7 +499,7 @@ foreach gate_clock $gate_clocks {
         if {!$changed} break
     }
 }
-estimate_parasitics -placement
+estimate_placement
 sta::worst_slack_cmd max
 
 # Each bank gets a clock buffer of its own beside its clock pin; on a
@@ -585,7 +579,7 @@ if {[llength $blocks]} {
     }
     repair_long_clock_wires "to the blocks"
     if {[info exists ::clock_max_wire]} {
-        estimate_parasitics -placement
+        estimate_placement
         sta::worst_slack_cmd max
         foreach item $blocks {
             set inst [lindex $item 0]
@@ -594,6 +588,7 @@ if {[llength $blocks]} {
     }
 }
 global_connect
+report_trunk_clock
 
 # ==========================================================================
 # scan order by clock leaf
@@ -774,7 +769,7 @@ if {[info exists scan_reorder] && $scan_reorder} {
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_placement
 report_clock_skew
 report_stage cts
 write_db $build/cts.odb

@@ -22,11 +22,12 @@ if {![info exists route_overflow_limit]} {
 
 # Without room, the router takes the clock nets' non-default rules off
 # itself, one round of congestion iterations at a time; a level may take
-# them off first.
+# them off first. A designed trunk keeps its rule.
 if {[info exists clock_ndr] && !$clock_ndr} {
     set dropped 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && !([info exists trunk_rule] && [$rule getName] eq $trunk_rule)} {
             $net setNonDefaultRule NULL
             incr dropped
         }
@@ -59,6 +60,7 @@ route_all congestion.rpt
 # ASAP7's technology gives no antenna rules, so there is nothing to repair.
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
+report_trunk_clock
 
 # Repair on the routed estimates. A level may name fewer repairs
 # (route_repairs) or none. Each runs inside the router's incremental
@@ -99,4 +101,5 @@ if {![llength $route_repairs]} {
 
 estimate_parasitics -global_routing
 report_stage global_route
+report_trunk_clock
 write_db $build/global_route.odb

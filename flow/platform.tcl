@@ -62,6 +62,155 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
+# Trunk wires run on M6 and M7 at twice the width and spacing, and the
+# placement estimate takes M5 for every clock wire: at 19.3 ohm per um
+# against 5.9, it made a 100 um trunk stage about 15 ps slow. Each net of
+# the trunk's rule is therefore given a pi model and Elmore delays of its
+# own, from the layers' resistance over the width factor and their
+# capacitance per um, on a spanning tree of its pins.
+set trunk_layers {horizontal M6 vertical M7}
+set trunk_factor 2
+
+proc estimate_placement {} {
+    estimate_parasitics -placement
+    if {[info exists ::trunk_rule]} {
+        annotate_trunk
+    }
+}
+
+proc annotate_trunk {} {
+    global trunk_layers trunk_factor
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    # kohm and fF per um, as the platform sets them
+    set text [read_file $::platform/setRC.tcl]
+    foreach {direction name} $trunk_layers {
+        if {![regexp -line "^set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
+            error "no resistance and capacitance of $name in the platform's setRC.tcl"
+        }
+        set resistance($direction)  [expr {$r / $trunk_factor}]
+        set capacitance($direction) [expr {double($c)}]
+    }
+    set count  0
+    set models {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule} continue
+        set driver [$net getFirstOutput]
+        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        # nodes: the driver, then each load with its pin capacitance
+        set nodes [list [concat [iterm_centre $driver] 0.0 ""]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            set pin [lindex [get_lib_pins -quiet */$master/[[$iterm getMTerm] getName]] 0]
+            set pin_cap [expr {$pin eq "" ? 0.0 : [get_property $pin capacitance]}]
+            lappend nodes [concat [iterm_centre $iterm] $pin_cap \
+                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {[llength $nodes] < 2} continue
+
+        # A spanning tree of least Manhattan length joins each load to the
+        # nearest node already joined: a line along the trunk, or a tee at
+        # a branch. Each edge gets its resistance and wire capacitance.
+        set joined {0}
+        set parent(0) -1
+        set children(0) {}
+        while {[llength $joined] < [llength $nodes]} {
+            set best ""
+            for {set i 1} {$i < [llength $nodes]} {incr i} {
+                if {$i in $joined} continue
+                lassign [lindex $nodes $i] x y
+                foreach j $joined {
+                    lassign [lindex $nodes $j] px py
+                    set span [expr {abs($x - $px) + abs($y - $py)}]
+                    if {$best eq "" || $span < [lindex $best 0]} {
+                        set best [list $span $i $j]
+                    }
+                }
+            }
+            lassign $best span i j
+            lassign [lindex $nodes $i] x y
+            lassign [lindex $nodes $j] px py
+            set dx [expr {abs($x - $px) / double($units)}]
+            set dy [expr {abs($y - $py) / double($units)}]
+            set edge_r($i) [expr {$dx * $resistance(horizontal) + $dy * $resistance(vertical)}]
+            set edge_c($i) [expr {$dx * $capacitance(horizontal) + $dy * $capacitance(vertical)}]
+            set parent($i) $j
+            set children($i) {}
+            lappend children($j) $i
+            lappend joined $i
+        }
+
+        # node capacitance, each edge's wire halved at its ends, loads
+        # after their parents in the order joined
+        foreach i $joined {
+            set wire($i) [expr {$i ? $edge_c($i) / 2.0 : 0.0}]
+            foreach j $children($i) {
+                set wire($i) [expr {$wire($i) + $edge_c($j) / 2.0}]
+            }
+            set total($i) [expr {$wire($i) + [lindex $nodes $i 2]}]
+        }
+        # downstream capacitance and driving-point moments of the wire, from
+        # the leaves up
+        foreach i [lreverse $joined] {
+            set down($i) $total($i)
+            set y1 $wire($i)
+            set y2 0.0
+            set y3 0.0
+            foreach j $children($i) {
+                set down($i) [expr {$down($i) + $down($j)}]
+                lassign $moments($j) a b c
+                set r $edge_r($j)
+                set y1 [expr {$y1 + $a}]
+                set y2 [expr {$y2 + $b - $r * $a * $a}]
+                set y3 [expr {$y3 + $c - 2 * $r * $a * $b + $r * $r * $a * $a * $a}]
+            }
+            set moments($i) [list $y1 $y2 $y3]
+        }
+        lassign $moments(0) y1 y2 y3
+        if {$y2 == 0.0 || $y3 == 0.0} continue
+        set far  [expr {$y2 * $y2 / $y3}]
+        set near [expr {$y1 - $far}]
+        set rpi  [expr {-$y3 * $y3 / ($y2 * $y2 * $y2)}]
+        lappend models [list sta::set_pi_model $driver_name [expr {max($near, 1e-6)}] [expr {max($rpi, 1e-6)}] [expr {max($far, 1e-6)}]]
+
+        # Elmore delay to each load
+        set elmore(0) 0.0
+        foreach i [lrange $joined 1 end] {
+            set elmore($i) [expr {$elmore($parent($i)) + $edge_r($i) * $down($i)}]
+            lappend models [list sta::set_elmore $driver_name [lindex $nodes $i 3] [expr {max($elmore($i), 1e-6)}]]
+        }
+        array unset parent
+        array unset children
+        array unset edge_r
+        array unset edge_c
+        array unset wire
+        array unset total
+        array unset down
+        array unset moments
+        array unset elmore
+        incr count
+    }
+
+    # The models go to every scene; a pi model replaces the net's Elmore
+    # delays, so they follow it.
+    set scene [sta::cmd_scene]
+    foreach other [sta::scenes] {
+        sta::set_cmd_scene $other
+        foreach model $models {
+            {*}$model
+        }
+    }
+    sta::set_cmd_scene $scene
+    return $count
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Settings of a linked design: repair cells, parasitics and constraints.
 # Once the tree is built, the constraints are read with clocks propagated,
 # so that port delays count from the registers' mean clock arrival.
@@ -71,7 +220,7 @@ proc setup_design {{tree 0}} {
     set_parasitics
     if {$tree} {
         set ::clock_tree_built 1
-        estimate_parasitics -placement
+        estimate_placement
     }
     read_constraints $::env(SDC)
     if {$tree} {

@@ -14,7 +14,7 @@ unset_case_analysis [get_ports test_mode]
 
 # The scan enable is constant in the functional mode, so its tree is
 # buffered here, where it switches.
-estimate_parasitics -placement
+estimate_placement
 repair_electrical
 repair_hold
 
@@ -22,6 +22,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_placement
 report_stage shift_hold
 write_db $build/shift_hold.odb

@@ -42,3 +42,101 @@ proc repair_electrical {} {
         set_case_analysis $value [get_ports $port]
     }
 }
+
+# A block's own insertion delay at SS, from the longest (or shortest)
+# clock tree path of its slow view.
+proc block_insertion {master {type max}} {
+    foreach lib [dict get $::env(MACRO_LIBS) slow] {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {![regexp "cell \\(\"?$master\"?\\)" $text]} continue
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {[regexp $pattern $text -> value]} {
+            return $value
+        }
+    }
+    error "no clock tree path for $master in the slow views"
+}
+
+# A designed trunk's figures at SS: the partitions' clock pins, the top's
+# registers and stream buffers, the partitions' registers from their slow
+# views' clock-tree paths, and the clock pins over the clock-path limit.
+proc report_trunk_clock {} {
+    if {![info exists ::clock_trunk]} return
+    set flat {}
+    set partitions {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] || $master eq $::tree_macro} continue
+        set pin     [get_pins [$inst getName]/clk]
+        set arrival [get_property $pin arrival_max_rise]
+        set low     [expr {$arrival + [block_insertion $master min]}]
+        set high    [expr {$arrival + [block_insertion $master max]}]
+        puts [format "clock: %s pin %.1f ps, slew %.1f ps, registers %.1f to %.1f ps" \
+            [$inst getName] $arrival [get_property $pin slew_max] $low $high]
+        lappend flat $low $high
+        lappend partitions [$inst getName]
+    }
+    set top    {}
+    set macros {}
+    foreach pin [all_registers -clock [get_clocks $::clock_trunk] -edge_triggered -clock_pins] {
+        set name [get_full_name [$pin instance]]
+        if {$name in $partitions} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property [$pin instance] ref_name] eq $::tree_macro} {
+            lappend macros $arrival
+        } else {
+            lappend top $arrival
+        }
+        lappend flat $arrival
+    }
+    set sum 0.0
+    foreach arrival $top {
+        set sum [expr {$sum + $arrival}]
+    }
+    puts [format "clock: %d top registers %.1f to %.1f ps, mean %.1f ps; stream buffers %s ps" \
+        [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [expr {$sum / [llength $top]}] \
+        [join [lmap arrival $macros {format %.1f $arrival}] " "]]
+    set low  [tcl::mathfunc::min {*}$flat]
+    set high [tcl::mathfunc::max {*}$flat]
+    puts [format "clock: all sinks %.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
+
+    # the layers of the trunk's routing guides, once routed
+    set lengths {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        }
+    }
+    if {[dict size $lengths]} {
+        puts "clock: trunk guides by layer, um: $lengths"
+    }
+
+    # clock pins against the constraints' clock-path limit
+    if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> limit]} {
+        error "no clock-path transition limit in $::env(SDC)"
+    }
+    set over  0
+    set worst {0.0 ""}
+    foreach inst [sta::network_leaf_instances] {
+        set pins [$inst pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {![sta::is_clock $pin] || [$pin net] eq "NULL" || [$pin is_driver]} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} continue
+            if {$slew > $limit} {
+                incr over
+            }
+            if {$slew > [lindex $worst 0]} {
+                set worst [list $slew [get_full_name $pin]]
+            }
+        }
+        $pins finish
+    }
+    puts [format "clock: %d clock pins over %s ps, worst %.1f ps at %s" $over $limit {*}$worst]
+}

@@ -9,7 +9,7 @@ set buffer_halo        {1.0 2.0}
 # routing, signals on M1 to M7, power alone on M8 and M9, fed by bumps on M9
 set min_routing_layer  M2
 set max_routing_layer  M7
-set min_clock_layer    M4
+set min_clock_layer    M5
 set supply_feed        bumps
 set supply_pin_layer   M9
 

@@ -15,17 +15,39 @@ set block_buffer_delay 20
 # 811 ps of slew at SS on the routed top (runs/top_first_route.rst).
 set clock_max_wire       100
 set clock_repeater_delay 55
-# Larger clusters of clock gates and registers take a level or two off the
-# trees across the 843 um band.
-set clock_tree_options {-macro_clustering_size 16 -macro_clustering_max_diameter 150 -sink_clustering_size 24 -sink_clustering_max_diameter 60}
-# The core clock's gates leave the tree builder's gate tree for the
-# register tree, and its delay buffers are taken out (see cts.tcl). The APB
-# clock's 48 gates and 246 free registers keep the tree builder's tree.
-set gate_clocks        {clk}
+# The tap trees cover one area each, so their clusters are smaller than
+# those of the single tree over the band (24 registers within 60 um, 16
+# gates within 150 um).
+set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 60 -sink_clustering_size 16 -sink_clustering_max_diameter 40}
+# The core clock runs on a designed trunk from its port buffer to the four
+# partitions' clock pins (flow/trunk.tcl), on M6 and M7 at twice the width
+# and spacing, with a buffer at least every trunk_spacing um. The 70 ps
+# clock-path limit at SS sets that spacing. The band's and the centre
+# column's sinks are grouped by areas of tap_width x tap_height um, gates
+# apart, and each group's tree grows below a tap that delay buffers match
+# to the partitions' registers, each delay buffer about 25 ps at SS, so a
+# tap within half of that is left alone. Clock buffers whose loads see more
+# than the clock-path limit at SS take the next size of clock_sizes. The
+# APB clock's 48 gates and 246 free registers keep the tree builder's tree.
+set clock_trunk         clk
+set trunk_rule          clock_trunk
+set trunk_width         {M6:2* M7:2*}
+set trunk_width_spacing {M6:2* M7:2*}
+set trunk_buffer        BUFx12f_ASAP7_75t_L
+set trunk_spacing       100
+set trunk_clearance     3
+set tap_width           105
+set tap_height          70
+set tap_delay_buffer    BUFx4_ASAP7_75t_L
+set tap_delay_step      25
+set tap_tolerance       13
+set tap_rounds          5
+set clock_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
-set scan_reorder       1
+set scan_reorder        1
 # clock ports that get a buffer of their own beside the pin
-set port_clock_buffers {clk}
+set port_clock_buffers  {}
 # Rounds of gate balancing (the last only measures), the offset in ps that
 # a change needs, and the highest tree level that a gate buffer may join:
 # levels 0 and 1 are the trunk. A gate buffer stands beside its net's

@@ -1,0 +1,371 @@
+# ==========================================================================
+# trunk.tcl : balanced clock trunk to the partitions and leaf taps
+# ==========================================================================
+
+set units [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc micron {value} {
+    return [expr {$value / double($::units)}]
+}
+
+# The point at a given distance along a path of horizontal and vertical
+# legs, each {x1 y1 x2 y2}.
+proc along {legs distance} {
+    foreach leg $legs {
+        lassign $leg x1 y1 x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $length || $leg eq [lindex $legs end]} {
+            set part [expr {$length > 0 ? min(1.0, $distance / double($length)) : 0.0}]
+            return [list [expr {round($x1 + ($x2 - $x1) * $part)}] [expr {round($y1 + ($y2 - $y1) * $part)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+}
+
+# Buffer places on a path, one at its start and then at equal steps of at
+# most trunk_spacing, the last step ending at the path's end; or, from the
+# end, one at each step's end.
+proc stops {legs {from_end 0}} {
+    set length 0
+    foreach leg $legs {
+        lassign $leg x1 y1 x2 y2
+        incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    set count [expr {max(1, int(ceil($length / ($::trunk_spacing * double($::units)) - 1e-6)))}]
+    set points {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend points [along $legs [expr {$length * ($i + $from_end) / double($count)}]]
+    }
+    return $points
+}
+
+# A chain of buffers at the given points, driven by a net. Gives the last
+# buffer's output net. Trunk nets take the trunk's routing rule.
+proc chain {net points master name {rule ""}} {
+    global db block
+    foreach point $points {
+        set number [incr ::trunk_buffers]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$number"]
+        set output [odb::dbNet_create $block "${name}_${number}_clock"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set master_box [$buffer getBBox]
+        lassign $point x y
+        $buffer setLocation [expr {$x - [$master_box getDX] / 2}] [expr {$y - [$master_box getDY] / 2}]
+        $buffer setPlacementStatus PLACED
+        if {$rule ne ""} {
+            $output setNonDefaultRule $rule
+        }
+        set net $output
+    }
+    return $net
+}
+
+# ==========================================================================
+# trunk
+# ==========================================================================
+
+# The trunk's sinks leave its port's net for the taps.
+set port     [$block findBTerm $clock_trunk]
+set port_net [$port getNet]
+set sinks    {}
+foreach iterm [$port_net getITerms] {
+    lappend sinks $iterm
+    $iterm disconnect
+}
+
+create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_width_spacing
+set rule [$block findNonDefaultRule $trunk_rule]
+
+# port buffer
+set port_box [$port getBBox]
+set root_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_net [chain $port_net [list [list $root_x [expr {[$core yMin] + 1000}]]] \
+    $clock_root_buffer "${clock_trunk}_port_clock_buffer" $rule]
+
+# The partitions' clock pins, found by query, west and east of the port.
+set west {}
+set east {}
+foreach item $blocks {
+    lassign $item inst
+    lassign [pin_centre [$inst findITerm clk]] x y
+    if {$x < $root_x} {
+        lappend west [list $inst $x $y]
+    } else {
+        lappend east [list $inst $x $y]
+    }
+}
+if {[llength $west] != 2 || [llength $east] != 2} {
+    error "trunk: [llength $west] partitions west and [llength $east] east of the $clock_trunk port, not two and two"
+}
+set trunk_y [lindex $west 0 2]
+foreach item [concat $west $east] {
+    set trunk_y [expr {min($trunk_y, [lindex $item 2])}]
+}
+set trunk_y [expr {$trunk_y - round($trunk_clearance * $units)}]
+
+# Root leg up from the port buffer, then a side leg to each pair's midpoint
+# and a leg from there to a buffer below each pin. With equal legs on both
+# sides, every pin sees the same stages and wire, and the inner partitions
+# take the length of their wire back from the midpoint. The last buffer
+# stands below the pin: at the midpoint, it drove the 95 um leg into the
+# pin's 9.6 fF, which global routing put on M4 with up to 196 ps of slew.
+set common    {}
+set ends      {}
+set stages    {}
+foreach side {west east} {
+    set pair  [set $side]
+    set mid_x [expr {round(([lindex $pair 0 1] + [lindex $pair 1 1]) / 2.0)}]
+    set leg   [list [list $root_x $trunk_y $mid_x $trunk_y]]
+    set net    $root_net
+    set points [stops $leg]
+    for {set i 0} {$i < [llength $points]} {incr i} {
+        set net  [chain $net [list [lindex $points $i]] $trunk_buffer "${clock_trunk}_trunk_${side}" $rule]
+        set from [lindex $points $i 0]
+        set to   [expr {$i + 1 < [llength $points] ? [lindex $points [expr {$i + 1}] 0] : $mid_x}]
+        lappend common [list $net $from $trunk_y $to $trunk_y]
+    }
+    set branch [chain $net [list [list $mid_x $trunk_y]] $trunk_buffer "${clock_trunk}_trunk_${side}" $rule]
+    set index  [expr {[llength $points] + 1}]
+    foreach item $pair {
+        lassign $item inst x y
+        set points [stops [list [list $mid_x $trunk_y $x $trunk_y]] 1]
+        set end [chain $branch $points $trunk_buffer "${clock_trunk}_trunk_[$inst getName]" $rule]
+        [$inst findITerm clk] connect $end
+        lappend ends $inst
+        lappend stages [expr {$index + [llength $points]}]
+        puts [format "trunk: %s clock pin at (%.1f, %.1f) um, %d trunk buffers" \
+            [$inst getName] [micron $x] [micron $y] [lindex $stages end]]
+    }
+}
+lappend common [list $root_net $root_x [expr {[$core yMin] + 1000}] $root_x $trunk_y]
+if {[llength [lsort -unique $stages]] != 1} {
+    error "trunk: the partitions' clock pins see $stages buffer stages"
+}
+
+# ==========================================================================
+# taps
+# ==========================================================================
+
+# The sinks are grouped by tap area, registers and clock gates apart. Each
+# group's tap joins the common trunk nearest its centre: delay buffers
+# there, then trunk buffers to the group's centre, where the tap net starts.
+set area_columns [expr {max(1, round(([$core xMax] - [$core xMin]) / ($tap_width * double($units))))}]
+set area_rows    [expr {max(1, round(([$core yMax] - [$core yMin]) / ($tap_height * double($units))))}]
+set area_dx      [expr {([$core xMax] - [$core xMin]) / double($area_columns)}]
+set area_dy      [expr {([$core yMax] - [$core yMin]) / double($area_rows)}]
+set groups {}
+foreach iterm $sinks {
+    set master [[[$iterm getInst] getMaster] getName]
+    lassign [pin_centre $iterm] x y
+    set column [expr {min($area_columns - 1, int(($x - [$core xMin]) / $area_dx))}]
+    set row    [expr {min($area_rows - 1, int(($y - [$core yMin]) / $area_dy))}]
+    set kind   [expr {[string match ICG* $master] ? "gates" : "registers"}]
+    dict lappend groups "${kind}_${column}_${row}" $iterm
+}
+
+set taps {}
+dict for {name members} $groups {
+    set xs 0
+    set ys 0
+    foreach iterm $members {
+        lassign [pin_centre $iterm] x y
+        incr xs $x
+        incr ys $y
+    }
+    set centre_x [expr {$xs / [llength $members]}]
+    set centre_y [expr {$ys / [llength $members]}]
+    set best ""
+    foreach item $common {
+        lassign $item net x1 y1 x2 y2
+        set x [expr {min(max($centre_x, min($x1, $x2)), max($x1, $x2))}]
+        set y [expr {min(max($centre_y, min($y1, $y2)), max($y1, $y2))}]
+        set span [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $span < [lindex $best 0]} {
+            set best [list $span $net $x $y]
+        }
+    }
+    lassign $best span net x y
+    set delay_net [chain $net [list [list $x $y]] $tap_delay_buffer "${clock_trunk}_tap_${name}_delay"]
+    set legs [list [list $x $y $centre_x $y] [list $centre_x $y $centre_x $centre_y]]
+    set tap_net [chain $delay_net [concat [stops $legs] [list [list $centre_x $centre_y]]] \
+        $trunk_buffer "${clock_trunk}_tap_${name}"]
+    foreach iterm $members {
+        $iterm connect $tap_net
+    }
+    lappend taps [list $name [$tap_net getName]]
+    puts [format "tap %s: %d sinks at (%.1f, %.1f) um from %s" $name [llength $members] \
+        [micron $centre_x] [micron $centre_y] [$net getName]]
+}
+
+# ==========================================================================
+# leaf trees
+# ==========================================================================
+
+# One run of the tree builder grows the leaf trees and the other clocks'
+# trees: a second run in the same session stopped with CTS-0065. Every
+# gate's net and every other clock's port net is listed, since a net
+# behind a gate gets a tree only when listed.
+set leaf_nets [lmap tap $taps {lindex $tap 1}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+        lappend leaf_nets [$output getName]
+    }
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL" || [$bterm getName] eq $clock_trunk || [$bterm getNet] eq "NULL"} continue
+        lappend leaf_nets [[$bterm getNet] getName]
+    }
+}
+puts "trunk: [llength $taps] taps, [llength $leaf_nets] nets for the tree builder"
+clock_tree_synthesis \
+    -clk_nets             [join $leaf_nets] \
+    -root_buf             $clock_root_buffer \
+    -buf_list             $clock_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    {*}$clock_tree_options
+repair_long_clock_wires "after the tree builder"
+
+# The tree builder sizes its buffers on its own characterization, which
+# left 944 clock pins over the 70 ps clock-path limit at SS, up to 106 ps
+# at gate pins. A clock buffer whose loads see more gets the next larger
+# size, in rounds.
+if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> slew_limit]} {
+    error "no clock-path transition limit in $::env(SDC)"
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_placement
+    set resized 0
+    foreach inst [$block getInsts] {
+        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/Y]]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst <= $slew_limit} continue
+        $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        incr resized
+    }
+    puts "clock buffers over the $slew_limit ps limit, round $round: $resized sized up"
+    if {!$resized} break
+}
+
+# ==========================================================================
+# tap delays
+# ==========================================================================
+
+# The clock pins of the registers below a net, through buffers and gates.
+proc tap_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[string match {*DF*} $master]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            continue
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend pins {*}[tap_registers $output]
+        }
+    }
+    return $pins
+}
+
+# Each tap's registers are matched to the partitions' registers, whose
+# arrival is their clock pin's plus the partition's own insertion at SS.
+# The partition's sinks, banks ahead, lie between the shortest and the
+# longest clock-tree path of its slow view (173.8 and 240.8 ps in the
+# first pass), and the taps take the middle, so that the flat skew holds
+# both spreads.
+# An early tap gets delay buffers in front of its trunk buffers, a late one
+# loses some; the last round only measures.
+for {set round 0} {$round < $tap_rounds} {incr round} {
+    estimate_placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    set target 0.0
+    foreach inst $ends {
+        set arrival [pin_arrival [$inst getName]/clk]
+        lappend arrivals $arrival
+        set master [[$inst getMaster] getName]
+        set target [expr {$target + $arrival + ([block_insertion $master min] + [block_insertion $master max]) / 2.0}]
+    }
+    set target [expr {$target / [llength $ends]}]
+    puts [format "round %d: partition clock pins at %s ps (spread %.1f ps), their registers at %.1f ps" \
+        $round [join [lmap arrival $arrivals {format %.1f $arrival}] " "] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $target]
+    set changed 0
+    set worst   0.0
+    foreach tap $taps {
+        lassign $tap name tap_net
+        set pins [tap_registers [$block findNet $tap_net]]
+        if {![llength $pins]} continue
+        set off   [expr {[mean_arrival $pins] - $target}]
+        set worst [expr {max($worst, abs($off))}]
+        if {abs($off) < $tap_tolerance || $round == $tap_rounds - 1} continue
+        set first [[[$block findNet $tap_net] getFirstOutput] getInst]
+        while {![string match *_delay_* [[[[[$first findITerm A] getNet] getFirstOutput] getInst] getName]]} {
+            set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+        }
+        set input [$first findITerm A]
+        set count [expr {round(abs($off) / $tap_delay_step)}]
+        if {!$count} continue
+        if {$off < 0} {
+            lassign [pin_centre $input] x y
+            set net [chain [$input getNet] [lrepeat $count [list $x $y]] $tap_delay_buffer "${clock_trunk}_tap_${name}_delay"]
+            $input disconnect
+            $input connect $net
+            set action "$count delay buffers"
+        } else {
+            for {set i 0} {$i < $count} {incr i} {
+                set driver [[[$input getNet] getFirstOutput] getInst]
+                set above  [[[$driver findITerm A] getNet] getFirstOutput]
+                if {$above eq "NULL" || ![string match *_delay_* [[$above getInst] getName]]} break
+                bypass $driver
+            }
+            set action "$i delay buffers fewer"
+            if {!$i} {
+                # one delay buffer left: up to the common net above
+                set delay [[[$input getNet] getFirstOutput] getInst]
+                set above [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
+                set net   [[$above findITerm A] getNet]
+                set line  [lsearch -inline -index 0 $common $net]
+                if {$line eq ""} {
+                    puts [format "round %d: tap %s %+.1f ps from the partitions' registers, late at the root" $round $name $off]
+                    continue
+                }
+                lassign $line net x1 y1 x2 y2
+                lassign [pin_centre [$delay findITerm A]] x y
+                [$delay findITerm A] disconnect
+                [$delay findITerm A] connect $net
+                $delay setLocation [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}] \
+                    [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
+                set action "up to [$net getName]"
+            }
+        }
+        incr changed
+        puts [format "round %d: tap %s %+.1f ps from the partitions' registers: %s" $round $name $off $action]
+    }
+    puts [format "round %d: taps within %.1f ps of the partitions' registers, %d changed" $round $worst $changed]
+    if {!$changed} break
+}
+set blocks {}

@@ -1,0 +1,206 @@
+.. ==========================================================================
+.. top_clock_trunk.rst : designed clock trunk of the top, trials
+.. ==========================================================================
+
+==============================================
+Run record: the top's designed clock trunk
+==============================================
+
+1 Cause
+=======
+
+On the fifth pass the tree builder grew one tree of ``clk`` over the
+843 um band, and each partition clock pin was hung on the tree net whose
+arrival, with 55 ps for every 100 um repeater on the way, best matched its
+target (runs/top_fifth_pass.rst). Partitions 0 and 3 lie about 330 um from
+the root, so no net of that tree reached them in time: their pins arrived
+64 and 99 ps after the target, and the routed top read 479.5 to 644.9 ps of
+insertion at SS (skew 165.4 ps), 72.5 ps of port skew and 121.7 ps of clock
+pin slew at TT.
+
+2 Fix
+=====
+
+The core clock now runs on a designed trunk, set by ``clock_trunk`` in the
+top's tree settings and built by ``flow/trunk.tcl``. The partition's flow
+has no trunk and is unchanged. The structure is described in the block
+specification, section 13.1. In short:
+
+- BUFx12f buffers at equal steps of at most 100 um from the port buffer up
+  to a row 3 um below the partitions, west and east to the midpoint of each
+  pair of partition clock pins, and on to each pin: the port buffer and
+  four trunk buffers to every pin, over equal wire. The pins are found by
+  query (62.1, 252.4, 590.5 and 780.8 um, all at y = 64.9 um).
+- A non-default rule of twice the width and spacing on M6 and M7 on the
+  trunk's nets, which global routing keeps.
+- 17 taps on the trunk's common nets, one for the registers and one for the
+  gates of each area of 105 x 70 um that holds any, each with BUFx4 delay
+  buffers and BUFx12f buffers to the area's centre, and one run of the tree
+  builder over the taps, every gate's output and the APB clock
+  (``clock_tree_synthesis -clk_nets``).
+- Rounds at SS that add or take out delay buffers at each tap until its
+  registers' mean arrival is within 13 ps of the partitions' registers
+  (pin arrival plus the middle of 173.8 and 240.8 ps, the partition's
+  shortest and longest clock-tree path at SS).
+- Clock buffers whose loads exceed the 70 ps clock-path limit at SS are
+  sized up (BUFx4, BUFx8, BUFx12f, BUFx16f), in up to three rounds.
+- Trunk nets are estimated after placement with a pi model and Elmore
+  delays from M6 and M7 at twice the width (``annotate_trunk`` in
+  ``flow/platform.tcl``); every other clock wire keeps the M5 estimate.
+
+The tool stopped twice on the way. A second run of the tree builder in
+one session, after a first run for the APB clock with the core clock's
+sinks held off, stopped with::
+
+   [ERROR CTS-0065] Normalized values in the LUT should be in the range [1, 1023
+
+so one run builds every tree. ``sta::set_pi_model`` replaces a net's Elmore
+delays and applies to the command's scene only, so the first trial's
+models left the trunk's wires with no delay and the fast scene on the M5
+estimate: the partition pins read 141 ps there and 176 ps once the models
+were set in every scene, the pi model first.
+
+3 Runs
+======
+
+Each trial copied ``build/pass5/dongola_roi/detail_place.odb`` and ran the
+stages directly with the environment that ``make -n BUILD_ROOT=build/tN
+QUARTER=build/roi_quarter`` prints, two threads each with two trials side
+by side, on the partition views of the first pass.
+
+.. table:: Trials
+
+   =====  ==================================================  ===================================
+   Build  Flow                                                Stages
+   =====  ==================================================  ===================================
+   t1     trunk and taps, Elmore delays lost (see above)      ``cts``, ``cts_repair``,
+                                                              ``shift_hold``; routing stopped
+   t2     t1 with the estimate fixed, delay step 25 ps        ``cts`` to ``global_route``
+   t3     t2 with clock buffers sized to the limit and        ``cts`` to ``global_route``
+          smaller leaf clusters (16 within 40 um, 8 gates
+          within 60 um)
+   t4     ``global_route`` of t2 with the clock nets' lowest  ``global_route`` before its repairs;
+          layer M5 in place of M4 (copy of the flow)          stopped
+   t5     t3 with the clock nets on M5 to M7 and the last     ``cts`` to ``global_route``
+          trunk buffer below each partition pin, fed from a
+          buffer at the pair's midpoint
+   t6     t5 with the trunk's estimate on a spanning tree     ``cts`` to ``global_route``
+          of each net's pins (the commit's flow)
+   =====  ==================================================  ===================================
+
+t3 and t5 ran with a tap tolerance of 8 ps, and t3's tap ``gates_2_0``
+swung from +12.6 to -12.9 ps and back by one delay buffer; t6 and the
+commit take 13 ps, half a delay buffer. t5's clock stage read each trunk
+net as a line through its pins in order of distance, which put the far
+buffer of each tee at the midpoint behind the near one: the outer
+partition pins read 247 ps against 226 ps for the inner ones. t6 reads a
+spanning tree of the pins and gives 206.9 to 207.6 ps.
+
+4 Results
+=========
+
+The clock stage's own report (``report_trunk_clock``) gives arrivals at SS
+with clocks propagated, the partitions' registers as pin arrival plus the
+slow view's clock-tree paths. After the tree it reads the placement
+estimate with the trunk's own models, and at global routing the router's
+estimate, before and after the repairs.
+
+.. table:: After the tree, placement estimate with the trunk's own models, SS, ps
+
+   ===========================  ================  ================  ================  ================
+   Figure                       Fifth pass        t2                t3                t6
+   ===========================  ================  ================  ================  ================
+   partition clock pins         286.0 to 352.5    175.6 to 176.2    174.8 to 175.5    206.9 to 207.6
+   their slew                   not measured      36.1 to 36.4      36.2 to 36.3      17.1
+   partition registers, from    not measured      349.4 to 417.0    348.6 to 416.3    380.6 to 448.4
+   their slow views
+   top registers (mean)         (485.7)           349.5 to 426.7    345.4 to 418.3    374.7 to 447.4
+                                                  (387.6)           (380.5)           (416.1)
+   stream buffers               not measured      393.1 to 421.1    382.3 to 407.9    433.4 to 433.5
+   all sinks (skew)             not measured      349.4 to 426.7    345.4 to 418.3    374.7 to 448.4
+                                                  (77.3)            (72.9)            (73.7)
+   clock pins over 70 ps        not measured      944, worst 105.5  57, worst 96.5    46, worst 93.5
+   ===========================  ================  ================  ================  ================
+
+The t2 row was read after the stage from its database (``report_trunk_clock``
+in a session of its own); t3 and t6 come from the stage's log, before the
+tree's buffers were legalized. On the M5 estimate that every other clock
+wire takes, t1's partition pins read 269.5 ps with 141.9 ps of slew. After
+the tree, ``cts_repair`` inserted 9 (t2) and 509 (t3) hold buffers and
+``shift_hold`` 921 and 351, against 1,740 and 2,488 on the fifth pass;
+setup was met within the 5 ps margin and hold ended at -13.5 ps (t2) and
++2.1 ps (t3) in ``cts_repair``.
+
+.. table:: Global routing, router's estimate before its repairs, SS, ps
+
+   =====================  ================  ================  ================  ================  ================
+   Figure                 t2                t3                t4                t5                t6
+   =====================  ================  ================  ================  ================  ================
+   partition clock pins   293.9 to 312.8    277.3 to 298.4    268.6 to 282.7    292.1 to 318.2    276.1 to 284.6
+   their slew             118.3 to 196.2    103.6 to 149.8    118.0 to 191.3    19.7 to 20.4      19.9 to 20.7
+   top registers (mean)   393.3 to 528.2    388.9 to 500.3    391.3 to 496.7    464.2 to 576.1    416.0 to 494.4
+                          (443.5)           (434.4)           (429.5)           (503.9)           (460.0)
+   all sinks (skew)       393.3 to 553.5    388.9 to 539.2    391.3 to 523.5    464.2 to 576.1    416.0 to 525.4
+                          (160.2)           (150.3)           (132.2)           (112.0)           (109.4)
+   clock pins over 70 ps  1,027             246               996               158               167
+   trunk guides, um       M4 902, M5 211,   M4 890, M5 169,   M6 531, M4 302,   M6 821, M5 224,   M6 910, M5 204,
+                          M6 14, M3 21      M6 21, M3 22      M5 193, M2 79,    M4 54, M2 36,     M3 5, M4 1, M2 1
+                                                              M3 22             M3 27
+   setup / hold           -79.2 / -45.1     -107.2 / -47.7    -70.6 / -22.3     -124.3 / -44.4    -88.4 / -26.0
+   =====================  ================  ================  ================  ================  ================
+
+The fifth pass read -76.0 ps of setup and -38.5 ps of hold at the same
+point and was not measured for its clock there. t2's guides are those of
+its database after the repairs and the second routing. With the clock nets
+allowed on M4, the router put about 900 um of the trunk on M4 and 200 um
+on M5, where the resistance is 20 and 19 ohm per um against 5.9 for the
+doubled M6 of the estimate, and the partition pins read 100 to 135 ps
+later than after the tree, with up to 196 ps of slew into their 9.6 fF.
+From M5 up (t4, t5, t6) most of the trunk went to M6, the vertical legs to
+M5. With the last buffer below each pin (t5, t6), the pins' slew fell to
+about 20 ps. In t6 the partition pins arrive within 8.5 ps of each other
+at global routing, the latest sink at 525.4 ps, and the top's registers
+within 44 ps of their mean; the flat skew of the estimate is 109.4 ps,
+since the trunk grew more than the taps from the tree to global routing
+(the partition pins by 69 to 77 ps, the top's registers by 44 ps on
+average), so the top's registers now run about 29 ps ahead of the middle
+of the partitions' registers.
+
+t2 ran through its repairs and second routing: setup -8.3 ps, hold
+-33.0 ps (fifth pass -57.0 and -26.4 ps), partition pins 293.9 to
+306.6 ps, all sinks 398.8 to 547.4 ps (148.6 ps), 1,022 clock pins over
+70 ps.
+
+
+5 What failed or is open
+========================
+
+- The router chooses the trunk's layers. The non-default rule gives
+  width and spacing, not layers, and the flow has no routing layer range
+  of its own for a net, so the clock nets as a whole now start at M5. With
+  the same trunk, t5's east partition pins read 311.2 and 318.2 ps against
+  292.1 and 293.8 ps in the west (26.1 ps apart) and t6's 8.5 ps apart: the
+  15 ps target holds after the tree (0.7 ps) and in t6, but rests on the
+  router. Pinning the trunk to M6 and M7 (pre-routed wires, or a routing of
+  the trunk's nets alone before the rest) is the next step.
+- The taps are matched on the placement estimate, and the skew target is
+  not met at global routing: 109.4 ps in t6 against 100 ps (80 ps
+  planned), with the latest sink at 525.4 ps against 600 ps (520 ps
+  planned). Matching the taps again on the router's estimate is open.
+- No trial was routed in detail, so ``make report-clocks`` and sign-off's
+  port skew and clock slew were not measured on the trunk, and the rows of
+  ``signoff/pending`` keep the fifth pass's figures.
+- Clock pins over the 70 ps limit at SS remain: 46 after the tree (t6),
+  most of them clock-gate inputs behind the gate taps, and more at global
+  routing (158 in t5, among them the lockup latches).
+- The stream buffers keep their 40 ps lead setting, but the buffer and
+  wire at each bank add more than the 20 ps the setting assumes, and they
+  arrive 17 ps after the top registers' mean in t6.
+- The repairs of ``cts_repair`` may estimate every net again, and so run
+  without the trunk's models; this was not checked.
+- The APB clock's tree now comes from the run with ``-clk_nets``, which
+  inserted 6 delay buffers; its balance was not measured.
+- The partition's flow was not run again. It has no ``clock_trunk``, and
+  ``estimate_placement`` is then ``estimate_parasitics -placement`` alone,
+  so its stages run the same commands as before.
+- The layout picture does not show the trunk yet.

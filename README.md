@@ -42,6 +42,19 @@ before) and passes the clock slew limit. The fourth pass's sign-off
 rewired and registers that synthesis had merged; both are fixed, and
 `equiv`, `rtl` and `gatesim` pass on the fifth pass.
 
+Since the fifth pass, the top's core clock runs on a designed trunk from
+the clock port to the four partition clock pins, with the top's own sinks
+on leaf trees below taps matched to the partitions' registers (block
+specification, section 13.1; `runs/top_clock_trunk.rst`). It has been
+judged after the clock tree and at global routing only, not routed in
+detail: after the tree the partition pins arrive within 0.7 ps of each
+other at 207 ps and every sink within 374.7 to 448.4 ps at SS on the
+placement estimate (73.7 ps). At global routing, on the router's estimate,
+the pins arrive within 8.5 ps of each other at 276.1 to 284.6 ps with
+about 20 ps of slew, and the sinks within 416.0 to 525.4 ps (109.4 ps,
+against 100 ps), with 167 clock pins over the 70 ps clock-path limit.
+The clock rows of the table below still show the routed fifth pass.
+
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
 hold but missed setup by 164.8 ps on the bank array's read-select
