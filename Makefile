@@ -162,7 +162,7 @@ $(BUILD_ROOT)/%/detail_place.odb: $(BUILD_ROOT)/%/detail_place.sha256
 
 # Stages on the built tree, each from the checkpoint before it, with the
 # settings and repairs of their own.
-TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl flow/$*/tree_settings.tcl
+TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl flow/trunk.tcl flow/$*/tree_settings.tcl
 
 define tree_stage
 $$(BUILD_ROOT)/%/$(1).sha256: $$(BUILD_ROOT)/%/$(2).odb FORCE

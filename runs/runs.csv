@@ -32,3 +32,10 @@ top fifth pass (commit 9bc4c27),dongola_roi,detail route,,,,0,0,,top_fifth_pass.
 top fifth pass (commit 9bc4c27),dongola_roi,sign-off (routed; setup SS / hold FF),-57.1,-584.4,-60.1,0,,16269,top_fifth_pass.rst
 top fifth pass (commit 9bc4c27),dongola_roi,flat timing (routed; setup SS / hold FF),-57.1,-592.2,-64.6,,,,top_fifth_pass.rst
 handoff fifth pass (commit 7a54f0a),dongola_roi,hand-off views and reports (flat setup SS / hold FF),-57.1,-592.2,-64.6,,,,handoff_fifth_pass.rst
+top clock trunk t2 (fifth pass placement),dongola_roi,global route (router's estimates; no repair),-79.2,-4431.5,-45.1,0,,,top_clock_trunk.rst
+top clock trunk t2 (fifth pass placement),dongola_roi,global route (after repair and second routing),-8.3,-8.3,-33.0,0,,,top_clock_trunk.rst
+top clock trunk t3 (fifth pass placement),dongola_roi,global route (router's estimates; no repair),-107.2,-4478.1,-47.7,0,,,top_clock_trunk.rst
+top clock trunk t4 (fifth pass placement),dongola_roi,global route (router's estimates; no repair),-70.6,-2742.7,-22.3,0,,,top_clock_trunk.rst
+top clock trunk t5 (fifth pass placement),dongola_roi,global route (router's estimates; no repair),-124.3,-3250.6,-44.4,0,,,top_clock_trunk.rst
+top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,cts_repair,1.9,0,-5.3,,,,top_clock_trunk.rst
+top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,global route (router's estimates; no repair),-88.4,-2420.8,-26.0,0,,,top_clock_trunk.rst

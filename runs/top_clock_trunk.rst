@@ -63,10 +63,16 @@ were set in every scene, the pi model first.
 3 Runs
 ======
 
-Each trial copied ``build/pass5/dongola_roi/detail_place.odb`` and ran the
-stages directly with the environment that ``make -n BUILD_ROOT=build/tN
-QUARTER=build/roi_quarter`` prints, two threads each with two trials side
-by side, on the partition views of the first pass.
+Each trial copied ``build/pass5/dongola_roi/detail_place.odb`` into
+``build/tN/dongola_roi`` and ran ``openroad -exit -no_init -no_splash
+flow/STAGE.tcl`` for ``cts``, ``cts_repair``, ``shift_hold`` and
+``global_route`` in turn, with the environment that ``make -n
+BUILD_ROOT=build/tN QUARTER=build/roi_quarter`` prints (the shift
+constraints for ``shift_hold``), ``THREADS=2`` with two trials side by
+side, on the partition views of the first pass. A stage took about 8
+minutes for ``cts``, 4 to 5 for ``cts_repair``, 3 to 4 for
+``shift_hold``, 8 for the first global routing and 10 more for its
+repairs and second routing.
 
 .. table:: Trials
 
@@ -150,7 +156,9 @@ setup was met within the 5 ps margin and hold ended at -13.5 ps (t2) and
    =====================  ================  ================  ================  ================  ================
 
 The fifth pass read -76.0 ps of setup and -38.5 ps of hold at the same
-point and was not measured for its clock there. t2's guides are those of
+point and was not measured for its clock there. The router's estimate
+takes each layer's resistance at its default width, so it is likely to
+read the doubled trunk slower than extraction will; this was not checked. t2's guides are those of
 its database after the repairs and the second routing. With the clock nets
 allowed on M4, the router put about 900 um of the trunk on M4 and 200 um
 on M5, where the resistance is 20 and 19 ohm per um against 5.9 for the
