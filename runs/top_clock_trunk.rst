@@ -174,10 +174,29 @@ since the trunk grew more than the taps from the tree to global routing
 average), so the top's registers now run about 29 ps ahead of the middle
 of the partitions' registers.
 
-t2 ran through its repairs and second routing: setup -8.3 ps, hold
--33.0 ps (fifth pass -57.0 and -26.4 ps), partition pins 293.9 to
-306.6 ps, all sinks 398.8 to 547.4 ps (148.6 ps), 1,022 clock pins over
-70 ps.
+The global routing stage then repairs on these estimates and routes every
+net again. The table gives the stage's end for t2 and t6.
+
+.. table:: Global routing after the repairs and the second routing, SS, ps
+
+   =====================  ==========================  ==========================  ==========================
+   Figure                 Fifth pass                  t2                          t6
+   =====================  ==========================  ==========================  ==========================
+   setup / hold           -57.0 / -26.4               -8.3 / -33.0                -10.8 / -32.2
+   partition clock pins   not measured                293.9 to 306.6              269.6 to 303.4
+   their slew             not measured                104.9 to 138.0              20.4 to 21.0
+   top registers (mean)   not measured                398.8 to 540.2 (449.6)      415.2 to 507.8 (460.9)
+   all sinks (skew)       not measured                398.8 to 547.4 (148.6)      415.2 to 544.2 (129.0)
+   clock pins over 70 ps  not measured                1,022                       120, worst 138.4
+   =====================  ==========================  ==========================  ==========================
+
+In t6 the second routing kept the trunk on M6 (913 um) and M5 (212 um),
+with the same M6 length on each side, but the west side's nets took more
+M5 (32 and 35 um on the first two nets, against 12 and 3 um in the east),
+where the taps' delay buffers, moved off the trunk's line by legalization
+and the repairs, join it; the west partition pins then read 294.4 and
+303.4 ps against 272.7 and 269.6 ps in the east. The worst clock pins over
+the limit are the lockup latches' (``scan_lockup_5/CLK``, 138.4 ps).
 
 
 5 What failed or is open
@@ -187,20 +206,24 @@ t2 ran through its repairs and second routing: setup -8.3 ps, hold
   width and spacing, not layers, and the flow has no routing layer range
   of its own for a net, so the clock nets as a whole now start at M5. With
   the same trunk, t5's east partition pins read 311.2 and 318.2 ps against
-  292.1 and 293.8 ps in the west (26.1 ps apart) and t6's 8.5 ps apart: the
-  15 ps target holds after the tree (0.7 ps) and in t6, but rests on the
-  router. Pinning the trunk to M6 and M7 (pre-routed wires, or a routing of
-  the trunk's nets alone before the rest) is the next step.
+  292.1 and 293.8 ps in the west (26.1 ps apart), and t6's 8.5 ps apart
+  at its first routing and 33.8 ps after the second. The 15 ps target
+  holds after the tree (0.7 ps) but not through global routing. The
+  trunk's and the taps' buffers should be fixed in place once legal, the
+  taps kept off the trunk's line or loaded alike on both sides, and the
+  trunk pinned to M6 and M7 (pre-routed wires, or a routing of the trunk's
+  nets alone before the rest).
 - The taps are matched on the placement estimate, and the skew target is
-  not met at global routing: 109.4 ps in t6 against 100 ps (80 ps
-  planned), with the latest sink at 525.4 ps against 600 ps (520 ps
-  planned). Matching the taps again on the router's estimate is open.
+  not met at global routing: 109.4 ps in t6 before the repairs and
+  129.0 ps after them, against 100 ps (80 ps planned), with the latest
+  sink at 544.2 ps against 600 ps (520 ps planned). Matching the taps
+  again on the router's estimate is open.
 - No trial was routed in detail, so ``make report-clocks`` and sign-off's
   port skew and clock slew were not measured on the trunk, and the rows of
   ``signoff/pending`` keep the fifth pass's figures.
 - Clock pins over the 70 ps limit at SS remain: 46 after the tree (t6),
-  most of them clock-gate inputs behind the gate taps, and more at global
-  routing (158 in t5, among them the lockup latches).
+  most of them clock-gate inputs behind the gate taps, and 120 at the end
+  of global routing, the worst the lockup latches'.
 - The stream buffers keep their 40 ps lead setting, but the buffer and
   wire at each bank add more than the 20 ps the setting assumes, and they
   arrive 17 ps after the top registers' mean in t6.
