@@ -21,6 +21,27 @@ proc open_tree_stage {checkpoint} {
     global max_fanout
     open_stage $checkpoint 1
     set_max_fanout $max_fanout [current_design]
+    if {[info exists ::clock_trunk]} {
+        fix_trunk
+    }
+}
+
+# A designed trunk's buffers and its taps' buffers stay where the tree stage
+# legalized them. Moved by the repairs' legalization, the taps' delay
+# buffers left the trunk's line and the west partition pins read 22 to
+# 34 ps after the east ones at global routing (runs/top_clock_trunk.rst).
+proc fix_trunk {} {
+    set clock $::clock_trunk
+    set fixed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match "${clock}_trunk_*" $name] || [string match "${clock}_tap_*" $name]
+            || [string match "${clock}_port_clock_buffer_*" $name]} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    puts "trunk and tap buffers fixed in place: $fixed"
 }
 
 # Slew, capacitance and fanout repair. The scan enable and test mode trees

@@ -40,3 +40,5 @@ top clock trunk t5 (fifth pass placement),dongola_roi,global route (router's est
 top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,cts_repair,1.9,0,-5.3,,,,top_clock_trunk.rst
 top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,global route (router's estimates; no repair),-88.4,-2420.8,-26.0,0,,,top_clock_trunk.rst
 top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,global route (after repair and second routing),-10.8,-75.5,-32.2,0,,,top_clock_trunk.rst
+top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global route (router's estimates; no repair),-95.4,-3861.0,-22.9,0,,,top_clock_trunk.rst
+top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global route (after repair and second routing),-10.2,-10.2,-26.9,0,,,top_clock_trunk.rst

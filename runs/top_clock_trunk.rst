@@ -91,7 +91,10 @@ repairs and second routing.
           trunk buffer below each partition pin, fed from a
           buffer at the pair's midpoint
    t6     t5 with the trunk's estimate on a spanning tree     ``cts`` to ``global_route``
-          of each net's pins (the commit's flow)
+          of each net's pins
+   t7     t6's tree, with the trunk's and the taps' buffers   ``cts_repair`` to ``global_route``,
+          fixed in place from ``cts_repair`` on (copy of the  4 threads
+          flow; ``fix_trunk`` in ``flow/tree.tcl``)
    =====  ==================================================  ===================================
 
 t3 and t5 ran with a tap tolerance of 8 ps, and t3's tap ``gates_2_0``
@@ -179,16 +182,18 @@ net again. The table gives the stage's end for t2 and t6.
 
 .. table:: Global routing after the repairs and the second routing, SS, ps
 
-   =====================  ==========================  ==========================  ==========================
-   Figure                 Fifth pass                  t2                          t6
-   =====================  ==========================  ==========================  ==========================
-   setup / hold           -57.0 / -26.4               -8.3 / -33.0                -10.8 / -32.2
-   partition clock pins   not measured                293.9 to 306.6              269.6 to 303.4
-   their slew             not measured                104.9 to 138.0              20.4 to 21.0
-   top registers (mean)   not measured                398.8 to 540.2 (449.6)      415.2 to 507.8 (460.9)
-   all sinks (skew)       not measured                398.8 to 547.4 (148.6)      415.2 to 544.2 (129.0)
-   clock pins over 70 ps  not measured                1,022                       120, worst 138.4
-   =====================  ==========================  ==========================  ==========================
+   =====================  ======================  ======================  ======================  ======================
+   Figure                 Fifth pass              t2                      t6                      t7
+   =====================  ======================  ======================  ======================  ======================
+   setup / hold           -57.0 / -26.4           -8.3 / -33.0            -10.8 / -32.2           -10.2 / -26.9
+   partition clock pins   not measured            293.9 to 306.6          269.6 to 303.4          268.7 to 281.4
+   their slew             not measured            104.9 to 138.0          20.4 to 21.0            20.5 to 20.9
+   top registers (mean)   not measured            398.8 to 540.2          415.2 to 507.8          413.8 to 494.3
+                                                  (449.6)                 (460.9)                 (458.1)
+   all sinks (skew)       not measured            398.8 to 547.4          415.2 to 544.2          413.8 to 522.2
+                                                  (148.6)                 (129.0)                 (108.4)
+   clock pins over 70 ps  not measured            1,022                   120, worst 138.4        130, worst 138.4
+   =====================  ======================  ======================  ======================  ======================
 
 In t6 the second routing kept the trunk on M6 (913 um) and M5 (212 um),
 with the same M6 length on each side, but the west side's nets took more
@@ -197,6 +202,10 @@ where the taps' delay buffers, moved off the trunk's line by legalization
 and the repairs, join it; the west partition pins then read 294.4 and
 303.4 ps against 272.7 and 269.6 ps in the east. The worst clock pins over
 the limit are the lockup latches' (``scan_lockup_5/CLK``, 138.4 ps).
+With those buffers fixed in place once the tree stage has legalized them
+(t7), the pins read 281.0 to 289.6 ps at the first routing and 268.7 to
+281.4 ps (12.7 ps apart) after the second, and the flow now fixes them
+(``fix_trunk``, applied by every stage that opens the built tree).
 
 
 5 What failed or is open
@@ -207,16 +216,17 @@ the limit are the lockup latches' (``scan_lockup_5/CLK``, 138.4 ps).
   of its own for a net, so the clock nets as a whole now start at M5. With
   the same trunk, t5's east partition pins read 311.2 and 318.2 ps against
   292.1 and 293.8 ps in the west (26.1 ps apart), and t6's 8.5 ps apart
-  at its first routing and 33.8 ps after the second. The 15 ps target
-  holds after the tree (0.7 ps) but not through global routing. The
-  trunk's and the taps' buffers should be fixed in place once legal, the
-  taps kept off the trunk's line or loaded alike on both sides, and the
-  trunk pinned to M6 and M7 (pre-routed wires, or a routing of the trunk's
-  nets alone before the rest).
+  at its first routing and 33.8 ps after the second; with the buffers
+  fixed in place, t7's 12.7 ps. The 15 ps target then holds through global
+  routing in t7, but still rests on the router, and the taps load the west
+  and east trunk unequally. Taps loaded alike on both sides, and the trunk
+  pinned to M6 and M7 (pre-routed wires, or a routing of the trunk's nets
+  alone before the rest), are the next steps.
 - The taps are matched on the placement estimate, and the skew target is
   not met at global routing: 109.4 ps in t6 before the repairs and
-  129.0 ps after them, against 100 ps (80 ps planned), with the latest
-  sink at 544.2 ps against 600 ps (520 ps planned). Matching the taps
+  129.0 ps after them (108.4 ps in t7), against 100 ps (80 ps planned),
+  with the latest sink at 522.2 to 544.2 ps against 600 ps (520 ps
+  planned). Matching the taps
   again on the router's estimate is open.
 - No trial was routed in detail, so ``make report-clocks`` and sign-off's
   port skew and clock slew were not measured on the trunk, and the rows of
