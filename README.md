@@ -50,10 +50,10 @@ judged after the clock tree and at global routing only, not routed in
 detail: after the tree the partition pins arrive within 0.7 ps of each
 other at 207 ps and every sink within 374.7 to 448.4 ps at SS on the
 placement estimate (73.7 ps). At the end of global routing, on the
-router's estimate, the pins arrive at 269.6 to 303.4 ps with about 20 ps
-of slew, and the sinks within 415.2 to 544.2 ps (129.0 ps, against
-100 ps), with 120 clock pins over the 70 ps clock-path limit; the pins'
-spread and the skew are open.
+router's estimate, the pins arrive at 268.7 to 281.4 ps (12.7 ps apart)
+with about 21 ps of slew, and the sinks within 413.8 to 522.2 ps
+(108.4 ps, against 100 ps), with 130 clock pins over the 70 ps
+clock-path limit; the skew and those pins are open.
 The clock rows of the table below still show the routed fifth pass.
 
 The partition keeps the tree of its first pass: the second partition pass
