@@ -14,7 +14,7 @@ comma := ,
 .SECONDARY:
 .DELETE_ON_ERROR:
 .PHONY: all quarter quarter-placed top pictures ci ci-checks signoff signoff-roi_quarter signoff-dongola_roi signoff-design early-roi_quarter early-dongola_roi early-dongola_roi-placed \
-	check-floorplan-fails check-floorplan-top-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
+	check-floorplan-fails check-floorplan-top-fails check-scan-top-fails check-flow-fails check-bumps check-bumps-fails clean FORCE
 
 all: quarter top
 
@@ -149,7 +149,7 @@ $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/place.sha256
 	$(call openroad_stage,$*,place)
 
 $(BUILD_ROOT)/%/scan_stitch.sha256: $(BUILD_ROOT)/%/place.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/scan_stitch.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/scan_stitch.tcl flow/scan_reset.tcl,$(FLOW_VT))
 
 $(BUILD_ROOT)/%/scan_stitch.odb: $(BUILD_ROOT)/%/scan_stitch.sha256
 	$(call openroad_stage,$*,scan_stitch)
@@ -349,6 +349,11 @@ check-floorplan-fails: $(QUARTER)/detail_place.odb
 # and a pixel pin out of line with its quarter's pin.
 check-floorplan-top-fails: $(TOP)/detail_place.odb
 	$(call floorplan_fails,dongola_roi,floorplan_top_bad,floorplan_top_bad,FAULT quarter .* is in R0$(comma) not MY,FAULT pin pix_data\[5\] is not under pin pix_data\[5\] of quarter 0)
+
+# At the top, the check must also reject clk chains out of balance and a
+# chain that changes clock.
+check-scan-top-fails: $(TOP)/detail_place.odb
+	$(call floorplan_fails,dongola_roi,scan_top_bad,scan_top_bad,FAULT main clock chains differ by,FAULT chain 1 changes clock: clk to pclk to clk)
 
 # The flow's own stops must each catch their defect.
 check-flow-fails: $(QUARTER)/detail_place.odb

@@ -15,7 +15,7 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below has a failing case. Section 2 holds the findings against
 the first plan, section 3 the cases of a second reading of the plan, and
 section 4 the findings against the changes that the implementation made to
-the plan. The tests named are runs of the top-level testbench
+the plan, and section 5 those against the closure plan. The tests named are runs of the top-level testbench
 (Dongola-ROI verification plan) and checks of the flow, and their status is
 given in the run records.
 
@@ -283,5 +283,6 @@ other four changed the closure plan.
      - moderate
      - Seven ``clk`` chains within 10% of each other and one shorter
        ``pclk`` chain. Shift time follows the longest chain.
-     - the floorplan and scan check with the new target, seen to fail on an
-       unbalanced ``clk`` chain; the scan flush through every chain
+     - ``make check-floorplan-dongola_roi`` with the new target, seen to
+       fail on an unbalanced ``clk`` chain by ``make
+       check-scan-top-fails``; the scan flush through every chain

@@ -378,8 +378,16 @@ fed from the station's own copy, and the partition registers it once more
 at its pin.
 
 Scan is full. Flops are swapped to ``SDFH`` cells and stitched by script.
-The top has eight chains and each partition four, and every chain that
-leaves a partition or changes clock passes a lockup latch. Clock gates are
+The top has eight chains and each partition four, and no chain changes
+clock. The top's ``pclk`` flops form chain 7 alone, and its ``clk`` flops
+and the partitions' chains share chains 0 to 6, whose lengths stay within
+10% of each other. Shift time follows the longest chain. Each top chain
+ends on a flop that its own domain's reset clears within four clock edges,
+and its ``scan_out`` passes an AND gate with ``test_mode``, so that it is
+low outside test mode and known after reset in test mode. A top chain has
+no lockup latch of its own, since its hops are put in clock-leaf order
+after the tree and repaired for hold in the shift mode. Each chain of a
+partition leaves through a lockup latch. Clock gates are
 ``ICGx1`` cells behind ``clock_gate``, with the test enable driven by
 ``test_mode``. ``scan_en`` and ``test_mode`` are buffered nets, never
 registered and never on a chain.
@@ -502,13 +510,12 @@ The trees are built by the flow's clock tree stage as follows.
   run of the tree builder, from its own port.
 - The banks' 50 ps input hold is met by hold repair, which may use the HB
   delay cells.
-- Each run of directly joined core-clock flops of a top scan chain is put
-  in the order of its clock leaves, so that scan hops rarely cross between
-  branches of the tree. Where the stage after a run is entered through a
-  buffer, that buffer can also drive logic, so the run's last flop keeps
-  its place. The chains keep their flops, lengths and ends, and
-  the flops of the APB clock close each chain, so that each chain changes
-  clock once, from ``clk``, through a lockup latch open in the low phase.
+- Each run of directly joined flops of one clock in a top scan chain is
+  put in the order of its clock leaves, so that scan hops rarely cross
+  between branches of the tree. Where the stage after a run is entered
+  through a buffer, that buffer can also drive logic, so the run's last
+  flop keeps its place, and the flop that ends a chain keeps it too. The
+  chains keep their flops, lengths and ends, and no run mixes clocks.
 
 13.1 Top clock trunk
 --------------------

@@ -52,6 +52,9 @@ proc is_filler {inst} {
 
 # The scan swap stage recorded the starting utilization: cells and macros
 # over the core at the floorplan, scan flops included.
+if {[info exists chain_end] && $chain_end eq "reset"} {
+    read_libraries
+}
 read_db $placed
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -278,7 +281,18 @@ if {$design eq "dongola_roi"} {
 # ==========================================================================
 
 # Each chain runs from scan_in to scan_out through scan flops, lockup
-# latches, repair buffers and the chains of hardened blocks.
+# latches, repair buffers, the chains of hardened blocks and the scan
+# output gate, and stays on one clock. A clock named in clock_chains has its
+# chain alone, and the chains of the main clock are balanced within 10%. A
+# level's chains end either on a lockup latch or on a flop that reset
+# clears.
+if {![info exists clock_chains]} {
+    set clock_chains {}
+}
+if {![info exists chain_end]} {
+    set chain_end latch
+}
+
 set block_lengths {}
 foreach {master count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
@@ -286,9 +300,9 @@ foreach {master count} $block_chains {
     close $file
 }
 
-# The scan loads of a net, through repair buffers and inverters: scan
-# inputs of flops, lockup latches and block scan inputs, or "port" for the
-# net of the chain's scan_out port.
+# The scan loads of a net, through repair buffers, inverters and the scan
+# output gate: scan inputs of flops, lockup latches and block scan inputs,
+# or "port" for the net of the chain's scan_out port.
 proc scan_loads {net last} {
     global block_lengths
     set found {}
@@ -307,7 +321,7 @@ proc scan_loads {net last} {
             if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")
                 || ([dict exists $block_lengths $master] && [string match scan_in* $pin])} {
                 lappend found $iterm
-            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+            } elseif {([regexp {^(BUF|INV|HB)} $master] || [string match scan_out_gate* [$inst getName]]) && $pin eq "A"} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
@@ -315,8 +329,34 @@ proc scan_loads {net last} {
     return $found
 }
 
+# The clock port behind a clock pin, through buffers, inverters and clock
+# gates.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 set visited {}
 set lengths {}
+set last_flops {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
@@ -326,7 +366,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set net [$input getNet]
     set length 0
-    set ends_in_latch 0
+    set last ""
+    set clocks {}
     while {$net ne "NULL" && $net ne [$output getNet]} {
         set loads [scan_loads $net [$output getNet]]
         if {[llength $loads] != 1} {
@@ -341,15 +382,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set net [[$inst findITerm QN] getNet]
             dict incr visited [$inst getName]
             incr length
-            set ends_in_latch 0
+            set last flop
+            dict set last_flops $chain $inst
+            set clock [clock_source [$inst findITerm CLK]]
         } elseif {[string match DLL* $master]} {
             set net [[$inst findITerm Q] getNet]
-            set ends_in_latch 1
+            set last latch
+            set clock [clock_source [$inst findITerm CLK]]
         } else {
             regexp {scan_in\[(\d+)\]} [[$iterm getMTerm] getName] -> j
             set net [[$inst findITerm "scan_out\[$j\]"] getNet]
             incr length [lindex [dict get $block_lengths $master] $j]
-            set ends_in_latch 1
+            set last block
+            set clock [clock_source [$inst findITerm clk]]
+        }
+        if {[lindex $clocks end] ne $clock} {
+            lappend clocks $clock
         }
         if {$length > 1000000} break
     }
@@ -357,12 +405,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         fault "chain $chain is broken after $length flops"
         continue
     }
-    if {!$ends_in_latch} {
+    if {[llength $clocks] > 1} {
+        fault "chain $chain changes clock: [join $clocks { to }]"
+    }
+    set clock [lindex $clocks 0]
+    if {$chain_end eq "latch" && $last ne "latch" && $last ne "block"} {
         fault "chain $chain leaves without a lockup latch"
     }
-    lappend lengths $length
+    if {$chain_end eq "reset" && $last ne "flop"} {
+        fault "chain $chain ends on a $last, not on a flop"
+        dict unset last_flops $chain
+    }
+    foreach {named named_chain} $clock_chains {
+        if {($clock eq $named) != ($chain == $named_chain)} {
+            fault "chain $chain holds $clock flops, and $named has chain $named_chain alone"
+        }
+    }
+    lappend lengths $chain $length
 }
-puts "scan chains: $lengths"
+puts "scan chains: [dict values $lengths]"
 
 set flops 0
 foreach inst [$block getInsts] {
@@ -374,14 +435,45 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength $lengths] == $scan_chains} {
-    set mean [expr {[tcl::mathop::+ {*}$lengths] / double($scan_chains)}]
-    set spread [expr {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean}]
+
+set main {}
+dict for {chain length} $lengths {
+    if {$chain ni [dict values $clock_chains]} {
+        lappend main $length
+    }
+}
+if {[llength $main] == $scan_chains - [dict size $clock_chains]} {
+    set mean [expr {[tcl::mathop::+ {*}$main] / double([llength $main])}]
+    set spread [expr {([tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main]) / $mean}]
+    puts [format "main clock chains differ by %.1f%% of their mean length" [expr {100 * $spread}]]
     if {$spread > 0.10} {
-        fault [format "chains differ by %.1f%% of their mean length" [expr {100 * $spread}]]
+        fault [format "main clock chains differ by %.1f%% of their mean length" [expr {100 * $spread}]]
     }
 }
 
+# Where chains end on a flop that reset clears within four clock edges, the
+# functional constraints are read to find those flops.
+if {$chain_end eq "reset"} {
+    read_constraints $::env(SDC)
+    source flow/scan_reset.tcl
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+        }
+    }
+    set cleared {}
+    dict for {clock nets} $reset_nets {
+        set cleared [dict merge $cleared [reset_cleared [dict get $domains $clock] $nets 4]]
+    }
+    dict for {chain inst} $last_flops {
+        if {![dict exists $cleared $inst]} {
+            fault "chain $chain ends on [$inst getName], which reset does not clear"
+        } else {
+            puts "chain $chain ends on [$inst getName], cleared at reset edge [dict get $cleared $inst]"
+        }
+    }
+}
 # ==========================================================================
 # routing and supply layers, against the specification's limits
 # ==========================================================================

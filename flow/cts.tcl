@@ -617,9 +617,9 @@ proc register_clock {inst} {
 }
 
 # The chain stage that follows a net: the input pin on the net, or behind
-# buffers on it, of a flop's SI, a lockup latch, a block's scan input or a
-# scan output port. Gives {kind inst entry pin}, where entry is the pin on
-# the net itself and pin the stage's own input.
+# buffers or the scan output gate on it, of a flop's SI, a lockup latch, a
+# block's scan input or a scan output port. Gives {kind inst entry pin},
+# where entry is the pin on the net itself and pin the stage's own input.
 proc chain_next {net {entry ""}} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -639,7 +639,7 @@ proc chain_next {net {entry ""}} {
             lappend found [list latch $inst $here $iterm]
         } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
             lappend found [list block $inst $here $iterm]
-        } elseif {[string match BUF* $master]} {
+        } elseif {[string match BUF* $master] || ([string match scan_out_gate* [$inst getName]] && $pin eq "A")} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[chain_next $output $here]
@@ -651,10 +651,12 @@ proc chain_next {net {entry ""}} {
 
 # Hold at FF is checked on every scan hop in both modes, and flops placed
 # side by side often sit on leaves of different branches of the tree. Each
-# run of consecutive core-clock flops of a chain, joined directly, QN to
+# run of consecutive flops of one clock in a chain, joined directly, QN to
 # SI, is put in the order of its clock leaves: the leaves in the order in
 # which the run first passes them, and each leaf's flops in their order in
-# the run. The flops of each chain stay the same.
+# the run. The flops of each chain stay the same, no run mixes clocks, and
+# the flop that ends a chain keeps its place, since the stitch chose it for
+# its reset.
 proc reorder_chains {} {
     set block [ord::get_db_block]
     set reordered 0
@@ -684,24 +686,28 @@ proc reorder_chains {} {
                 error "scan chain $chain ends at [$inst getName]"
             }
         }
-        # runs of core-clock flops joined directly
+        # runs of flops of one clock joined directly
         set run {}
+        set run_clock ""
         lappend stages {end {} {} {}}
         foreach stage $stages {
             lassign $stage kind inst entry pin
-            set joined [expr {[llength $run] && $kind eq "flop"
+            set clock [expr {$kind eq "flop" ? [register_clock $inst] : ""}]
+            set joined [expr {[llength $run] && $kind eq "flop" && $clock eq $run_clock
                 && [$entry getInst] eq $inst
                 && [$entry getNet] eq [[[lindex $run end 1] findITerm QN] getNet]}]
-            if {$kind eq "flop" && [register_clock $inst] eq "clk" && ([llength $run] == 0 || $joined)} {
+            if {$clock ne "" && ([llength $run] == 0 || $joined)} {
                 lappend run $stage
+                set run_clock $clock
                 continue
             }
             if {[llength $run] > 2} {
                 # A stage entered through a buffer may share that buffer
-                # with logic, so the flop that drives it keeps its place.
+                # with logic, so the flop that drives it keeps its place,
+                # as does the flop before the scan output.
                 set ordered $run
                 set next    $stage
-                if {[lindex $stage 2] ne "" && [lindex $stage 2] ne [lindex $stage 3]} {
+                if {$kind eq "port" || ([lindex $stage 2] ne "" && [lindex $stage 2] ne [lindex $stage 3])} {
                     set ordered [lrange $run 0 end-1]
                     set next    [lindex $run end]
                 }
@@ -709,7 +715,8 @@ proc reorder_chains {} {
                 incr runs
             }
             set run {}
-            if {$kind eq "flop" && [register_clock $inst] eq "clk"} {
+            set run_clock $clock
+            if {$clock ne ""} {
                 lappend run $stage
             }
         }

@@ -56,9 +56,9 @@ proc serpentine {flops axis forward} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
-# A lockup latch, open while its clock is low, on the net that leaves one
-# part of a chain. It holds the bit for half a cycle, so the next part may
-# be clocked later, or by another clock, without a hold race.
+# A lockup latch, open while its clock is low, on the net that leaves a
+# chain. It holds the bit for half a cycle, so the level that takes the
+# chain on may clock its next flop later without a hold race.
 proc add_lockup {name net clock location} {
     global block lockup
     set latch [odb::dbInst_create $block $lockup $name]
@@ -72,20 +72,66 @@ proc add_lockup {name net clock location} {
     return $output
 }
 
+# An AND gate of a chain's last output and the test mode, behind the test
+# mode's port buffer, which holds scan_out low outside test mode, so that it
+# is never unknown there.
+proc add_output_gate {name net location} {
+    global block
+    set test_mode ""
+    foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set test_mode [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    if {$test_mode eq ""} {
+        error "test_mode has no port buffer"
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $name]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set output [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $output
+    lassign $location x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $output
+}
+
 # ==========================================================================
 # parts of the chains
 # ==========================================================================
 
+# Flops of a clock named in clock_chains take that chain alone, so that no
+# chain changes clock. Every other flop is on the main clock.
+if {![info exists clock_chains]} {
+    set clock_chains {}
+}
 set flops {}
+set clock_flops {}
+set main_clock ""
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops $inst
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_port $inst]
+    if {[dict exists $clock_chains $clock]} {
+        dict lappend clock_flops $clock $inst
+        continue
+    }
+    if {$main_clock ne "" && $clock ne $main_clock} {
+        error "[$inst getName] is clocked by $clock, which has no chain of its own"
+    }
+    set main_clock $clock
+    lappend flops $inst
+}
+set main_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain ni [dict values $clock_chains]} {
+        lappend main_chains $chain
     }
 }
 
 # Chains of hardened blocks, as their own builds counted them, each with
-# the place of its scan pins. Block chains j and j+1 of a block go to one
-# chain of this level.
+# the place of its scan pins. They run on the main clock and are shared out
+# in order over the main chains.
 set segments {}
 foreach {master chain_count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
@@ -100,25 +146,43 @@ foreach {master chain_count} $block_chains {
     }
 }
 set segments [lsort -dictionary -index 0 $segments]
-set per_chain [expr {max(1, [llength $segments] / $scan_chains)}]
 
 set total [llength $flops]
 foreach segment $segments {
     incr total [lindex $segment 2]
 }
-set target [expr {double($total) / $scan_chains}]
+set target [expr {double($total) / [llength $main_chains]}]
 
 # ==========================================================================
 # order of each chain
 # ==========================================================================
 
-# The level's flops are cut into one slice per chain, with counts that
-# bring every chain to the mean length. In columns, the slices run west to
-# east and each chain climbs the west half of its slice and comes down the
+# In columns, a chain climbs the west half of its flops and comes down the
 # east half, so it starts and ends at the south edge. In rows, for a level
-# whose scan pins are on the west edge, the slices run south to north and
-# each chain runs east along the south half of its slice and back along the
-# north half, taking its block chains where it passes under their pins.
+# whose scan pins are on the west edge, a chain runs east along the south
+# half and back along the north half, taking its block chains where it
+# passes under their pins.
+proc chain_order {slice own} {
+    global chain_shape
+    set half [expr {[llength $slice] / 2}]
+    if {$chain_shape eq "columns"} {
+        return [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] y 1] \
+            [serpentine [lrange $slice $half end] y 0]]
+    }
+    set order [serpentine [lrange $slice 0 [expr {$half - 1}]] x 1]
+    foreach inst [serpentine [lrange $slice $half end] x 0] {
+        while {[llength $own] && [lindex [centre $inst] 0] < [lindex $own 0 3]} {
+            lappend order [lindex $own 0]
+            set own [lrange $own 1 end]
+        }
+        lappend order $inst
+    }
+    return [concat $order $own]
+}
+
+# The main clock's flops are cut into one slice per main chain, with counts
+# that bring every chain to the mean length: in columns west to east, in
+# rows south to north.
 if {$chain_shape eq "columns"} {
     set flops [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
 } else {
@@ -129,81 +193,93 @@ set flops [lmap item $flops {lindex $item 1}]
 set orders   {}
 set taken    0
 set assigned 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set own [lrange $segments [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+set count    [llength $main_chains]
+for {set index 0} {$index < $count} {incr index} {
+    set own [lrange $segments [expr {$index * [llength $segments] / $count}] \
+        [expr {($index + 1) * [llength $segments] / $count - 1}]]
     set segment_length 0
     foreach segment $own {
         incr segment_length [lindex $segment 2]
     }
-    if {$chain == $scan_chains - 1} {
-        set count [expr {[llength $flops] - $taken}]
+    if {$index == $count - 1} {
+        set size [expr {[llength $flops] - $taken}]
     } else {
-        set count [expr {max(0, round(($chain + 1) * $target) - $assigned - $segment_length)}]
-        set count [expr {min($count, [llength $flops] - $taken)}]
+        set size [expr {max(0, round(($index + 1) * $target) - $assigned - $segment_length)}]
+        set size [expr {min($size, [llength $flops] - $taken)}]
     }
-    incr assigned [expr {$count + $segment_length}]
-    set slice [lrange $flops $taken [expr {$taken + $count - 1}]]
-    incr taken $count
-    set half [expr {[llength $slice] / 2}]
+    incr assigned [expr {$size + $segment_length}]
+    set slice [lrange $flops $taken [expr {$taken + $size - 1}]]
+    incr taken $size
+    dict set orders [lindex $main_chains $index] [chain_order $slice $own]
+}
 
-    if {$chain_shape eq "columns"} {
-        set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] y 1] \
-            [serpentine [lrange $slice $half end] y 0]]
-    } else {
-        set outward [serpentine [lrange $slice 0 [expr {$half - 1}]] x 1]
-        set back    [serpentine [lrange $slice $half end] x 0]
-        set order $outward
-        foreach inst $back {
-            while {[llength $own] && [lindex [centre $inst] 0] < [lindex $own 0 3]} {
-                lappend order [lindex $own 0]
-                set own [lrange $own 1 end]
+dict for {clock chain} $clock_chains {
+    if {![dict exists $clock_flops $clock]} {
+        error "no flop is clocked by $clock"
+    }
+    set slice [lmap inst [dict get $clock_flops $clock] {list [lindex [centre $inst] 1] $inst}]
+    set slice [lmap item [lsort -integer -index 0 $slice] {lindex $item 1}]
+    dict set orders $chain [chain_order $slice {}]
+}
+
+# ==========================================================================
+# last flop of each chain
+# ==========================================================================
+
+# Where the level asks for it, each chain ends on a flop that the reset of
+# its own clock's domain clears within four clock edges, the shortest reset
+# that the specification allows, so that scan_out is known once reset has
+# been held. Each domain's reset is held alone, so a synchroniser's first
+# stage never counts as cleared. Of the chain's cleared flops, the one
+# nearest to its scan_out pin moves to its end.
+if {![info exists chain_end]} {
+    set chain_end latch
+}
+if {$chain_end eq "reset"} {
+    source flow/scan_reset.tcl
+    set cleared {}
+    dict for {clock nets} $reset_nets {
+        set domain [expr {$clock eq $main_clock ? $flops : [dict get $clock_flops $clock]}]
+        set cleared [dict merge $cleared [reset_cleared $domain $nets 4]]
+    }
+    dict for {chain order} $orders {
+        set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        set best ""
+        foreach element $order {
+            if {[llength $element] != 1 || ![dict exists $cleared $element]} continue
+            lassign [centre $element] x y
+            set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+            if {$best eq "" || $distance < $nearest} {
+                set best    $element
+                set nearest $distance
             }
-            lappend order $inst
         }
-        set order [concat $order $own]
+        if {$best eq ""} {
+            error "scan chain $chain holds no flop that reset clears"
+        }
+        set index [lsearch -exact $order $best]
+        dict set orders $chain [concat [lreplace $order $index $index] [list $best]]
     }
-
-    # Flops of any clock but the core clock close the chain. The one change
-    # of clock is then from the core clock, through a latch open in its low
-    # phase, which keeps half a core cycle of hold margin. Placed by
-    # location, the top's chains changed clock 830 times, and each latch
-    # that the APB clock opened fed a core flop at the APB clock's falling
-    # edge, between core edges: 415 hold misses of up to 264 ps at FF.
-    set late {}
-    set order [lmap element $order {
-        if {[llength $element] == 1 && [clock_port $element] ne "clk"} {
-            lappend late $element
-            continue
-        }
-        set element
-    }]
-    lappend orders [concat $order $late]
 }
 
 # ==========================================================================
 # stitching
 # ==========================================================================
 
-# Each element is a flop or a block chain. A lockup latch goes wherever the
-# clock changes, and at the end of a chain that ends on a flop of this level.
+# Each element is a flop or a block chain, and every element of a chain is
+# on one clock.
 set lengths {}
-set latches 0
-set chain -1
-foreach order $orders {
-    incr chain
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
     set previous_clock ""
-    set previous_place ""
+    set chain_clock ""
     set length 0
-    foreach element $order {
-        if {[llength $element] == 1} {
-            set clock [clock_port $element]
-        } else {
-            set clock clk
+    foreach element [dict get $orders $chain] {
+        set clock [expr {[llength $element] == 1 ? [clock_port $element] : $main_clock}]
+        if {$chain_clock ne "" && $clock ne $chain_clock} {
+            error "scan chain $chain changes clock from $chain_clock to $clock"
         }
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
-            set previous [add_lockup "scan_lockup_${chain}_[incr latches]" $previous $previous_clock $previous_place]
-        }
+        set chain_clock $clock
 
         if {[llength $element] == 1} {
             [$element findITerm SI] connect $previous
@@ -213,7 +289,6 @@ foreach order $orders {
                 [$element findITerm QN] connect $previous
             }
             set previous_clock $clock
-            set previous_place [centre $element]
             incr length
         } else {
             lassign $element name j segment_length
@@ -227,21 +302,23 @@ foreach order $orders {
                 set previous [odb::dbNet_create $block "${name}_scan_out_$j"]
                 $output connect $previous
             }
-            set box [$output getBBox]
             set previous_clock ""
-            set previous_place [list [$box xMin] [$box yMin]]
             incr length $segment_length
         }
     }
 
-    # A block chain already ends in its own lockup latch. A chain that ends
-    # on a flop of this level gets one at its scan_out pin.
+    # The chain's last stage sits next to its scan_out pin: a lockup latch,
+    # where a level's chains leave through one, or a gate that holds
+    # scan_out low outside test mode. A block chain already ends in its own
+    # lockup latch.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$previous_clock ne ""} {
-        set pin  [$port getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
-        set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    set pin  [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    if {$chain_end eq "reset"} {
+        set previous [add_output_gate "scan_out_gate_$chain" $previous [list $x $y]]
+    } elseif {$previous_clock ne ""} {
         set previous [add_lockup "scan_lockup_$chain" $previous $previous_clock [list $x $y]]
     }
     $port connect $previous

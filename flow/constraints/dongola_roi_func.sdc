@@ -62,13 +62,16 @@ set_output_delay {*}$core -min 0   [get_ports {out_data* out_valid* out_last*}]
 set_output_delay {*}$core -max 550 [get_ports row_hold]
 set_output_delay {*}$core -min 0   [get_ports row_hold]
 
-# Scan ports carry no functional data. A chain ends in a lockup latch,
-# which changes on the falling edge, so the tester keeps 300 ps of the half
-# cycle that follows.
-set_input_delay  {*}$core -max 500 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# scan chains 0 to 6, on clk flops
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# Scan ports carry no functional data, and a gate holds scan_out low outside
+# test mode. The budgets stay for a capture at speed.
+set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ==========================================================================
 # pclk interface
@@ -81,6 +84,12 @@ set_input_delay  {*}$bus -max 4000 [get_ports {apb_psel apb_penable apb_pwrite a
 set_input_delay  {*}$bus -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$bus -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan chain 7, on the APB flops alone
+set_input_delay  {*}$bus -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$bus -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$bus -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus -min 0    [get_ports {scan_out[7]}]
 
 # ==========================================================================
 # resets

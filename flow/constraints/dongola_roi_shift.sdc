@@ -9,8 +9,7 @@ source /opt/signoff/sdc.tcl
 # ==========================================================================
 
 # The tester gives both clocks at 10 ns from one source, so in this mode
-# they are timed together, and a chain that passes from pclk to clk
-# registers does so through a lockup latch.
+# they are timed together. No chain passes from one clock to the other.
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
@@ -50,11 +49,13 @@ set_max_transition 70 -clock_path [all_clocks]
 
 set core [at_mean_arrival clk]
 
-# scan enable and chains
-set_input_delay  {*}$core -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core -min 0    [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0    [get_ports scan_out*]
+# scan enable, and chains 0 to 6 on clk flops
+set core_scan_in  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 4000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
 
 # The reset synchroniser is bypassed, so the core reset is a plain input.
 set_input_delay  {*}$core -max 4000 [get_ports rst_n]
@@ -77,3 +78,9 @@ set_input_delay  {*}$bus -max 4000 [get_ports {presetn apb_psel apb_penable apb_
 set_input_delay  {*}$bus -min 0    [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay {*}$bus -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$bus -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan chain 7, on the APB flops alone
+set_input_delay  {*}$bus -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$bus -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$bus -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus -min 0    [get_ports {scan_out[7]}]

@@ -28,5 +28,11 @@ set setup_repair       {}
 set chain_shape        rows
 set scan_chains        8
 
+# The APB clock's flops form the last chain alone, so that no chain changes
+# clock. Each chain ends on a flop that its domain's reset clears.
+set clock_chains       {pclk 7}
+set chain_end          reset
+set reset_nets         {clk {core_rst_n 0} pclk {apb_rst_n 0}}
+
 # hardened blocks and their scan chains
 set block_chains       {roi_quarter 4}

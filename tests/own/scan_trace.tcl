@@ -134,8 +134,9 @@ foreach {master stages} $blocks {
     close $file
 }
 
-# The chain's next stage on a net, searched through buffers and inverters.
-# Exactly one stage must follow, or the chain forks or is broken.
+# The chain's next stage on a net, searched through buffers, inverters and
+# the scan output gate, which passes the chain in test mode. Exactly one
+# stage must follow, or the chain forks or is broken.
 proc next_stages {net inverted} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -147,6 +148,12 @@ proc next_stages {net inverted} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set pin  [[$iterm getMTerm] getName]
+        if {[string match scan_out_gate* [$inst getName]]} {
+            if {$pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend found {*}[next_stages [[$inst findITerm Y] getNet] $inverted]
+            }
+            continue
+        }
         switch [cell_kind $inst] {
             flop {
                 if {$pin eq "SI"} {
