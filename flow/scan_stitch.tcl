@@ -160,8 +160,8 @@ set target [expr {double($total) / [llength $main_chains]}]
 # In columns, a chain climbs the west half of its flops and comes down the
 # east half, so it starts and ends at the south edge. In rows, for a level
 # whose scan pins are on the west edge, a chain runs east along the south
-# half and back along the north half, taking its block chains where it
-# passes under their pins.
+# half and back along the north half, taking its block chains, east to
+# west, where it passes under their pins.
 proc chain_order {slice own} {
     global chain_shape
     set half [expr {[llength $slice] / 2}]
@@ -169,6 +169,7 @@ proc chain_order {slice own} {
         return [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] y 1] \
             [serpentine [lrange $slice $half end] y 0]]
     }
+    set own [lsort -integer -decreasing -index 3 $own]
     set order [serpentine [lrange $slice 0 [expr {$half - 1}]] x 1]
     foreach inst [serpentine [lrange $slice $half end] x 0] {
         while {[llength $own] && [lindex [centre $inst] 0] < [lindex $own 0 3]} {
