@@ -52,8 +52,8 @@ at the west end of its group.
    ``apb_pslverr``        out    1      APB error
    ``scan_en``            in     1      scan shift enable
    ``test_mode``          in     1      test mode: reset synchronisers bypassed, clock gates open
-   ``scan_in``            in     8      scan chain inputs
-   ``scan_out``           out    8      scan chain outputs
+   ``scan_in``            in     8      scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+   ``scan_out``           out    8      scan chain outputs, low while ``test_mode`` is low
    =====================  =====  =====  ========================================================
 
 3 Pixel input

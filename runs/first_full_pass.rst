@@ -128,8 +128,9 @@ crossings' bound and no hold check, and with it the functional hold at FF
 of the ``shift_hold`` database read +2.2 ps (same placement estimates);
 but sign-off's exceptions check found that these exceptions match no path
 in any mode, on the synthesized netlist and on the ``shift_hold``
-database, so commit d497741 took them back. The cause was not found;
-the hops stay timed as one-cycle paths.
+database, so commit d497741 took them back. The cause was not found
+then; the hops stayed timed as one-cycle paths. It is given in
+runs/scan_split.rst, section 3.
 
 3.2 Routing
 -----------

@@ -56,6 +56,15 @@ with about 21 ps of slew, and the sinks within 413.8 to 522.2 ps
 clock-path limit; the skew and those pins are open.
 The clock rows of the table below still show the routed fifth pass.
 
+The top's scan chains are now split by clock (`runs/scan_split.rst`): the
+`pclk` flops form chain 7 alone, the `clk` flops and the partitions'
+chains share chains 0 to 6, every chain ends on a flop that its own
+domain's reset clears, and `scan_out` is held low outside test mode. Run
+from the fifth pass's netlist through the clock tree, this leaves no scan
+path between the clocks and no lockup latch at the top, and the four-state
+check passes unchanged on the placed netlist. The routed figures in this
+section are still those of the fifth pass.
+
 The partition keeps the tree of its first pass: the second partition pass
 (commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
 hold but missed setup by 164.8 ps on the bank array's read-select
@@ -79,7 +88,9 @@ density of 0.75; 8 threads), its "fourth pass" the run recorded in
 `runs/top_first_route.rst` (flow of commit 01eefbf, 8 threads), "top
 sign-off" the `signoff run` of that pass recorded in `runs/top_signoff.rst`,
 and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
-commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
+commit 9bc4c27, 8 threads), with its `signoff run` in the same record;
+the "scan split run" is the run recorded in `runs/scan_split.rst` (flow of
+commit 9fdb9c9 through the clock tree, 3 threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,6 +103,8 @@ commit 9bc4c27, 8 threads), with its `signoff run` in the same record.
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition sign-off |
 | DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
+| Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run (`build/s6`) |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist` on the scan split run's placed netlist |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 11.58%, **miss** | `flow/reports/area.tcl` on the first pass |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 52.0% (54.2% final) | `flow/reports/area.tcl` on the first pass |
