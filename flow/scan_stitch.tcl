@@ -131,7 +131,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Chains of hardened blocks, as their own builds counted them, each with
 # the place of its scan pins. They run on the main clock and are shared out
-# in order over the main chains.
+# in order over the main chains, an equal number to each and the rest to
+# the last, so that a chain passes from one block straight to another only
+# where the count forces it. A hop between two blocks starts half a cycle
+# late at the first block's lockup latch and meets the skew between their
+# clock pins.
 set segments {}
 foreach {master chain_count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
@@ -195,9 +199,10 @@ set orders   {}
 set taken    0
 set assigned 0
 set count    [llength $main_chains]
+set share    [expr {max(1, [llength $segments] / $count)}]
 for {set index 0} {$index < $count} {incr index} {
-    set own [lrange $segments [expr {$index * [llength $segments] / $count}] \
-        [expr {($index + 1) * [llength $segments] / $count - 1}]]
+    set last [expr {$index == $count - 1 ? "end" : ($index + 1) * $share - 1}]
+    set own  [lrange $segments [expr {$index * $share}] $last]
     set segment_length 0
     foreach segment $own {
         incr segment_length [lindex $segment 2]
