@@ -130,12 +130,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Chains of hardened blocks, as their own builds counted them, each with
-# the place of its scan pins. They run on the main clock and are shared out
-# in order over the main chains, an equal number to each and the rest to
-# the last, so that a chain passes from one block straight to another only
-# where the count forces it. A hop between two blocks starts half a cycle
-# late at the first block's lockup latch and meets the skew between their
-# clock pins.
+# the place of its scan input pin. They run on the main clock.
 set segments {}
 foreach {master chain_count} $block_chains {
     set file [open [file dirname $build]/$master/reports/scan_chains.txt]
@@ -145,7 +140,7 @@ foreach {master chain_count} $block_chains {
         if {[[$inst getMaster] getName] ne $master} continue
         for {set j 0} {$j < $chain_count} {incr j} {
             set pin [[$inst findITerm "scan_in\[$j\]"] getBBox]
-            lappend segments [list [$inst getName] $j [lindex $block_lengths $j] [$pin xMin]]
+            lappend segments [list [$inst getName] $j [lindex $block_lengths $j] [$pin xMin] [$pin yMin]]
         }
     }
 }
@@ -195,14 +190,46 @@ if {$chain_shape eq "columns"} {
 }
 set flops [lmap item $flops {lindex $item 1}]
 
+# Each block chain goes to the main chain whose flops lie nearest to its
+# pins, judged on an even cut of the flops, with 20 um added for each block
+# chain that the main chain already has. A chain leaves a block through the
+# block's lockup latch, half a cycle late, so the flop that follows must be
+# close by: a chain of the centre column that ran out to quarter 3 and back
+# missed setup by 27.7 ps there after the tree's repair.
+set count   [llength $main_chains]
+set even    [expr {double([llength $flops]) / $count}]
+set penalty [expr {20 * [$block getDbUnitsPerMicron]}]
+set places  [lmap inst $flops {centre $inst}]
+set shares  {}
+for {set index 0} {$index < $count} {incr index} {
+    dict set shares $index {}
+}
+foreach segment $segments {
+    lassign $segment name j length x y
+    set best ""
+    for {set index 0} {$index < $count} {incr index} {
+        set nearest ""
+        foreach place [lrange $places [expr {round($index * $even)}] [expr {round(($index + 1) * $even) - 1}]] {
+            lassign $place flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set cost [expr {$nearest + $penalty * [llength [dict get $shares $index]]}]
+        if {$best eq "" || $cost < $lowest} {
+            set best   $index
+            set lowest $cost
+        }
+    }
+    dict lappend shares $best $segment
+}
+
 set orders   {}
 set taken    0
 set assigned 0
-set count    [llength $main_chains]
-set share    [expr {max(1, [llength $segments] / $count)}]
 for {set index 0} {$index < $count} {incr index} {
-    set last [expr {$index == $count - 1 ? "end" : ($index + 1) * $share - 1}]
-    set own  [lrange $segments [expr {$index * $share}] $last]
+    set own [dict get $shares $index]
     set segment_length 0
     foreach segment $own {
         incr segment_length [lindex $segment 2]
