@@ -381,7 +381,9 @@ Scan is full. Flops are swapped to ``SDFH`` cells and stitched by script.
 The top has eight chains and each partition four, and no chain changes
 clock. The top's ``pclk`` flops form chain 7 alone, and its ``clk`` flops
 and the partitions' chains share chains 0 to 6, whose lengths stay within
-10% of each other. Shift time follows the longest chain. Each top chain
+10% of each other. Each partition chain joins the top chain whose flops lie
+nearest to its pins, because it leaves the partition through a lockup
+latch half a cycle late and the next flop must be close. Shift time follows the longest chain. Each top chain
 ends on a flop that its own domain's reset clears within four clock edges,
 and its ``scan_out`` passes an AND gate with ``test_mode``, so that it is
 low outside test mode and known after reset in test mode. A top chain has

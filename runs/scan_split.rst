@@ -60,12 +60,22 @@ No chain changes clock, as the architecture plan's section 13.3 states.
 - ``flow/scan_stitch.tcl`` groups the flops by the clock port behind their
   clock pins. ``pclk`` has chain 7 alone (``clock_chains`` in the top's
   settings), and the ``clk`` flops with the sixteen partition chains fill
-  chains 0 to 6, cut to equal lengths. A row-shaped chain now takes its
-  partition chains from east to west, in the order in which its return
-  half passes under their pins. A first version kept them in name order,
-  which joined ``u_quarter1/scan_out[3]`` straight to
-  ``u_quarter2/scan_in[0]`` across the centre column (-34.4 ps of setup at
-  detailed placement, 788 ps of slew at the partition's pin).
+  chains 0 to 6, cut to equal lengths.
+- Each partition chain goes to the ``clk`` chain whose flops lie nearest to
+  its pins, with 20 um added for each partition chain that the top chain
+  already has, and a row-shaped chain takes its partition chains from east
+  to west as its return half passes under their pins. A chain leaves a
+  partition through the partition's lockup latch, half a cycle late, with
+  about 320 ps spent inside the partition, so the next top flop must be
+  close. Three earlier versions of this step were run and dropped
+  (section 4): name order within a chain joined ``u_quarter1/scan_out[3]``
+  straight to ``u_quarter2/scan_in[0]`` across the centre column (788 ps of
+  slew at the pin, -34.4 ps of setup at detailed placement); an even share
+  in name order joined quarter 3 straight to quarter 2 (-39.2 ps after the
+  tree's repair, with quarter 3's clock pin 127 ps late); two to a chain
+  sent chain 6 of the centre column out to quarter 3 and back (-27.7 ps
+  after the tree's repair, ``u_quarter3/scan_out[3]`` to
+  ``u_packetizer3/buffer_write_address[0]``).
 - Each top chain ends on a flop that its own domain's reset clears within
   four clock edges. ``flow/scan_reset.tcl`` holds one domain's reset net
   active, with ``scan_en`` and ``test_mode`` low, and finds the flops whose
@@ -168,17 +178,29 @@ reset bound, and each keeps its written reason.
 4 Runs
 ======
 
-Every run below used 3 threads and the flow of commit 9fdb9c9. The top was
-run stage by stage from the fifth pass's synthesized netlist in
-``build/s6/dongola_roi``, with the commands that ``make -n
-BUILD_ROOT=build/s6 QUARTER=build/roi_quarter THREADS=3
-build/s6/dongola_roi/detail_place.odb`` prints, on the partition views of
-its first pass, and ``flow/cts.tcl`` after them. ``place.odb`` came out
-byte-identical to the fifth pass's. ``scan_stitch`` and ``detail_place``
-ran from the fifth pass's ``place.odb`` in a second folder with the same
-commands, and their databases were taken over.
+Every run below used 3 threads and the flow of the commit named for its
+folder. The top was run stage by stage from the
+fifth pass's synthesized netlist in ``build/s6/dongola_roi``, with the
+commands that ``make -n BUILD_ROOT=build/s6 QUARTER=build/roi_quarter
+THREADS=3 build/s6/dongola_roi/detail_place.odb`` prints, on the partition
+views of its first pass; its ``place.odb`` came out byte-identical to the
+fifth pass's. From that ``place.odb``, each version of the stitch ran
+``scan_stitch``, ``detail_place``, ``cts`` and ``cts_repair`` in a folder of
+its own, with the repository's ``flow/cts.tcl``.
 
-.. table:: Stages of the run, 3 threads
+.. table:: Versions of the stitch, each from the same placement
+
+   ==============  =======  ====================================  =====================================
+   Folder          Commit   Partition chains                      Outcome
+   ==============  =======  ====================================  =====================================
+   ``s6/try``      145778b  even share, name order in a chain     q1 to q2 hop, -34.4 ps at placement
+   ``s6``          9fdb9c9  even share, east to west in a chain   q3 to q2 hop, -39.2 ps after repair
+   ``s6/v3``       ea781f7  two to a chain, rest to the last      q3 to centre column, -27.7 ps after
+                                                                  repair
+   ``s6/v4``       0134937  to the nearest chain, 20 um a chain   kept; figures below
+   ==============  =======  ====================================  =====================================
+
+.. table:: Stages of the final run, 3 threads
 
    ==============  ========  ==================================================
    Stage           Time      Result
@@ -188,40 +210,42 @@ commands, and their databases were taken over.
    tapcell         0.3 min
    pdn             3.8 min
    place           23.5 min  byte-identical to the fifth pass's ``place.odb``
-   scan_stitch     0.8 min   chains of 5,199 (six), 5,198 and 1,060 flops
-   detail_place    6.6 min   worst setup +17.4 ps, hold -20.7 ps
-   cts             8.1 min   26,110 flops of 20 runs put in leaf order
+   scan_stitch     0.9 min   chains of 5,199 (six), 5,198 and 1,060 flops
+   detail_place    7.3 min   worst setup +17.4 ps, hold -20.7 ps
+   cts             8.2 min   25,337 flops of 30 runs put in leaf order
+   cts_repair      3.2 min   worst setup +5.8 ps, hold 0.0 ps
    ==============  ========  ==================================================
 
-The checks and reports that gave the figures of section 5:
+The checks and reports that gave the figures of section 5, on
+``build/s6/v4/dongola_roi``:
 
-- ``make -o build/s6/dongola_roi/detail_place.odb BUILD_ROOT=build/s6
+- ``make -o build/s6/v4/dongola_roi/detail_place.odb BUILD_ROOT=build/s6/v4
   QUARTER=build/roi_quarter THREADS=3 check-floorplan-dongola_roi
   check-scan-top-fails``, and the floorplan check again with
-  ``PLACED_DB=build/s6/dongola_roi/cts.odb``.
-- ``STAGE=cts`` with ``flow/reports/scan_paths.tcl`` on
-  ``build/s6/dongola_roi`` and on ``build/pass5/dongola_roi`` (the latter
-  with the functional constraints of commit b81be83), functional mode,
+  ``PLACED_DB`` set to ``cts_repair.odb``.
+- ``flow/reports/scan_paths.tcl`` with ``STAGE=cts`` and
+  ``STAGE=cts_repair``, and on ``build/pass5/dongola_roi`` with ``STAGE=cts``
+  and the functional constraints of commit b81be83: functional mode,
   placement estimates, propagated clocks, setup at SS and hold at FF.
 - ``make -f tests/own/own.mk own-xcheck-netlist
-  OWN_TOP=build/s6/dongola_roi OWN_XCHECK_STAGE=detail_place``, with the
+  OWN_TOP=build/s6/v4/dongola_roi OWN_XCHECK_STAGE=detail_place``, with the
   top's netlist written from ``detail_place.odb`` and the partition's
   final netlist in ``OWN_QUARTER``.
-- ``make -f tests/own/own.mk own-scan-top OWN_TOP=build/s6/dongola_roi
+- ``make -f tests/own/own.mk own-scan-top OWN_TOP=build/s6/v4/dongola_roi
   OWN_SCAN_STAGE=cts``, with the partition's ``final.odb`` as its stage.
-- ``signoff run signoff/dongola_roi.toml --early build/s6/dongola_roi/cts.odb
-  -D top=build/s6/dongola_roi``.
+- ``signoff run signoff/dongola_roi.toml --early`` on ``s6``'s
+  ``cts.odb`` and on the synthesized netlist, ``-D top=build/s6/dongola_roi``.
 
 5 Results
 =========
 
-The table compares the fifth pass with this run. Figures at the tree stage
-are on placement estimates, before any repair after the tree.
+The table compares the fifth pass with the final run. Figures at the tree
+stages are on placement estimates.
 
 .. table:: Scan structure and its paths, before and after the split
 
    ==========================================  ===================================  ===================================
-   Figure                                      Fifth pass                           Split, this run
+   Figure                                      Fifth pass                           Split, final run
    ==========================================  ===================================  ===================================
    chains, flops                               8 of 4,681 and 4,682                 7 of 5,198 and 5,199 (0.0% apart),
                                                                                     1 of 1,060 on ``pclk``
@@ -229,14 +253,17 @@ are on placement estimates, before any repair after the tree.
    lockup latches at the top                   12                                   0
    last stage before ``scan_out``              latch, 6 on ``pclk``                 flop cleared at reset edge 1 to 4,
                                                                                     then the ``test_mode`` gate
-   setup at SS, scan inputs of APB flops       -63.5 ps (tree), -57.1 ps (routed,   +5,678.7 ps
+   setup at SS, scan inputs of APB flops       -63.5 ps (tree), -57.1 ps (routed,   +5,678.8 ps (tree)
                                                sign-off)
    scan paths between ``clk`` and ``pclk``     4 latches' hops, 6 latches to        none, at SS and FF
                                                ``scan_out``
    ``scan_out``, functional mode               setup -23.6 ps at SS (tree), hold    no path
                                                -60.1 ps at FF (routed, sign-off)
+   worst setup and hold after the tree's       -16.4 ps (APB scan input and         +5.8 ps, 0.0 ps
+   repair (``cts_repair`` report)              ``scan_out[6]``), -5.1 ps
    four-state check, ``scan_out``              876 errors (final netlists)          0 errors (placed netlist)
-   scan flush                                  pass (final netlists)                TBD
+   scan flush                                  pass (final netlists)                running, see section 6
+   sign-off early, exceptions and SDC          not run here                         pass, 15 of 15 matched (``s6``)
    longest chain, shift of one load at 10 ns   4,682 flops, 46.8 us                 5,199 flops, 52.0 us
    ==========================================  ===================================  ===================================
 
@@ -245,29 +272,30 @@ designed crossings, in the path-delay group (worst +784.5 ps against their
 bounds at SS). The longest chain is 11.0% longer, as the review of the
 closure plan expected.
 
-The tree database still shows misses that the repair stages after the
-tree are there to close, and they were not judged here: setup -6.8 ps at
-SS from ``scan_in`` to the first flop of a chain
-(``u_scheduler/u_tasks/task_frame[0]``, 500 ps of input delay and the
-wire from the west edge to the centre column), and hold at FF on scan hops
-of up to -92.9 ps (``u_crossbar/g_haul[3].u_beat.stage[517]``), as on the
-fifth pass at this stage (-133.2 ps).
+At the tree stage, before repair, hold at FF misses by up to 96.5 ps on
+scan hops (``u_station3/capture_data[221]/SI``), as the fifth pass did at
+that stage (-133.2 ps); the repair after the tree closes them to 0.0 ps
+on placement estimates.
 
 6 What went unchecked
 =====================
 
 - Nothing was routed and no whole sign-off run was made with the split.
   The routed figures that the fifth pass missed (setup -57.1 ps at SS,
-  ``scan_out`` hold -60.1 ps at FF) are shown gone only at the tree stage,
+  ``scan_out`` hold -60.1 ps at FF) are shown gone only at the tree stages,
   on placement estimates.
 - The four-state check ran on the placed netlist and the scan flush on the
   tree database's netlist, with the partition's final netlist; neither ran
-  on final netlists of a routed pass.
+  on final netlists of a routed pass. The flush of the final run had not
+  ended when this record was written.
 - No lockup latch was put inside a top chain. Whether a hop between distant
-  branches of the tree needs one was not judged; the shift-mode hold
-  repair after the tree covers those hops, as before.
+  branches of the tree needs one was not judged; the hold repair after the
+  tree covers those hops, as before.
 - The AND gate on ``scan_out`` goes beyond the architecture plan's section
   13.3, which asks only for chains that end on flops cleared by reset; it
   has not had the plan's review.
 - Chain 7's functional budgets of 4,000 ps against ``pclk`` follow the APB
   ports; the specification gives no scan port budget.
+- The 20 um weight per partition chain was chosen once and not varied; it
+  puts five partition chains each on chains 4 and 5 and none on chains 0
+  and 6.

@@ -60,9 +60,10 @@ The top's scan chains are now split by clock (`runs/scan_split.rst`): the
 `pclk` flops form chain 7 alone, the `clk` flops and the partitions'
 chains share chains 0 to 6, every chain ends on a flop that its own
 domain's reset clears, and `scan_out` is held low outside test mode. Run
-from the fifth pass's netlist through the clock tree, this leaves no scan
-path between the clocks and no lockup latch at the top, and the four-state
-check passes unchanged on the placed netlist. The routed figures in this
+from the fifth pass's netlist through the repair after the clock tree, this
+leaves no scan path between the clocks and no lockup latch at the top,
+setup and hold meet after that repair on placement estimates, and the
+four-state check passes unchanged on the placed netlist. The routed figures in this
 section are still those of the fifth pass.
 
 The partition keeps the tree of its first pass: the second partition pass
@@ -90,7 +91,8 @@ sign-off" the `signoff run` of that pass recorded in `runs/top_signoff.rst`,
 and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
 commit 9bc4c27, 8 threads), with its `signoff run` in the same record;
 the "scan split run" is the run recorded in `runs/scan_split.rst` (flow of
-commit 9fdb9c9 through the clock tree, 3 threads).
+commit 0134937 through the repair after the tree, `build/s6/v4`, 3
+threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,7 +105,7 @@ commit 9fdb9c9 through the clock tree, 3 threads).
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition sign-off |
 | DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
-| Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run (`build/s6`) |
+| Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
 | Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist` on the scan split run's placed netlist |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 11.58%, **miss** | `flow/reports/area.tcl` on the first pass |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
@@ -120,6 +122,7 @@ commit 9fdb9c9 through the clock tree, 3 threads).
 | Flat hold WNS at FF, routed top | 0 | -64.6 ps (795 endpoints), **miss** | `make report-flat`, fifth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations | top `detail_route`, fifth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
+| Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
 | Top sign-off setup and hold, routed | 0 | setup -57.1 ps at SS, hold -39.6 ps at FF (-50.7 ps in shift), **miss** | top sign-off, fifth pass |
