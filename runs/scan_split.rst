@@ -186,7 +186,8 @@ THREADS=3 build/s6/dongola_roi/detail_place.odb`` prints, on the partition
 views of its first pass; its ``place.odb`` came out byte-identical to the
 fifth pass's. From that ``place.odb``, each version of the stitch ran
 ``scan_stitch``, ``detail_place``, ``cts`` and ``cts_repair`` in a folder of
-its own, with the repository's ``flow/cts.tcl``.
+its own, with the repository's ``flow/cts.tcl``; the final one also ran
+``shift_hold`` with the shift-mode constraints.
 
 .. table:: Versions of the stitch, each from the same placement
 
@@ -214,6 +215,7 @@ its own, with the repository's ``flow/cts.tcl``.
    detail_place    7.3 min   worst setup +17.4 ps, hold -20.7 ps
    cts             8.2 min   25,337 flops of 30 runs put in leaf order
    cts_repair      3.2 min   worst setup +5.8 ps, hold 0.0 ps
+   shift_hold      2.3 min   shift mode: worst hold +4.3 ps (fifth pass +3.3 ps)
    ==============  ========  ==================================================
 
 The checks and reports that gave the figures of section 5, on
