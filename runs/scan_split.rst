@@ -264,7 +264,8 @@ stages are on placement estimates.
    worst setup and hold after the tree's       -16.4 ps (APB scan input and         +5.8 ps, 0.0 ps
    repair (``cts_repair`` report)              ``scan_out[6]``), -5.1 ps
    four-state check, ``scan_out``              876 errors (final netlists)          0 errors (placed netlist)
-   scan flush                                  pass (final netlists)                running, see section 6
+   scan flush, shift of every chain            pass (final netlists)                pass, 0 errors (``s6``, tree)
+   scan flush, capture                         pass (final netlists)                824 errors (``s6``, tree), see below
    sign-off early, exceptions and SDC          not run here                         pass, 15 of 15 matched (``s6``)
    longest chain, shift of one load at 10 ns   4,682 flops, 46.8 us                 5,199 flops, 52.0 us
    ==========================================  ===================================  ===================================
@@ -273,6 +274,26 @@ The only paths left between the clocks in the functional mode are the
 designed crossings, in the path-delay group (worst +784.5 ps against their
 bounds at SS). The longest chain is 11.0% longer, as the review of the
 closure plan expected.
+
+The flush of ``s6`` (commit 9fdb9c9, same chain ends, clocks and gates as
+the final run) shifted every bit through all eight chains with no error,
+so the chains, the ``pclk`` chain, the chain ends and the ``scan_out``
+gates are whole. Its capture check failed 824 times; the 20 that it
+prints are all ``u_scheduler/u_tables/table0`` flops, among them the chain
+end ``table0[560]``::
+
+   ERROR 54573.0 ns: capture: chain 3 position 5197 (kind 0) gave 0, expected 1
+   ERROR 55203.0 ns: capture: chain 3 position 5134 (kind 0) gave 0, expected 1
+
+These flops take the staged table from ``u_apb/stage_table`` in ``pclk``.
+The testbench drives ``pclk`` from ``clk``, Icarus runs without delays, and
+the netlist was taken before any hold repair, so a ``pclk`` flop on a
+shallower tree can change before a ``table0`` flop samples. The fifth pass
+passed the same check on its final netlists, after hold repair. This is
+the most likely cause, but it was not proven: the flush of the final run's
+``cts`` netlist and of its ``shift_hold`` netlist (after the shift-mode hold
+repair) had not ended when this record was written
+(``build/s6/own_v4`` and ``build/s6/own_v4sh``).
 
 At the tree stage, before repair, hold at FF misses by up to 96.5 ps on
 scan hops (``u_station3/capture_data[221]/SI``), as the fifth pass did at
@@ -288,8 +309,9 @@ on placement estimates.
   on placement estimates.
 - The four-state check ran on the placed netlist and the scan flush on the
   tree database's netlist, with the partition's final netlist; neither ran
-  on final netlists of a routed pass. The flush of the final run had not
-  ended when this record was written.
+  on final netlists of a routed pass. The capture part of the flush failed
+  on the ``s6`` tree netlist (section 5), and the flushes of the final run
+  had not ended when this record was written.
 - No lockup latch was put inside a top chain. Whether a hop between distant
   branches of the tree needs one was not judged; the hold repair after the
   tree covers those hops, as before.
