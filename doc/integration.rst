@@ -376,10 +376,12 @@ partition is inside the block and does not appear here.
      - 205.9
      - 108.6
 
-A ``scan_out`` pin leaves through a lockup latch that changes after the
-falling edge, so the tester keeps 300 ps of the half cycle that follows.
-In this mode the chains do not shift, and the hold misses on ``scan_out``
-and the pixel and ``out_ready`` inputs at FF are open (section 11).
+On the fifth pass a ``scan_out`` pin left through a lockup latch that
+changed after the falling edge. From the next pass, ``scan_out`` is held
+low outside test mode, so this mode has no path to it; chains 0 to 6 keep
+500 ps and 300 ps against ``clk`` and chain 7 4,000 ps against ``pclk``
+for a capture at speed. In this mode the chains do not shift, and the hold
+misses on the pixel and ``out_ready`` inputs at FF are open (section 11).
 
 Both resets are asserted asynchronously and released through a
 synchroniser of their own domain (section 8), so ``rst_n`` and ``presetn``
@@ -499,34 +501,39 @@ The VSS drop misses the top's share by 0.02 points, inside partition 2 at
 ======
 
 Scan is full, with ``SDFH`` flops stitched by script, and has eight chains
-at the block's pins. Each partition has four chains of its own, which the
-top's chains pass through, two partition chains in each top chain. The
-chains are listed below.
+at the block's pins. No chain changes clock: the top's ``pclk`` flops form
+chain 7 alone, and its ``clk`` flops and the partitions' chains, four in
+each partition, share chains 0 to 6. Each partition chain joins the top
+chain whose flops lie nearest to its pins. The chains are listed below.
 
-.. table:: Scan chains (fifth pass, ``scan_chains.txt`` of the top's scan stitch)
+.. table:: Scan chains (``scan_chains.txt`` of the scan split run, runs/scan_split.rst)
 
    ===================  =================================  ================================
-   Chain                Flops                              Ports
+   Chain                Flops                              Ports and clock
    ===================  =================================  ================================
-   0, 2, 4, 6           4,682 each                         ``scan_in[k]``, ``scan_out[k]``
-   1, 3, 5, 7           4,681 each                         ``scan_in[k]``, ``scan_out[k]``
+   0 to 6               5,199 each, chain 3 5,198          ``scan_in[k]``, ``scan_out[k]``,
+                                                           ``clk``
+   7                    1,060                              ``scan_in[7]``, ``scan_out[7]``,
+                                                           ``pclk``
    partition chains     680, 681, 680 and 680              inside the partitions
    ===================  =================================  ================================
 
 A shift runs with ``test_mode`` and ``scan_en`` high and both clocks at
-10 ns (100 MHz) from one source, so a full load takes 4,682 cycles, or
-46.8 us. A capture cycle runs with ``scan_en`` low and ``test_mode`` high.
+10 ns (100 MHz) from one source, so a full load takes 5,199 cycles, or
+52.0 us. A capture cycle runs with ``scan_en`` low and ``test_mode`` high.
 ``test_mode`` opens every clock gate and bypasses both reset synchronisers,
 so ``rst_n`` and ``presetn`` act directly. ``scan_en`` and ``test_mode``
 are plain buffered nets, never on a chain.
 
-The ``clk`` flops of a chain come first and its ``pclk`` flops, if any,
-close it, so a chain changes clock at most once, through a lockup latch
-open while ``clk`` is low. Every chain leaves through a lockup latch at its
-``scan_out`` pin, so ``scan_out`` changes after the falling edge of the
-chain's last clock. ``SDFHx1`` has only an inverted output, so a chain
-inverts its data once per flop. ``make OWN_SCAN_STAGE=final own-scan-top``
-shifted every chain of the fifth pass's final netlists without an error.
+Each top chain ends on a flop that its own domain's reset clears, and its
+``scan_out`` passes an AND gate with ``test_mode``, so ``scan_out`` is low
+outside test mode and changes after the rising edge of the chain's clock
+in test mode. The top has no lockup latch; each partition chain leaves its
+partition through the partition's own latch. ``SDFHx1`` has only an
+inverted output, so a chain inverts its data once per flop. On the fifth
+pass's structure, ``make OWN_SCAN_STAGE=final own-scan-top`` shifted every
+chain of the final netlists without an error; the split chains have been
+shifted only on a tree netlist (runs/scan_split.rst).
 
 8 Resets
 ========
@@ -616,8 +623,8 @@ each with its figure and the run that gave it.
      - -4.9 ps at FF at one bank input, and hold buffers on 11.58% of the cell area against under 10%
      - partition sign-off and ``flow/reports/area.tcl``, first pass
    * - ``scan_out`` after reset
-     - unknown in a four-state simulation, since each chain ends on APB flops without a reset
-     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``, fifth pass
+     - unknown in a four-state simulation on the fifth pass, since each chain ends on APB flops without a reset; known on the placed netlist with the chains split by clock, not yet on final netlists
+     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``, fifth pass; runs/scan_split.rst
    * - pixel bit order
      - on the fifth pass, slices 2 and 3 of ``pix_data`` run east to west (section 3.2); the floorplan now places every slice with bit 0 at the west end, which takes effect with the next pass
      - run H5, ``reports/pins.txt``

@@ -194,11 +194,11 @@ its own, with the repository's ``flow/cts.tcl``; the final one also ran
    ==============  =======  ====================================  =====================================
    Folder          Commit   Partition chains                      Outcome
    ==============  =======  ====================================  =====================================
-   ``s6/try``      145778b  even share, name order in a chain     q1 to q2 hop, -34.4 ps at placement
-   ``s6``          9fdb9c9  even share, east to west in a chain   q3 to q2 hop, -39.2 ps after repair
-   ``s6/v3``       ea781f7  two to a chain, rest to the last      q3 to centre column, -27.7 ps after
+   ``s6/try``      707d5b2  even share, name order in a chain     q1 to q2 hop, -34.4 ps at placement
+   ``s6``          b313833  even share, east to west in a chain   q3 to q2 hop, -39.2 ps after repair
+   ``s6/v3``       2de2378  two to a chain, rest to the last      q3 to centre column, -27.7 ps after
                                                                   repair
-   ``s6/v4``       0134937  to the nearest chain, 20 um a chain   kept; figures below
+   ``s6/v4``       47c3f6b  to the nearest chain, 20 um a chain   kept; figures below
    ==============  =======  ====================================  =====================================
 
 .. table:: Stages of the final run, 3 threads
@@ -275,7 +275,7 @@ designed crossings, in the path-delay group (worst +784.5 ps against their
 bounds at SS). The longest chain is 11.0% longer, as the review of the
 closure plan expected.
 
-The flush of ``s6`` (commit 9fdb9c9, same chain ends, clocks and gates as
+The flush of ``s6`` (commit b313833, same chain ends, clocks and gates as
 the final run) shifted every bit through all eight chains with no error,
 so the chains, the ``pclk`` chain, the chain ends and the ``scan_out``
 gates are whole. Its capture check failed 824 times; the 20 that it

@@ -91,7 +91,7 @@ sign-off" the `signoff run` of that pass recorded in `runs/top_signoff.rst`,
 and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
 commit 9bc4c27, 8 threads), with its `signoff run` in the same record;
 the "scan split run" is the run recorded in `runs/scan_split.rst` (flow of
-commit 0134937 through the repair after the tree, `build/s6/v4`, 3
+commit 47c3f6b through the repair after the tree, `build/s6/v4`, 3
 threads).
 
 | Target | Limit | Measured | Run |
