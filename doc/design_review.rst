@@ -286,3 +286,110 @@ other four changed the closure plan.
      - ``make check-floorplan-dongola_roi`` with the new target, seen to
        fail on an unbalanced ``clk`` chain by ``make
        check-scan-top-fails``; the scan flush through every chain
+
+6 Findings against the closure changes
+======================================
+
+Three changes of the closure were reviewed like the plan: the designed top
+clock trunk, the scan chains split by clock and the partition's duplicated
+read select. The review read the flow scripts, constraints, RTL and trial
+records, and measured a few figures on the trial databases. It gave the
+findings below. The last three were suspicions that the measurements did
+not bear out.
+
+.. list-table:: Findings against the closure changes
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6.1
+     - The partition built with the bank lead has clock-tree paths of 179.3
+       to 260.4 ps at SS (first pass 173.8 to 240.8 ps). With the trunk's
+       partition pins at 268.7 to 281.4 ps at global routing, the partition
+       sinks alone span 93.8 ps and the flat skew reaches about 128 ps with
+       the top's registers. Taps matched to the middle of the partition's
+       shortest and longest path also put the port registers about 20 ps
+       ahead of the partition's register mean.
+     - serious
+     - A flat skew budget by term: partition pin spread 10 ps, bank lead
+       20 ps, partition register spread 40 ps, top register spread 55 ps.
+       Taps are matched to the partition's register mean, the phase of the
+       interface specification, and matched again on the router's estimate.
+     - ``make report-clocks`` at SS, TT and FF on the first routed top with
+       the trunk and the new partition views, each term reported
+   * - 6.2
+     - The bank clock feed buffer of the partition's new tree and its output
+       net carry one name. Yosys rejects the written netlist, so sign-off's
+       rtl, equiv and gatesim stop with an error, and the extracted
+       parasitics of the eight feed nets are read as pins of the buffer
+       (STA-1652), which leaves the bank clocks partly annotated and their
+       hold looking better than it is.
+     - serious
+     - The net gets a name of its own. A check after the tree stage faults
+       a net that shares an instance's name.
+     - partition sign-off (rtl, equiv, gatesim, parasitics) on the rebuilt
+       partition; no STA-1652 in the stage logs
+   * - 6.3
+     - The 16 one-hot read-select copies are placed together at the middle
+       of the bank row, beside their common source, and synthesis merges the
+       per-bank AND slices into AO22 and OR3 trees. Each copy still drives
+       128 loads across the row: setup -32.2 ps at global routing, and 444 ps
+       of slew at SS on the select's buffer tree after routing.
+     - serious
+     - Keep a per-bank (or per-pair) select-and-gate hierarchy that synthesis
+       cannot merge, placed in the pair's pin channel, with the copies split
+       per 32-bit slice.
+     - partition sign-off slack and electrical; a placement check that faults
+       a copy whose net spans more than about 40 um
+   * - 6.4
+     - The taps are matched at SS only. On the trunk trial the top's
+       registers are 3 ps late at SS and 8.7 ps early at FF, since the
+       partition's tree scales by 0.64 from SS to FF and the trunk by about
+       0.59. The 816 bits from the top into the partitions lose that hold at
+       FF, where both levels keep only 5 to 6 ps of margin.
+     - minor
+     - Taps matched on the larger of their SS and FF residuals, and the
+       phase offset between the levels reported per corner.
+     - the trunk's clock report at SS and FF; ``make report-flat`` at FF in
+       both modes
+   * - 6.5
+     - The functional constraints keep 1 GHz budgets on the scan ports, but
+       in that mode ``test_mode`` is 0 and ``scan_out`` is held low, so no
+       path reaches the output budget, while ``scan_in`` is still timed at
+       1 GHz into scan inputs for a capture mode that the requirements do
+       not ask for.
+     - minor
+     - State in the constraints which mode times each scan port, and drop
+       the at-speed wording.
+     - sign-off's sdc and constrained items on the synthesized netlist
+   * - 6.6
+     - Without top lockup latches, a scan hop out of a partition could lose
+       20 to 33 ps as the trunk raises the partition pins more than the top
+       registers from the tree to global routing.
+     - none
+     - Every hop out of a partition has at least +167.6 ps at SS on the
+       split-scan trial, so no latch is needed.
+     - the combined flow through ``cts``, ``cts_repair`` and ``shift_hold``,
+       with the floorplan and scan check and the scan flush
+   * - 6.7
+     - The one-hot read select might differ from the encoded multiplexer, or
+       a constraint, assertion or bench probe might name the old register.
+     - none
+     - For every defined bank the copy selects the same bank; unknown or
+       multi-hot selects only OR data, which the read data's mask covers.
+       Nothing names the old register.
+     - bench, coverage and mutants on the partition's RTL
+   * - 6.8
+     - The stream buffers' 25 fF clock pins, the AND gate that holds
+       ``scan_out`` low outside test mode, and the trunk's non-default rule
+       through global routing were each suspected.
+     - none
+     - The stream buffers read 64.2 to 65.0 ps at SS and 42.8 to 43.6 ps at
+       TT on the trunk trial; the gate passes the chain in shift mode and
+       matches the interface specification; global routing keeps the
+       trunk's rule by name.
+     - clock slew on the routed top; sign-off's electrical check
