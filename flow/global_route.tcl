@@ -74,6 +74,77 @@ if {![info exists route_repairs]} {
 if {![info exists route_repair_session]} {
     set route_repair_session incremental
 }
+
+# Hold on the router's estimates keeps a margin of its own, measured
+# against extraction (route_hold_margin), and a level may keep setup slack
+# from its hold buffers (route_hold_setup_margin). Between two clocks whose
+# trees the estimates place apart, a level may give the repair a larger
+# hold uncertainty (route_hold_clock_uncertainty: from, to, ps).
+if {![info exists route_hold_margin]} {
+    set route_hold_margin $hold_margin
+}
+if {![info exists route_hold_setup_margin]} {
+    set route_hold_setup_margin 0
+}
+if {![info exists route_hold_clock_uncertainty]} {
+    set route_hold_clock_uncertainty {}
+}
+
+# The shift mode clocks both clocks from one source, so the functional
+# constraints' hold exceptions on the crossings between them do not hold
+# there. With route_shift_hold, they come off for the hold repair, which
+# then covers the hold paths of both modes, and go back on after it.
+if {![info exists route_shift_hold]} {
+    set route_shift_hold 0
+}
+set hold_exceptions {}
+foreach line [split [read_file $::env(SDC)] "\n"] {
+    if {[regexp {^\s*set_false_path\s+-hold\s} $line]} {
+        lappend hold_exceptions $line
+    }
+}
+
+proc turn_hold_exceptions {state} {
+    global hold_exceptions
+    foreach line $hold_exceptions {
+        if {$state eq "off"} {
+            set line [regsub {^\s*set_false_path} $line unset_path_exceptions]
+        }
+        uplevel #0 $line
+    }
+}
+
+# Outside the router's incremental session, every hold buffer made the
+# router route the whole design again for the changed nets' parasitics
+# (GlobalRouter::updateDirtyRoutes under RepairHold::makeHoldDelay; 4,972
+# endpoints had not ended after 35 minutes at the top). There, changed nets
+# are estimated from their placement until the second routing.
+proc route_hold_repair {} {
+    global hold_buffer_percent route_hold_margin route_hold_setup_margin route_hold_clock_uncertainty route_shift_hold route_repair_session
+    if {$route_repair_session ne "incremental"} {
+        est::set_parasitics_src placement
+    }
+    if {$route_shift_hold} {
+        turn_hold_exceptions off
+    }
+    foreach {from to uncertainty} $route_hold_clock_uncertainty {
+        set_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to] $uncertainty
+    }
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold \
+        -hold_margin        $route_hold_margin \
+        -setup_margin       $route_hold_setup_margin \
+        -max_buffer_percent $hold_buffer_percent
+    set_dont_use $delay_cells
+    foreach {from to uncertainty} $route_hold_clock_uncertainty {
+        unset_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+    if {$route_shift_hold} {
+        turn_hold_exceptions on
+    }
+}
+
 proc route_repair {repairs} {
     global route_setup_margin tree_setup_repair
     if {"electrical" in $repairs} {
@@ -83,7 +154,7 @@ proc route_repair {repairs} {
         repair_timing -setup -setup_margin $route_setup_margin {*}$tree_setup_repair
     }
     if {"hold" in $repairs} {
-        repair_hold
+        route_hold_repair
     }
     detailed_placement
     check_placement -verbose
@@ -102,4 +173,10 @@ if {![llength $route_repairs]} {
 estimate_parasitics -global_routing
 report_stage global_route
 report_trunk_clock
+if {$route_shift_hold} {
+    turn_hold_exceptions off
+    tee -file $build/reports/global_route_shift_hold.rpt {report_worst_slack -min}
+    tee -file $build/reports/global_route_shift_hold.rpt -append {report_checks -path_delay min -group_path_count 10 -format end}
+    turn_hold_exceptions on
+}
 write_db $build/global_route.odb

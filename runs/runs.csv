@@ -43,3 +43,4 @@ top clock trunk t6 (fifth pass placement; commit aee4f65),dongola_roi,global rou
 top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global route (router's estimates; no repair),-95.4,-3861.0,-22.9,0,,,top_clock_trunk.rst
 top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global route (after repair and second routing),-10.2,-10.2,-26.9,0,,,top_clock_trunk.rst
 scan split (commit 47c3f6b),dongola_roi,cts_repair (placement estimates; setup SS / hold FF),5.8,0.0,0.0,,,,scan_split.rst
+top global route with hold repair (trial on the fifth pass),dongola_roi,global route (estimates),-62.5,-507.2,-2.7,0,not run,,top_eco.rst

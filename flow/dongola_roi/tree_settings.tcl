@@ -95,8 +95,21 @@ set clock_ndr            0
 # incremental session (runs/top_tree_and_route.rst). The top repairs on
 # the first routing's estimates instead and is then routed again, which
 # took setup from -65.8 to -9.2 ps in 25 minutes (runs/top_fifth_pass.rst).
-set route_repairs        {electrical setup}
+set route_repairs        {electrical setup hold}
 set route_repair_session reroute
+# Hold at global route, with margins from the fifth pass's hold at FF on
+# these estimates against its extracted wires (runs/top_eco.rst). 12 ps
+# covers 99% of the estimates' optimism on endpoints within 20 ps of
+# failing. The estimates put the pclk tree and its table data late against
+# clk, by 39 ps (median) to 61 ps on the shift mode's paths from u_apb to
+# u_tables, so those take 50 ps more. Hold buffers keep the 30 ps of setup
+# slack that setup repair keeps here, since on a trial without it they stood
+# on the worst setup paths. The functional hold exceptions on the crossings
+# come off for the repair, which then covers the shift mode too.
+set route_hold_margin            12
+set route_hold_setup_margin      30
+set route_hold_clock_uncertainty {pclk clk 60}
+set route_shift_hold             1
 # detailed routing of the top ends after this many iterations, violations
 # left or not
 set route_end_iter       16

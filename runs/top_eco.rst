@@ -1,0 +1,180 @@
+.. ==========================================================================
+.. top_eco.rst : top hold at global route and the routed ECO
+.. ==========================================================================
+
+=======================================================
+Run record: top hold at global route and the routed ECO
+=======================================================
+
+1 Purpose
+=========
+
+The top's fifth pass (runs/top_fifth_pass.rst) misses hold at FF by
+39.6 ps on 696 endpoints in the functional mode and by 50.7 ps on 2,302 in
+the shift mode, and 55 pins exceed the 320 ps slew limit at SS (worst
+385.9 ps). Global routing repaired slew and setup on the router's
+estimates but not hold, and the top had no ECO after routing: three trials
+stopped with ``GRT-0703`` or ran detailed routing to millions of
+violations. This record covers the first part of the plan's section 13.5
+for the top: hold repair at global route with a margin measured against
+extraction.
+
+Every run below used 4 threads or fewer, outside make, on copies of the
+fifth pass's checkpoints (``build/pass5/dongola_roi``, flow of commit
+9bc4c27, partition views of its first pass), with the stage commands that
+``make -n BUILD_ROOT=... QUARTER=build/roi_quarter THREADS=4`` prints.
+
+2 Router estimates against extraction
+=====================================
+
+The fifth pass's ``global_route.odb`` was routed again with the stage's
+own settings and timed at FF on the router's estimates
+(``estimate_parasitics -global_routing``), and then, in the same session
+and on the same netlist, with the pass's extracted ``final.spef`` read at
+both corners. Each mode ran in a session of its own, the shift mode with
+``test_mode`` left free as in ``shift_hold``. Endpoints within 150 ps of
+failing were listed both times and compared one by one; the difference is
+the estimate's slack less the extracted slack, so a positive difference
+is optimism of the estimate.
+
+.. table:: Hold at FF on the router's estimates and on extraction, fifth pass
+
+   ============================================  ==============  ==============
+   Figure                                        func            shift
+   ============================================  ==============  ==============
+   worst slack, estimates                        -25.6 ps        -28.6 ps
+   worst slack, extracted                        -65.8 ps        -50.7 ps
+   failing endpoints, estimates                  629             615
+   failing endpoints, extracted                  662             2,231
+   difference, endpoints under 20 ps extracted   median 0.5,     median 0.6,
+   (ports and ``u_tables`` left out)             p95 4.6,        p95 4.2,
+                                                 p99 12.1 ps     p99 12.4 ps
+   difference, ``u_apb`` to ``u_tables``         not timed       median 39.1,
+   (``pclk`` to ``clk``)                         (exception)     p90 47.3,
+                                                                 max 61.1 ps
+   difference, ``scan_out`` ports                81.7 to 82.0    not timed
+   ============================================  ==============  ==============
+
+Most endpoints agree within a few picoseconds. Two groups do not:
+
+- In the shift mode, 1,605 of the 2,231 extracted failures are data pins
+  of ``u_scheduler/u_tables`` (``clk``) on paths from
+  ``u_apb/stage_table`` and ``u_apb/g_entry`` (``pclk``), which the
+  functional mode excludes from hold as a crossing. On ``table1[182]``
+  the estimates put the ``pclk`` tree 40.4 ps later (207.6 against 167.2 ps), the data 18.3 ps
+  slower (157.3 against 139.0 ps, the first net at 9.5 fF against 5.7 fF)
+  and the ``clk`` tree 2.2 ps earlier: 61.0 ps in all (slack +23.9 ps on
+  estimates, -37.1 ps extracted). Within one clock, the tree's errors
+  cancel.
+- The functional ``scan_out`` hold (a ``pclk`` lockup latch against the
+  ``clk`` budget) differs by 82 ps; it belongs to the scan and APB clock
+  work and is left out of the margin.
+
+A margin is judged by what it leaves: each endpoint is taken as repaired
+to the margin on the estimates, and its difference is then subtracted.
+
+.. table:: Hold margin at global route, projected from the fifth pass
+
+   ======  ==============  ==================  ===================
+   Margin  Endpoints       Projected failures  Projected failures
+           under it, func  func (6 ports)      shift (u_tables)
+   ======  ==============  ==================  ===================
+   0       629             430                 2,034 (1,607)
+   5       1,112           218                 1,810 (1,607)
+   10      2,320           87                  1,700 (1,607)
+   12      2,908           68                  1,678 (1,607)
+   14      6,282           56                  1,663 (1,607)
+   20      24,584          23                  1,613 (1,605)
+   ======  ==============  ==================  ===================
+
+The count of endpoints under the margin jumps above 13 ps, where a large
+group of scan hops sits, while the projected failures fall slowly. The
+margin is therefore 12 ps, the 99th percentile of the difference near
+failure, and the paths from ``pclk`` to ``clk`` get a hold uncertainty
+of 60 ps (10 ps of the constraints and 50 ps for the estimates' tree
+error) during the repair.
+
+3 Hold repair at global route
+=============================
+
+``flow/global_route.tcl`` repairs hold after slew and setup on the first
+routing's estimates, before the second routing, with the level's margin
+(``route_hold_margin``) and, between named clocks, a larger hold
+uncertainty (``route_hold_clock_uncertainty``). OpenSTA cannot take a
+port delay with a reference pin off again, so a session cannot switch
+from the functional constraints to the shift mode's. With
+``route_shift_hold``, the functional hold exceptions (each
+``set_false_path -hold`` of the SDC) come off for the repair and go back
+on after it. The repair then times every hold path of the shift mode as
+well, since both modes clock the same edges and give every port the same
+``-min`` delay; left out are the scan enable's and the resets' own input
+paths, which only the shift mode times and which passed on the fifth pass
+(``shift_hold`` repairs the scan enable before routing). The partition
+names none of these settings, so its commands are unchanged.
+
+One trial ran the stage on a copy of the fifth pass's ``shift_hold.odb``
+(``build/grtest2``, 2 threads, 14 min 25 s, 4.3 GB at most). A first trial
+(``build/grtest``) without ``route_hold_setup_margin`` was run the same
+way. An earlier one, in which the router's estimates served the hold
+repair's changed nets as well, was stopped after 35 minutes in the repair:
+each hold buffer had the router route the design again
+(``GlobalRouter::updateDirtyRoutes`` under ``RepairHold::makeHoldDelay``),
+so the stage now estimates changed nets from their placement until the
+second routing.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4972 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -53.271 | -43906.375 | u_scheduler/u_tables/table1[442]$_DFF_P_/D
+       final |       0 |     219 |            0 |    +0.3% |  12.003 |   0.000 | u_station3/slice_delay[66]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 219 hold buffers.
+
+The figures below are the stage's own reports after the second routing,
+on its estimates (``reports/global_route.rpt`` and
+``reports/global_route_shift_hold.rpt``, the latter with the crossings'
+hold exceptions off).
+
+.. table:: Global routing of the top, fifth pass against this flow
+
+   ==================================  ============  ==============  ==============
+   Figure (router's estimates)         Fifth pass    Hold repair     Hold repair,
+                                                                     setup kept
+   ==================================  ============  ==============  ==============
+   overflow                            0             0               0
+   hold buffers added                  0             215             219
+   worst hold, functional              -26.4 ps      -10.9 ps        -2.7 ps
+   worst hold, crossings timed         not reported  -10.9 ps        -2.7 ps
+   worst setup, all groups             -57.0 ps      -61.7 ps        -62.5 ps
+   worst setup, ``clk`` registers      -9.2 ps       -29.2 ps        -27.8 ps
+   ``scan_out[6]`` setup               -32.6 ps      -24.3 ps        -27.8 ps
+   TNS                                 -239.4 ps     -374.9 ps       -507.2 ps
+   ==================================  ============  ==============  ==============
+
+Hold on the estimates goes from -26.4 to -2.7 ps, and the paths from
+``pclk`` to ``clk`` that only the shift mode times no longer fail on them.
+Setup loses: in the first trial, hold buffers stood on the worst setup
+paths (``hold27969`` on ``u_packetizer1/u_out_gate``, three on
+``u_packetizer3/next_data[119]``, ``hold28682`` on
+``u_crossbar/land_data[115]``). With ``route_hold_setup_margin`` of 30 ps
+the hold buffers keep the setup slack that setup repair keeps, but the
+second routing still ends with the registers' worst at -27.8 ps
+(``u_crossbar/land_data[115]``, then ``win_last`` and ``win_first`` at
+-19.1 ps) and TNS at -507.2 ps. That setup is left to the repair on
+extracted wires after routing.
+
+
+4 Failed or unchecked
+=====================
+
+- No detailed routing or extraction has followed a global routing with
+  this hold repair yet, so its effect on extracted hold is projected from
+  the fifth pass (section 2), not measured. The next full pass of the top
+  measures it.
+- The scan enable's and the resets' input paths, which only the shift
+  mode times, are not repaired at global route (section 3).
+- Setup at global route is worse than on the fifth pass (section 3).
+- The functional ``scan_out`` hold is left to the scan and APB clock work.
+- The margin rests on one pass. It holds only while the clock trees and
+  their estimates stay as they were; a new tree needs the measurement
+  again (the scripts of section 2 are the stage's own commands with
+  ``report_checks -format end`` before and after ``read_spef``).
