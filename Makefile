@@ -183,19 +183,33 @@ $(BUILD_ROOT)/%/shift_hold.odb: $(BUILD_ROOT)/%/shift_hold.sha256
 
 $(eval $(call tree_stage,global_route,shift_hold))
 $(eval $(call tree_stage,detail_route,global_route))
-# The ECO stage routes every signal net again, which takes about as long
-# as the first detailed route. With ECO_REPAIR.LEVEL = 0 the level keeps
-# its routed database as it is, and its misses stand.
+# The ECO stage repairs the routed level on its extracted wires. The
+# partition's routes every signal net again, which takes about as long as
+# the first detailed route. The top's extracts in a session of its own and
+# routes only the nets that its repairs touch; it stays off until one of
+# its runs has routed clean (runs/top_eco.rst). With ECO_REPAIR.LEVEL = 0
+# the level keeps its routed database as it is, and its misses stand.
 ECO_REPAIR.roi_quarter ?= 1
 ECO_REPAIR.dongola_roi ?= 0
+ECO_SCRIPTS.roi_quarter := flow/eco.tcl
+ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco.tcl
 
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
 
 $(BUILD_ROOT)/%/eco.sha256: $(BUILD_ROOT)/%/detail_route.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) flow/eco.tcl,$(FLOW_VT)$(if $(call eco_off,$*), eco off))
+	$(call stamp,$< $(TREE_INPUTS) $(ECO_SCRIPTS.$*),$(FLOW_VT)$(if $(call eco_off,$*), eco off))
+
+define eco_stage
+	@echo "$(1) eco"
+	@for script in $(ECO_SCRIPTS.$(1)); do \
+		log=$(BUILD_ROOT)/$(1)/$$(basename $$script .tcl).log; \
+		$(call tool_env,$(1)) openroad -exit -no_init -no_splash $$script > $$log 2>&1 \
+			|| { tail -30 $$log; exit 1; }; \
+	done
+endef
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.sha256
-	$(if $(call eco_off,$*),@echo "$* eco off"; cp $(BUILD_ROOT)/$*/detail_route.odb $@,$(call openroad_stage,$*,eco))
+	$(if $(call eco_off,$*),@echo "$* eco off"; cp $(BUILD_ROOT)/$*/detail_route.odb $@,$(call eco_stage,$*))
 
 # The last stage writes the final database, netlist and parasitics.
 $(BUILD_ROOT)/%/finish.sha256: $(BUILD_ROOT)/%/eco.odb FORCE

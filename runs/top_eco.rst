@@ -163,18 +163,157 @@ second routing still ends with the registers' worst at -27.8 ps
 extracted wires after routing.
 
 
-4 Failed or unchecked
+4 The ECO stage
+===============
+
+4.1 GRT-0703
+------------
+
+The first trial's order was run again on a copy of the fifth pass's
+``detail_route.odb``, with the pass's ``final.spef`` read at both corners
+and the setup repair's moves printed (``set_debug_level RSZ repair_setup
+4``, ``build/diag703``, 1 thread). The router's incremental session
+started, the electrical repair inserted its 247 buffers, and the setup
+repair stopped on its first endpoint:
+
+.. code-block:: text
+
+   [DEBUG RSZ-repair_setup] LEGACY* Phase: Doing endpoint u_apb/stage_table[511]$_DFF_P_/SI (1/22) WNS = -57.060, endpoint slack = -57.060, TNS = -578.3
+   [DEBUG RSZ-repair_setup] Running move sequence for driver scan_lockup_4_3/Q (cell type DLLx2_ASAP7_75t_L, fanout = 1)
+   [DEBUG RSZ-repair_setup] Running move sequence for driver wire23271/Y (cell type BUFx16f_ASAP7_75t_L, fanout = 1)
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The path runs from ``scan_lockup_4_3`` through the buffers ``wire13923``
+and ``wire23271`` (both from the fifth pass's own repair at global route)
+on the nets ``scan_lockup_4_3_q``, ``net13923`` and ``net23271``, each
+with two pins and its wires. Further runs settled the cause.
+
+.. table:: Runs on the GRT-0703 stop
+
+   ================================================  ======================
+   Run                                               Outcome
+   ================================================  ======================
+   wires of those three nets destroyed first         ``GRT-0703``, same move
+   wires of the 227 nets that the electrical repair  ``GRT-0703``, same move
+   split destroyed first
+   ``repair_timing -skip_buffer_removal``            ends without error
+   a driver resized, or two input pins of a routed   no error
+   net swapped, inside the session
+   ================================================  ======================
+
+The net behind the stop is ``net23271`` (``wire23271`` to
+``u_apb/stage_table[511]/SI``), but its wires are not the cause: the stop
+comes from removing the buffer ``wire23271`` (``UnbufferMove``, the first
+move of the sequence) inside the router's incremental session. The
+session also builds its routes of routed nets from their wires, which
+reach many scan and data pins only in another grid cell (``EST-0026
+Missing route to pin``; the first 1,000 warnings name ``SE``, ``SI`` and
+``D`` pins), so its estimates of routed nets are not used either.
+
+4.2 Millions of router violations
+---------------------------------
+
+The third trial and the first two runs of this stage had detailed routing
+at 229,184 to 230,392 violations after 10% of its first iteration (the
+fifth pass's own routing: 1,258), growing to millions in the trial. All
+of them had extracted the routed database in the same session.
+``extract_parasitics`` rewrites the routed wires in the session's
+database: on the partition's ``detail_route.odb``, ``write_def`` before
+and after it gave 423,081 and 110,053 wire segments and 27,500 and 499
+patch rectangles (``build/modetest/q2``), which is why ``finish`` writes
+the database before it extracts. Router violations did not come from
+the routing of the changed nets, nor from their guides: a run that took
+the guides off every routed net (so that only the 4,639 unrouted nets had
+any) still showed 230,392. The stage now extracts in a session of its own
+(``flow/dongola_roi/eco_extract.tcl``, which writes only
+``eco_before.spef``, byte for byte the same as the in-session one but for
+its date), and the first routing run after that stood at 837 violations
+after 10% of the first iteration.
+
+4.3 The stage
+-------------
+
+``make`` runs ``flow/dongola_roi/eco_extract.tcl`` and then
+``flow/dongola_roi/eco.tcl`` for the top (``ECO_SCRIPTS.dongola_roi``);
+the partition keeps ``flow/eco.tcl``, with the same stamp as before. The
+top's script:
+
+- reads the routed database and the extracted parasitics at both corners;
+- takes a record of every cell's master and place and every net's pins;
+- starts the router's incremental session, in which the repairs estimate
+  changed nets from their placement while unchanged nets keep their
+  extraction;
+- repairs slew, capacitance and fanout, then setup without buffer removal,
+  then hold of both modes at the stage's hold margin (5 ps), with the
+  crossings' hold exceptions off as at global route;
+- legalizes with every cell that the repairs left as it was locked;
+- destroys the wires of every touched net (pins changed, or a cell new,
+  resized or moved), and ends the session, which routes them afresh;
+- routes in detail; on ``DRT-1231`` it destroys the wires of the named
+  pin's net and routes again, at most four rounds;
+- leaves fill to ``finish``.
+
+On the fifth pass the repairs found 246 slew violations (247 buffers, 6
+cells resized), 22 setup endpoints (3 cells resized; the worst moved from
+-57.1 to -65.8 ps on the estimates while TNS went from -578.3 to
+-195.9 ps) and 2,835 hold endpoints of both modes (579 hold buffers, +0.2%
+area), and 4,619 nets were touched, 2,299 of them routed before. The
+session ended with every touched net guided.
+
+4.4 Status
+----------
+
+The stage's detailed routing on the fifth pass (``build/eco3``, 4 threads,
+started with 34 GB of memory available) had not ended when this record was written, so
+the top's ECO stays off (``ECO_REPAIR.dongola_roi = 0``) until a run of
+it routes clean and its timing is measured. An earlier run of the whole
+stage (``build/eco2``) stopped in the first routing iteration, after
+22 min 51 s and at 33.1 GB, with:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_packetizer1/g_skid\[12\].entry\[30\]$_DFF_P_/SE does not have access point
+
+The pin's net, ``net16208`` (a scan enable net), was not touched and kept
+its wires; the stage now destroys them on that message and routes again.
+
+5 Before and after
+==================
+
+The figures below are measured on the fifth pass and on the trial runs
+named; the ECO's figures after routing are not measured yet.
+
+.. table:: Hold and slew of the top, before and after
+
+   =====================================  =================  =========================
+   Figure                                 Fifth pass         This flow
+   =====================================  =================  =========================
+   hold at FF, func, sign-off             -39.6 ps (696)     not measured
+   hold at FF, shift, sign-off            -50.7 ps (2,302)   not measured
+   slew pins over 320 ps at SS            55 (385.9 ps)      not measured
+   hold at global route, estimates        -26.4 ps           -2.7 ps (``grtest2``)
+   hold repair at global route            none               219 buffers
+   ECO repairs on extraction              none               579 hold and 247 slew
+                                                             buffers, 9 cells resized
+                                                             (``eco3``, before routing)
+   =====================================  =================  =========================
+
+6 Failed or unchecked
 =====================
 
 - No detailed routing or extraction has followed a global routing with
   this hold repair yet, so its effect on extracted hold is projected from
-  the fifth pass (section 2), not measured. The next full pass of the top
-  measures it.
+  the fifth pass (section 2), not measured.
+- The ECO stage's routing, and so its timing, slew and router violations
+  after routing, are not measured yet (section 4.4).
 - The scan enable's and the resets' input paths, which only the shift
-  mode times, are not repaired at global route (section 3).
-- Setup at global route is worse than on the fifth pass (section 3).
+  mode times, are left out of both hold repairs; they passed on the fifth
+  pass.
+- Setup at global route is worse than on the fifth pass (section 3), and
+  the ECO's setup repair on extraction moved the worst endpoint, a scan
+  input behind the ``pclk`` lockup latch, from -57.1 to -65.8 ps on its
+  estimates while it cut TNS.
 - The functional ``scan_out`` hold is left to the scan and APB clock work.
-- The margin rests on one pass. It holds only while the clock trees and
-  their estimates stay as they were; a new tree needs the measurement
-  again (the scripts of section 2 are the stage's own commands with
-  ``report_checks -format end`` before and after ``read_spef``).
+- The margins rest on one pass. They hold only while the clock trees and
+  their estimates stay as they were; a new tree needs the measurement of
+  section 2 again.
