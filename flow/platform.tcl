@@ -62,14 +62,16 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
-# Trunk wires run on M6 and M7 at twice the width and spacing, and the
-# placement estimate takes M5 for every clock wire: at 19.3 ohm per um
-# against 5.9, it made a 100 um trunk stage about 15 ps slow. Each net of
-# the trunk's rule is therefore given a pi model and Elmore delays of its
-# own, from the layers' resistance over the width factor and their
-# capacitance per um, on a spanning tree of its pins.
-set trunk_layers {horizontal M6 vertical M7}
-set trunk_factor 2
+# The placement estimate takes M5 for every clock wire, so each net of the
+# trunk's rule gets a pi model and Elmore delays of its own, on a spanning
+# tree of its pins, from the layers that global routing gives it: M6 along
+# the band, M5 for the legs up and down, since the clock nets start at M5.
+# Each pin adds its via stack from M1 to M6. The wire keeps each layer's
+# resistance at its default width: the kit's extraction rules hold one
+# width a layer, and a wire of twice the width extracted to the same
+# 11.9 ohm per um on M6 (runs/top_clock_trunk.rst).
+set trunk_layers {horizontal M6 vertical M5}
+set trunk_vias   {V1 V2 V3 V4 V5}
 
 proc estimate_placement {} {
     estimate_parasitics -placement
@@ -79,17 +81,24 @@ proc estimate_placement {} {
 }
 
 proc annotate_trunk {} {
-    global trunk_layers trunk_factor
+    global trunk_layers trunk_vias
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    # kohm and fF per um, as the platform sets them
+    # kohm and fF per um, and kohm a cut, as the platform sets them
     set text [read_file $::platform/setRC.tcl]
     foreach {direction name} $trunk_layers {
         if {![regexp -line "^set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
             error "no resistance and capacitance of $name in the platform's setRC.tcl"
         }
-        set resistance($direction)  [expr {$r / $trunk_factor}]
+        set resistance($direction)  [expr {double($r)}]
         set capacitance($direction) [expr {double($c)}]
+    }
+    set stack 0.0
+    foreach via $trunk_vias {
+        if {![regexp -line "^set_layer_rc -via $via -resistance (\\S+)" $text -> r]} {
+            error "no resistance of $via in the platform's setRC.tcl"
+        }
+        set stack [expr {$stack + $r}]
     }
     set count  0
     set models {}
@@ -98,7 +107,8 @@ proc annotate_trunk {} {
         if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule} continue
         set driver [$net getFirstOutput]
         set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        # nodes: the driver, then each load with its pin capacitance
+        # places on the wire: the driver's, then each load's with its pin
+        # capacitance
         set nodes [list [concat [iterm_centre $driver] 0.0 ""]]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -108,17 +118,18 @@ proc annotate_trunk {} {
             lappend nodes [concat [iterm_centre $iterm] $pin_cap \
                 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
-        if {[llength $nodes] < 2} continue
+        set places [llength $nodes]
+        if {$places < 2} continue
 
-        # A spanning tree of least Manhattan length joins each load to the
-        # nearest node already joined: a line along the trunk, or a tee at
+        # A spanning tree of least Manhattan length joins each place to the
+        # nearest place already joined: a line along the trunk, or a tee at
         # a branch. Each edge gets its resistance and wire capacitance.
         set joined {0}
         set parent(0) -1
         set children(0) {}
-        while {[llength $joined] < [llength $nodes]} {
+        while {[llength $joined] < $places} {
             set best ""
-            for {set i 1} {$i < [llength $nodes]} {incr i} {
+            for {set i 1} {$i < $places} {incr i} {
                 if {$i in $joined} continue
                 lassign [lindex $nodes $i] x y
                 foreach j $joined {
@@ -142,20 +153,47 @@ proc annotate_trunk {} {
             lappend joined $i
         }
 
-        # node capacitance, each edge's wire halved at its ends, loads
-        # after their parents in the order joined
+        # Each pin hangs from its place on the wire through its via stack:
+        # the driver's pin above the wire's root, each load's below its
+        # place. Node p is the driver's pin, node i+places the pin of load i.
+        set p [expr {2 * $places}]
+        set order [list $p]
+        set children($p) {0}
+        set parent(0) $p
+        set edge_r(0) $stack
+        set edge_c(0) 0.0
+        set pin_c($p) 0.0
+        set pin_c(0)  0.0
+        foreach i [lrange $joined 1 end] {
+            set pin_node [expr {$i + $places}]
+            set parent($pin_node) $i
+            set children($pin_node) {}
+            lappend children($i) $pin_node
+            set edge_r($pin_node) $stack
+            set edge_c($pin_node) 0.0
+            set pin_c($pin_node) [lindex $nodes $i 2]
+            set pin_c($i) 0.0
+        }
         foreach i $joined {
-            set wire($i) [expr {$i ? $edge_c($i) / 2.0 : 0.0}]
+            lappend order $i
+        }
+        foreach i [lrange $joined 1 end] {
+            lappend order [expr {$i + $places}]
+        }
+
+        # node capacitance, each edge's wire halved at its ends, loads
+        # after their parents in the order
+        foreach i $order {
+            set wire($i) [expr {$i != $p ? $edge_c($i) / 2.0 : 0.0}]
             foreach j $children($i) {
                 set wire($i) [expr {$wire($i) + $edge_c($j) / 2.0}]
             }
-            set total($i) [expr {$wire($i) + [lindex $nodes $i 2]}]
+            set total($i) [expr {$wire($i) + $pin_c($i)}]
         }
-        # downstream capacitance and driving-point moments of the wire, from
-        # the leaves up
-        foreach i [lreverse $joined] {
+        # downstream capacitance and driving-point moments, from the leaves up
+        foreach i [lreverse $order] {
             set down($i) $total($i)
-            set y1 $wire($i)
+            set y1 $total($i)
             set y2 0.0
             set y3 0.0
             foreach j $children($i) {
@@ -168,28 +206,25 @@ proc annotate_trunk {} {
             }
             set moments($i) [list $y1 $y2 $y3]
         }
-        lassign $moments(0) y1 y2 y3
+        lassign $moments($p) y1 y2 y3
         if {$y2 == 0.0 || $y3 == 0.0} continue
         set far  [expr {$y2 * $y2 / $y3}]
         set near [expr {$y1 - $far}]
         set rpi  [expr {-$y3 * $y3 / ($y2 * $y2 * $y2)}]
         lappend models [list sta::set_pi_model $driver_name [expr {max($near, 1e-6)}] [expr {max($rpi, 1e-6)}] [expr {max($far, 1e-6)}]]
 
-        # Elmore delay to each load
-        set elmore(0) 0.0
-        foreach i [lrange $joined 1 end] {
+        # Elmore delay to each load's pin
+        set elmore($p) 0.0
+        foreach i [lrange $order 1 end] {
             set elmore($i) [expr {$elmore($parent($i)) + $edge_r($i) * $down($i)}]
-            lappend models [list sta::set_elmore $driver_name [lindex $nodes $i 3] [expr {max($elmore($i), 1e-6)}]]
         }
-        array unset parent
-        array unset children
-        array unset edge_r
-        array unset edge_c
-        array unset wire
-        array unset total
-        array unset down
-        array unset moments
-        array unset elmore
+        foreach i [lrange $joined 1 end] {
+            lappend models [list sta::set_elmore $driver_name [lindex $nodes $i 3] \
+                [expr {max($elmore([expr {$i + $places}]), 1e-6)}]]
+        }
+        foreach name {parent children edge_r edge_c pin_c wire total down moments elmore} {
+            array unset $name
+        }
         incr count
     }
 

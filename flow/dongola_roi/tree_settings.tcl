@@ -31,8 +31,11 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # APB clock's 48 gates and 246 free registers keep the tree builder's tree.
 set clock_trunk         clk
 set trunk_rule          clock_trunk
-set trunk_width         {M6:2* M7:2*}
-set trunk_width_spacing {M6:2* M7:2*}
+# create_ndr takes a layer range and a factor, {M6:M7 *2}: written as
+# {M6:2* M7:2*}, it warned (ODB-1009) and left the trunk at the default
+# width and spacing in trials t1 to t7.
+set trunk_width         {M6:M7 *2}
+set trunk_width_spacing {M6:M7 *2}
 set trunk_buffer        BUFx12f_ASAP7_75t_L
 set trunk_spacing       100
 set trunk_clearance     3
