@@ -295,7 +295,8 @@ if {![info exists chain_end]} {
 
 set block_lengths {}
 foreach {master count} $block_chains {
-    set file [open [file dirname $build]/$master/reports/scan_chains.txt]
+    set lef  [lsearch -inline -glob $::env(MACRO_LEFS) */$master.lef]
+    set file [open [file dirname $lef]/reports/scan_chains.txt]
     dict set block_lengths $master [gets $file]
     close $file
 }

@@ -133,7 +133,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # the place of its scan input pin. They run on the main clock.
 set segments {}
 foreach {master chain_count} $block_chains {
-    set file [open [file dirname $build]/$master/reports/scan_chains.txt]
+    set lef  [lsearch -inline -glob $::env(MACRO_LEFS) */$master.lef]
+    set file [open [file dirname $lef]/reports/scan_chains.txt]
     set block_lengths [gets $file]
     close $file
     foreach inst [$block getInsts] {
