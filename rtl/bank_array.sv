@@ -104,7 +104,6 @@ module bank_array
   logic [EXTRACTORS-1:0]      read_at_macro;
   logic [EXTRACTORS-1:0]      read_returning;
   logic [EXTRACTORS-1:0][2:0] bank_at_macro;
-  logic [EXTRACTORS-1:0][2:0] bank_returning;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,14 +118,23 @@ module bank_array
   end
 
   always_ff @(posedge clk) begin
-    bank_at_macro  <= read_bank;
-    bank_returning <= bank_at_macro;
+    bank_at_macro <= read_bank;
   end
 
   // bank read registers, one per extractor
   for (genvar extractor = 0; extractor < EXTRACTORS; extractor++) begin : g_read
+    logic [BANKS-1:0]     bank_returning;
     logic                 read_clock;
+    logic [BEAT_BITS-1:0] read_selected;
     logic [BEAT_BITS-1:0] read_beat;
+
+    // The returning bank is held one-hot, one register per bank, so that
+    // each bank's slice of the read multiplexer has a select of its own
+    // beside it. A single encoded select across the whole bank row missed
+    // setup at SS by 165 ps.
+    always_ff @(posedge clk) begin
+      bank_returning <= BANKS'(1) << bank_at_macro[extractor];
+    end
 
     clock_gate u_read_gate (
       .clk       (clk),
@@ -135,8 +143,15 @@ module bank_array
       .gated_clk (read_clock)
     );
 
+    always_comb begin
+      read_selected = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read_selected = read_selected | ({BEAT_BITS{bank_returning[bank]}} & bank_read_data[bank]);
+      end
+    end
+
     always_ff @(posedge read_clock) begin
-      read_beat <= bank_read_data[bank_returning[extractor]];
+      read_beat <= read_selected;
     end
 
     assign read_data[extractor] = read_beat;
