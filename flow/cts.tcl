@@ -502,6 +502,60 @@ foreach gate_clock $gate_clocks {
 estimate_placement
 sta::worst_slack_cmd max
 
+# A level with gate_balance_buffer keeps its clock gates on the tree
+# builder's gate tree, which clocked their registers up to 35 ps before the
+# free registers. Each gate whose registers are early by more than
+# gate_tolerance gets buffers in front of its clock pin, one for each whole
+# gate_delay_step ps, rounded, measured again for gate_rounds rounds.
+if {[info exists gate_balance_buffer]} {
+    for {set round 0} {$round < $gate_rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set free {}
+        foreach inst [$block getInsts] {
+            if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL" && [string match "*_regs" [$net getName]]} {
+                lappend free "[$inst getName]/CLK"
+            }
+        }
+        set registers [mean_arrival $free]
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} continue
+            set pins [register_pins [[$inst findITerm GCLK] getNet]]
+            if {![llength $pins]} continue
+            set off   [expr {$registers - [mean_arrival $pins]}]
+            set count [expr {round($off / $gate_delay_step)}]
+            if {$off < $gate_tolerance || $count < 1 || $round == $gate_rounds - 1} {
+                puts [format "round %d: %s %+.1f ps from the free registers' %.1f ps" $round [$inst getName] [expr {-$off}] $registers]
+                continue
+            }
+            set input [$inst findITerm CLK]
+            set net   [$input getNet]
+            lassign [pin_centre $input] x y
+            for {set i 0} {$i < $count} {incr i} {
+                set delay  [odb::dbInst_create $block [$db findMaster $gate_balance_buffer] "[$inst getName]_delay_[incr ::gate_delays]"]
+                set output [odb::dbNet_create $block "[$delay getName]_clock"]
+                $output setSigType CLOCK
+                [$delay findITerm A] connect $net
+                [$delay findITerm Y] connect $output
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                set net $output
+            }
+            $input disconnect
+            $input connect $net
+            incr changed
+            puts [format "round %d: %s %+.1f ps from the free registers' %.1f ps: %d delay buffers" \
+                $round [$inst getName] [expr {-$off}] $registers $count]
+        }
+        if {!$changed && $round < $gate_rounds - 1} {
+            set round [expr {$gate_rounds - 2}]
+        }
+    }
+}
+
 # Each bank gets a clock buffer of its own beside its clock pin; on a
 # register leaf its 25 fF of pin capacitance slowed the leaf's edges beyond
 # the clock slew limit. The buffer hangs on the tree net above the register
@@ -532,7 +586,79 @@ foreach bank $banks {
     set target [expr {[pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $bank_clock_lead}]
     lassign [tree_net $leaf $target $block_buffer_delay] net arrival
     hang $inst $net $bank_clock_buffer
+    lappend leading [list $inst $leaf $target]
     puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
+}
+
+# A bank's buffer and the wire to it can take more than block_buffer_delay,
+# and the wire from an upper tree net to a buffer at the bank's pin slowed
+# that net's edges. A level with bank_lead_measured gives each bank a feed
+# buffer beside the driver of its net, which drives the wire to the buffer
+# at the bank's pin. Each bank is then tried on its leaf's net and the nets
+# above it, and keeps the one whose measured arrival is nearest the mean
+# arrival of the level's registers less the lead.
+proc tree_nets {net} {
+    set nets {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend nets $net
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+
+proc feed_from {inst net} {
+    set input [[[ord::get_db_block] findInst "[$inst getName]_clock_feed"] findITerm A]
+    $input disconnect
+    $input connect $net
+    beside_driver [$input getInst] $net
+}
+
+if {[info exists leading] && [info exists bank_lead_measured] && $bank_lead_measured} {
+    set depth 0
+    foreach item $leading {
+        set inst   [lindex $item 0]
+        set buffer [$block findInst "[$inst getName]_clock_buffer"]
+        set net    [[$buffer findITerm A] getNet]
+        set feed   [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] "[$inst getName]_clock_feed"]
+        set output [odb::dbNet_create $block "[$inst getName]_clock_feed"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $output
+        [$feed findITerm A] connect $net
+        [$feed findITerm Y] connect $output
+        set depth [expr {max($depth, [llength [tree_nets [lindex $item 1]]])}]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [expr {[mean_register_arrival] - $bank_clock_lead}]
+    set best {}
+    for {set level 0} {$level < $depth} {incr level} {
+        foreach item $leading {
+            lassign $item inst leaf
+            set nets [tree_nets $leaf]
+            feed_from $inst [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        foreach item $leading {
+            set inst [lindex $item 0]
+            set net [[[$block findInst "[$inst getName]_clock_feed"] findITerm A] getNet]
+            set arrival [pin_arrival [$inst getName]/clk]
+            set off [expr {abs($arrival - $target)}]
+            if {![dict exists $best $inst] || $off < [lindex [dict get $best $inst] 0]} {
+                dict set best $inst [list $off $net $arrival]
+            }
+        }
+    }
+    foreach item $leading {
+        set inst [lindex $item 0]
+        lassign [dict get $best $inst] off net arrival
+        feed_from $inst $net
+        puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
+    }
 }
 
 # With bounded clock wires, a block's clock pin counts clock_repeater_delay

@@ -38,8 +38,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
-# Clock pins are held to 60 ps at TT. The trees are built at SS to 70 ps,
-# which the first trees' ratio of SS to TT slew keeps under 60 ps at TT.
+# Clock pins are held to 60 ps at TT, and the tree is built at SS to 70 ps.
+# On the first tree a clock pin's slew at SS was 1.40 times its slew at TT
+# (median of 2,733 pins), so 70 ps at SS is about 50 ps at TT. An edge set
+# by a long wire keeps its slew at every corner (137.8 ps at SS and 133.6 ps
+# at TT on five pins), so the tree also keeps its leaf wires short.
 set_max_transition 70 -clock_path [all_clocks]
 
 # Each side of a boundary path keeps its share of the cycle: the top 500 ps

@@ -86,6 +86,19 @@ foreach entry $order {
     put_line [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f %8s  %s" $group [llength $arrivals] $low $high \
         [mean $arrivals] $skew $lead [verdict [expr {$high <= $::env(INSERTION_LIMIT) && $skew <= $::env(SKEW_LIMIT)}]]]
 }
+# Lead of each quarter's banks: the mean arrival of the quarter's
+# registers less each bank's arrival. It counts inside the skew above.
+put_line [format "%-26s %6s %8s %8s %8s" "bank lead" count min max mean]
+foreach quarter $quarters {
+    if {![dict exists $groups "$quarter banks"] || ![dict exists $groups "$quarter registers"]} continue
+    set registers [dict get $groups "$quarter registers"]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set leads [lmap arrival [dict get $groups "$quarter banks"] {expr {$mean - $arrival}}]
+    put_line [format "%-26s %6d %8.1f %8.1f %8.1f" "$quarter banks" [llength $leads] \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+        [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+}
+
 # Arrival at each quarter's clock pin, read at the leaf pins just inside
 # it, against the budget of the specification.
 foreach quarter $quarters {
