@@ -623,7 +623,7 @@ if {[info exists leading] && [info exists bank_lead_measured] && $bank_lead_meas
         set buffer [$block findInst "[$inst getName]_clock_buffer"]
         set net    [[$buffer findITerm A] getNet]
         set feed   [odb::dbInst_create $block [$db findMaster $bank_clock_buffer] "[$inst getName]_clock_feed"]
-        set output [odb::dbNet_create $block "[$inst getName]_clock_feed"]
+        set output [odb::dbNet_create $block "[$inst getName]_feed_clock"]
         $output setSigType CLOCK
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $output

@@ -38,10 +38,12 @@ set scan_reorder        1
 # repair after the tree; hold keeps 6 ps for the flat timing of both levels,
 # and setup at global route 30 ps for the extracted wires. A hold margin of
 # 15 ps took 1,833 hold buffers after the tree, against 459 with 6 ps.
+# Slew keeps 30% for the routing after the ECO, which left a 444 ps edge at
+# SS with 20%.
 set setup_margin        5
 set route_setup_margin  30
 set max_fanout          24
-set slew_margin         20
+set slew_margin         30
 set hold_margin         6
 set hold_buffer_percent 30
 set tree_setup_repair   {-repair_tns 100}
