@@ -44,3 +44,5 @@ top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global rou
 top clock trunk t7 (t6 tree; trunk and tap buffers fixed),dongola_roi,global route (after repair and second routing),-10.2,-10.2,-26.9,0,,,top_clock_trunk.rst
 scan split (commit 47c3f6b),dongola_roi,cts_repair (placement estimates; setup SS / hold FF),5.8,0.0,0.0,,,,scan_split.rst
 top global route with hold repair (trial on the fifth pass),dongola_roi,global route (estimates),-62.5,-507.2,-2.7,0,not run,,top_eco.rst
+partition_second_closure (commit fd52f55),roi_quarter,global route,-32.2,-32.2,-3.2,0,,,partition_second_closure.rst
+partition_second_closure (commit fd52f55),roi_quarter,final (after ECO),11.5,0,4.9,0,0,2032.5,partition_second_closure.rst

@@ -3,15 +3,15 @@ roi_quarter,bench_cycles,46661
 roi_quarter,bench_pixels_per_cycle,31.26
 roi_quarter,bench_steady_end_ns,6465
 roi_quarter,bench_steady_start_ns,2289
-roi_quarter,cell_area_um2,2445.65
+roi_quarter,cell_area_um2,2032.51
 roi_quarter,core_area_um2,25231.6
 roi_quarter,die_area_um2,26087.7
 roi_quarter,excepted_endpoints,0
 roi_quarter,exceptions,3
-roi_quarter,hold_slack_ns,-0.004918
+roi_quarter,hold_slack_ns,0.004865
 roi_quarter,period_ns,1
-roi_quarter,power_mw,51.2379
-roi_quarter,setup_slack_ns,0.006018
-roi_quarter,synth_cells,12279
-roi_quarter,timed_endpoints,16407
-roi_quarter,wire_length_um,237241
+roi_quarter,power_mw,50.6881
+roi_quarter,setup_slack_ns,0.011548
+roi_quarter,synth_cells,10292
+roi_quarter,timed_endpoints,16457
+roi_quarter,wire_length_um,232252

@@ -17,13 +17,12 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The design is **not signed off**. The partition `roi_quarter` has been
-taken through the clock tree, routing, an ECO and GDS, and `signoff run`
-has run on it in full: 26 checks pass, and two stay open (hold at FF by
-4.9 ps at one bank pin, and clock slew at TT at five clock pins), both
-listed in `signoff/pending` (verdict SIGNOFF OPEN, run of 26 December on
-the partition rebuilt by the flow of commit 01eefbf, byte-identical to its
-first pass).
+The design is **not signed off**. The partition `roi_quarter` passes its
+own sign-off: a whole `signoff run signoff/roi_quarter.toml --record` gave
+SIGNOFF PASS with 27 checks passing, on its second closure
+(`runs/partition_second_closure.rst`: read select held one-hot per bank,
+banks clocked ahead of the registers, hold closed with 415 delay cells).
+The top has not yet been built on these partition views.
 
 The top level `dongola_roi` is in its fifth pass (`runs/top_fifth_pass.rst`),
 routed to GDS with no router violation and signed off in five parts: 23
@@ -66,13 +65,11 @@ setup and hold meet after that repair on placement estimates, and the
 four-state check passes unchanged on the placed netlist. The routed figures in this
 section are still those of the fifth pass.
 
-The partition keeps the tree of its first pass: the second partition pass
-(commit 8f2a8f4: banks clocked 40 ps ahead, narrower leaf clusters) met
-hold but missed setup by 164.8 ps on the bank array's read-select
-broadcast (`runs/first_full_pass.rst`, section 2.3). Rebuilt from its RTL
-with the flow of commit 9bc4c27, the partition's final DEF, netlist and
-views are byte-identical to its first pass (`runs/top_fifth_pass.rst`,
-section 7).
+The partition's read select is now one register per bank and extractor,
+loaded one-hot in the same cycle (commit df61dcb, an RTL change after
+freeze whose reason is the second partition pass's 164.8 ps setup miss on
+the read select, `runs/first_full_pass.rst`, section 2.3). Throughput,
+coverage and mutants are unchanged.
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -80,7 +77,10 @@ reason from a report, a review or a failing test.
 The figures below name the run that gave each. "First pass" is the run
 recorded in `runs/first_full_pass.rst` (flow of commit 2d199c6);
 "partition sign-off" is `signoff run signoff/roi_quarter.toml --record` on
-that pass, whose figures are in `runs/signoff.csv`; "signoff bench" is
+that pass; "partition second closure" is `make THREADS=4 quarter` and
+`signoff run signoff/roi_quarter.toml --record` on the flow of commit
+fd52f55 (`runs/partition_second_closure.rst`), whose figures are in
+`runs/signoff.csv`; "signoff bench" is
 `signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants`
 as `make ci` ran it in a clean clone of commit a87d104; the top's "second
 pass" and "third pass" are the runs recorded in `runs/top_tree_and_route.rst`
@@ -96,25 +96,25 @@ threads).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at SS, `roi_quarter`, routed | 0 | +6.0 ps | partition sign-off |
-| Hold WNS at FF, `roi_quarter`, routed | 0 | -4.9 ps, one endpoint, **miss** | partition sign-off |
-| Partition clock insertion at SS | 280 ps | 240.7 ps | partition sign-off |
-| Partition clock skew | 100 ps | 51.8 ps | partition sign-off |
-| Clock pin slew at TT, `roi_quarter` | 60 ps | 133.6 ps at 5 pins, **miss** | partition sign-off |
-| Static IR drop, partition | 0.5% | 0.289% (2.02 mV) | partition sign-off |
-| DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition sign-off |
+| Setup WNS at SS, `roi_quarter`, routed | 0 | +11.5 ps | partition second closure |
+| Hold WNS at FF, `roi_quarter`, routed | 0 | +4.9 ps, both modes | partition second closure |
+| Partition clock insertion at SS | 280 ps | 251.1 ps (mean) | partition second closure |
+| Partition clock skew | 100 ps | 32.7 ps (registers); 67.6 ps at SS with the banks, flat | partition second closure; `make report-clocks` with the fifth pass's top |
+| Clock pin slew at TT, `roi_quarter` | 60 ps | 45.4 ps | partition second closure |
+| Static IR drop, partition | 0.5% | 0.160% (1.12 mV, VSS) | partition second closure |
+| DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
 | DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
 | Scan flush, chains split by clock | every chain | shift of all 8 chains without error; 824 capture errors on `table0` flops fed from `pclk`, **open** | `make own-scan-top` on the tree netlist of `build/s6` |
 | Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist` on the scan split run's placed netlist |
-| Hold buffers, `roi_quarter` | under 10% of cell area | 11.58%, **miss** | `flow/reports/area.tcl` on the first pass |
+| Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
-| Partition starting utilization | 52% | 52.0% (54.2% final) | `flow/reports/area.tcl` on the first pass |
+| Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
 | Plain channels between partitions | 10 um at most | 8.016 um | floorplan of `dongola_roi` |
 | Sustained throughput, `pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
 | Bench, coverage, mutants (top) | pass | pass; lines 99.3%, branches 98.6%, mutants 28 of 30 and 20 of 20 | signoff bench |
-| Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition sign-off |
+| Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
 | Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
 | Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
 | Top clock insertion and skew, flat | 600 ps, 100 ps | 479.5 to 644.9 ps at SS over all sinks, skew 165.4 ps (115.9 ps at FF), **miss** | `make report-clocks`, fifth pass |
