@@ -192,7 +192,7 @@ report passes at SS and FF.
 
 ``signoff run signoff/roi_quarter.toml --out build/signoff/q_final -j 4
 --record`` on this build (commit fd52f55, with the pending rows of the
-partition removed) ran for 21 minutes and gave SIGNOFF PASS: 27 checks
+partition removed) ran for 20 minutes and gave SIGNOFF PASS: 27 checks
 pass, and lock (no lock folder beside this worktree), frozen, antenna,
 rebuilt, levels, faults and record have nothing to judge. Its figures are
 in ``runs/signoff.csv``. The same run with those rows still listed failed
