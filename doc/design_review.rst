@@ -217,7 +217,92 @@ same way, and gave the findings below.
      - bench run ``apb_reset``
 
 5 Findings against the closure plan
-============================
+===================================
+
+After the first routed pass of both levels, the plan gained a closure
+section (architecture plan, section 13). Its review gave the five findings
+below, of which the first was a misreading of the port budgets and the
+other four changed the closure plan.
+
+.. list-table:: Findings against the closure plan
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.1
+     - Counted from the ``clk`` pin, a stream output register clocked at
+       520 ps keeps 1000 - 450 - 30 = 520 ps for its clock-to-output and
+       misses by about 85 ps, and ``row_hold`` by about 185 ps, so early
+       clock taps for the port registers look necessary.
+     - none
+     - Port delays count from the mean register arrival at each corner
+       (interface specification, clock phase), so the trunk's insertion
+       moves the phase that a neighbour balances to and spends no budget.
+       Port registers take ordinary taps, since early taps would break the
+       30 ps rule between port registers and the mean.
+     - sign-off port budgets and port skew at both levels; the phase per
+       corner in the integration notes and the hand-off constraints
+   * - 5.2
+     - The banks' clock pins are sinks of the core clock. A 40 ps bank lead
+       on top of 80 ps of register skew gives 120 ps against the 100 ps
+       limit, and a lead built from fewer buffer stages also shrinks at FF,
+       where hold is checked.
+     - moderate
+     - The lead plus the registers' spread stays at or under 100 ps flat at
+       every corner, which leaves a lead of about 20 to 30 ps. The rest of
+       the banks' hold is closed by the delay cells of most delay per area,
+       next to the registers that feed the banks. The partition sets a lead
+       of 30 ps at SS against its registers' mean arrival and closes the
+       rest with ``HB4xp67`` cells.
+     - clock latency and skew report per partition instance and bank group
+       at SS and FF, with the lead shown (routed partition, second closure:
+       lead 23 to 52 ps at SS and 9 to 26 ps at FF, spread with the banks
+       67.6 and 41.9 ps); the partition's sign-off
+   * - 5.3
+     - Leaves sized to 60 ps at TT reach about 80 ps at SS and keep no
+       margin at TT, which is how five clock pins of the partition reached
+       133.6 ps. Trunk buffers, clock-gate feeds and the partitions' clock
+       pins had no slew target at all.
+     - moderate
+     - One clock-path transition limit in the constraints, 70 ps, to which
+       every clock net of both levels is built at SS. The trunk's buffer
+       spacing follows from it.
+     - the project's clock slew report on every clock-tree pin at every
+       corner and mode; sign-off's clock slew at TT
+   * - 5.4
+     - If the read select were loaded from the request pins, copies beside
+       the banks would pull port registers 130 um away from their pins.
+     - none
+     - The read select is ``bank_returning``, two stages after the request
+       port register, so its copies are internal and no port register
+       moves. It is held one-hot, one register per bank and extractor, each
+       loaded in the cycle of the register that it replaces.
+     - the partition's port budgets and setup at SS after the change
+   * - 5.5
+     - About 1,100 ``pclk`` registers on a chain of their own, against about
+       5,200 ``clk`` registers on each of seven chains, fail the single 10%
+       chain balance, and the longest chain grows by about 11%.
+     - moderate
+     - Seven ``clk`` chains within 10% of each other and one shorter
+       ``pclk`` chain. Shift time follows the longest chain.
+     - ``make check-floorplan-dongola_roi`` with the new target, seen to
+       fail on an unbalanced ``clk`` chain by ``make
+       check-scan-top-fails``; the scan flush through every chain
+
+6 Findings against the closure changes
+======================================
+
+Three changes of the closure were reviewed like the plan: the designed top
+clock trunk, the scan chains split by clock and the partition's duplicated
+read select. The review read the flow scripts, constraints, RTL and trial
+records, and measured a few figures on the trial databases. It gave the
+findings below. The last three were suspicions that the measurements did
+not bear out.
+
 .. list-table:: Findings against the closure changes
    :header-rows: 1
    :widths: 4 34 10 30 22
