@@ -25,7 +25,14 @@ proc pin_centre {iterm} {
 
 # The latest arrival of a rising clock at a pin at SS, in ps.
 proc pin_arrival {name} {
-    set vertex [lindex [[get_pins $name] vertices] 0]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        # an instance named after a net, with a slash in its name
+        set split [string last / $name]
+        set inst  [string range $name 0 [expr {$split - 1}]]
+        set pin   [get_pins "[string map {/ \\/ [ \\[ ] \\]} $inst][string range $name $split end]"]
+    }
+    set vertex [lindex [$pin vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -563,6 +570,7 @@ if {[info exists gate_balance_buffer]} {
 # leaf. Clocked ahead of the registers that feed it, a bank needs fewer
 # hold buffers for its 50 ps input hold, and its read data, 218 ps after
 # its clock, keeps its hold margin at the registers that take it.
+set bank_leaves {}
 foreach bank $banks {
     lassign $bank inst names
     set place [centre $inst]
@@ -587,6 +595,7 @@ foreach bank $banks {
     lassign [tree_net $leaf $target $block_buffer_delay] net arrival
     hang $inst $net $bank_clock_buffer
     lappend leading [list $inst $leaf $target]
+    lappend bank_leaves $inst $leaf
     puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
 }
 
@@ -658,6 +667,58 @@ if {[info exists leading] && [info exists bank_lead_measured] && $bank_lead_meas
         lassign [dict get $best $inst] off net arrival
         feed_from $inst $net
         puts [format "clock of %s from %s at %.1f ps, for a target of %.1f ps" [$inst getName] [$net getName] $arrival $target]
+    }
+}
+
+# Below a designed trunk, the banks are clocked stream_buffer_lead ahead of
+# the mean of the level's registers on the trunk's clock, with the delay of
+# their own clock buffer and its wire as measured: the fixed estimate left
+# them 17 ps after that mean (runs/top_clock_trunk.rst). Nets of the tree
+# lie 25 to 50 ps apart, so in rounds a late bank first loses its delay
+# buffers and then moves up a net, and an early one gets tap delay buffers
+# in front of its clock buffer; the last round only measures.
+proc trunk_register_mean {} {
+    set sum   0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $::clock_trunk] -edge_triggered -clock_pins] {
+        if {![string match {*DF*} [get_property [$pin instance] ref_name]]} continue
+        set sum [expr {$sum + [pin_arrival [get_full_name $pin]]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+if {[info exists clock_trunk] && [llength $banks]} {
+    for {set round 0} {$round < $stream_buffer_rounds} {incr round} {
+        estimate_placement
+        sta::worst_slack_cmd max
+        set target [expr {[trunk_register_mean] - $stream_buffer_lead}]
+        set changed 0
+        foreach {inst leaf} $bank_leaves {
+            set buffer  [$block findInst "[$inst getName]_clock_buffer"]
+            set input   [$buffer findITerm A]
+            set arrival [pin_arrival [$inst getName]/clk]
+            set off     [expr {$arrival - $target}]
+            puts [format "round %d: %s at %.1f ps, %+.1f ps from its target of %.1f ps" \
+                $round [$inst getName] $arrival $off $target]
+            if {$round == $stream_buffer_rounds - 1 || abs($off) < $tap_delay_step / 2.0} continue
+            set driver [[[$input getNet] getFirstOutput] getInst]
+            if {$off > 0 && [string match "[$inst getName]_clock_delay_*" [$driver getName]]} {
+                bypass $driver
+            } elseif {$off > 0} {
+                if {![string match BUF* [[$driver getMaster] getName]]} continue
+                set above [[$driver findITerm A] getNet]
+                $input disconnect
+                $input connect $above
+            } else {
+                lassign [pin_centre $input] x y
+                set count [expr {max(1, round(-$off / $tap_delay_step))}]
+                set net [chain [$input getNet] [lrepeat $count [list $x $y]] $tap_delay_buffer "[$inst getName]_clock_delay"]
+                $input disconnect
+                $input connect $net
+            }
+            incr changed
+        }
+        if {!$changed} break
     }
 }
 

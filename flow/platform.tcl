@@ -55,29 +55,55 @@ proc read_libraries {{corners {slow fast}}} {
 }
 
 # The platform's layer resistance and capacitance, with the clock estimated
-# on M5 rather than the platform's average of 51 ohm per um.
+# on M5 rather than the platform's average of 51 ohm per um, or on a level's
+# own clock_leaf_layer.
 proc set_parasitics {} {
     global platform
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    if {[info exists ::clock_leaf_layer]} {
+        set_wire_rc -clock -layer $::clock_leaf_layer
+    } else {
+        set_wire_rc -clock -layer M5
+    }
 }
 
-# The placement estimate takes M5 for every clock wire, so each net of the
-# trunk's rule gets a pi model and Elmore delays of its own, on a spanning
-# tree of its pins, from the layers that global routing gives it: M6 along
-# the band, M5 for the legs up and down, since the clock nets start at M5.
-# Each pin adds its via stack from M1 to M6. The wire keeps each layer's
-# resistance at its default width: the kit's extraction rules hold one
-# width a layer, and a wire of twice the width extracted to the same
-# 11.9 ohm per um on M6 (runs/top_clock_trunk.rst).
-set trunk_layers {horizontal M6 vertical M5}
-set trunk_vias   {V1 V2 V3 V4 V5}
+# Global routing keeps the clock layer range (M5 up) only for clock nets
+# that reach no register or latch: the leaf nets go on M2 to M4 like
+# signals. A level with a designed trunk therefore estimates its clock wires
+# on clock_leaf_layer, and gives every other clock net, the trunk's among
+# them, a pi model and Elmore delays of its own, on a spanning tree of its
+# pins, from the layers that global routing gives it: M6 along the band, M5
+# for the legs up and down. Each pin adds its via stack from M1 to M6. The
+# wire keeps each layer's resistance at its default width: the kit's
+# extraction rules hold one width a layer, and a wire of twice the width
+# extracted to the same 11.9 ohm per um on M6 (runs/top_clock_trunk.rst).
+set trunk_layers  {horizontal M6 vertical M5}
+set trunk_vias    {V1 V2 V3 V4 V5}
+set leaf_patterns {DFF* SDF* DHL* DLL*}
 
 proc estimate_placement {} {
     estimate_parasitics -placement
     if {[info exists ::trunk_rule]} {
         annotate_trunk
     }
+}
+
+# A clock net that global routing keeps on the clock layers: no register or
+# latch among its loads.
+proc upper_clock_net {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        foreach pattern $::leaf_patterns {
+            if {[string match $pattern $master]} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 proc annotate_trunk {} {
@@ -103,10 +129,10 @@ proc annotate_trunk {} {
     set count  0
     set models {}
     foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule} continue
+        if {![upper_clock_net $net]} continue
         set driver [$net getFirstOutput]
-        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        if {$driver eq "NULL"} continue
+        set driver_name [timing_pin_name [$driver getInst] [[$driver getMTerm] getName]]
         # places on the wire: the driver's, then each load's with its pin
         # capacitance
         set nodes [list [concat [iterm_centre $driver] 0.0 ""]]
@@ -116,7 +142,7 @@ proc annotate_trunk {} {
             set pin [lindex [get_lib_pins -quiet */$master/[[$iterm getMTerm] getName]] 0]
             set pin_cap [expr {$pin eq "" ? 0.0 : [get_property $pin capacitance]}]
             lappend nodes [concat [iterm_centre $iterm] $pin_cap \
-                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                [list [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]]]
         }
         set places [llength $nodes]
         if {$places < 2} continue
@@ -239,6 +265,19 @@ proc annotate_trunk {} {
     }
     sta::set_cmd_scene $scene
     return $count
+}
+
+# The timer's name of an instance's pin. The tree builder names some
+# buffers after their nets, with a slash that the timer reads as hierarchy
+# unless escaped.
+proc timing_pin_name {inst pin} {
+    set name [$inst getName]
+    foreach candidate [list $name [string map {/ \\/ [ \\[ ] \\]} $name]] {
+        if {[llength [get_pins -quiet "$candidate/$pin"]]} {
+            return "$candidate/$pin"
+        }
+    }
+    error "no timing pin for $name/$pin"
 }
 
 proc iterm_centre {iterm} {

@@ -200,6 +200,44 @@ dict for {name members} $groups {
         [micron $centre_x] [micron $centre_y] [$net getName]]
 }
 
+# Each tap's first delay buffer on a side's trunk net has a delay buffer
+# that drives nothing at the mirrored place on the other side, so that both
+# sides carry the same loads: with the taps alone, the west side's nets
+# took more M5 and its partition pins arrived up to 12.7 ps after the east
+# ones at global routing (runs/top_clock_trunk.rst).
+set mirrors 0
+foreach item $common {
+    lassign $item net
+    if {$net eq $root_net} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {![regexp "^${clock_trunk}_tap_(.*)_delay_\\d+\$" $name -> tap]} continue
+        lassign [centre [$iterm getInst]] x y
+        set mirror_x [expr {2 * $root_x - $x}]
+        set other ""
+        foreach line $common {
+            lassign $line candidate x1 y1 x2 y2
+            if {$candidate eq $root_net || $y1 != $y2 || ($x1 + $x2 - 2 * $root_x) * ($x - $root_x) > 0} continue
+            set off [expr {max(0, min($x1, $x2) - $mirror_x, $mirror_x - max($x1, $x2))}]
+            if {$other eq "" || $off < [lindex $other 1]} {
+                set other [list $candidate $off]
+            }
+        }
+        if {$other eq ""} {
+            error "trunk: no trunk net at the mirror of tap $tap"
+        }
+        set other [lindex $other 0]
+        set dummy [odb::dbInst_create $block [$db findMaster $tap_delay_buffer] "${clock_trunk}_tap_${tap}_mirror"]
+        [$dummy findITerm A] connect $other
+        set master_box [$dummy getBBox]
+        $dummy setLocation [expr {$mirror_x - [$master_box getDX] / 2}] [expr {$y - [$master_box getDY] / 2}]
+        $dummy setPlacementStatus PLACED
+        incr mirrors
+    }
+}
+puts "trunk: $mirrors mirrored tap loads"
+
 # ==========================================================================
 # leaf trees
 # ==========================================================================
@@ -235,31 +273,109 @@ repair_long_clock_wires "after the tree builder"
 
 # The tree builder sizes its buffers on its own characterization, which
 # left 944 clock pins over the 70 ps clock-path limit at SS, up to 106 ps
-# at gate pins. A clock buffer whose loads see more gets the next larger
-# size, in rounds.
+# at gate pins. A clock driver whose loads see more than the limit less
+# clock_slew_margin gets the next larger size, a buffer from clock_sizes
+# and a clock gate from gate_sizes, in rounds. A buffer of the largest size
+# gives the half of its loads away from it, along the net's longer side, to
+# a copy of itself at their centre: at global routing a 98 um leaf of eight
+# lockup latches read 138 ps behind a BUFx16f. The trunk's buffers keep
+# their size, so that both sides stay alike.
+# The repeaters of repair_clock_nets drive nets of signal type, which
+# global routing takes down to M2 like signals; they become clock nets.
+estimate_placement
+set marked 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![sta::is_clock [get_pins [timing_pin_name [$driver getInst] Y]]]} continue
+    $net setSigType CLOCK
+    incr marked
+}
+puts "trunk: $marked repeater nets of the clocks marked as clock nets"
+
 if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> slew_limit]} {
     error "no clock-path transition limit in $::env(SDC)"
 }
-for {set round 0} {$round < 3} {incr round} {
+set slew_target [expr {$slew_limit - $clock_slew_margin}]
+
+proc split_clock_net {inst} {
+    global db block
+    set net   [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [pin_centre $iterm] [list $iterm]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half  [expr {[llength $loads] / 2}]
+    lassign [pin_centre [$inst findITerm Y]] driver_x driver_y
+    set driver [lindex [list $driver_x $driver_y] $axis]
+    set middle [lindex $loads $half $axis]
+    set moved  [expr {$driver < $middle ? [lrange $loads $half end] : [lrange $loads 0 [expr {$half - 1}]]}]
+    set number [incr ::clock_splits]
+    set copy   [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$number"]
+    set output [odb::dbNet_create $block "[$inst getName]_split_${number}_clock"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+for {set round 0} {$round < $clock_size_rounds} {incr round} {
     estimate_placement
     set resized 0
+    set split   0
     foreach inst [$block getInsts] {
-        set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || ![sta::is_clock [get_pins [$inst getName]/Y]]} continue
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]} continue
+        if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
+            set output GCLK
+            set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
+        } else {
+            set output Y
+            set sizes  $clock_sizes
+        }
+        set size [lsearch -exact $sizes $master]
+        if {$size < 0} continue
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || ![sta::is_clock [get_pins [timing_pin_name $inst $output]]]} continue
         set worst 0.0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
             set worst [expr {max($worst, $slew)}]
         }
-        if {$worst <= $slew_limit} continue
-        $inst swapMaster [$db findMaster [lindex $clock_sizes [expr {$size + 1}]]]
-        incr resized
+        if {$worst <= $slew_target} continue
+        if {$size < [llength $sizes] - 1} {
+            $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr resized
+        } elseif {$output eq "Y"} {
+            incr split [split_clock_net $inst]
+        }
     }
-    puts "clock buffers over the $slew_limit ps limit, round $round: $resized sized up"
-    if {!$resized} break
+    puts "clock drivers over $slew_target ps, round $round: $resized sized up, $split split"
+    if {!$resized && !$split} break
 }
 
 # ==========================================================================

@@ -26,9 +26,15 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # column's sinks are grouped by areas of tap_width x tap_height um, gates
 # apart, and each group's tree grows below a tap that delay buffers match
 # to the partitions' registers, each delay buffer about 25 ps at SS, so a
-# tap within half of that is left alone. Clock buffers whose loads see more
-# than the clock-path limit at SS take the next size of clock_sizes. The
-# APB clock's 48 gates and 246 free registers keep the tree builder's tree.
+# tap within half of that is left alone. Clock drivers whose loads see more
+# than the clock-path limit less clock_slew_margin at SS take the next size
+# of clock_sizes or gate_sizes; global routing read up to 13 ps more slew
+# than the placement estimate on the trunk's branches. The APB clock's 48
+# gates and 246 free registers keep the tree builder's tree. The stream
+# buffers are clocked stream_buffer_lead ahead of the top registers' mean.
+# Global routing puts leaf clock nets on M2 to M4 (in trial t7, 34% M2,
+# 47% M3, 19% M4 by length), whose mean resistance, 36.7 ohm per um, is
+# M3's, so clock wires are estimated on M3 (see flow/platform.tcl).
 set clock_trunk         clk
 set trunk_rule          clock_trunk
 # create_ndr takes a layer range and a factor, {M6:M7 *2}: written as
@@ -36,7 +42,7 @@ set trunk_rule          clock_trunk
 # width and spacing in trials t1 to t7.
 set trunk_width         {M6:M7 *2}
 set trunk_width_spacing {M6:M7 *2}
-set trunk_buffer        BUFx12f_ASAP7_75t_L
+set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_spacing       100
 set trunk_clearance     3
 set tap_width           105
@@ -46,6 +52,12 @@ set tap_delay_step      25
 set tap_tolerance       13
 set tap_rounds          5
 set clock_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_sizes          {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_slew_margin   10
+set clock_size_rounds   8
+set clock_leaf_layer    M3
+set stream_buffer_lead  5
+set stream_buffer_rounds 4
 set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
 set scan_reorder        1
