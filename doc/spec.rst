@@ -526,14 +526,15 @@ The trunk starts at a BUFx12f beside the ``clk`` port at the south centre
 (x = 421.5 um). It rises to a row 3 um below the partitions' south edge,
 runs west and east to the midpoint of each pair of partition clock pins,
 and branches there to a buffer 3 um below each pin. The pin positions are
-read from the placed design, and the flow places the trunk's BUFx12f
+read from the placed design, and the flow places the trunk's BUFx16f
 buffers at equal steps of at most 100 um along each leg. Every partition
 clock pin therefore sees the port buffer and five trunk buffers over the
 same wire length, and the inner partitions take their shorter distance
 from the centre back on the leg from the midpoint. The trunk's nets carry
 a non-default rule of twice the width and twice the spacing on M6 and M7,
 which global routing keeps when it takes the other clock nets' rules off.
-The top's clock nets route on M5 to M7.
+The top's clock nets route on M5 to M7, apart from the leaf nets (see
+below).
 
 .. table:: Trunk legs of the placed top, um
 
@@ -554,16 +555,25 @@ The top's sinks are grouped by areas of 105 x 70 um, clock gates apart
 from registers, and each group gets a tap where the trunk passes nearest
 to it, on the trunk's nets above the midpoints only, so that no tap loads
 one partition's pin alone. A tap is a chain of BUFx4 delay buffers on the
-trunk, then BUFx12f buffers to the group's centre, where the tree builder
-grows the group's leaf tree. Every clock gate's output gets a tree of its
-own, and a clock buffer whose loads see more than the clock-path limit at
-SS is sized up (BUFx4, BUFx8, BUFx12f, BUFx16f). Rounds of measurement at
+trunk, then BUFx16f buffers to the group's centre, where the tree builder
+grows the group's leaf tree. Each tap's first delay buffer on a trunk net
+of one side is matched by a BUFx4 that drives nothing at the mirrored
+place on the other side, so that both sides carry the same loads. Every
+clock gate's output gets a tree of its own. A clock buffer or clock gate
+whose loads see more than the clock-path limit less 10 ps at SS is sized
+up (BUFx4, BUFx8, BUFx12f, BUFx16f; ICGx1 to ICGx5), and a BUFx16f that
+still does gives the far half of its loads to a copy of itself at their
+centre. The trunk's own buffers keep their size, so that both sides stay
+alike. Rounds of measurement at
 SS then add or take out delay buffers at each tap, about 25 ps each, until
 the mean arrival of the tap's registers, behind their gates, is within
 13 ps of the partitions' registers, or the rounds end. A tap that is late
 with a single delay buffer moves up to the trunk net above it. Port
 registers take the tap of their area like every other register, so that
-they stay within 30 ps of the mean.
+they stay within 30 ps of the mean. The stream buffers are measured with
+their own clock buffer and wire, and move up the tree or take delay
+buffers until they lie within half a delay buffer of 5 ps ahead of the
+top registers' mean.
 
 The partitions' registers and banks lie between the shortest and the
 longest clock-tree path of the partition's slow view (173.8 and 240.8 ps
@@ -571,11 +581,14 @@ at SS in the first pass). The taps are matched to the middle of that
 range, so that the spread of the partition and the spread of the top's
 leaf trees share the skew limit.
 
-Placement estimates give every clock wire the resistance and capacitance
-of M5. The trunk's nets instead get a pi model and Elmore delays of their
-own, from the M6 and M7 values of the platform with the resistance halved
-for the doubled width, on a spanning tree of their pins. After global
-routing, the router's estimate of the layers that it used serves for every
-net. The router does not keep the trunk on M6 and M7: it took M4 and M5
-for most of it, and the partition pins arrive later there than the
-placement estimate gives (runs/top_clock_trunk.rst).
+Global routing keeps the clock layer range, M5 to M7, only for clock
+nets that reach no register or latch, and routes the leaf nets on M2 to M4
+like signals. Placement estimates therefore give the top's clock wires the
+resistance and capacitance of M3, the mean of the leaves' layers. Every
+other clock net, the trunk's among them, gets a pi model and Elmore delays
+of its own on a spanning tree of its pins, from M6 along the band and M5
+up and down, as the router routes them, with a via stack from M1 to M6 at
+each pin. The resistance is each layer's at its default width: the kit's
+extraction rules hold one width a layer, so the trunk's double width earns
+nothing at sign-off. After global routing, the router's estimate of the
+layers that it used serves for every net (runs/top_clock_trunk.rst).

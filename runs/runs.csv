@@ -46,3 +46,9 @@ scan split (commit 47c3f6b),dongola_roi,cts_repair (placement estimates; setup S
 top global route with hold repair (trial on the fifth pass),dongola_roi,global route (estimates),-62.5,-507.2,-2.7,0,not run,,top_eco.rst
 partition_second_closure (commit fd52f55),roi_quarter,global route,-32.2,-32.2,-3.2,0,,,partition_second_closure.rst
 partition_second_closure (commit fd52f55),roi_quarter,final (after ECO),11.5,0,4.9,0,0,2032.5,partition_second_closure.rst
+top clock trunk a1 (fifth pass placement; commit e221b8a),dongola_roi,cts_repair,0.0,0,2.1,,,,top_clock_trunk.rst
+top clock trunk a1 (fifth pass placement; commit e221b8a),dongola_roi,global route (router's estimates; no repair),-112.2,-3469.4,-25.1,0,,,top_clock_trunk.rst
+top clock trunk a1 (fifth pass placement; commit e221b8a),dongola_roi,global route (after repair and second routing),-8.7,-8.7,-30.5,0,,,top_clock_trunk.rst
+top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,cts_repair,4.2,0,-4.5,,,,top_clock_trunk.rst
+top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (router's estimates; no repair),-60.9,-2834.8,-14.2,0,,,top_clock_trunk.rst
+top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (after repair and second routing),0.0,0,-31.6,0,,,top_clock_trunk.rst

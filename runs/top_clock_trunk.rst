@@ -32,7 +32,9 @@ specification, section 13.1. In short:
   four trunk buffers to every pin, over equal wire. The pins are found by
   query (62.1, 252.4, 590.5 and 780.8 um, all at y = 64.9 um).
 - A non-default rule of twice the width and spacing on M6 and M7 on the
-  trunk's nets, which global routing keeps.
+  trunk's nets, which global routing keeps. Trials t1 to t7 wrote it in a
+  form that ``create_ndr`` rejects (section 5), so their trunk had the
+  default width and spacing.
 - 17 taps on the trunk's common nets, one for the registers and one for the
   gates of each area of 105 x 70 um that holds any, each with BUFx4 delay
   buffers and BUFx12f buffers to the area's centre, and one run of the tree
@@ -47,6 +49,7 @@ specification, section 13.1. In short:
 - Trunk nets are estimated after placement with a pi model and Elmore
   delays from M6 and M7 at twice the width (``annotate_trunk`` in
   ``flow/platform.tcl``); every other clock wire keeps the M5 estimate.
+  Section 5 replaces this estimate.
 
 The tool stopped twice on the way. A second run of the tree builder in
 one session, after a first run for the APB clock with the core clock's
@@ -208,40 +211,207 @@ With those buffers fixed in place once the tree stage has legalized them
 (``fix_trunk``, applied by every stage that opens the built tree).
 
 
-5 What failed or is open
+5 Estimates against routing and extraction
+==========================================
+
+From the tree to global routing the partition pins of t6 and t7 grew
+later by 69 to 77 ps and the top's registers by 44 ps on average, so the
+taps matched after the tree did not stay matched. Four causes were found
+on t7's routed database and by a small extraction test.
+
+The trunk's rule was never applied. ``create_ndr`` takes a layer range and
+a factor (``{M6:M7 *2}``); the form used, ``{M6:2* M7:2*}``, is read as
+layer names and gave only warnings::
+
+   [WARNING ODB-1009] Invalid input in create_ndr cmd
+   [WARNING ODB-1002] Layer 2* not found
+   [WARNING ODB-1003] (M6) layer's width from (clock_trunk) NDR is not defined. Using the default value 0.032
+
+so the trunk of t1 to t7 ran at the default width and spacing, while the
+placement estimate halved its resistance for a doubled width. Twice the
+width would not have helped at sign-off either: the kit's extraction
+rules hold one width a layer, and OpenRCX with those rules gives a
+100 um wire of twice the width the resistance of the default wire.
+
+.. table:: OpenRCX with the kit's rules, 100 um wire alone, ohm and fF
+
+   =====  ===================  ===================
+   Layer  Default width        Twice width and
+                               spacing
+   =====  ===================  ===================
+   M6     1188.3, 9.52         1188.7, 9.52
+   M7     1251.4, 8.34         1251.8, 8.34
+   =====  ===================  ===================
+
+The router's estimate puts the trunk's legs up and down on M5, not M7, and
+counts a via stack at every pin; the old pi model also left out the pins'
+own capacitance, which the router's pi model includes. The trunk's model
+now takes each layer's resistance as it stands, M6 along the band and M5
+up and down, a via stack from M1 to M6 (75 ohm) at every pin and the pins
+in the pi model. On t7's routed database, with the same placement, the
+models read as follows.
+
+.. table:: Trunk of t7, arrival at SS, ps
+
+   ==============================  ==============  ==============  ==============
+   Pin                             Old estimate    New estimate    Router
+   ==============================  ==============  ==============  ==============
+   first east trunk buffer         38.2            46.0            46.5
+   second                          69.6            88.3            91.8
+   third                           102.9           130.0           134.8
+   fourth                          136.2           171.4           179.7
+   buffers below the pins          178.7 to 179.5  223.5 to 224.8  234.5 to 246.1
+   partition clock pins            207.7 to 208.5  256.6 to 258.0  268.7 to 281.4
+   ==============================  ==============  ==============  ==============
+
+On nets of M6 alone the new model matches the router within 1 ps a stage;
+the rest of the difference sits on the nets that the router gives short
+M5 pieces (9 to 30 um).
+
+Global routing keeps the clock layer range (M5 and up) only for clock
+nets that reach no register or latch. In t7 the 2,378 leaf nets took
+21.5 mm of M2, 29.4 mm of M3, 11.8 mm of M4 and 0.3 mm of M5, and the
+796 other clock nets 10.1 mm of M5, 9.5 mm of M6 and 1.5 mm of M4, while
+the placement estimate gave every clock wire M5's 19.3 ohm per um. The
+leaves' mean is 36.7 ohm per um, M3's, so they were estimated about half
+as resistive as routed; that is the taps' 44 ps. The top now estimates
+clock wires on M3 (``clock_leaf_layer``) and gives every clock net that
+reaches no register or latch the trunk's model.
+
+The clock pins over the limit at global routing had three causes, found
+with the router's estimate on t7:
+
+- Eight lockup latches of the APB clock on one 98 um leaf along the south
+  edge, routed on M2, behind a BUFx16f: 138.4 ps.
+- Leaf nets of the gate taps with 11 to 16 clock gates and a clock
+  inverter over up to 57 um, behind a BUFx16f: 72 to 86 ps.
+- Clock gates (ICGx1) driving 3 to 16 buffers of their own tree: 70 to
+  92 ps, and the branch nets of the trunk into the buffers below the
+  partition pins: 71 to 83 ps.
+
+The tree stage now sizes clock buffers and clock gates to the limit less
+10 ps on the new estimate, and splits a net whose buffer is already the
+largest: half of its loads, on the far side along the net's longer
+extent, go to a copy of the buffer at their centre. The trunk takes
+BUFx16f. Each tap's first delay buffer on one side's trunk net gets a
+BUFx4 that drives nothing at the mirrored place on the other side, 17 in
+all. The stream buffers are measured with their clock buffer and wire,
+and move up the tree or take tap delay buffers until they lie within half
+a delay buffer of 5 ps ahead of the top registers' mean.
+
+Three trials ran from a copy of ``build/pass5/dongola_roi/detail_place.odb``
+as before, with ``openroad -exit -no_init -no_splash flow/STAGE.tcl`` and
+the environment of ``make -n BUILD_ROOT=build/tN QUARTER=build/roi_quarter
+THREADS=4 build/tN/dongola_roi/cts.odb`` (the shift constraints for
+``shift_hold``), on a copy of the flow taken at the trial's start, in
+``build/a1`` to ``build/a3``.
+
+.. table:: Trials a1 to a3
+
+   =====  ==================================================  ===================================
+   Build  Flow                                                Stages, threads, time
+   =====  ==================================================  ===================================
+   a1     t7 with the trunk's rule written right and the      ``cts`` to ``global_route``,
+          trunk's model as above (commit e221b8a)             2 threads, 22 minutes
+   a2     a1 with the M3 leaf estimate, models for every      ``cts`` to ``shift_hold``, 4
+          clock net above the leaves, mirrored tap loads,     threads; its routing was stopped
+          slew sizing in 4 rounds, BUFx16f trunk              for a3
+   a3     a2 with 8 sizing rounds and the stream buffers'     ``cts`` (1 thread, 12 minutes), then
+          rounds (commit 6fea27f)                             ``cts_repair`` to ``global_route``
+                                                              (4 threads)
+   =====  ==================================================  ===================================
+
+a2's sizing stopped after its fourth round with changes made in it: clock
+gates sized up in that round left a leaf of gate pins at 133.1 ps and the
+registers behind them up to 555 ps (skew 107.5 ps after the tree), and
+its stream buffers stayed 24 ps late, since the nets of the tree lie 47 ps
+apart there. a3 ended its sizing in round 7 with nothing left to change.
+
+.. table:: After the tree, SS, ps; t6 on its own estimate, a1 and a3 on the new one
+
+   ===========================  ================  ================  ================
+   Figure                       t6                a1                a3
+   ===========================  ================  ================  ================
+   partition clock pins         206.9 to 207.6    255.0 to 256.2    266.6 to 268.1
+   partition registers          380.6 to 448.4    428.7 to 496.9    440.3 to 508.8
+   top registers (mean)         374.7 to 447.4    444.2 to 514.0    443.7 to 512.3
+                                (416.1)           (469.4)           (478.1)
+   middle of the partitions'    414.5             462.8             474.6
+   registers (tap target)
+   stream buffers               433.4 to 433.5    478.1 to 478.3    470.7 to 471.4
+   all sinks (skew)             374.7 to 448.4    428.7 to 514.0    440.3 to 512.3
+                                (73.7)            (85.2)            (71.9)
+   clock pins over 70 ps        46, worst 93.5    46, worst 93.5    3, worst 77.9
+   ===========================  ================  ================  ================
+
+The three pins left in a3 are registers on a 94 um leaf net of a BUFx10
+repeater (``wire13937``) that the tree builder's own repair added; the
+sizing rounds skipped it, since BUFx10 is not one of the listed sizes.
+
+.. table:: End of global routing, after the repairs and the second routing, SS, ps
+
+   =====================  ======================  ======================  ======================
+   Figure                 t7                      a1                      a3
+   =====================  ======================  ======================  ======================
+   setup / hold           -10.2 / -26.9           -8.7 / -30.5            0.0 / -31.6
+   partition clock pins   268.7 to 281.4 (12.7)   258.1 to 269.0 (10.9)   263.7 to 271.8 (8.1)
+   top registers (mean)   413.8 to 494.3          456.6 to 529.4          457.7 to 525.4
+                          (458.1)                 (486.0)                 (488.9)
+   partition registers    442.5 to 522.2          431.8 to 509.8          437.5 to 512.6
+   stream buffers         466.7 to 471.6          496.9 to 499.5          479.1 to 483.3
+   all sinks (skew)       413.8 to 522.2          431.8 to 529.4          437.5 to 525.4
+                          (108.4)                 (97.5)                  (87.9)
+   clock pins over 70 ps  130, worst 138.4        139, worst 138.4        4, worst 99.4
+   =====================  ======================  ======================  ======================
+
+In a1 the trunk now arrives within 1 to 11 ps of its estimate after the
+tree, and the skew at the end of global routing falls to 97.5 ps. Its
+leaf trees still grow 15 to 20 ps later than estimated on M5, so the
+top's registers end 16 ps after the middle of the partitions' registers,
+the opposite of t7. At a1's first routing the partition pins read 248.3
+to 274.5 ps (26 ps apart, the west later); the second routing brought them
+to 10.9 ps. In a3 the partition pins read 266.5 to 273.6 ps at the first routing and
+263.7 to 271.8 ps (8.1 ps apart) after the second, west and east alike
+within 0.4 ps; the inner pair arrives 8 ps after the outer one. The trunk
+stays within 6 ps of its estimate after the tree, the skew is 87.9 ps,
+the latest sink 525.4 ps, and setup is met. The top's registers still end
+14 ps after the middle of the partitions' registers (3.5 ps after the
+tree), and the stream buffers 5.6 to 9.8 ps ahead of the top registers'
+mean. Four clock pins stay over the limit: the three registers behind the
+94 um repeater net (99.4 ps), whose BUFx10 was not in the list of sizes,
+and the input of one buffer below a partition pin (73.0 ps), at the end
+of the trunk's 190 um branch net.
+
+6 What failed or is open
 ========================
 
-- The router chooses the trunk's layers. The non-default rule gives
-  width and spacing, not layers, and the flow has no routing layer range
-  of its own for a net, so the clock nets as a whole now start at M5. With
-  the same trunk, t5's east partition pins read 311.2 and 318.2 ps against
-  292.1 and 293.8 ps in the west (26.1 ps apart), and t6's 8.5 ps apart
-  at its first routing and 33.8 ps after the second; with the buffers
-  fixed in place, t7's 12.7 ps. The 15 ps target then holds through global
-  routing in t7, but still rests on the router, and the taps load the west
-  and east trunk unequally. Taps loaded alike on both sides, and the trunk
-  pinned to M6 and M7 (pre-routed wires, or a routing of the trunk's nets
-  alone before the rest), are the next steps.
-- The taps are matched on the placement estimate, and the skew target is
-  not met at global routing: 109.4 ps in t6 before the repairs and
-  129.0 ps after them (108.4 ps in t7), against 100 ps (80 ps planned),
-  with the latest sink at 522.2 to 544.2 ps against 600 ps (520 ps
-  planned). Matching the taps
-  again on the router's estimate is open.
+- The router still chooses the trunk's layers. Global routing has no
+  layer range of its own for a net, only one for the clock nets that reach
+  no register, M5 to M7, and in every trial it put the band's legs on M6
+  and the legs up and down, with short pieces where buffers join, on M5.
+  The trunk was not pinned to M6 and M7; the estimate follows the router
+  instead.
+- The rule's twice width gives no resistance at sign-off (section 5);
+  it is kept as the plan states, for its doubled spacing. The wider trunk
+  has not been routed in detail.
+- The top's leaf trees still end 14 ps after their estimate at the
+  end of global routing, with the via stacks at each sink left out of the
+  M3 estimate.
 - No trial was routed in detail, so ``make report-clocks`` and sign-off's
   port skew and clock slew were not measured on the trunk, and the rows of
   ``signoff/pending`` keep the fifth pass's figures.
-- Clock pins over the 70 ps limit at SS remain: 46 after the tree (t6),
-  most of them clock-gate inputs behind the gate taps, and 120 at the end
-  of global routing, the worst the lockup latches'.
-- The stream buffers keep their 40 ps lead setting, but the buffer and
-  wire at each bank add more than the 20 ps the setting assumes, and they
-  arrive 17 ps after the top registers' mean in t6.
+- Clock pins over the 70 ps limit at the end of global routing: 4 in a3
+  (130 in t7), the registers of one repeater net and one input of the
+  trunk's buffers below the partition pins (73.0 ps, see section 5). The
+  trunk's branch net from each pair's midpoint, 190 um with a buffer at
+  each end, is the longest of the trunk.
 - The repairs of ``cts_repair`` may estimate every net again, and so run
   without the trunk's models; this was not checked.
-- The APB clock's tree now comes from the run with ``-clk_nets``, which
-  inserted 6 delay buffers; its balance was not measured.
-- The partition's flow was not run again. It has no ``clock_trunk``, and
-  ``estimate_placement`` is then ``estimate_parasitics -placement`` alone,
-  so its stages run the same commands as before.
+- The APB clock's tree comes from the run with ``-clk_nets``; its balance
+  was not measured.
+- The partition's flow was not run again. It has no ``clock_trunk``, so
+  ``estimate_placement`` is ``estimate_parasitics -placement`` alone and
+  its clock wires stay on M5, and the stream-buffer rounds, mirrored loads
+  and slew sizing run only under a trunk; its stages run the same commands
+  as before.
 - The layout picture does not show the trunk yet.
