@@ -46,13 +46,14 @@ the clock port to the four partition clock pins, with the top's own sinks
 on leaf trees below taps matched to the partitions' registers (block
 specification, section 13.1; `runs/top_clock_trunk.rst`). It has been
 judged after the clock tree and at global routing only, not routed in
-detail: after the tree the partition pins arrive within 0.7 ps of each
-other at 207 ps and every sink within 374.7 to 448.4 ps at SS on the
-placement estimate (73.7 ps). At the end of global routing, on the
-router's estimate, the pins arrive at 268.7 to 281.4 ps (12.7 ps apart)
-with about 21 ps of slew, and the sinks within 413.8 to 522.2 ps
-(108.4 ps, against 100 ps), with 130 clock pins over the 70 ps
-clock-path limit; the skew and those pins are open.
+detail. With clock wires estimated on the layers that the router gives
+them (trial a3, commit 6fea27f), after the tree the partition pins arrive
+at 266.6 to 268.1 ps and every sink within 440.3 to 512.3 ps at SS
+(71.9 ps). At the end of global routing, on the router's estimate, the
+pins arrive at 263.7 to 271.8 ps (8.1 ps apart) with about 19 ps of slew,
+the sinks within 437.5 to 525.4 ps (87.9 ps, against 100 ps and 80 ps
+planned), and 4 clock pins remain over the 70 ps clock-path limit; those
+pins and the planned skew are open.
 The clock rows of the table below still show the routed fifth pass.
 
 The top's scan chains are now split by clock (`runs/scan_split.rst`): the
