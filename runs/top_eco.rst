@@ -263,19 +263,34 @@ session ended with every touched net guided.
 4.4 Status
 ----------
 
-The stage's detailed routing on the fifth pass (``build/eco3``, 4 threads,
-started with 34 GB of memory available) had not ended when this record was written, so
-the top's ECO stays off (``ECO_REPAIR.dongola_roi = 0``) until a run of
-it routes clean and its timing is measured. An earlier run of the whole
-stage (``build/eco2``) stopped in the first routing iteration, after
-22 min 51 s and at 33.1 GB, with:
+The stage has not yet routed clean, so the top's ECO stays off
+(``ECO_REPAIR.dongola_roi = 0``). Two runs on the fifth pass went as far
+as detailed routing:
+
+.. table:: Runs of the ECO stage on the fifth pass
+
+   ===============================  ==========================================
+   Run                              Outcome
+   ===============================  ==========================================
+   ``build/eco2``, whole stage,     837 violations after 10% of the first
+   4 threads                        iteration, then ``DRT-1231`` and a stop
+                                    after 22 min 51 s at 33.1 GB
+   ``build/eco3``, the same         the same: 837 violations after 10%, the
+   repairs written out, then        same ``DRT-1231``; stopped by hand while
+   routing with the ``DRT-1231``    the router's other workers were still
+   handling, 4 threads              growing past 27 GB, with 9 GB of the
+                                    machine left, before the handling's
+                                    second routing could start
+   ===============================  ==========================================
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_packetizer1/g_skid\[12\].entry\[30\]$_DFF_P_/SE does not have access point
 
 The pin's net, ``net16208`` (a scan enable net), was not touched and kept
-its wires; the stage now destroys them on that message and routes again.
+its wires. Whether a second ``detailed_route`` in the same session works
+after the stop, and whether destroying that net's wires is enough, is not
+known yet; the first pin access of each run took 11 to 15 minutes.
 
 5 Before and after
 ==================
@@ -304,8 +319,9 @@ named; the ECO's figures after routing are not measured yet.
 - No detailed routing or extraction has followed a global routing with
   this hold repair yet, so its effect on extracted hold is projected from
   the fifth pass (section 2), not measured.
-- The ECO stage's routing, and so its timing, slew and router violations
-  after routing, are not measured yet (section 4.4).
+- The ECO stage has not routed clean (section 4.4), so its timing, slew
+  and router violations after routing are not measured, and the stage is
+  off for the top.
 - The scan enable's and the resets' input paths, which only the shift
   mode times, are left out of both hold repairs; they passed on the fifth
   pass.
