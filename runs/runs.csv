@@ -52,3 +52,4 @@ top clock trunk a1 (fifth pass placement; commit e221b8a),dongola_roi,global rou
 top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,cts_repair,4.2,0,-4.5,,,,top_clock_trunk.rst
 top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (router's estimates; no repair),-60.9,-2834.8,-14.2,0,,,top_clock_trunk.rst
 top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (after repair and second routing),0.0,0,-31.6,0,,,top_clock_trunk.rst
+top ECO stage on the fifth pass (build/eco3; DRT-1231 in routing),dongola_roi,eco detailed route (40% of iteration 0),,,,,"4,260 router violations, stopped",,top_eco.rst

@@ -264,7 +264,7 @@ session ended with every touched net guided.
 ----------
 
 The stage has not yet routed clean, so the top's ECO stays off
-(``ECO_REPAIR.dongola_roi = 0``). Two runs on the fifth pass went as far
+(``ECO_REPAIR.dongola_roi = 0``). Three runs on the fifth pass went as far
 as detailed routing:
 
 .. table:: Runs of the ECO stage on the fifth pass
@@ -288,9 +288,36 @@ as detailed routing:
    [ERROR DRT-1231] Pin u_packetizer1/g_skid\[12\].entry\[30\]$_DFF_P_/SE does not have access point
 
 The pin's net, ``net16208`` (a scan enable net), was not touched and kept
-its wires. Whether a second ``detailed_route`` in the same session works
-after the stop, and whether destroying that net's wires is enough, is not
-known yet; the first pin access of each run took 11 to 15 minutes.
+its wires. A third run (``build/eco3``, ``eco_c.tcl``: the written repairs,
+``net16208``'s wires destroyed, then ``detailed_route``, 4 threads)
+passed the point of the first stop:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 837 violations.
+       elapsed time = 00:02:22, memory = 15364.95 (MB).
+       Completing 20% with 3511 violations.
+       elapsed time = 00:10:38, memory = 29255.31 (MB).
+
+It reached 3,584 violations after 30% (the fifth pass's own routing:
+1,258, 7,505 and 7,844 after 10, 20 and 30%), and then stopped on another
+pin, after 4,260 violations at 40% and at 29.2 GB:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_packetizer3/header_entry\[483\]$_DFFE_PP_/SE does not have access point
+
+Both pins that stopped the router are scan enable pins. Destroying the
+named net's wires removes one stop, but the next run meets the next pin,
+about 20 minutes in, after a pin access of 11 to 15 minutes, so the
+stage cannot yet route the top in one run. Whether a second
+``detailed_route`` in the same session works after a ``DRT-1231`` stop, as
+the stage's handling assumes, is not known; in the runs above the router
+went on working for several minutes after the message and then ended the
+session. The ECO's electrical repair, which frees the scan enable for the
+repair, is the likely source of the changes around these pins, but this is
+not shown.
 
 5 Before and after
 ==================
