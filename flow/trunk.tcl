@@ -280,20 +280,6 @@ repair_long_clock_wires "after the tree builder"
 # a copy of itself at their centre: at global routing a 98 um leaf of eight
 # lockup latches read 138 ps behind a BUFx16f. The trunk's buffers keep
 # their size, so that both sides stay alike.
-# The repeaters of repair_clock_nets drive nets of signal type, which
-# global routing takes down to M2 like signals; they become clock nets.
-estimate_placement
-set marked 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {![sta::is_clock [get_pins [timing_pin_name [$driver getInst] Y]]]} continue
-    $net setSigType CLOCK
-    incr marked
-}
-puts "trunk: $marked repeater nets of the clocks marked as clock nets"
-
 if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> slew_limit]} {
     error "no clock-path transition limit in $::env(SDC)"
 }

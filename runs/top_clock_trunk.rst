@@ -382,6 +382,18 @@ mean. Four clock pins stay over the limit: the three registers behind the
 and the input of one buffer below a partition pin (73.0 ps), at the end
 of the trunk's 190 um branch net.
 
+Two further trials after the tree tried to size the repeaters that the
+tree builder's repair adds (BUFx4f to BUFx12, not in the list of sizes)
+like the other clock buffers, with 8 (a4) and 12 (a5) sizing rounds,
+``cts`` only, 1 and 4 threads, 12 minutes each. Neither converged: each
+split of a long repeater net put the copy at the far end of the net above
+it, which then split in turn, and the last round left one copy's input at
+137.1 ps (a4, 2 pins over the limit) and 122.1 ps (a5, 1 pin), against
+77.9 ps and 3 pins in a3; every other figure equalled a3's. The change
+was not kept. The same trials showed that the tree builder's repeater
+nets already have clock type, so a step of a3's flow that marked them
+marked none and was taken out.
+
 6 What failed or is open
 ========================
 
