@@ -53,3 +53,7 @@ top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,cts_repair
 top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (router's estimates; no repair),-60.9,-2834.8,-14.2,0,,,top_clock_trunk.rst
 top clock trunk a3 (fifth pass placement; commit 6fea27f),dongola_roi,global route (after repair and second routing),0.0,0,-31.6,0,,,top_clock_trunk.rst
 top ECO stage on the fifth pass (build/eco3; DRT-1231 in routing),dongola_roi,eco detailed route (40% of iteration 0),,,,,"4,260 router violations, stopped",,top_eco.rst
+top sixth pass (commits 992432d and b22b9ef),dongola_roi,cts_repair,5.4,0,1.5,,,,top_sixth_pass.rst
+top sixth pass (commits 992432d and b22b9ef),dongola_roi,global route (after repair and second routing),-9.7,-17.4,0.3,0,,,top_sixth_pass.rst
+top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,cts_repair,5.8,0,-2.0,,,,top_sixth_pass.rst
+top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,global route (after repair and second routing),3.9,0,0.9,0,,,top_sixth_pass.rst

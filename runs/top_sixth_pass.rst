@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. top_sixth_pass.rst : the top's sixth and seventh passes, closure flow
+.. ==========================================================================
+
+=======================================================
+Run record: the top's sixth and seventh passes, closure
+=======================================================
+
+1 Purpose
+=========
+
+The fifth pass of the top routed clean but missed setup, hold, clock skew
+and insertion, port skew, clock slew, slew on 55 pins and VSS drop
+(runs/top_fifth_pass.rst). The sixth pass is the first full pass with the
+closure changes, each judged before on the fifth pass's placement:
+
+- the designed clock trunk with leaf trees below matched taps
+  (runs/top_clock_trunk.rst), in the version of commit b22b9ef;
+- scan chains split by clock, ending on flops that reset clears, with
+  ``scan_out`` held low outside test mode (runs/scan_split.rst);
+- M7 straps over each partition laid from its own edge (runs/top_ir_drop.rst);
+- hold repair of both modes at global routing on the router's estimates,
+  with a 12 ps margin (runs/top_eco.rst);
+- ``row0_request`` registered in ``u_scheduler/u_commit`` (RTL change after
+  freeze; reason: the fifth pass's -41.4 ps setup path from
+  ``u_commit/state`` to ``u_builder/win_first``);
+- pixel pins in bit order with bit 0 at the west end, as the requirements
+  state, where the fifth pass ran slices 2 and 3 east to west.
+
+The sixth pass keeps the partition views of the first partition pass. The
+seventh pass takes the partition views of its second closure
+(runs/partition_second_closure.rst, SIGNOFF PASS) and the trunk of commit
+ff3ecdb, and is judged at global routing.
+
+The sixth pass ran as ``make BUILD_ROOT=build/pass6 QUARTER=build/q6
+THREADS=8``, ``build/q6`` being a copy of the first partition pass's build,
+with the flow of commit 992432d up to detailed placement and of commit
+b22b9ef from the clock tree on. The tree stages were started with
+``-o build/pass6/dongola_roi/detail_place.odb``, because b22b9ef changes
+``flow/platform.tcl``, which every stage's stamp reads, while the change
+only affects the trunk's estimate, which no stage before the tree uses.
+The seventh pass ran the same way in ``build/pass7`` on ``build/q7``, a copy
+of the partition's second closure, at 6 threads, with the flow of commit
+6367e12 to detailed placement and of commit ff3ecdb from the tree on.
+
+2 Before routing
+================
+
+The stages before routing gave the figures below, at SS on the flow's own
+estimates.
+
+.. table:: Stages before routing, sixth and seventh passes
+
+   ======================  ================================  ================================
+   Stage                   Sixth pass                        Seventh pass
+   ======================  ================================  ================================
+   synthesis               74,587 cells                      74,587 cells
+   scan chains             7 x 5,199 on ``clk``, 1,060 on    5,204 to 5,205 on ``clk``, 1,060
+                           ``pclk``; floorplan check PASS    on ``pclk``; floorplan check PASS
+   detailed placement      setup +9.9 ps, hold -20.9 ps,     setup +18.2 ps, hold -10.2 ps,
+                           72% utilization                   72% utilization
+   clock tree              pins 255.1 to 256.1 ps, sinks     pins 262.4 to 263.9 ps, sinks
+                           423.0 to 496.9 ps (74.0 ps),      449.8 to 523.8 ps (74.0 ps),
+                           28 clock pins over 70 ps          1 clock pin over 70 ps
+   ``cts_repair``          setup +5.4 ps, hold +1.5 ps,      setup +5.8 ps, hold -2.0 ps
+                           516 hold buffers
+   ``shift_hold``          shift hold +4.7 ps                shift hold +4.9 ps
+   ======================  ================================  ================================
+
+3 Global routing
+================
+
+Global routing left no overflow in either pass (18.3% of the resources
+used, M7 3.2%). On the router's estimates each pass then repaired slew,
+setup and hold of both modes and routed every net again. The clock figures
+come from the stage's own report of the trunk.
+
+.. table:: End of global routing, at SS on the router's estimates
+
+   ==========================  ==========================  ==========================  ===================
+   Figure                      Sixth pass                  Seventh pass                Fifth pass
+   ==========================  ==========================  ==========================  ===================
+   overflow                    0                           0                           0
+   setup WNS (TNS)             -9.7 ps (-17.4 ps)          +3.9 ps (0)                 -9.2 ps
+   hold WNS, functional        +0.3 ps                     +0.9 ps                     -26.4 ps
+   hold buffers at this stage  25                          2,267                       none
+   partition clock pins        257.0 to 266.9 ps           263.7 to 274.9 ps           not measured
+   all sinks (skew)            430.7 to 507.6 ps (76.9)    451.1 to 534.7 ps (83.7)    not measured
+   top registers' mean         480.4 ps                    497.3 ps                    not measured
+   stream buffers              492.6 to 498.2 ps           477.3 to 480.8 ps           not measured
+   clock pins over 70 ps       127, worst 118.9 ps         6, worst 113.9 ps           not measured
+   ==========================  ==========================  ==========================  ===================
+
+In the sixth pass the hold repair found 3,266 endpoints within its 12 ps
+margin and inserted 25 hold buffers before it stopped on setup (RSZ-0064),
+so the margin is not held at every endpoint. The seventh pass's repair
+inserted 2,267. At the first routing, before the repairs, the seventh
+pass's partition pins spread over 22.7 ps (255.8 to 278.5 ps), the west
+pins later, and 8.1 ps less after the second routing; the trunk's guides
+lie on M6 (915 um) and M5 (223 um), as its estimate assumes.
+
+4 Detailed routing
+==================
+
+The sixth pass's detailed routing (8 threads) left 37,928 violations after
+iteration 0 and 5,717 after iteration 1, about 30 minutes an iteration
+while other runs shared the machine. It was stopped during iteration 2, at
+21:25, in favour of the seventh pass, which meets setup and hold on the
+router's estimates and holds the partition views that pass their own
+sign-off; two top detailed routings do not fit in memory together. The
+sixth pass therefore has no routed database.
+
+The seventh pass's detailed routing was started with 12 threads from its
+global routing; its outcome and the sign-off of its routed database follow
+in the next sections when they exist.
+
+5 What failed or went unchecked
+===============================
+
+- Neither pass has been signed off, so every sign-off figure of the top in
+  the README and the pending list is still the fifth pass's.
+- ``make BUILD_ROOT=build/pass7 ... -o build/pass7/dongola_roi/detail_place.odb
+  build/pass7/dongola_roi/final.gds`` began to rebuild the seventh pass from
+  its floorplan, since a later flow commit changed ``flow/platform.tcl``,
+  which every stage's stamp reads, and ``-o`` did not keep make from
+  following that chain. It was stopped in the tap cell stage, and the
+  routing stages ran with the commands that make prints; the global
+  routing database was not touched.
+- The scan flush and the four-state check have not run on either pass's
+  netlists.

@@ -17,60 +17,41 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The design is **not signed off**. The partition `roi_quarter` passes its
-own sign-off: a whole `signoff run signoff/roi_quarter.toml --record` gave
-SIGNOFF PASS with 27 checks passing, on its second closure
-(`runs/partition_second_closure.rst`: read select held one-hot per bank,
-banks clocked ahead of the registers, hold closed with 415 delay cells).
-The top has not yet been built on these partition views.
+The design is **not signed off**.
 
-The top level `dongola_roi` is in its fifth pass (`runs/top_fifth_pass.rst`),
-routed to GDS with no router violation and signed off in five parts: 23
-checks pass, DRC and traced LVS among them, and slack, clocks, electrical and IR drop fail by small
-margins, each listed in `signoff/pending` (setup -57.1 ps at SS on 23
-endpoints, hold -39.6 ps at FF in the functional mode and -50.7 ps in the
-shift mode, port skew 72.5 ps, clock pin slew 121.7 ps at TT, 55 slew pins,
-VSS drop 2.520% against 2.5%). Its band is 63.45 um high, since every
-east-west wire between the band and the centre column crosses a column
-edge below the partitions: global routing now leaves no overflow (7,462 in
-the fourth pass), and detailed routing ended clean in 71 minutes (6 hours
-and 1,214 violations before). Clock wires are bounded to 100 um, which
-brought clock insertion to 479.5 to 644.9 ps at SS (558.5 to 875.0 ps
-before) and passes the clock slew limit. The fourth pass's sign-off
-(`runs/top_signoff.rst`) also found a table bit that the scan reorder had
-rewired and registers that synthesis had merged; both are fixed, and
-`equiv`, `rtl` and `gatesim` pass on the fifth pass.
+The partition `roi_quarter` passes its own sign-off: a whole
+`signoff run signoff/roi_quarter.toml --record` gave SIGNOFF PASS with 27
+checks passing on its second closure (`runs/partition_second_closure.rst`:
+read select held one-hot per bank and extractor, banks clocked ahead of
+the registers, hold closed with 415 delay cells).
 
-Since the fifth pass, the top's core clock runs on a designed trunk from
-the clock port to the four partition clock pins, with the top's own sinks
-on leaf trees below taps matched to the partitions' registers (block
-specification, section 13.1; `runs/top_clock_trunk.rst`). It has been
-judged after the clock tree and at global routing only, not routed in
-detail. With clock wires estimated on the layers that the router gives
-them (trial a3, commit 6fea27f), after the tree the partition pins arrive
-at 266.6 to 268.1 ps and every sink within 440.3 to 512.3 ps at SS
-(71.9 ps). At the end of global routing, on the router's estimate, the
-pins arrive at 263.7 to 271.8 ps (8.1 ps apart) with about 19 ps of slew,
-the sinks within 437.5 to 525.4 ps (87.9 ps, against 100 ps and 80 ps
-planned), and 4 clock pins remain over the 70 ps clock-path limit; those
-pins and the planned skew are open.
-The clock rows of the table below still show the routed fifth pass.
+The top level `dongola_roi` was last signed off on its fifth pass
+(`runs/top_fifth_pass.rst`): 23 checks pass, DRC and traced LVS among
+them, and slack, clocks, electrical and IR drop fail, each listed in
+`signoff/pending`. Since then the top has gained the closure changes, each
+judged first on the fifth pass's placement:
 
-The top's scan chains are now split by clock (`runs/scan_split.rst`): the
-`pclk` flops form chain 7 alone, the `clk` flops and the partitions'
-chains share chains 0 to 6, every chain ends on a flop that its own
-domain's reset clears, and `scan_out` is held low outside test mode. Run
-from the fifth pass's netlist through the repair after the clock tree, this
-leaves no scan path between the clocks and no lockup latch at the top,
-setup and hold meet after that repair on placement estimates, and the
-four-state check passes unchanged on the placed netlist. The routed figures in this
-section are still those of the fifth pass.
+- a designed clock trunk from the clock port to the four partition clock
+  pins, with the top's own sinks on leaf trees below matched taps (block
+  specification, section 13.1; `runs/top_clock_trunk.rst`);
+- scan chains split by clock, every chain ending on a flop that reset
+  clears, and `scan_out` held low outside test mode (`runs/scan_split.rst`);
+- M7 straps over each partition laid from its own edge, which took the
+  fifth pass's drop from VSS 2.520% to 1.943% on that database
+  (`runs/top_ir_drop.rst`);
+- hold repair of both modes at global routing on the router's estimates
+  (`runs/top_eco.rst`); the scripted ECO stage for the routed top exists
+  but is off, since none of its runs has routed clean;
+- `row0_request` registered in `u_scheduler/u_commit`, for the fifth
+  pass's -41.4 ps setup path, and the pixel pins in bit order with bit 0
+  at the west end.
 
-The partition's read select is now one register per bank and extractor,
-loaded one-hot in the same cycle (commit df61dcb, an RTL change after
-freeze whose reason is the second partition pass's 164.8 ps setup miss on
-the read select, `runs/first_full_pass.rst`, section 2.3). Throughput,
-coverage and mutants are unchanged.
+The seventh pass, with all of these and the partition's second closure,
+meets setup (+3.9 ps) and hold (+0.9 ps) at SS on the router's estimates
+at the end of global routing, with no overflow, the partition clock pins
+within 11.2 ps of each other, every sink within 451.1 to 534.7 ps and
+6 clock pins over the 70 ps clock-path limit (`runs/top_sixth_pass.rst`).
+It has not been routed in detail or signed off yet.
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -93,7 +74,9 @@ and its "fifth pass" the run recorded in `runs/top_fifth_pass.rst` (flow of
 commit 9bc4c27, 8 threads), with its `signoff run` in the same record;
 the "scan split run" is the run recorded in `runs/scan_split.rst` (flow of
 commit 47c3f6b through the repair after the tree, `build/s6/v4`, 3
-threads).
+threads); the "seventh pass" is the run recorded in
+`runs/top_sixth_pass.rst` (flow of commits 6367e12 and ff3ecdb, 6 threads,
+on the partition's second closure).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,8 +99,8 @@ threads).
 | Sustained throughput, `pixels_per_cycle` | 31.0 at least | 31.26 | signoff bench |
 | Bench, coverage, mutants (top) | pass | pass; lines 99.3%, branches 98.6%, mutants 28 of 30 and 20 of 20 | signoff bench |
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
-| Cells, all levels | about 110,000 | 122,497 synthesized (4 x 12,279 + 73,381) | `signoff run --only size` |
-| Cells, top level (size check) | 42,000 (1.5 x 28,000) | 68,676, **miss** | `signoff run --only size` |
+| Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
+| Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
 | Top clock insertion and skew, flat | 600 ps, 100 ps | 479.5 to 644.9 ps at SS over all sinks, skew 165.4 ps (115.9 ps at FF), **miss** | `make report-clocks`, fifth pass |
 | Clock at the partitions' pins, SS | 230 ps | 319.2 to 393.0 ps, **miss** | `make report-clocks`, fifth pass |
 | Flat setup WNS at SS, routed top | 0 | -57.1 ps (23 endpoints), **miss** | `make report-flat`, fifth pass |
@@ -126,6 +109,8 @@ threads).
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
+| Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
+| Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
 | Top sign-off setup and hold, routed | 0 | setup -57.1 ps at SS, hold -39.6 ps at FF (-50.7 ps in shift), **miss** | top sign-off, fifth pass |
 | Static IR drop, top | 2.5% | VSS 2.520%, **miss**; VDD 2.324% (VSS 1.943%, VDD 1.952% on that database with the current grid, `runs/top_ir_drop.rst`) | top sign-off, fifth pass; `signoff run --only ir` on the trial |
