@@ -23,7 +23,11 @@ The partition `roi_quarter` passes its own sign-off: a whole
 `signoff run signoff/roi_quarter.toml --record` gave SIGNOFF PASS with 27
 checks passing on its second closure (`runs/partition_second_closure.rst`:
 read select held one-hot per bank and extractor, banks clocked ahead of
-the registers, hold closed with 415 delay cells).
+the registers, hold closed with 415 delay cells). Run again on the same
+build in this repository at commit c4aab3e, without `--record`
+(`build/signoff/roi_quarter_c2`, 4 threads, 16.5 minutes), it gave SIGNOFF
+PASS with 29 checks passing and lock, frozen, antenna, rebuilt, levels
+and faults not applicable.
 
 The top level `dongola_roi` was last signed off on its fifth pass
 (`runs/top_fifth_pass.rst`): 23 checks pass, DRC and traced LVS among
