@@ -57,3 +57,5 @@ top sixth pass (commits 992432d and b22b9ef),dongola_roi,cts_repair,5.4,0,1.5,,,
 top sixth pass (commits 992432d and b22b9ef),dongola_roi,global route (after repair and second routing),-9.7,-17.4,0.3,0,,,top_sixth_pass.rst
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,cts_repair,5.8,0,-2.0,,,,top_sixth_pass.rst
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,global route (after repair and second routing),3.9,0,0.9,0,,,top_sixth_pass.rst
+top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,detail route (12 threads),,,,,0,,top_sixth_pass.rst
+top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,finish (extracted; flow's own report),-31.8,-51.0,-7.6,,0,126630,top_sixth_pass.rst

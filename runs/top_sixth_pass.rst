@@ -110,9 +110,26 @@ router's estimates and holds the partition views that pass their own
 sign-off; two top detailed routings do not fit in memory together. The
 sixth pass therefore has no routed database.
 
-The seventh pass's detailed routing was started with 12 threads from its
-global routing; its outcome and the sign-off of its routed database follow
-in the next sections when they exist.
+The seventh pass's detailed routing ran with 12 threads from its global
+routing and ended clean after 8 iterations in 48.5 minutes (peak 32.8 GB):
+
+.. table:: Router violations after each iteration, seventh pass
+
+   =========  ======  =====  =====  ===  ===  ===  ===  ===
+   Iteration  0       1      2      3    4    5    6    7
+   =========  ======  =====  =====  ===  ===  ===  ===  ===
+   Count      37,124  5,663  4,327  132  6    1    1    0
+   =========  ======  =====  =====  ===  ===  ===  ===  ===
+
+The finish stage's own report on the extracted parasitics gives setup
+-31.8 ps at SS (TNS -51.0 ps) and hold -7.6 ps at FF. The worst setup path
+runs from ``u_issue/issue_west_index[3]`` to ``u_issue/cmd_beat[55]``: the
+launch register's clock arrives at 498.8 ps and the capture register's at
+415.2 ps, and an OR3x1 on the way drives 20.8 fF with 329 ps of slew. The
+worst hold path ends at ``wd_in[126]`` of the stream buffer of
+``u_packetizer0``, whose 50 ps input hold the buffer's clock, 30 ps after
+the launching register's at FF, does not cover. Both want the routed ECO,
+which is still off at the top.
 
 5 What failed or went unchecked
 ===============================
