@@ -131,11 +131,72 @@ worst hold path ends at ``wd_in[126]`` of the stream buffer of
 the launching register's at FF, does not cover. Both want the routed ECO,
 which is still off at the top.
 
-5 What failed or went unchecked
+5 Sign-off and own reports of the seventh pass
+==============================================
+
+Sign-off ran on the routed seventh pass as ``signoff run
+signoff/dongola_roi.toml -D top=build/pass7/dongola_roi -D
+quarter=build/roi_quarter`` in four parts, ``--only timing`` (7 threads),
+``layout`` (4), ``logic`` (2) and ``function,project`` (2), side by side
+from 22:30. ``build/roi_quarter`` then held the partition's second closure,
+whose own run (``build/signoff/roi_quarter_c2``) gave SIGNOFF PASS. The
+decks part (DRC and LVS) did not run. Each part's verdict is FAIL or
+PARTIAL by itself; the table gives the checks.
+
+.. table:: Sign-off checks of the seventh pass
+
+   ============================  =========  ===================================================
+   Check                         Result     Figure
+   ============================  =========  ===================================================
+   slack, setup func SS          fail       -31.8 ps, 2 of 54,672 endpoints
+   slack, hold func and shift    fail       -7.6 ps at FF, 6 endpoints (stream buffer write data)
+   slack, output hold            pass       (fifth pass: ``scan_out`` -60.1 ps at FF)
+   electrical                    open       34 slew pins over 320 ps at SS, worst 373 ps
+   ir                            pass       VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.6 mW
+   levels                        pass       the partition's own run passes
+   size, structure, equiv,       pass
+   crossings, rtl
+   gatesim, bench, coverage,     pass       31.26 pixels per cycle
+   mutants, design, lock
+   placement, grid, power,       pass
+   macros, routing, parasitics,
+   corners
+   goals                         error      die area not measured in that part; the layout
+                                            part measured 176,370 um2 against 180,000
+   record                        open       no whole recorded run
+   ============================  =========  ===================================================
+
+The checks ``ir``, ``levels`` and the output hold failed only on pending
+rows under which nothing failed any more, and those rows are gone from the
+pending list.
+
+The project's own reports on the same database:
+
+.. table:: Own reports of the seventh pass
+
+   ===================================  =========================================================
+   Report                               Result
+   ===================================  =========================================================
+   ``make report-clocks``, SS           PASS: sinks 462.4 to 553.6 ps (skew 91.2 ps); partition
+                                        pins 266.3 to 277.2 ps; partitions' registers 510.0 to
+                                        553.6 ps, banks 25.5 to 43.0 ps ahead of them; top
+                                        registers 462.4 to 529.8 ps; stream buffers 14.1 to
+                                        20.3 ps ahead
+   ``make report-clocks``, FF           PASS: sinks 278.7 to 361.5 ps (skew 82.8 ps)
+   ``make report-slew``                 PASS: 66.0 ps at SS at the top, 27.4 ps in the partitions
+   ``make report-area``                 PASS: hold buffers 5.28% of the top's cell area
+   ``make report-flat``                 FAIL: setup -31.8 ps at SS, hold -7.6 ps at FF in both
+                                        modes; hold +14.1 ps at SS
+   ``own-xcheck-netlist`` (final)       PASS: 0 unknown, ``scan_out`` known after reset
+   ``make handoff``                     HANDOFF CHECK PASS; budgets pass for every port group
+                                        but the ``pclk`` scan chain's, which show no path
+   ===================================  =========================================================
+
+6 What failed or went unchecked
 ===============================
 
-- Neither pass has been signed off, so every sign-off figure of the top in
-  the README and the pending list is still the fifth pass's.
+- The seventh pass was signed off in parts and without the decks part, so
+  it has no DRC or LVS and no whole recorded run.
 - ``make BUILD_ROOT=build/pass7 ... -o build/pass7/dongola_roi/detail_place.odb
   build/pass7/dongola_roi/final.gds`` began to rebuild the seventh pass from
   its floorplan, since a later flow commit changed ``flow/platform.tcl``,
@@ -143,5 +204,5 @@ which is still off at the top.
   following that chain. It was stopped in the tap cell stage, and the
   routing stages ran with the commands that make prints; the global
   routing database was not touched.
-- The scan flush and the four-state check have not run on either pass's
-  netlists.
+- The scan flush of the seventh pass's final netlists was still running
+  when this record was written.

@@ -80,7 +80,11 @@ the "scan split run" is the run recorded in `runs/scan_split.rst` (flow of
 commit 47c3f6b through the repair after the tree, `build/s6/v4`, 3
 threads); the "seventh pass" is the run recorded in
 `runs/top_sixth_pass.rst` (flow of commits 6367e12 and ff3ecdb, 6 threads,
-on the partition's second closure).
+detailed routing 12 threads, on the partition's second closure), and "top
+sign-off, seventh pass" its `signoff run signoff/dongola_roi.toml -D
+top=build/pass7/dongola_roi -D quarter=build/roi_quarter` in four parts
+(`--only timing`, `layout`, `logic` and `function,project`), without the
+decks part, so DRC and LVS of that pass have not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,7 +99,7 @@ on the partition's second closure).
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
 | Scan flush, chains split by clock | every chain | shift of all 8 chains without error; 824 capture errors on `table0` flops fed from `pclk`, **open** | `make own-scan-top` on the tree netlist of `build/s6` |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist` on the scan split run's placed netlist |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, seventh pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -105,22 +109,24 @@ on the partition's second closure).
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 479.5 to 644.9 ps at SS over all sinks, skew 165.4 ps (115.9 ps at FF), **miss** | `make report-clocks`, fifth pass |
-| Clock at the partitions' pins, SS | 230 ps | 319.2 to 393.0 ps, **miss** | `make report-clocks`, fifth pass |
-| Flat setup WNS at SS, routed top | 0 | -57.1 ps (23 endpoints), **miss** | `make report-flat`, fifth pass |
-| Flat hold WNS at FF, routed top | 0 | -64.6 ps (795 endpoints), **miss** | `make report-flat`, fifth pass |
-| Detailed routing violations, top | 0 | 0 after 8 iterations | top `detail_route`, fifth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 462.4 to 553.6 ps at SS over all 36,471 sinks, skew 91.2 ps (278.7 to 361.5 ps, 82.8 ps at FF); fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, seventh pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 266.3 to 277.2 ps, 10.9 ps apart; over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, seventh pass |
+| Flat setup WNS at SS, routed top | 0 | -31.8 ps (2 endpoints), **miss** (fifth pass -57.1 ps) | `make report-flat`, seventh pass |
+| Flat hold WNS at FF, routed top | 0 | -7.6 ps (6 endpoints, stream buffer write data), **miss**, in both modes; +14.1 ps at SS (fifth pass -64.6 ps) | `make report-flat`, seventh pass |
+| Detailed routing violations, top | 0 | 0 after 8 iterations (48.5 min, 12 threads) | top `detail_route`, seventh pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup -57.1 ps at SS, hold -39.6 ps at FF (-50.7 ps in shift), **miss** | top sign-off, fifth pass |
-| Static IR drop, top | 2.5% | VSS 2.520%, **miss**; VDD 2.324% (VSS 1.943%, VDD 1.952% on that database with the current grid, `runs/top_ir_drop.rst`) | top sign-off, fifth pass; `signoff run --only ir` on the trial |
+| Top sign-off setup and hold, routed | 0 | setup -31.8 ps at SS (2 endpoints), hold -7.6 ps at FF in both modes (6 endpoints), **miss**; scan_out output hold passes (fifth pass: -57.1 ps, -39.6 ps, -50.7 ps in shift, -60.1 ps) | top sign-off, seventh pass |
+| Static IR drop, top | 2.5% | VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.6 mW (fifth pass VSS 2.520%) | top sign-off, seventh pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 34 pins over in both modes, worst 373 ps at `u_station0/_1184_/Y`, **miss** (fifth pass: 55, 385.9 ps) | top sign-off, seventh pass |
+| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics and corners pass | top sign-off, seventh pass |
 | Top clock pin slew at TT, port skew | 60 ps, 50 ps | 121.7 ps, 72.5 ps, **miss** | top sign-off, fifth pass |
-| Top clock-path slew against the constraints | 320 ps | 153.6 ps at FF, 67.8 ps at SS | `make report-slew`, fifth pass |
-| Hold buffers, top | under 10% of cell area | 4.59% | `flow/reports/area.tcl`, fifth pass |
+| Top clock-path slew against the constraints | 70 ps at SS | 66.0 ps at SS at the top, 27.4 ps in the partitions | `make report-slew`, seventh pass |
+| Hold buffers, top | under 10% of cell area | 5.28% (8,522 HB4xp67 cells) | `make report-area`, seventh pass |
 
 ## Documents
 
