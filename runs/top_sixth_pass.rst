@@ -151,6 +151,9 @@ PARTIAL by itself; the table gives the checks.
    slack, setup func SS          fail       -31.8 ps, 2 of 54,672 endpoints
    slack, hold func and shift    fail       -7.6 ps at FF, 6 endpoints (stream buffer write data)
    slack, output hold            pass       (fifth pass: ``scan_out`` -60.1 ps at FF)
+   clocks, port skew             pass       (fifth pass: 72.5 ps at SS)
+   clocks, clock pin slew at TT  fail       65.0 ps against 60 ps at 5 of 26,573 pins
+   sdc, constrained, exceptions  pass
    electrical                    open       34 slew pins over 320 ps at SS, worst 373 ps
    ir                            pass       VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.6 mW
    levels                        pass       the partition's own run passes
@@ -166,7 +169,7 @@ PARTIAL by itself; the table gives the checks.
    record                        open       no whole recorded run
    ============================  =========  ===================================================
 
-The checks ``ir``, ``levels`` and the output hold failed only on pending
+The checks ``ir``, ``levels``, the output hold and the port skew failed only on pending
 rows under which nothing failed any more, and those rows are gone from the
 pending list.
 

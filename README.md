@@ -51,11 +51,17 @@ judged first on the fifth pass's placement:
   at the west end.
 
 The seventh pass, with all of these and the partition's second closure,
-meets setup (+3.9 ps) and hold (+0.9 ps) at SS on the router's estimates
-at the end of global routing, with no overflow, the partition clock pins
-within 11.2 ps of each other, every sink within 451.1 to 534.7 ps and
-6 clock pins over the 70 ps clock-path limit (`runs/top_sixth_pass.rst`).
-It has not been routed in detail or signed off yet.
+routed clean in 8 iterations (`runs/top_sixth_pass.rst`). Its sign-off,
+run in four parts without the decks (so no DRC or LVS of this pass), leaves
+setup -31.8 ps at SS on 2 endpoints, hold -7.6 ps at FF on 6 stream-buffer
+write-data inputs, 34 slew pins over 320 ps and 5 clock pins at 65.0 ps
+against 60 ps at TT, all for the routed ECO, which is still off at the
+top. Port skew, output hold, IR drop (VSS 1.92%), levels,
+equivalence, gate simulation and routing pass. The project's flat clock
+report passes at SS and FF: every sink within 462.4 to 553.6 ps at SS
+(skew 91.2 ps), the partition clock pins within 10.9 ps of each other. The
+four-state check passes on the final netlists. No whole recorded run of
+the top exists yet.
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -124,7 +130,7 @@ decks part, so DRC and LVS of that pass have not run.
 | Static IR drop, top | 2.5% | VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.6 mW (fifth pass VSS 2.520%) | top sign-off, seventh pass |
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 34 pins over in both modes, worst 373 ps at `u_station0/_1184_/Y`, **miss** (fifth pass: 55, 385.9 ps) | top sign-off, seventh pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics and corners pass | top sign-off, seventh pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 121.7 ps, 72.5 ps, **miss** | top sign-off, fifth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 65.0 ps at 5 of 26,573 clock pins, **miss**; port skew passes (fifth pass: 121.7 ps, 72.5 ps) | top sign-off, seventh pass |
 | Top clock-path slew against the constraints | 70 ps at SS | 66.0 ps at SS at the top, 27.4 ps in the partitions | `make report-slew`, seventh pass |
 | Hold buffers, top | under 10% of cell area | 5.28% (8,522 HB4xp67 cells) | `make report-area`, seventh pass |
 
