@@ -20,7 +20,7 @@ the partition's registers, and closes hold with less margin and fewer
 delay cells.
 
 Every figure below comes from ``make THREADS=4 quarter`` (4 threads, build
-folder ``build/roi_quarter`` of this record's worktree) with the RTL of
+folder ``build/roi_quarter`` of a working copy of the repository) with the RTL of
 commit df61dcb and the flow of this record's commit, unless a line names
 another run. Clock figures marked "estimate" are from OpenROAD sessions on
 a stage's checkpoint with placement-estimated wires, outside the flow.
@@ -193,7 +193,7 @@ report passes at SS and FF.
 ``signoff run signoff/roi_quarter.toml --out build/signoff/q_final -j 4
 --record`` on this build (commit fd52f55, with the pending rows of the
 partition removed) ran for 20 minutes and gave SIGNOFF PASS: 27 checks
-pass, and lock (no lock folder beside this worktree), frozen, antenna,
+pass, and lock (no lock folder beside that working copy), frozen, antenna,
 rebuilt, levels, faults and record have nothing to judge. Its figures are
 in ``runs/signoff.csv``. The same run with those rows still listed failed
 ``slack`` only because nothing failed under them.
