@@ -191,6 +191,7 @@ The project's own reports on the same database:
    ``make report-flat``                 FAIL: setup -31.8 ps at SS, hold -7.6 ps at FF in both
                                         modes; hold +14.1 ps at SS
    ``own-xcheck-netlist`` (final)       PASS: 0 unknown, ``scan_out`` known after reset
+   ``own-scan-top`` (final)             PASS: all 8 chains shift and capture, 0 errors
    ``make handoff``                     HANDOFF CHECK PASS; budgets pass for every port group
                                         but the ``pclk`` scan chain's, which show no path
    ===================================  =========================================================
@@ -207,5 +208,3 @@ The project's own reports on the same database:
   following that chain. It was stopped in the tap cell stage, and the
   routing stages ran with the commands that make prints; the global
   routing database was not touched.
-- The scan flush of the seventh pass's final netlists was still running
-  when this record was written.

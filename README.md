@@ -104,7 +104,7 @@ decks part, so DRC and LVS of that pass have not run.
 | DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | shift of all 8 chains without error; 824 capture errors on `table0` flops fed from `pclk`, **open** | `make own-scan-top` on the tree netlist of `build/s6` |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, seventh pass (71 min) |
 | Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, seventh pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
