@@ -51,18 +51,32 @@ if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
 
 # Each port group of the constraints, with the delay given to the outside
 # and the worst slack left inside at this corner.
+# A port delay names its ports directly or by a variable that the
+# constraints set to them; a delay in any other form stops the report.
 set groups {}
 set clock_of {}
+set port_sets {}
 set sdc [open $::env(SDC)]
 foreach line [split [read $sdc] "\n"] {
     if {[regexp {^set (\w+) +\[at_mean_arrival (\w+)\]} $line -> name clock]} {
         dict set clock_of $name $clock
     }
-    if {[regexp {^set_(input|output)_delay +\{\*\}\$(\w+) +-(max|min) +(-?[0-9.]+) +\[get_ports +(.+)\]$} \
-            $line -> direction name side delay ports]} {
-        dict set groups [list $direction $ports] clock [dict get $clock_of $name]
-        dict set groups [list $direction $ports] $side $delay
+    if {[regexp {^set (\w+) +\[get_ports +(.+)\]$} $line -> name ports]} {
+        dict set port_sets $name $ports
     }
+    if {![regexp {^\s*set_(input|output)_delay\s} $line]} continue
+    if {![regexp {^set_(input|output)_delay +\{\*\}\$(\w+) +-(max|min) +(-?[0-9.]+) +(?:\[get_ports +(.+)\]|\$(\w+))$} \
+            $line -> direction name side delay ports variable]} {
+        error "port delay not read: $line"
+    }
+    if {$ports eq ""} {
+        if {![dict exists $port_sets $variable]} {
+            error "port delay names \$$variable, which the constraints do not set to ports: $line"
+        }
+        set ports [dict get $port_sets $variable]
+    }
+    dict set groups [list $direction $ports] clock [dict get $clock_of $name]
+    dict set groups [list $direction $ports] $side $delay
 }
 close $sdc
 if {![dict size $groups]} {
@@ -89,8 +103,21 @@ dict for {key budget} $groups {
     set min   [expr {[dict exists $budget min] ? [dict get $budget min] : "-"}]
     set setup [worst_slack $direction $ports max]
     set hold  [worst_slack $direction $ports min]
-    set shown [lmap slack [list $setup $hold] {expr {$slack eq "" ? "no path" : [format %.1f $slack]}}]
-    set pass  [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
+    # A group with no path passes only where the mode holds every one of
+    # its ports at a constant, as it holds scan_out low outside test mode.
+    set constant [expr {$setup eq "" && $hold eq ""}]
+    foreach port $ports {
+        if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+            set constant 0
+        }
+    }
+    if {$constant} {
+        set shown {constant constant}
+        set pass  1
+    } else {
+        set shown [lmap slack [list $setup $hold] {expr {$slack eq "" ? "no path" : [format %.1f $slack]}}]
+        set pass  [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}]
+    }
     put_line [format "%-52s %-6s %-5s %5d %6s %6s %9s %9s  %s" [string trim $pattern "{}"] $direction \
         [dict get $budget clock] [llength $ports] $max $min {*}$shown [verdict $pass]]
 }

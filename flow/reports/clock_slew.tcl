@@ -5,17 +5,27 @@
 set title "clock-path slew in $::env(TOP_DESIGN), mode $::env(MODE), corner $::env(CORNER), ps"
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# OpenSTA's limit at a pin is the least of the constraints' and the
-# Liberty's, so the report names what the constraints add.
+# A pin's limit is the least of its Liberty limit and the constraints'
+# clock-path limit. OpenSTA's own limit at a pin leaves out
+# set_max_transition -clock_path: on the seventh pass it held the top's
+# register clock pins to the kit's 320 ps, so the clock-path limit is read
+# from the constraints themselves.
 set channel [open $::env(SDC)]
 set constraints [regexp -all -inline -line {^\s*set_max_transition\s.*$} [read $channel]]
 close $channel
-if {[llength $constraints]} {
-    foreach line $constraints {
-        put_line "constraint: [string trim $line]"
+set clock_path_limit ""
+foreach line $constraints {
+    put_line "constraint: [string trim $line]"
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\s} $line -> value]} {
+        if {$clock_path_limit eq "" || $value < $clock_path_limit} {
+            set clock_path_limit $value
+        }
     }
+}
+if {$clock_path_limit eq ""} {
+    put_line "constraints set no clock-path transition limit"
 } else {
-    put_line "constraints set no max transition"
+    put_line [format "clock-path limit %.1f ps at every pin of the clock paths" $clock_path_limit]
 }
 
 # Leaf pins that the clocks reach. The outputs of the tree's dummy loads
@@ -79,8 +89,19 @@ dict for {name pin} $clock_pins {
     dict incr defaulted $library
 }
 
-# worst pin of each level
+# the constraints' clock-path limit where it is the lesser
+if {$clock_path_limit ne ""} {
+    dict for {name check} $checks {
+        lassign $check limit slew slack
+        if {$clock_path_limit < $limit} {
+            dict set checks $name [list $clock_path_limit $slew [expr {$clock_path_limit - $slew}]]
+        }
+    }
+}
+
+# worst pin of each level, by slack and by slew
 set worst {}
+set highest {}
 set counts {}
 set unlimited {}
 dict for {name pin} $clock_pins {
@@ -99,6 +120,9 @@ dict for {name pin} $clock_pins {
     if {![dict exists $worst $owner] || [lindex $check 2] < [lindex [dict get $worst $owner] 3]} {
         dict set worst $owner [list $name {*}$check]
     }
+    if {![dict exists $highest $owner] || [lindex $check 1] > [lindex [dict get $highest $owner] 2]} {
+        dict set highest $owner [list $name {*}$check]
+    }
 }
 
 dict for {library count} $defaulted {
@@ -110,6 +134,8 @@ foreach owner [concat $quarters top] {
     lassign [dict get $worst $owner] name limit slew slack
     put_line [format "%-14s %6d %8.1f %8.1f %8.1f  %s  %s" $owner [dict get $counts $owner] $slew $limit $slack $name \
         [verdict [expr {$slack >= 0}]]]
+    lassign [dict get $highest $owner] name limit slew slack
+    put_line [format "%-14s %6s %8.1f %8.1f %8.1f  %s  (highest slew)" "" "" $slew $limit $slack $name]
 }
 put_line [format "%-14s %6d" "without net" $floating]
 put_line [format "%-14s %6d  %s" "without limit" [llength $unlimited] [verdict [expr {![llength $unlimited]}]]]

@@ -186,3 +186,26 @@ if {[llength $unmatched]} {
     error "constraints match nothing in the flat netlist: [join $unmatched {; }]"
 }
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at
+# 1, as test_mode holds every gate in the shift mode: the seventh pass's
+# flat shift session left 30,620 endpoints unconstrained, the registers
+# behind the gates. Each gate's SE is held at 0 instead and its enable is
+# left as the constraints leave it, so that the gate passes the clock by
+# the same arc; in the functional mode test_mode holds SE at 0 already.
+set clock_gates 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -quiet [get_full_name $gate]/SE]
+    if {$enable ne ""} {
+        set_case_analysis 0 $enable
+        incr clock_gates
+    }
+}
+put_line "clock gates with SE held at 0 for timing: $clock_gates"
+
+# Every endpoint must be timed; an untimed one fails the session.
+set text [capture {check_setup -unconstrained_endpoints}]
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count] && $count > 0} {
+    error "$count unconstrained endpoints in mode $::env(MODE): [string range $text 0 2000]"
+}
+put_line "unconstrained endpoints: 0"

@@ -98,9 +98,10 @@ report-flat:
 report-clocks:
 	$(call report_sessions,clock_tree,func/slow func/fast)
 
-# slew at every pin of the clock trees against its limit
+# slew at every pin of the clock trees against its limit, at each corner
+# and in each mode
 report-slew:
-	$(call report_sessions,clock_slew,func/slow func/fast)
+	$(call report_sessions,clock_slew,func/slow func/typical func/fast shift/slow shift/typical shift/fast)
 
 # ==========================================================================
 # area
@@ -128,8 +129,10 @@ report-area:
 # bad inputs
 # ==========================================================================
 
-# A missing SPEF stops the flat session, and a quarter SPEF without one
-# data net leaves a loaded driver in each copy unannotated.
+# A missing SPEF stops the flat session, a quarter SPEF without one data
+# net leaves a loaded driver in each copy unannotated, and a clock gate
+# whose arcs are disabled leaves its registers untimed, which stops the
+# session.
 report-flat-fails:
 	@mkdir -p $(REPORT_BAD)
 	@! $(call report_session,flat_timing,func,slow,$(REPORT_BAD)/flat_missing.txt,QUARTER_SPEF=$(REPORT_BAD)/absent.spef) \
@@ -140,7 +143,12 @@ report-flat-fails:
 		> $(REPORT_BAD)/flat_cut.log 2>&1
 	@grep -E "^parasitics +[1-9][0-9]* loaded drivers unannotated.* FAIL$$" $(REPORT_BAD)/flat_cut.txt
 	@grep "^RESULT" $(REPORT_BAD)/flat_cut.txt
-	@echo "report-flat-fails: the missing SPEF and the cut net were found"
+	@cp $(REPORT_ROOT)/flow/constraints/dongola_roi_shift.sdc $(REPORT_BAD)/shift_gate_off.sdc
+	@echo 'set_disable_timing [get_cells {u_apb/g_entry[0].u_cols_gate.u_icg}]' >> $(REPORT_BAD)/shift_gate_off.sdc
+	@! $(call report_session,flat_timing,shift,fast,$(REPORT_BAD)/flat_gate_off.txt,SDC=$(REPORT_BAD)/shift_gate_off.sdc) \
+		> $(REPORT_BAD)/flat_gate_off.log 2>&1
+	@grep -E "[1-9][0-9]* unconstrained endpoints in mode shift" $(REPORT_BAD)/flat_gate_off.log | cut -c1-80
+	@echo "report-flat-fails: the missing SPEF, the cut net and the registers of a disabled clock gate were found"
 
 # One clock leaf net of the quarter with 400 times its resistance and 10
 # times its capacitance: its flops become the latest sinks.
