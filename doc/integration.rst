@@ -54,7 +54,12 @@ set of extraction rules, so the three parasitic files of a level are the
 same extraction, as sign-off reads them. Each partition timing view is
 written in a session that holds its corner alone and from constraints
 without the port driving cell, which the timing model would otherwise add
-to every arc.
+to every arc. Every input of a partition timing view carries a
+``max_transition`` of 320 ps, the kit's ``default_max_transition`` at each
+corner, since each input drives kit cells inside the partition; the timing
+model itself gives the inputs no limit, and a net that the top drives
+slowly into a partition shows only in flat timing without it
+(``flow/abstract.tcl``).
 
 The hand-off constraints state the phase of each clock at SS in their
 header, and are the project's constraints as the timer reads them, with every port delay written against a reference pin, the register

@@ -46,3 +46,37 @@ if {$source eq "final"} {
     read_constraints $out/abstract_$view.sdc
 }
 write_timing_model -library_name ${design}_$view $out/${design}_$view.lib
+
+# Each input of the level drives kit cells inside it, which hold their
+# inputs to the kit's default_max_transition, but write_timing_model gives
+# the view's inputs no limit. Without one, the top's repairs and sign-off
+# left partition inputs at up to 620.8 ps at SS on the seventh pass
+# (u_quarter0/req_phase[1]), which only flat timing showed. Every input of
+# the view takes the least default_max_transition of the kit's libraries
+# at this corner.
+set kit_corner [dict get {slow SS typical TT fast FF} $view]
+set input_limit ""
+foreach vt $::env(FLOW_VT) {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_*.lib] {
+        set channel [open $lib]
+        set head [read $channel 20000]
+        close $channel
+        if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $head -> value]} {
+            error "no default_max_transition in $lib"
+        }
+        if {$input_limit eq "" || $value < $input_limit} {
+            set input_limit $value
+        }
+    }
+}
+set channel [open $out/${design}_$view.lib]
+set text [read $channel]
+close $channel
+set count [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : $input_limit;" text]
+if {!$count} {
+    error "no input pin in $out/${design}_$view.lib"
+}
+set channel [open $out/${design}_$view.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "view inputs held to $input_limit ps: $count pins and buses"
