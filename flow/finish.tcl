@@ -5,6 +5,10 @@
 source flow/platform.tcl
 source flow/tree.tcl
 open_tree_stage $build/eco.odb
+set block [ord::get_db_block]
+
+# Rule widths that the deck forbids are narrowed (flow/platform.tcl).
+narrow_rule_widths
 
 filler_placement $filler_cells
 global_connect

@@ -469,6 +469,29 @@ proc utilization {} {
     return [expr {$area / ([$core dx] * double([$core dy]) / ($dbu * $dbu))}]
 }
 
+# The deck forbids a wire width that is an even multiple of the layer's
+# minimum width (M6.W.3, M7.W.3, on wrong-way segments): the top's trunk
+# rule of twice the width broke it on the seventh pass. Such a width of a
+# non-default rule becomes one and a half times the minimum; the wires keep
+# their centre lines, so their spacing only grows.
+proc narrow_rule_widths {} {
+    set block [ord::get_db_block]
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer [[[ord::get_db] getTech] getLayers] {
+            if {[$layer getRoutingLevel] == 0} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} continue
+            set minimum [$layer getWidth]
+            set width   [$layer_rule getWidth]
+            if {$width > $minimum && $width % (2 * $minimum) == 0} {
+                set narrower [expr {$minimum * 3 / 2}]
+                $layer_rule setWidth $narrower
+                puts "rule [$rule getName] on [$layer getName] from $width to $narrower dbu wide"
+            }
+        }
+    }
+}
+
 proc report_stage {stage} {
     global build
     file mkdir $build/reports

@@ -161,3 +161,59 @@ proc report_trunk_clock {} {
     }
     puts [format "clock: %d clock pins over %s ps, worst %.1f ps at %s" $over $limit {*}$worst]
 }
+
+# Sign-off holds clock pins to 60 ps at TT. The tree is built to the
+# constraints' 70 ps at SS, but on a leaf whose slew its wire makes, the
+# slew hardly changes with the corner: on the seventh pass one leaf of
+# u_issue/g_stream[0].u_sequencer read 68.8 ps at SS and 65.0 ps at TT
+# (sign-off's extraction). Each clock driver whose loads see more than
+# eco_clock_slew at SS on the extracted wires takes the next size of
+# clock_sizes or gate_sizes. A buffer of the largest size, or a tap that
+# stays in place, gives the half of its loads away from it to a copy of
+# itself at their centre, as the tree stage does (flow/trunk.tcl). The
+# trunk's and the port's buffers keep their size.
+# The choice is written to FILE, one line a driver: its name, its new
+# master or "split", and the slew that its loads see.
+proc choose_clock_drivers {file} {
+    global clock_trunk gate_sizes clock_sizes eco_clock_slew
+    set block [ord::get_db_block]
+    set resized_clocks {}
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]} continue
+        if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
+            set output GCLK
+            set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
+        } else {
+            set output Y
+            set sizes  $clock_sizes
+        }
+        set size [lsearch -exact $sizes $master]
+        if {$size < 0} continue
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || ![sta::is_clock [get_pins [timing_pin_name $inst $output]]]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst <= $eco_clock_slew} continue
+        if {$size < [llength $sizes] - 1 && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend resized_clocks [list $name [lindex $sizes [expr {$size + 1}]] [format %.1f $worst]]
+        } elseif {$output eq "Y"} {
+            lappend resized_clocks [list $name split [format %.1f $worst]]
+        } else {
+            puts [format "eco: clock gate %s (%s) sees %.1f ps and is not resized" $name $master $worst]
+        }
+    }
+    set channel [open $file w]
+    foreach row $resized_clocks {
+        lassign $row name master worst
+        puts "eco: clock driver $name sees $worst ps at SS, to be $master"
+        puts $channel [list $name $master $worst]
+    }
+    close $channel
+    puts "eco: [llength $resized_clocks] clock drivers to resize or split"
+}

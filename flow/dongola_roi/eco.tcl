@@ -1,22 +1,12 @@
 # ==========================================================================
-# eco.tcl : Dongola-ROI repair on extracted wires, touched nets rerouted
+# eco.tcl : Dongola-ROI repair on extracted wires, then routing again
 # ==========================================================================
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_tree_stage $build/detail_route.odb
+open_tree_stage $build/eco_clock.odb
 
 set block [ord::get_db_block]
-
-# ==========================================================================
-# extracted parasitics
-# ==========================================================================
-
-# eco_extract.tcl extracts the routed wires in a session of its own.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_before.spef
-}
-report_stage eco_before
 
 # ==========================================================================
 # placement and connections before the repairs
@@ -48,7 +38,19 @@ foreach net [$block getNets] {
 }
 
 # ==========================================================================
-# repairs
+# extracted parasitics
+# ==========================================================================
+
+# eco_extract.tcl extracts the routed wires in a session of its own. The
+# nets that eco_clock.tcl changed keep those parasitics; a split's new net
+# has none and is read with its pins' load alone.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_before.spef
+}
+report_stage eco_before
+
+# ==========================================================================
+# the router's incremental session
 # ==========================================================================
 
 # The router's incremental session follows every change that the repairs
@@ -62,8 +64,14 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
 est::set_parasitics_src placement
 
+# ==========================================================================
+# repairs
+# ==========================================================================
+
+# Slew, capacitance and fanout, then setup without buffer removal.
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
@@ -83,6 +91,7 @@ repair_hold
 foreach line $hold_exceptions {
     uplevel #0 $line
 }
+report_stage eco_repaired
 
 # ==========================================================================
 # placement of the new and resized cells
@@ -109,9 +118,17 @@ check_placement -verbose
 # touched nets
 # ==========================================================================
 
-# A net is touched when its pins changed, or when one of its cells is new,
-# resized or moved.
+# A net is touched when eco_clock.tcl changed it, when its pins changed,
+# or when one of its cells is new, resized or moved.
 set touched [dict create]
+foreach name [split [string trim [read_file $build/eco_clock_nets.txt]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of the clock changes not found"
+    }
+    dict set touched $name $net
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement $inst]} continue
@@ -129,8 +146,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Touched nets lose their wires, so that the router's session routes them
-# afresh and detailed routing follows their new guides.
+# Touched nets lose their wires, so that the router's session guides them
+# afresh; the other nets keep the guides of the level's global routing.
 set destroyed 0
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -145,36 +162,26 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # detailed routing
 # ==========================================================================
 
-# The router can stop with DRT-1231, a pin without an access point, on a
-# net that the repairs did not touch (the scan enable net16208 at
-# u_packetizer1/g_skid[12].entry[30] on the fifth pass). That net's wires
-# are destroyed as well, and the routing runs again.
-for {set round 1} {1} {incr round} {
-    if {![catch {
-        detailed_route \
-            -output_drc      $build/reports/eco_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose         1
-    } error]} break
-    set stuck {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $error] {
-        set slash [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            lappend stuck $net
-        }
-    }
-    if {![llength $stuck] || $round == 4} {
-        error "eco: detailed routing stopped: $error"
-    }
-    foreach net $stuck {
-        puts "eco: DRT-1231 on [$net getName], wires destroyed, routing again"
-        odb::dbWire_destroy [$net getWire]
-    }
+# Routed again only where the repairs touched it, the top stopped with
+# DRT-1231 (a pin without an access point) on scan enable nets that no
+# repair had touched, one pin a run, 20 minutes in (runs/top_eco.rst).
+# Every signal net therefore loses its wires and is routed again on its
+# guides, as the level's first detailed routing was, with pin access
+# found afresh.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
 }
+puts "eco: $rerouted nets to route again"
+
+if {![info exists route_end_iter]} {
+    set route_end_iter 64
+}
+detailed_route \
+    -output_drc      $build/reports/eco_drc.rpt \
+    -droute_end_iter $route_end_iter \
+    -verbose         1
 
 write_db $build/eco.odb

@@ -39,8 +39,11 @@ set clock_trunk         clk
 set trunk_rule          clock_trunk
 # create_ndr takes a layer range and a factor, {M6:M7 *2}: written as
 # {M6:2* M7:2*}, it warned (ODB-1009) and left the trunk at the default
-# width and spacing in trials t1 to t7.
-set trunk_width         {M6:M7 *2}
+# width and spacing in trials t1 to t7. Twice the width broke the deck's
+# rule against even multiples of the minimum width (M6.W.3, M7.W.3) on the
+# seventh pass, so the width is one and a half times it, 48 nm, given in
+# um since the factor must be an integer.
+set trunk_width         {M6:M7 0.048}
 set trunk_width_spacing {M6:M7 *2}
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_spacing       100
@@ -58,6 +61,10 @@ set clock_size_rounds   8
 set clock_leaf_layer    M3
 set stream_buffer_lead  5
 set stream_buffer_rounds 4
+# The routed ECO sizes clock drivers whose loads see more than this at SS
+# on the extracted wires (ps): sign-off's 60 ps at TT, since a leaf whose
+# wire makes its slew read 0.945 of its SS slew at TT on the seventh pass.
+set eco_clock_slew      60
 set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
 set scan_reorder        1

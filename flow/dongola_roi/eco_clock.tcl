@@ -1,0 +1,165 @@
+# ==========================================================================
+# eco_clock.tcl : Dongola-ROI clock drivers resized or split on the routed
+# top, in a session of its own, before the ECO's repairs
+# ==========================================================================
+
+source flow/platform.tcl
+source flow/tree.tcl
+
+# The database that the changes start from, the list of drivers, and the
+# name of the database and net list written; a script that sources this
+# one may set them for another round.
+if {![info exists clock_round]} {
+    set clock_round {detail_route eco_clock_sizes.txt eco_clock}
+}
+lassign $clock_round clock_source clock_list clock_out
+open_tree_stage $build/$clock_source.odb
+narrow_rule_widths
+set block [ord::get_db_block]
+
+# eco_extract.tcl chose the clock drivers on the extracted wires. They
+# change in a session without repairs: swapped in the repairs' session, a
+# master stopped the electrical repair there with EST-0104 (inconsistent
+# parasitics state), before or after the parasitics were read. The
+# router's incremental session follows the changes and guides the changed
+# nets again.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc placement {inst} {
+    return [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set placed_before    [dict create]
+set connected_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [placement $inst]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connected_before [$net getName] [net_pins $net]
+}
+
+set db [ord::get_db]
+
+# The half of a clock buffer's loads away from it, along the net's longer
+# side, moves to a copy of the buffer at their centre.
+proc split_clock_net {inst} {
+    global block
+    set net   [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [iterm_centre $iterm] [list $iterm]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        error "eco: clock buffer [$inst getName] has fewer than two loads to share"
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half  [expr {[llength $loads] / 2}]
+    set driver [lindex [iterm_centre [$inst findITerm Y]] $axis]
+    set middle [lindex $loads $half $axis]
+    set moved  [expr {$driver < $middle ? [lrange $loads $half end] : [lrange $loads 0 [expr {$half - 1}]]}]
+    set copy   [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_${::clock_out}_split"]
+    set output [odb::dbNet_create $block "[$inst getName]_${::clock_out}_split_clock"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "eco: [llength $moved] of [llength $loads] loads of [$inst getName] moved to [$copy getName]"
+}
+
+set resized_clocks 0
+set split_clocks   0
+foreach line [split [string trim [read_file $build/$clock_list]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: clock driver $name not found"
+    }
+    if {$master eq "split"} {
+        split_clock_net $inst
+        incr split_clocks
+        continue
+    }
+    if {[$db findMaster $master] eq "NULL"} {
+        error "eco: master $master not found"
+    }
+    $inst swapMaster [$db findMaster $master]
+    incr resized_clocks
+}
+puts "eco: $resized_clocks clock drivers resized, $split_clocks split"
+
+
+# Only the changed cells move while the others are locked.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The changed nets lose their wires and get new guides; the ECO routes
+# every net again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connected_before $name] || [dict get $connected_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$clock_out.rpt
+set channel [open $build/${clock_out}_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $channel $name
+}
+close $channel
+puts "eco: [dict size $touched] nets changed by the clock drivers"
+write_db $build/$clock_out.odb

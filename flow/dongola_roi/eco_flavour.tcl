@@ -1,0 +1,131 @@
+# ==========================================================================
+# eco_flavour.tcl : Dongola-ROI last repairs after the ECO's routing, by
+# threshold flavour alone, with no wire changed
+# ==========================================================================
+
+source flow/platform.tcl
+source flow/tree.tcl
+file copy -force $build/eco.odb $build/eco_routed.odb
+open_tree_stage $build/eco.odb
+narrow_rule_widths
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Routing every net again moves each path's wires: on the seventh pass the
+# ECO's routing left setup at -22.9 ps on one endpoint and hold at -3.7 ps
+# on another (runs/top_eighth_pass.rst). A repair that adds or moves cells
+# must route again, and routed only where it touched, the top stopped with
+# DRT-1231 on pins of untouched nets in each of four runs. The last misses
+# are therefore repaired by swapping cells between the kit's LVT and RVT
+# flavours, whose layouts differ only in their implant layers: no wire
+# changes, and the database needs only a new GDS.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_touchup.spef
+}
+report_stage eco_flavour_before
+
+# The same cell in the other flavour, or NULL.
+proc flavour_of {master flavour} {
+    global db
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [$master getName] -> base]} {
+        return NULL
+    }
+    return [$db findMaster ${base}_ASAP7_75t_$flavour]
+}
+
+# Data cells of a path, from its launch to its endpoint: no register or
+# clock cell, and no partition.
+proc path_cells {path} {
+    global block
+    set cells {}
+    foreach pin [get_property $path points] {
+        set pin [get_property $pin pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[$master isBlock] || [string match *DFF* $name] || [string match SDF* $name]
+            || [string match ICG* $name] || [string match DLL* $name]} continue
+        if {[sta::is_clock $pin]} continue
+        if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set margin_setup $setup_margin
+set margin_hold  $hold_margin
+
+# Setup: every RVT data cell on a failing path becomes LVT. The paths'
+# cells are collected before any swap, since a swap changes the timing.
+set swapped_setup 0
+for {set round 0} {$round < 5} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin_setup -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set cells {}
+    foreach path $paths {
+        lappend cells {*}[path_cells $path]
+    }
+    set changed 0
+    foreach inst [lsort -unique $cells] {
+        if {![string match *_R [[$inst getMaster] getName]]} continue
+        set faster [flavour_of [$inst getMaster] L]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr changed
+    }
+    incr swapped_setup $changed
+    puts "eco: setup round $round, [llength $paths] endpoints under $margin_setup ps, $changed cells to LVT"
+    if {!$changed} break
+}
+
+# Hold: LVT data cells on a failing path become RVT, one at a time from the
+# endpoint back and then the launching register, until the endpoint meets
+# hold, as long as setup keeps its
+# margin, or the worst setup slack before, if that is less.
+set setup_floor [expr {min($margin_setup, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set swapped_hold 0
+for {set round 0} {$round < 5} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set work {}
+    foreach path $paths {
+        # the path's data cells from the endpoint back, then its launching
+        # register, whose slower clock-to-output serves where no data cell
+        # of LVT remains
+        set cells [lreverse [path_cells $path]]
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port]} {
+            set launch [sta::sta_to_db_inst [$start instance]]
+            if {$launch ne "NULL" && $launch ne "" && ![[$launch getMaster] isBlock]} {
+                lappend cells $launch
+            }
+        }
+        lappend work [get_full_name [get_property $path endpoint]] $cells
+    }
+    set changed 0
+    foreach {endpoint cells} $work {
+        foreach inst $cells {
+            if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+            if {![string match *_L [[$inst getMaster] getName]]} continue
+            set slower [flavour_of [$inst getMaster] R]
+            if {$slower eq "NULL"} continue
+            set faster [$inst getMaster]
+            $inst swapMaster $slower
+            if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+                $inst swapMaster $faster
+                continue
+            }
+            incr changed
+        }
+    }
+    incr swapped_hold $changed
+    puts "eco: hold round $round, [llength $paths] endpoints under 0 ps, $changed cells to RVT"
+    if {!$changed} break
+}
+puts "eco: $swapped_setup cells to LVT for setup, $swapped_hold to RVT for hold"
+report_stage eco_flavour_after
+
+write_db $build/eco.odb
