@@ -590,51 +590,33 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-The design is not signed off. The items below are open on the fifth pass,
-each with its figure and the run that gave it.
+The design is not signed off. The items below are open on the eighth pass
+(the seventh pass's routed database through the ECO stage,
+runs/top_eighth_pass.rst), each with its figure and the run that gave it.
+Figures elsewhere in these notes that name the fifth pass have not been
+measured again on the eighth.
 
-.. list-table:: Open items on the fifth pass
+.. list-table:: Open items on the eighth pass
    :header-rows: 1
    :widths: 30 45 25
 
    * - Item
      - Figure
      - Run
-   * - setup at SS, top
-     - -57.1 ps on 23 endpoints, at the scan inputs of the APB staging table behind the ``pclk`` lockup latch and then the window builder from the commit state (-41.4 ps)
-     - top sign-off, fifth pass
-   * - hold at FF, top
-     - -39.6 ps in the functional mode (696 endpoints), -50.7 ps in the shift mode (2,302), mostly scan hops and APB table paths, with no repair on extracted wires at the top yet
-     - top sign-off, fifth pass
-   * - hold at the ports at FF
-     - ``scan_out`` -64.6 ps, ``out_ready`` -12.1 ps, pixel inputs -10.4 ps in the functional mode, and the pixel and ``out_ready`` inputs -8.6 ps in the shift mode
-     - run H5
-   * - clock insertion and skew
-     - insertion up to 644.9 ps at SS against 600 ps, skew 165.4 ps at SS and 115.9 ps at FF against 100 ps, and the partition clock pins at 319.2 to 393.0 ps against 230 ps
-     - run H5
-   * - port registers off the phase
-     - 72.5 ps at SS against 30 ps, 132 of 1,054 port registers, from partition 3's late clock pin
-     - top sign-off, fifth pass
-   * - clock pin slew at TT
-     - 121.7 ps at the top and 133.6 ps at five partition pins, against 60 ps
-     - top and partition sign-off
-   * - slew of data nets
-     - 55 pins over 320 ps at SS, worst 385.9 ps
-     - top sign-off, fifth pass
-   * - static drop, VSS
-     - 2.520% against the top's 2.5%
-     - top sign-off, fifth pass
-   * - partition hold and hold buffers
-     - -4.9 ps at FF at one bank input, and hold buffers on 11.58% of the cell area against under 10%
-     - partition sign-off and ``flow/reports/area.tcl``, first pass
-   * - ``scan_out`` after reset
-     - unknown in a four-state simulation on the fifth pass, since each chain ends on APB flops without a reset; known on the placed netlist with the chains split by clock, not yet on final netlists
-     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``, fifth pass; runs/scan_split.rst
-   * - pixel bit order
-     - on the fifth pass, slices 2 and 3 of ``pix_data`` run east to west (section 3.2); the floorplan now places every slice with bit 0 at the west end, which takes effect with the next pass
-     - run H5, ``reports/pins.txt``
-   * - figures
-     - every figure here is from the fifth pass and is to be replaced from the final database
+   * - clock pin slew at TT, top
+     - 61.2 ps against 60 ps on 3 of 26,581 register clock pins, all on one leaf of ``u_issue/g_stream[0].u_sequencer``, whose slew its wire makes
+     - ``sta`` with the kit's TT views on the eighth pass's final database
+   * - clock-path slew against the constraints' 70 ps
+     - the trunk's buffer inputs up to 79.1 ps at SS and 75.2 ps at TT, the ECO's split copy of a tap at 88.5 ps at SS, and one partition tree buffer input at 71.0 ps at SS in each copy
+     - ``make report-slew``, eighth pass
+   * - flat hold at FF
+     - -1.7 ps at two partition pixel-input registers (``u_quarter2/pix_bank_q[1]``, ``u_quarter0/pix_data_q[121]``) in both modes; the top's timing through the partition views passes them, and flat timing reads them 6 to 7 ps worse
+     - ``make report-flat``, eighth pass
+   * - a routed ECO that adds cells
+     - the router stops with ``DRT-1231`` on pins of untouched nets when only the touched nets are routed again; the last repairs use flavour swaps alone
+     - runs/top_eighth_pass.rst
+   * - release
+     - ``make signoff`` from a clean checkout has not been run since these changes
      - \-
 
 The rows without a colon in ``signoff/pending`` hold the same items with

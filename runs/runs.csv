@@ -59,3 +59,5 @@ top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,cts_repair,5.8,0,-2.0
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,global route (after repair and second routing),3.9,0,0.9,0,,,top_sixth_pass.rst
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,detail route (12 threads),,,,,0,,top_sixth_pass.rst
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,finish (extracted; flow's own report),-31.8,-51.0,-7.6,,0,126630,top_sixth_pass.rst
+top eighth pass (seventh pass through the ECO stage),dongola_roi,eco first routing (11 threads; finish's extracted report),-22.9,-22.9,-3.7,,0,,top_eighth_pass.rst
+top eighth pass (seventh pass through the ECO stage),dongola_roi,eco flavour swaps (finish's extracted report),9.7,0,0.5,,0,,top_eighth_pass.rst

@@ -263,7 +263,10 @@ session ended with every touched net guided.
 4.4 Status
 ----------
 
-The stage has not yet routed clean, so the top's ECO stays off
+This section describes the stage as it stood on the fifth pass. It has
+since been rebuilt, routes every signal net again, and routed the seventh
+pass clean; it is on for the top (runs/top_eighth_pass.rst). On the fifth
+pass the stage had not routed clean, so the top's ECO stayed off
 (``ECO_REPAIR.dongola_roi = 0``). Three runs on the fifth pass went as far
 as detailed routing:
 

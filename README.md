@@ -27,41 +27,37 @@ the registers, hold closed with 415 delay cells). Run again on the same
 build in this repository at commit c4aab3e, without `--record`
 (`build/signoff/roi_quarter_c2`, 4 threads, 16.5 minutes), it gave SIGNOFF
 PASS with 29 checks passing and lock, frozen, antenna, rebuilt, levels
-and faults not applicable.
+and faults not applicable. Its timing views now carry the kit's 320 ps
+transition limit on every input (`flow/abstract.tcl`); written again from
+the same database, they are otherwise unchanged.
 
-The top level `dongola_roi` was last signed off on its fifth pass
-(`runs/top_fifth_pass.rst`): 23 checks pass, DRC and traced LVS among
-them, and slack, clocks, electrical and IR drop fail, each listed in
-`signoff/pending`. Since then the top has gained the closure changes, each
-judged first on the fifth pass's placement:
+The top level `dongola_roi` has the closure changes of the sixth and
+seventh passes (`runs/top_sixth_pass.rst`): a designed clock trunk to the
+four partition clock pins, scan chains split by clock, M7 straps over each
+partition, hold repair of both modes at global routing, and the partition's
+second closure. Its eighth pass is the seventh pass's routed database
+through the ECO stage (`runs/top_eighth_pass.rst`): clock drivers resized
+or split on the extracted wires, repairs of slew, setup and hold, every
+signal net routed again (37,648 violations to 0 in 7 iterations), and
+last a few cells swapped between LVT and RVT, which changes no wire. The
+flow's extraction then gives setup +9.7 ps at SS, hold +0.5 ps at FF and no
+pin over the slew limit (the seventh pass: -31.8 ps, -7.6 ps, 34 pins).
 
-- a designed clock trunk from the clock port to the four partition clock
-  pins, with the top's own sinks on leaf trees below matched taps (block
-  specification, section 13.1; `runs/top_clock_trunk.rst`);
-- scan chains split by clock, every chain ending on a flop that reset
-  clears, and `scan_out` held low outside test mode (`runs/scan_split.rst`);
-- M7 straps over each partition laid from its own edge, which took the
-  fifth pass's drop from VSS 2.520% to 1.943% on that database
-  (`runs/top_ir_drop.rst`);
-- hold repair of both modes at global routing on the router's estimates
-  (`runs/top_eco.rst`); the scripted ECO stage for the routed top exists
-  but is off, since none of its runs has routed clean;
-- `row0_request` registered in `u_scheduler/u_commit`, for the fifth
-  pass's -41.4 ps setup path, and the pixel pins in bit order with bit 0
-  at the west end.
+No whole recorded sign-off run of the eighth pass has finished yet; the
+seventh pass, signed off in four parts without the decks, is in
+`runs/top_sixth_pass.rst`.
 
-The seventh pass, with all of these and the partition's second closure,
-routed clean in 8 iterations (`runs/top_sixth_pass.rst`). Its sign-off,
-run in four parts without the decks (so no DRC or LVS of this pass), leaves
-setup -31.8 ps at SS on 2 endpoints, hold -7.6 ps at FF on 6 stream-buffer
-write-data inputs, 34 slew pins over 320 ps and 5 clock pins at 65.0 ps
-against 60 ps at TT, all for the routed ECO, which is still off at the
-top. Port skew, output hold, IR drop (VSS 1.92%), levels,
-equivalence, gate simulation and routing pass. The project's flat clock
-report passes at SS and FF: every sink within 462.4 to 553.6 ps at SS
-(skew 91.2 ps), the partition clock pins within 10.9 ps of each other. The
-four-state check passes on the final netlists. No whole recorded run of
-the top exists yet.
+The project's own reports on the eighth pass: flat timing of both levels
+passes setup in both modes and misses hold at FF by 1.7 ps at two
+partition pixel-input registers (`make report-flat`); clocks pass, every
+one of the 36,471 sinks within 461.2 to 559.3 ps at SS with 98.1 ps of
+skew (`make report-clocks`); the clock-path slew report, now judged against
+the constraints' 70 ps at every corner and mode, fails on the trunk's
+buffer inputs (up to 79.1 ps at SS), on the ECO's split copy of a tap
+(88.5 ps) and on one partition tree buffer input (71.0 ps)
+(`make report-slew`); hold buffers are 5.40% of the top's cell area
+(`make report-area`); the four-state check passes on the final netlists
+(`make OWN_XCHECK_STAGE=final own-xcheck-netlist`).
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -105,7 +101,7 @@ decks part, so DRC and LVS of that pass have not run.
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
 | Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, seventh pass (71 min) |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, seventh pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, eighth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -115,11 +111,12 @@ decks part, so DRC and LVS of that pass have not run.
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 462.4 to 553.6 ps at SS over all 36,471 sinks, skew 91.2 ps (278.7 to 361.5 ps, 82.8 ps at FF); fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, seventh pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 266.3 to 277.2 ps, 10.9 ps apart; over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, seventh pass |
-| Flat setup WNS at SS, routed top | 0 | -31.8 ps (2 endpoints), **miss** (fifth pass -57.1 ps) | `make report-flat`, seventh pass |
-| Flat hold WNS at FF, routed top | 0 | -7.6 ps (6 endpoints, stream buffer write data), **miss**, in both modes; +14.1 ps at SS (fifth pass -64.6 ps) | `make report-flat`, seventh pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 461.2 to 559.3 ps at SS over all 36,471 sinks, skew 98.1 ps (273.8 to 365.9 ps, 92.1 ps at FF); seventh pass 462.4 to 553.6 ps, 91.2 ps; fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, eighth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 269.5 to 282.9 ps, 13.4 ps apart (seventh pass 10.9 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, eighth pass |
+| Flat setup WNS at SS, routed top | 0 | +9.7 ps in the functional mode, +353.2 ps in the shift mode (seventh pass -31.8 ps, fifth pass -57.1 ps) | `make report-flat`, eighth pass |
+| Flat hold WNS at FF, routed top | 0 | -1.7 ps at two partition pixel-input registers in both modes, **miss**; +14.8 ps at SS; every endpoint timed, the shift mode's behind clock gates too (seventh pass -7.6 ps, fifth pass -64.6 ps) | `make report-flat`, eighth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations (48.5 min, 12 threads) | top `detail_route`, seventh pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 7 iterations (37,648 after the first; 67.7 min for the stage, 11 threads) | top ECO stage, eighth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
@@ -131,8 +128,8 @@ decks part, so DRC and LVS of that pass have not run.
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 34 pins over in both modes, worst 373 ps at `u_station0/_1184_/Y`, **miss** (fifth pass: 55, 385.9 ps) | top sign-off, seventh pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics and corners pass | top sign-off, seventh pass |
 | Top clock pin slew at TT, port skew | 60 ps, 50 ps | 65.0 ps at 5 of 26,573 clock pins, **miss**; port skew passes (fifth pass: 121.7 ps, 72.5 ps) | top sign-off, seventh pass |
-| Top clock-path slew against the constraints | 70 ps at SS | 66.0 ps at SS at the top, 27.4 ps in the partitions | `make report-slew`, seventh pass |
-| Hold buffers, top | under 10% of cell area | 5.28% (8,522 HB4xp67 cells) | `make report-area`, seventh pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 79.1 ps at the trunk's buffer inputs and 88.5 ps at the ECO's split copy of a tap at SS, 75.2 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (the seventh pass's 66.0 ps came from a report that held register clock pins to 320 ps) | `make report-slew`, eighth pass |
+| Hold buffers, top | under 10% of cell area | 5.40% (8,745 cells; seventh pass 5.28%) | `make report-area`, eighth pass |
 
 ## Documents
 
