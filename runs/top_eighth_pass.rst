@@ -327,3 +327,71 @@ top is 473.7 ps for ``clk`` and 314.7 ps for ``pclk`` at SS, 361.2 and
 reference pin sits 5.2 ps before the phase at TT and 7.7 ps before it at
 FF. Flat timing in the hand-off reports gives the same figures as
 ``make report-flat`` (section 8).
+
+10 Sign-off
+===========
+
+One whole recorded run: ``signoff run signoff/dongola_roi.toml -D
+top=build/eco8/dongola_roi -D quarter=build/roi_quarter --record -j 10
+--out build/signoff/e8_full``, 97 min 29 s, with ``build/signoff/roi_quarter_c2``
+(the partition's SIGNOFF PASS on its second closure) beside it. Verdict:
+**SIGNOFF OPEN**, 28 checks passed, ``clocks`` open, and frozen, antenna,
+rebuilt, faults and record not applicable (the record check wrote 17
+figures to runs/signoff.csv and compares none in a recording run).
+
+.. table:: Sign-off of the eighth pass
+
+   ============================  ========  ===================================================
+   Check                         Result    Figure
+   ============================  ========  ===================================================
+   slack                         pass      setup +9.7 ps at SS (``u_packetizer2/u_buffer.u_macro/addr_in[1]``),
+                                           hold +0.5 ps at FF, both modes, 45 items
+   electrical                    pass      0 pins over; worst slew 280.9 ps at SS
+   clocks                        open      clock pin slew at TT 61.2 ps against 60 ps on 3 of
+                                           26,573 pins (``u_issue/g_stream[0].u_sequencer/active_line[9]``);
+                                           port skew 20.1 ps (``clk``) at SS, passes
+   drc                           pass      357 of 1,785 windows; no rule beyond a stock block's
+   lvs                           pass      traced, 7 items
+   ir                            pass      VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV)
+   power                         pass      262.7 mW
+   levels, goals                 pass      die 176,370 um2 against 180,000
+   lock, design, size,           pass
+   structure, bench, coverage,
+   equiv, rtl, gatesim,
+   mutants, placement,
+   crossings, parasitics,
+   corners, grid, macros,
+   routing, sdc, constrained,
+   exceptions
+   ============================  ========  ===================================================
+
+The scan flush ran on the same final netlists, ``make OWN_SCAN_STAGE=final
+own-scan-top`` with ``build/dongola_roi`` pointing at the eighth pass: 8
+chains (7 of 5,204 or 5,205 flops on ``clk``, 1,060 on ``pclk``), PASS.
+
+11 Failed, open or unchecked
+============================
+
+- Clock pin slew at TT is open at 61.2 ps on 3 pins. The ECO resized the
+  leaf's driver to the largest buffer; a split needs routing, and the
+  routed ECO that adds cells and routes only the touched nets stopped with
+  ``DRT-1231`` in both tries after the first routing.
+- The project's clock-path slew report fails (section 8): the trunk's
+  buffer spacing, the copy that the ECO made of a tap, and one partition
+  tree buffer input. The ECO's split of a tap that stays in place put the
+  copy at its loads, away from the trunk; splitting taps should place the
+  copy beside the tap.
+- Flat hold at FF misses by 1.7 ps at two partition pixel inputs; the
+  top's hold margin at partition pins does not cover the difference
+  between the views and flat timing.
+- Every figure of this pass comes from runs outside make, with the stage
+  commands that make prints: ``make signoff`` from a clean checkout, which
+  would run the ECO stage with all its sessions in one go, has not run
+  since these changes. The flavour swaps ran twice on the first routing's
+  database (the first time without finding cells whose names hold
+  brackets), and ``eco_routed.odb`` holds the first run's swaps.
+- The layout pictures under runs/ are those of the fifth and seventh
+  passes; none was made of the eighth.
+- ``signoff help closing`` asks for a partition's timing views to be
+  written one corner a session and without the port driving cell;
+  ``flow/abstract.tcl`` already does both.

@@ -43,9 +43,15 @@ last a few cells swapped between LVT and RVT, which changes no wire. The
 flow's extraction then gives setup +9.7 ps at SS, hold +0.5 ps at FF and no
 pin over the slew limit (the seventh pass: -31.8 ps, -7.6 ps, 34 pins).
 
-No whole recorded sign-off run of the eighth pass has finished yet; the
-seventh pass, signed off in four parts without the decks, is in
-`runs/top_sixth_pass.rst`.
+A whole recorded sign-off run of the eighth pass (`signoff run
+signoff/dongola_roi.toml -D top=build/eco8/dongola_roi -D
+quarter=build/roi_quarter --record -j 10`, 97.5 min) gave **SIGNOFF OPEN**:
+28 checks pass, among them slack (setup +9.7 ps at SS, hold +0.5 ps at
+FF, both modes), electrical, DRC (357 of 1,785 windows), traced LVS, IR
+drop (VSS 1.92%, VDD 1.93%), port skew, levels and goals, and one check is
+open: clock pin slew at TT, 61.2 ps against 60 ps on 3 of 26,573 register
+clock pins, all on one leaf (`signoff/pending`). Its figures are in
+`runs/signoff.csv`.
 
 The project's own reports on the eighth pass: flat timing of both levels
 passes setup in both modes and misses hold at FF by 1.7 ps at two
@@ -86,7 +92,11 @@ detailed routing 12 threads, on the partition's second closure), and "top
 sign-off, seventh pass" its `signoff run signoff/dongola_roi.toml -D
 top=build/pass7/dongola_roi -D quarter=build/roi_quarter` in four parts
 (`--only timing`, `layout`, `logic` and `function,project`), without the
-decks part, so DRC and LVS of that pass have not run.
+decks part, so DRC and LVS of that pass have not run. The "eighth pass" is the seventh
+pass's routed database through the top's ECO stage of commit b4d16cf (11
+threads; `runs/top_eighth_pass.rst`), and "top sign-off, eighth pass" its
+whole `signoff run signoff/dongola_roi.toml -D top=build/eco8/dongola_roi
+-D quarter=build/roi_quarter --record -j 10`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -97,10 +107,10 @@ decks part, so DRC and LVS of that pass have not run.
 | Clock pin slew at TT, `roi_quarter` | 60 ps | 45.4 ps | partition second closure |
 | Static IR drop, partition | 0.5% | 0.160% (1.12 mV, VSS) | partition second closure |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
-| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows) | top sign-off, fifth pass |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows; the seventh pass failed M6.W.3 and M7.W.3 on its trunk of twice the minimum width) | top sign-off, eighth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, seventh pass (71 min) |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, eighth pass |
 | Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, eighth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
@@ -123,11 +133,11 @@ decks part, so DRC and LVS of that pass have not run.
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup -31.8 ps at SS (2 endpoints), hold -7.6 ps at FF in both modes (6 endpoints), **miss**; scan_out output hold passes (fifth pass: -57.1 ps, -39.6 ps, -50.7 ps in shift, -60.1 ps) | top sign-off, seventh pass |
-| Static IR drop, top | 2.5% | VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.6 mW (fifth pass VSS 2.520%) | top sign-off, seventh pass |
-| Slew, capacitance and fanout, routed top | 320 ps at SS | 34 pins over in both modes, worst 373 ps at `u_station0/_1184_/Y`, **miss** (fifth pass: 55, 385.9 ps) | top sign-off, seventh pass |
-| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics and corners pass | top sign-off, seventh pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 65.0 ps at 5 of 26,573 clock pins, **miss**; port skew passes (fifth pass: 121.7 ps, 72.5 ps) | top sign-off, seventh pass |
+| Top sign-off setup and hold, routed | 0 | setup +9.7 ps at SS, hold +0.5 ps at FF, both modes; output hold passes (seventh pass: -31.8 ps, -7.6 ps; fifth pass: -57.1 ps, -39.6 ps, -50.7 ps in shift, -60.1 ps) | top sign-off, eighth pass |
+| Static IR drop, top | 2.5% | VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.7 mW (fifth pass VSS 2.520%) | top sign-off, eighth pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 280.9 ps (seventh pass: 34 pins, 373 ps; fifth pass: 55, 385.9 ps) | top sign-off, eighth pass |
+| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained and exceptions pass | top sign-off, eighth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 61.2 ps at 3 of 26,573 clock pins, **miss**; port skew 20.1 ps at SS (seventh pass: 65.0 ps at 5 pins; fifth pass: 121.7 ps, 72.5 ps) | top sign-off, eighth pass |
 | Top clock-path slew against the constraints | 70 ps at every corner and mode | 79.1 ps at the trunk's buffer inputs and 88.5 ps at the ECO's split copy of a tap at SS, 75.2 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (the seventh pass's 66.0 ps came from a report that held register clock pins to 320 ps) | `make report-slew`, eighth pass |
 | Hold buffers, top | under 10% of cell area | 5.40% (8,745 cells; seventh pass 5.28%) | `make report-area`, eighth pass |
 
