@@ -395,3 +395,11 @@ chains (7 of 5,204 or 5,205 flops on ``clk``, 1,060 on ``pclk``), PASS.
 - ``signoff help closing`` asks for a partition's timing views to be
   written one corner a session and without the port driving cell;
   ``flow/abstract.tcl`` already does both.
+
+12 Continuous integration
+=========================
+
+``.ci/run`` (``make ci``, empty HOME, ``THREADS=4``) passed in a clean
+clone of commit 3e6f469 in 18 min 23 s; it wrote the partition's placed
+timing views with the new input limit (227 pins and buses held to 320 ps
+at each corner).
