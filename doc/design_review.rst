@@ -399,3 +399,116 @@ not bear out.
        matches the interface specification; global routing keeps the
        trunk's rule by name.
      - clock slew on the routed top; sign-off's electrical check
+
+7 Findings against the ninth pass's flow changes
+================================================
+
+Four flow changes after the eighth pass were reviewed like the plan: a
+feed buffer for the taps on the trunk's centre nets, the top's clock
+driver sizing after the tree builder made a procedure that the partition
+runs too, the top ECO's rule for splitting clock buffers and the copy's
+place, and a hold margin at the partitions' inputs in the top ECO. The
+partition's sizing was later dropped on its trial (7.7), and with it the
+procedure. The review read the changed scripts, the eighth pass's
+records and the running ECO's log, and ran one small OpenSTA session on a
+hand-made netlist with a Liberty block, in which a pin's hold uncertainty
+on the block's clock pin took the block's input check from -5.0 to
+-13.0 ps and left a register behind it unchanged. Its findings and their
+outcomes follow; the last row lists suspicions that the reading did not
+bear out.
+
+.. list-table:: Findings against the ninth pass's flow changes
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1
+     - The partition hold margin took every hard block with a ``clk`` pin,
+       the four stream buffers' macros among them, which read the same
+       Liberty flat and through the views; the running ECO printed 8 pins
+       and took ``u_packetizer1/u_buffer.u_macro/wd_in[86]`` to +5.0 ps at
+       18 ps, beside the worst setup endpoint on a stream buffer's address.
+     - fault
+     - The margin leaves out the tree's macro (``tree_macro``); the log
+       counts the partition pins (4). The ninth pass ran before the fix,
+       with the margin also on the stream buffers.
+     - the ECO log's pin count; hold at the stream buffers' data pins in
+       the ECO's reports
+   * - 7.2
+     - With the split rule, a clock buffer with one load over 67 ps, such
+       as a stream buffer's macro clock buffer (65.2 to 66.0 ps on the
+       eighth pass), would be listed for a split, which stops the clock
+       session ("fewer than two loads to share"); the 67 ps came from one
+       BUFx12f to BUFx16f step only.
+     - fault
+     - Split only a buffer with two loads or more whose next size is the
+       largest; otherwise resize, and a driver that can do neither is
+       reported.
+     - the clock driver list of the ECO's extraction session
+   * - 7.3
+     - The two tap feeds were sized one at a time by the tree stage's
+       sizing, and at the ECO, fixed in place, they could only be split,
+       each on its own side, so the west and east centre nets could carry
+       different loads.
+     - weakness
+     - Tap feeds keep their size in the tree stage's sizing and in the
+       ECO, like the trunk's buffers; the tree stage stops if the feeds
+       west and east differ in number.
+     - the tree stage's log (feeds per side); the ECO's clock driver list
+   * - 7.4
+     - A late tap with one delay buffer left on a feed moved "up to the
+       common net above" only past the feed, onto the trunk net it came
+       from, for one feed stage instead of a trunk stage, and without its
+       mirror.
+     - weakness
+     - The move steps past a feed to the trunk net above; the mirror stays,
+       as it did before feeds. No tap of the trial was late with one delay
+       buffer.
+     - the tap rounds in the tree stage's log
+   * - 7.5
+     - The flavour stage's setup swaps do not check hold, and its reports
+       before and after the swaps used different uncertainty at the
+       partition pins.
+     - weakness
+     - The margin is set before the first report of each ECO session, and
+       the hold rounds, which follow the setup swaps, repair to it.
+     - the ECO's and flavour stage's reports
+   * - 7.6
+     - The feed's gain was judged on placement estimates at the tree, where
+       the centre nets read 49.7 ps against 78.5 ps extracted; the
+       partition's sizing changes its insertion, so the taps must be
+       matched on the new partition views.
+     - note
+     - Read the slew at ``clk_trunk_west_3/A``, ``clk_trunk_east_9/A`` and
+       the feed nets on the first routed, extracted pass with the feeds,
+       at SS and TT, on the new partition views.
+     - ``make report-slew`` on that pass
+   * - 7.7
+     - In the partition, the sizing runs before the port's clock buffer,
+       the gates' delay buffers and the banks' feeds, which it never
+       measures, and its last round is not measured again.
+     - note
+     - The partition's trial from its second closure's placement
+       (``build/q9``, 3 threads) sized 3 drivers and took the highest
+       clock-path slew at SS from 71.0 to 60.5 ps on the routed wires,
+       but its routed ECO ended at setup -39.0 ps at
+       ``u_bank_array/read_data[165]`` from ``g_read[1].bank_returning[5]``
+       (second closure +11.5 ps), so the partition keeps its tree as
+       closed and the sizing stays the trunk's alone; the partition's
+       71.0 ps stays open.
+     - ``make report-slew``; the partition trial's final report
+   * - 7.8
+     - Suspected and dropped: the top's results changing with the sizing
+       moved into a procedure (the trial's rounds sized 64/0, 4/55, 50/3,
+       5/1, 4/0, 0/2, 1/2, 0/2, as the seventh pass did; the sizing is
+       back in ``flow/trunk.tcl`` since 7.7); OpenSTA adding
+       the pin's uncertainty to the clock's (it takes it in place, so 10
+       plus 8 ps is set); names with escaped brackets; the outer trunk
+       nets with exactly four tap loads (no feed, on both sides).
+     - none
+     - none
+     - the CTS trial's log and the OpenSTA session above

@@ -169,19 +169,20 @@ proc report_trunk_clock {} {
 # (sign-off's extraction). Each clock driver whose loads see more than
 # eco_clock_slew at SS on the extracted wires takes the next size of
 # clock_sizes or gate_sizes. A buffer of the largest size, or a tap that
-# stays in place, gives the half of its loads away from it to a copy of
-# itself at their centre, as the tree stage does (flow/trunk.tcl). The
-# trunk's and the port's buffers keep their size.
+# stays in place, or a buffer over eco_clock_split, gives the half of its
+# loads away from it to a copy of itself (flow/dongola_roi/eco_clock.tcl).
+# The trunk's and the port's buffers and the taps' feeds keep their size.
 # The choice is written to FILE, one line a driver: its name, its new
 # master or "split", and the slew that its loads see.
 proc choose_clock_drivers {file} {
-    global clock_trunk gate_sizes clock_sizes eco_clock_slew
+    global clock_trunk gate_sizes clock_sizes eco_clock_slew eco_clock_split
     set block [ord::get_db_block]
     set resized_clocks {}
     foreach inst [$block getInsts] {
         set name   [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]} continue
+        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]
+            || [string match "${clock_trunk}_tap_feed_*" $name]} continue
         if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
             set output GCLK
             set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
@@ -194,18 +195,28 @@ proc choose_clock_drivers {file} {
         set net [[$inst findITerm $output] getNet]
         if {$net eq "NULL" || ![sta::is_clock [get_pins [timing_pin_name $inst $output]]]} continue
         set worst 0.0
+        set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
             set worst [expr {max($worst, $slew)}]
+            incr loads
         }
         if {$worst <= $eco_clock_slew} continue
-        if {$size < [llength $sizes] - 1 && [$inst getPlacementStatus] ne "FIRM"} {
+        # A buffer with two loads or more, whose next size is the largest,
+        # is split rather than resized above eco_clock_split, since that
+        # last step took a leaf from 68.8 only to 64.1 ps at SS.
+        set resize [expr {$size < [llength $sizes] - 1 && [$inst getPlacementStatus] ne "FIRM"}]
+        set split  [expr {$output eq "Y" && $loads >= 2}]
+        if {$split && $worst > $eco_clock_split && $size >= [llength $sizes] - 2} {
+            set resize 0
+        }
+        if {$resize} {
             lappend resized_clocks [list $name [lindex $sizes [expr {$size + 1}]] [format %.1f $worst]]
-        } elseif {$output eq "Y"} {
+        } elseif {$split} {
             lappend resized_clocks [list $name split [format %.1f $worst]]
         } else {
-            puts [format "eco: clock gate %s (%s) sees %.1f ps and is not resized" $name $master $worst]
+            puts [format "eco: clock driver %s (%s) sees %.1f ps and is neither resized nor split" $name $master $worst]
         }
     }
     set channel [open $file w]
@@ -216,4 +227,32 @@ proc choose_clock_drivers {file} {
     }
     close $channel
     puts "eco: [llength $resized_clocks] clock drivers to resize or split"
+}
+
+# Hold at the partitions' inputs with partition_hold_margin more clock
+# uncertainty than the constraints give (flow/dongola_roi/tree_settings.tcl).
+# The uncertainty is set on the partitions' clock pins, where their input
+# checks are clocked; OpenSTA takes it in place of the clock's own there,
+# and the top's registers and macros keep the constraints'.
+proc partition_hold_uncertainty {} {
+    global partition_hold_margin
+    if {![info exists partition_hold_margin]} return
+    set channel [open $::env(SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text -> uncertainty]} {
+        error "partition hold margin: the constraints set no hold uncertainty"
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ne $::tree_macro && [$inst findITerm clk] ne "NULL"} {
+            lappend pins [timing_pin_name $inst clk]
+        }
+    }
+    if {![llength $pins]} {
+        error "partition hold margin: no partition clock pin"
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $partition_hold_margin}] [get_pins $pins]
+    puts [format "hold uncertainty %.1f ps at %d partition clock pins" [expr {$uncertainty + $partition_hold_margin}] [llength $pins]]
 }

@@ -238,6 +238,49 @@ foreach item $common {
 }
 puts "trunk: $mirrors mirrored tap loads"
 
+# A trunk net with more than tap_feed_loads taps' first delay buffers and
+# mirrors hands them to a feed buffer at their centre on the trunk's line,
+# so that the net carries the next trunk buffer and the feed. On the
+# eighth pass the two trunk nets at the centre column, with ten such loads
+# each, read 78.5 and 76.5 ps at SS at the next trunk buffer on the
+# extracted wires, against 42 to 53 ps on trunk nets of the same length
+# with four (runs/top_eighth_pass.rst). Both sides carry the same loads,
+# so both get a feed.
+set feeds      0
+set feed_sides [dict create west 0 east 0]
+foreach item $common {
+    lassign $item net
+    if {$net eq $root_net} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp "^${clock_trunk}_tap_.*_(delay_\\d+|mirror)\$" [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $tap_feed_loads} continue
+    set xs 0
+    set ys 0
+    foreach iterm $loads {
+        lassign [pin_centre $iterm] x y
+        incr xs $x
+        incr ys $y
+    }
+    set feed_net [chain $net [list [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]] \
+        $tap_feed_buffer "${clock_trunk}_tap_feed"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feed_net
+    }
+    dict incr feed_sides [expr {[lindex $item 1] < $root_x || [lindex $item 3] < $root_x ? "west" : "east"}]
+    incr feeds
+    puts "trunk: [llength $loads] tap loads of [$net getName] moved to [$feed_net getName]"
+}
+puts "trunk: $feeds tap feeds"
+if {[dict get $feed_sides west] != [dict get $feed_sides east]} {
+    error "trunk: tap feeds west and east differ: $feed_sides"
+}
+
 # ==========================================================================
 # leaf trees
 # ==========================================================================
@@ -278,8 +321,8 @@ repair_long_clock_wires "after the tree builder"
 # and a clock gate from gate_sizes, in rounds. A buffer of the largest size
 # gives the half of its loads away from it, along the net's longer side, to
 # a copy of itself at their centre: at global routing a 98 um leaf of eight
-# lockup latches read 138 ps behind a BUFx16f. The trunk's buffers keep
-# their size, so that both sides stay alike.
+# lockup latches read 138 ps behind a BUFx16f. The trunk's buffers and the
+# taps' feeds keep their size, so that both sides stay alike.
 if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> slew_limit]} {
     error "no clock-path transition limit in $::env(SDC)"
 }
@@ -334,7 +377,8 @@ for {set round 0} {$round < $clock_size_rounds} {incr round} {
     foreach inst [$block getInsts] {
         set name   [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]} continue
+        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]
+            || [string match "${clock_trunk}_tap_feed_*" $name]} continue
         if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
             set output GCLK
             set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
@@ -449,6 +493,9 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
                 # one delay buffer left: up to the common net above
                 set delay [[[$input getNet] getFirstOutput] getInst]
                 set above [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
+                if {[string match "${clock_trunk}_tap_feed_*" [$above getName]]} {
+                    set above [[[[$above findITerm A] getNet] getFirstOutput] getInst]
+                }
                 set net   [[$above findITerm A] getNet]
                 set line  [lsearch -inline -index 0 $common $net]
                 if {$line eq ""} {

@@ -47,6 +47,7 @@ foreach net [$block getNets] {
 foreach corner {slow fast} {
     read_spef -corner $corner $build/eco_before.spef
 }
+partition_hold_uncertainty
 report_stage eco_before
 
 # ==========================================================================

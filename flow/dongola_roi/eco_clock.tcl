@@ -51,7 +51,11 @@ foreach net [$block getNets] {
 set db [ord::get_db]
 
 # The half of a clock buffer's loads away from it, along the net's longer
-# side, moves to a copy of the buffer at their centre.
+# side, moves to a copy of the buffer halfway between the buffer and those
+# loads' centre, so that the copy's input wire and its output wires each
+# take about half of the distance. At the loads' centre, the eighth pass's
+# copy of tap registers_3_2 read 88.5 ps at SS on its input wire
+# (runs/top_eighth_pass.rst).
 proc split_clock_net {inst} {
     global block
     set net   [[$inst findITerm Y] getNet]
@@ -87,7 +91,10 @@ proc split_clock_net {inst} {
         incr sum_x $x
         incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    lassign [iterm_centre [$inst findITerm Y]] origin_x origin_y
+    set centre_x [expr {$sum_x / [llength $moved]}]
+    set centre_y [expr {$sum_y / [llength $moved]}]
+    $copy setLocation [expr {($origin_x + $centre_x) / 2}] [expr {($origin_y + $centre_y) / 2}]
     $copy setPlacementStatus PLACED
     puts "eco: [llength $moved] of [llength $loads] loads of [$inst getName] moved to [$copy getName]"
 }

@@ -22,6 +22,9 @@ set db    [ord::get_db]
 foreach corner {slow fast} {
     read_spef -corner $corner $build/eco_touchup.spef
 }
+# The hold rounds below repair the partitions' inputs to the hold margin of
+# the ECO's repair (flow/tree.tcl), also where a setup swap took it away.
+partition_hold_uncertainty
 report_stage eco_flavour_before
 
 # The same cell in the other flavour, or NULL.

@@ -54,6 +54,10 @@ set tap_delay_buffer    BUFx4_ASAP7_75t_L
 set tap_delay_step      25
 set tap_tolerance       13
 set tap_rounds          5
+# A trunk net with more taps than this gives them a feed buffer of their
+# own (flow/trunk.tcl).
+set tap_feed_loads      4
+set tap_feed_buffer     BUFx12f_ASAP7_75t_L
 set clock_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set gate_sizes          {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_slew_margin   10
@@ -65,6 +69,17 @@ set stream_buffer_rounds 4
 # on the extracted wires (ps): sign-off's 60 ps at TT, since a leaf whose
 # wire makes its slew read 0.945 of its SS slew at TT on the seventh pass.
 set eco_clock_slew      60
+# A clock buffer over this at SS is split rather than resized: on the
+# seventh pass's ECO, every buffer resized from up to 66.0 ps met
+# eco_clock_slew on the routed wires, and the one resized from 68.8 ps
+# read 64.1 ps at SS and 61.2 ps at TT, over sign-off's 60 ps
+# (runs/top_eighth_pass.rst).
+set eco_clock_split     67
+# Hold at the partitions' inputs is repaired with this much more clock
+# uncertainty than the constraints give, since flat timing of both levels
+# read those inputs 6 to 7 ps worse than the top's timing through the
+# partition's views (eighth pass: -1.7 ps at FF, runs/top_eighth_pass.rst).
+set partition_hold_margin 8
 set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
 set scan_reorder        1
