@@ -502,6 +502,21 @@ bear out.
        71.0 ps stays open.
      - ``make report-slew``; the partition trial's final report
    * - 7.8
+     - Found after the review, on the ninth pass's final database: a pin's
+       ``set_clock_uncertainty -hold`` alone leaves the pin's setup
+       uncertainty at 0, in place of the clock's 30 ps. At
+       ``u_packetizer2/u_buffer.u_macro/addr_in[1]`` setup read +8.4 ps,
+       then +38.4 ps with 18 ps of hold uncertainty on the macro's clock
+       pin, and +8.4 ps again with the setup uncertainty set on the pin as
+       well. The ninth pass's hold repair and flavour swaps therefore saw
+       setup at the 8 pins 30 ps better than it was.
+     - fault
+     - The procedure sets the constraints' setup uncertainty on the pins
+       with the hold margin. The ninth pass's final timing, read with the
+       constraints alone, gives setup +8.4 ps at SS, so the optimism cost
+       it nothing there.
+     - the probe session above; the ECO's reports before and after
+   * - 7.9
      - Suspected and dropped: the top's results changing with the sizing
        moved into a procedure (the trial's rounds sized 64/0, 4/55, 50/3,
        5/1, 4/0, 0/2, 1/2, 0/2, as the seventh pass did; the sizing is

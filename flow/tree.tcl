@@ -232,16 +232,18 @@ proc choose_clock_drivers {file} {
 # Hold at the partitions' inputs with partition_hold_margin more clock
 # uncertainty than the constraints give (flow/dongola_roi/tree_settings.tcl).
 # The uncertainty is set on the partitions' clock pins, where their input
-# checks are clocked; OpenSTA takes it in place of the clock's own there,
-# and the top's registers and macros keep the constraints'.
+# checks are clocked; OpenSTA takes a pin's uncertainty in place of the
+# clock's there, for setup as well, so the pins get the constraints' setup
+# uncertainty too. The top's registers and macros keep the constraints'.
 proc partition_hold_uncertainty {} {
     global partition_hold_margin
     if {![info exists partition_hold_margin]} return
     set channel [open $::env(SDC)]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text -> uncertainty]} {
-        error "partition hold margin: the constraints set no hold uncertainty"
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text -> uncertainty]
+        || ![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $text -> setup_uncertainty]} {
+        error "partition hold margin: the constraints set no setup or hold uncertainty"
     }
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -253,6 +255,7 @@ proc partition_hold_uncertainty {} {
     if {![llength $pins]} {
         error "partition hold margin: no partition clock pin"
     }
+    set_clock_uncertainty -setup $setup_uncertainty [get_pins $pins]
     set_clock_uncertainty -hold [expr {$uncertainty + $partition_hold_margin}] [get_pins $pins]
     puts [format "hold uncertainty %.1f ps at %d partition clock pins" [expr {$uncertainty + $partition_hold_margin}] [llength $pins]]
 }
