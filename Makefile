@@ -186,14 +186,16 @@ $(eval $(call tree_stage,detail_route,global_route))
 # The ECO stage repairs the routed level on its extracted wires and routes
 # every signal net again, which takes about as long as the first detailed
 # route. The top's extracts and picks the clock drivers to resize in a
-# session of its own, changes them in another, and then repairs
-# (runs/top_eighth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
+# session of its own, changes them in another, repairs the shift mode's
+# hold in a third, and then repairs the functional mode
+# (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
 # routed database as it is, and its misses stand.
 ECO_REPAIR.roi_quarter ?= 1
 ECO_REPAIR.dongola_roi ?= 1
 ECO_SCRIPTS.roi_quarter := flow/eco.tcl
-ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco_clock.tcl flow/dongola_roi/eco.tcl \
-	flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour.tcl
+ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco_clock.tcl flow/dongola_roi/eco_shift.tcl \
+	flow/dongola_roi/eco.tcl flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour_shift.tcl \
+	flow/dongola_roi/eco_flavour.tcl
 
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
 

@@ -259,3 +259,60 @@ proc partition_hold_uncertainty {} {
     set_clock_uncertainty -hold [expr {$uncertainty + $partition_hold_margin}] [get_pins $pins]
     puts [format "hold uncertainty %.1f ps at %d partition clock pins" [expr {$uncertainty + $partition_hold_margin}] [llength $pins]]
 }
+
+# Hold at the registers that the inputs reach, with input_hold_margin more
+# clock uncertainty than the constraints give (flow/dongola_roi/
+# tree_settings.tcl). An input's delay counts from a reference register
+# that the constraints choose in each session by its arrival, and sign-off,
+# on its own parasitics, can choose another. The uncertainty is set on the
+# clock pins of those registers, with the constraints' setup uncertainty.
+proc input_hold_uncertainty {} {
+    global input_hold_margin input_hold_skip
+    if {![info exists input_hold_margin]} return
+    set channel [open $::env(SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text -> uncertainty]
+        || ![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $text -> setup_uncertainty]} {
+        error "input hold margin: the constraints set no setup or hold uncertainty"
+    }
+    # The registers and clock gates behind each input, through buffers and
+    # logic, found on the netlist; a partition or macro ends the search.
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {[lsearch -exact $input_hold_skip $name] >= 0} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set clocks {}
+    set seen   [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            dict set seen [$inst getName] 1
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set clocks [timing_pin_name $inst CLK] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    if {![dict size $clocks]} {
+        error "input hold margin: no register behind an input"
+    }
+    set_clock_uncertainty -setup $setup_uncertainty [get_pins [dict keys $clocks]]
+    set_clock_uncertainty -hold [expr {$uncertainty + $input_hold_margin}] [get_pins [dict keys $clocks]]
+    puts [format "hold uncertainty %.1f ps at %d clock pins of registers behind the inputs" \
+        [expr {$uncertainty + $input_hold_margin}] [dict size $clocks]]
+}

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_tree_stage $build/eco_clock.odb
+open_tree_stage $build/eco_shift.odb
 
 set block [ord::get_db_block]
 
@@ -119,14 +119,14 @@ check_placement -verbose
 # touched nets
 # ==========================================================================
 
-# A net is touched when eco_clock.tcl changed it, when its pins changed,
-# or when one of its cells is new, resized or moved.
+# A net is touched when eco_clock.tcl or eco_shift.tcl changed it, when its
+# pins changed, or when one of its cells is new, resized or moved.
 set touched [dict create]
-foreach name [split [string trim [read_file $build/eco_clock_nets.txt]] "\n"] {
+foreach name [split [string trim [read_file $build/eco_shift_nets.txt]] "\n"] {
     if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "eco: net $name of the clock changes not found"
+        error "eco: net $name of the clock and shift changes not found"
     }
     dict set touched $name $net
 }

@@ -3,9 +3,18 @@
 # threshold flavour alone, with no wire changed
 # ==========================================================================
 
+# eco_flavour_shift.tcl runs this script first in the shift mode, for hold
+# alone; the functional run follows it.
+if {![info exists flavour_mode]} {
+    set flavour_mode func
+}
+set stage [expr {$flavour_mode eq "func" ? "eco_flavour" : "eco_flavour_$flavour_mode"}]
+
 source flow/platform.tcl
 source flow/tree.tcl
-file copy -force $build/eco.odb $build/eco_routed.odb
+if {![file exists $build/eco_routed.odb] || $flavour_mode ne "func"} {
+    file copy -force $build/eco.odb $build/eco_routed.odb
+}
 open_tree_stage $build/eco.odb
 narrow_rule_widths
 set block [ord::get_db_block]
@@ -25,7 +34,11 @@ foreach corner {slow fast} {
 # The hold rounds below repair the partitions' inputs to the hold margin of
 # the ECO's repair (flow/tree.tcl), also where a setup swap took it away.
 partition_hold_uncertainty
-report_stage eco_flavour_before
+if {$flavour_mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    input_hold_uncertainty
+}
+report_stage ${stage}_before
 
 # The same cell in the other flavour, or NULL.
 proc flavour_of {master flavour} {
@@ -129,6 +142,6 @@ for {set round 0} {$round < 5} {incr round} {
     if {!$changed} break
 }
 puts "eco: $swapped_setup cells to LVT for setup, $swapped_hold to RVT for hold"
-report_stage eco_flavour_after
+report_stage ${stage}_after
 
 write_db $build/eco.odb

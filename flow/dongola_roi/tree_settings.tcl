@@ -80,6 +80,15 @@ set eco_clock_split     67
 # read those inputs 6 to 7 ps worse than the top's timing through the
 # partition's views (eighth pass: -1.7 ps at FF, runs/top_eighth_pass.rst).
 set partition_hold_margin 8
+# Hold in the shift mode at the registers behind the inputs is repaired
+# with this much more clock uncertainty: the flow's session counted rst_n
+# from a reference register 7.9 ps later at FF than sign-off's, and read
+# +7.6 ps of removal where sign-off read -0.2 ps (ninth pass,
+# runs/top_ninth_pass.rst).
+set input_hold_margin     10
+# The scan enable reaches every scan register, whose scan hops would all
+# take the margin, and the test mode is held constant.
+set input_hold_skip       {scan_en test_mode}
 set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
 set scan_reorder        1
