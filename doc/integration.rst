@@ -18,10 +18,16 @@ interface specification, and its plan in the Dongola-ROI block
 specification. This document gives what is needed to place, clock, power
 and test the block.
 
-The design is not signed off. Every figure below comes from the fifth
-routed pass of the top with the partition's first pass (section 12), names
-its run, and is to be replaced from the final database. Section 11 lists
-what is still open.
+The design is not signed off. Every figure below names its run and comes
+from the ninth pass of the top, unless it names an older one. The ninth
+pass is the eighth pass's ECO database taken through a second ECO round
+(runs/top_ninth_pass.rst), with the partition's second closure
+(runs/partition_second_closure.rst) in all four places. The figures are
+to be replaced from the final database. The top's whole recorded
+sign-off run of the ninth pass (runs/top_ninth_pass.rst, section 8) gave
+SIGNOFF FAIL on one item, a removal miss of 0.24 ps in the shift mode at
+FF (section 11); its 28 other checks pass. Section 11 lists what is still
+open, and section 12 the runs.
 
 2 Views
 =======
@@ -85,7 +91,7 @@ Every signal pin is a rectangle of 0.024 x 0.192 um at the south or the
 west edge. The groups are listed below from the hand-off LEF, with the
 centres of bit 0 and of the last bit (``reports/pins.txt``).
 
-.. list-table:: Pins of ``dongola_roi`` (run H5)
+.. list-table:: Pins of ``dongola_roi`` (run H9)
    :header-rows: 1
    :widths: 38 8 8 8 38
 
@@ -108,12 +114,12 @@ centres of bit 0 and of the last bit (``reports/pins.txt``).
      - south
      - M5
      - 0.336
-     - x = 647.244 to 604.572, under partition 2
+     - x = 604.572 to 647.244, under partition 2
    * - ``pix_data[511:384]``
      - south
      - M5
      - 0.336
-     - x = 837.564 to 794.892, under partition 3
+     - x = 794.892 to 837.564, under partition 3
    * - ``out_data[127:0]``, ``out_valid[0]``, ``out_last[0]``, ``out_ready[0]``
      - south
      - M5
@@ -167,9 +173,7 @@ centres of bit 0 and of the last bit (``reports/pins.txt``).
 
 Each pixel slice lies under its partition's own pixel pins, and every bus
 runs with bit 0 at its west end, slices 0 to 3 west to east. Partitions 2
-and 3 are mirrored, so the band turns their slices round. The fifth pass,
-whose figures this document still quotes, placed those two slices east to
-west; the current floorplan places them in order, from the next pass on.
+and 3 are mirrored, so the band turns their slices round.
 
 4 Clocks
 ========
@@ -200,34 +204,41 @@ clocked at the same phase sees exactly the budgets of section 5. The
 phase at each corner is given below (``reports/budgets.txt``, functional
 mode). It closes case 2.4 of the Dongola-ROI design review.
 
-.. table:: Clock phase from the clock port, functional mode (run H5, ps)
+.. table:: Clock phase from the clock port, functional mode (run H9, ps)
 
    ===============  =========  ========  ========  ========
    Level            Clock      SS        TT        FF
    ===============  =========  ========  ========  ========
-   ``dongola_roi``  ``clk``    513.3     396.7     330.8
-   ``dongola_roi``  ``pclk``   315.6     232.1     185.3
-   ``roi_quarter``  ``clk``    240.8     174.1     137.3
+   ``dongola_roi``  ``clk``    469.3     357.3     293.5
+   ``dongola_roi``  ``pclk``   314.8     229.9     182.6
+   ``roi_quarter``  ``clk``    251.0     185.4     148.6
    ===============  =========  ========  ========  ========
 
-In the shift mode the constraints find 509.2, 398.0 and 335.1 ps for
-``clk`` at the top and 234.0, 172.0 and 137.6 ps in the partition, over
-fewer registers (15,336 and 718) that the sign-off tool's procedure counts
-as sinks in that mode. The cause of the smaller count was not examined.
-The partition's figures are its own, from its clock pin, and are the
-phase that its hand-off constraints and timing views count from.
+The means are taken over 36,487 ``clk`` and 1,062 ``pclk`` registers at
+the top and 2,743 in the partition. The report holds the enable pin
+``SE`` of every clock gate at 0 in both modes, so that the gates pass the
+clock in the shift mode as well, and the shift mode then gives the same
+phase over the same registers. The partition's figures are its own, from
+its clock pin, and are the phase that its hand-off constraints and timing
+views count from.
 
 OpenSTA does not know the macros for blocks, so its mean also counts the
 36 macro clock pins, which sign-off leaves out. They move the mean by less
-than 0.1 ps. Sign-off's own extraction gave a mean of 508.0 ps for ``clk``
-at SS on the same layout (the Dongola-ROI run record of the top's fifth
-pass).
+than 0.1 ps. On the ninth pass, sign-off's own extraction gave a mean
+of 458.4 ps for ``clk`` at SS, where the ninth pass's hand-off gave
+469.3 ps on the same layout (runs/top_ninth_pass.rst, sections 7 and 8).
 
 The hand-off constraints name one register as the reference pin of each
 clock, the one nearest the mean at SS. At TT and FF the register nearest
 the mean is another one, so a tool that reads the hand-off constraints at
-TT or FF counts the ports from that SS register, which lies within 3 ps of
-the mean there at both levels (``reports/budgets.txt``).
+TT or FF counts the ports from that SS register. For ``clk`` of the top it
+lies 4.5 ps before the mean at TT and 7.8 ps before it at FF, and every
+reference pin of both levels and both modes lies within 8 ps of the mean
+(``reports/budgets.txt``, run H9). The offset matters for hold at the
+inputs: on the ninth pass, the flow's own session and sign-off each chose
+their reference register for ``rst_n`` in the shift mode, 7.9 ps apart at
+FF, and sign-off found the removal miss of section 11 where the flow read
++7.6 ps.
 
 4.3 Skew at the boundary
 ------------------------
@@ -244,12 +255,12 @@ hold them longer and sees that much less hold margin on the block's
 outputs.
 
 Inside the block, the registers on port paths are to arrive within 30 ps
-of the mean at every corner. On the fifth pass they spread 72.5 ps at SS
-(sign-off, 132 of 1,054 port registers), because partition 3's clock pin
-arrives 99 ps after its target. The clock latency of each group of sinks
-is given below (``reports/clock_tree.txt``, functional mode).
+of the mean at every corner. On the ninth pass, sign-off found the
+1,053 ``clk`` port registers within 17.5 ps of the mean at SS, 16.7 ps at
+TT and 22.2 ps at FF (runs/top_ninth_pass.rst, section 8). The clock latency of each group
+of sinks is given below (``reports/clock_tree.txt``, functional mode).
 
-.. list-table:: Clock latency of ``clk`` from the clock port (run H5, ps)
+.. list-table:: Clock latency of ``clk`` from the clock port (run H9, ps)
    :header-rows: 1
    :widths: 30 20 12 20 12
 
@@ -259,56 +270,57 @@ is given below (``reports/clock_tree.txt``, functional mode).
      - FF, first to last
      - FF skew
    * - partition 0 registers
-     - 560.7 to 618.1
-     - 57.5
-     - 369.3 to 414.8
-     - 45.5
+     - 517.2 to 549.7
+     - 32.4
+     - 328.6 to 357.6
+     - 29.0
    * - partition 1 registers
-     - 513.5 to 570.9
-     - 57.5
-     - 325.7 to 371.2
-     - 45.5
+     - 522.5 to 554.9
+     - 32.4
+     - 333.2 to 362.2
+     - 29.0
    * - partition 2 registers
-     - 517.3 to 574.8
-     - 57.5
-     - 330.3 to 375.9
-     - 45.5
+     - 519.3 to 551.8
+     - 32.4
+     - 331.6 to 360.6
+     - 29.0
    * - partition 3 registers
-     - 587.4 to 644.9
-     - 57.5
-     - 378.6 to 424.2
-     - 45.5
-   * - bank pairs, each partition, after its own registers' mean
-     - 21.2 to 32.8 later
-     - 1.1 in a pair
-     - 11.9 to 21.7 later
-     - 1.2 in a pair
+     - 509.6 to 542.1
+     - 32.4
+     - 322.9 to 351.8
+     - 29.0
+   * - bank pairs, each partition, before its own registers' mean
+     - 25.5 to 43.0 earlier
+     - 0.5 to 27.4 in a pair
+     - 10.9 to 19.5 earlier
+     - 0.9 to 16.9 in a pair
    * - top registers
-     - 479.5 to 644.7
-     - 165.2
-     - 309.6 to 425.5
-     - 115.9
-   * - stream buffers 0 to 3, after the top registers' mean
-     - 82.5, 83.5, 55.4, 55.4 later
+     - 457.7 to 522.6
+     - 64.9
+     - 278.9 to 327.2
+     - 48.4
+   * - stream buffers 0 to 3, before the top registers' mean
+     - 20.0, 31.7, 33.0, 9.8 earlier
      - \-
-     - 62.0, 62.9, 47.7, 47.7 later
+     - 23.7, 28.5, 30.9, 18.0 earlier
      - \-
    * - every sink
-     - 479.5 to 644.9
-     - 165.4
-     - 309.6 to 425.5
-     - 115.9
+     - 457.7 to 554.9
+     - 97.2
+     - 272.4 to 362.2
+     - 89.8
    * - partition clock pins 0 to 3
-     - 366.3, 319.2, 323.1, 393.0
+     - 273.4, 278.5, 275.3, 265.9
      - \-
-     - 252.9, 209.4, 214.1, 262.3
+     - 187.7, 192.2, 190.6, 182.1
      - \-
 
 The specification limits insertion to 600 ps and skew to 100 ps across
-the core domain, and the plan gives 230 ps to each partition's clock pin at
-SS. Partitions 0 and 3, whose clock pins lie farthest from the root, miss
-the insertion limit at SS, and the skew misses at both corners
-(section 11).
+the core domain, and both limits are met at SS and FF. The plan gives
+230 ps to each partition's clock pin at SS, and the pins arrive 35.9 to
+48.5 ps later than that. The banks of each partition lead its registers
+by the same amounts in all four copies, since the partition is one
+layout.
 
 5 Port budgets
 ==============
@@ -322,7 +334,7 @@ section 4.2, with the worst slack that the block leaves inside at SS and FF
 hold checks assume. A ``rd_`` or ``pix_`` path between the top and a
 partition is inside the block and does not appear here.
 
-.. list-table:: Port budgets, functional mode (run H5, ps)
+.. list-table:: Port budgets, functional mode (run H9, ps)
    :header-rows: 1
    :widths: 34 8 14 11 11 11
 
@@ -335,58 +347,69 @@ partition is inside the block and does not appear here.
    * - ``pix_data``, ``pix_frame_start``, ``pix_row_start``, ``pix_row_end``
      - ``clk``
      - 400, 0
-     - 120.5
-     - 48.2
-     - -10.4
+     - 127.7
+     - 71.2
+     - 13.1
    * - ``out_ready``
      - ``clk``
      - 500, 0
-     - 15.0
-     - 4.3
-     - -12.1
+     - 37.7
+     - 45.1
+     - 14.9
    * - ``out_data``, ``out_valid``, ``out_last``
      - ``clk``
      - 450, 0
-     - 201.7
-     - 80.1
-     - 26.1
+     - 246.7
+     - 71.2
+     - 21.8
    * - ``row_hold``
      - ``clk``
      - 550, 0
-     - 160.6
-     - 214.3
-     - 117.4
-   * - ``scan_in``
+     - 173.0
+     - 204.1
+     - 116.3
+   * - ``scan_in[6:0]``
      - ``clk``
      - 500, 0
-     - 74.1
-     - 52.6
-     - 26.5
-   * - ``scan_out``
+     - 61.0
+     - 45.6
+     - 25.8
+   * - ``scan_out[6:0]``
      - ``clk``
      - 300, 0
-     - 41.6
-     - -57.3
-     - -64.6
+     - constant
+     - constant
+     - constant
+   * - ``scan_in[7]``
+     - ``pclk``
+     - 4000, 0
+     - 5706.8
+     - 96.2
+     - 76.1
+   * - ``scan_out[7]``
+     - ``pclk``
+     - 4000, 0
+     - constant
+     - constant
+     - constant
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
      - 4000, 0
-     - 420.7
-     - 180.8
-     - 87.1
+     - 360.1
+     - 178.5
+     - 87.2
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4000, 0
-     - 420.7
-     - 205.9
-     - 108.6
+     - 360.1
+     - 226.4
+     - 120.4
 
-On the fifth pass a ``scan_out`` pin left through a lockup latch that
-changed after the falling edge. From the next pass, ``scan_out`` is held
-low outside test mode, so this mode has no path to it; chains 0 to 6 keep
-500 ps and 300 ps against ``clk`` and chain 7 4,000 ps against ``pclk``
-for a capture at speed. In this mode the chains do not shift, and the hold
-misses on the pixel and ``out_ready`` inputs at FF are open (section 11).
+The ``scan_out`` pins are held low outside test mode, so this mode has no
+path to them and the report reads them as constant. The constraints still
+give chains 0 to 6 500 ps in and 300 ps out against ``clk``, and chain 7
+4,000 ps each way against ``pclk``, for a capture at speed. Every group
+also passes at TT.
 
 Both resets are asserted asynchronously and released through a
 synchroniser of their own domain (section 8), so ``rst_n`` and ``presetn``
@@ -401,7 +424,7 @@ each way, and ``rst_n`` and ``presetn`` are plain inputs, since
 ``test_mode`` bypasses their synchronisers. The budgets and slacks are
 listed below.
 
-.. list-table:: Port budgets, shift mode (run H5, ps)
+.. list-table:: Port budgets, shift mode (run H9, ps)
    :header-rows: 1
    :widths: 34 8 14 11 11 11
 
@@ -411,48 +434,65 @@ listed below.
      - Setup slack at SS
      - Hold slack at SS
      - Hold slack at FF
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``, ``scan_in[6:0]``
      - ``clk``
      - 4000, 0
-     - 4420.4
-     - 50.1
-     - 18.6
-   * - ``scan_out``
+     - 4247.8
+     - 45.3
+     - 22.8
+   * - ``scan_out[6:0]``
      - ``clk``
      - 4000, 0
-     - 835.7
-     - 4945.2
-     - 4931.9
+     - 5370.2
+     - 150.4
+     - 83.9
    * - ``rst_n``
      - ``clk``
      - 4000, 0
-     - 5009.1
-     - 138.3
-     - 47.1
+     - 5055.3
+     - 85.7
+     - 13.1
    * - ``pix_*``, ``out_ready``
      - ``clk``
      - 4000, 0
-     - 5520.9
-     - 1.8
-     - -8.6
+     - 5529.9
+     - 44.8
+     - 14.1
    * - ``out_data``, ``out_valid``, ``out_last``, ``row_hold``
      - ``clk``
      - 4000, 0
-     - 5704.6
-     - 145.6
-     - 55.6
+     - 5694.5
+     - 71.5
+     - 20.8
    * - ``presetn`` and the APB inputs
      - ``pclk``
      - 4000, 0
-     - 420.7
-     - 109.3
-     - 36.0
+     - 360.1
+     - 117.3
+     - 36.5
    * - the APB outputs
      - ``pclk``
      - 4000, 0
-     - 420.7
-     - 206.7
-     - 103.0
+     - 360.1
+     - 223.9
+     - 117.1
+   * - ``scan_in[7]``
+     - ``pclk``
+     - 4000, 0
+     - 5711.8
+     - 98.6
+     - 79.5
+   * - ``scan_out[7]``
+     - ``pclk``
+     - 4000, 0
+     - 5711.5
+     - 210.4
+     - 113.8
+
+Every group also passes at TT. Sign-off's removal check of ``rst_n`` at
+the core reset synchroniser misses by 0.24 ps in this mode at FF, though
+the budgets report gives the ``rst_n`` group +13.1 ps of hold
+(section 11).
 
 6 Power
 =======
@@ -481,7 +521,7 @@ joins them only through these bumps. The bump rows are listed below.
 6.2 Power and static drop
 -------------------------
 
-The block draws 264.4 mW by sign-off's power check on the fifth pass. The
+The block draws 262.7 mW by sign-off's power check on the ninth pass. The
 macros' models carry no power, so each of the 36 macros is taken as 3 mW,
 108 mW of that figure, which is therefore an estimate. The static drop
 limit of 3% of the supply is shared between the levels, because their
@@ -494,13 +534,14 @@ worst drop of each level is given below.
    ===============  ======  ======================  ==========================================
    Level            Limit   Worst drop              Run
    ===============  ======  ======================  ==========================================
-   ``roi_quarter``  0.5%    0.289% (2.02 mV)        partition sign-off, first pass
-   ``dongola_roi``  2.5%    VDD 2.324%,             top sign-off, fifth pass
-                            VSS 2.520% (17.6 mV)
+   ``roi_quarter``  0.5%    VSS 0.160%              partition sign-off, second closure
+   ``dongola_roi``  2.5%    VDD 1.93% (13.5 mV),    top sign-off, ninth pass
+                            VSS 1.92% (13.4 mV)
    ===============  ======  ======================  ==========================================
 
-The VSS drop misses the top's share by 0.02 points, inside partition 2 at
-(560.1, 134.2) um (section 11).
+Both rails of the top are within its share on the ninth pass, with the
+worst drop of ``VDD`` inside partition 3 and that of ``VSS`` inside
+partition 1.
 
 7 Test
 ======
@@ -511,21 +552,21 @@ chain 7 alone, and its ``clk`` flops and the partitions' chains, four in
 each partition, share chains 0 to 6. Each partition chain joins the top
 chain whose flops lie nearest to its pins. The chains are listed below.
 
-.. table:: Scan chains (``scan_chains.txt`` of the scan split run, runs/scan_split.rst)
+.. table:: Scan chains (chain trace of the scan flush, ninth pass)
 
    ===================  =================================  ================================
    Chain                Flops                              Ports and clock
    ===================  =================================  ================================
-   0 to 6               5,199 each, chain 3 5,198          ``scan_in[k]``, ``scan_out[k]``,
+   0 to 6               5,205 each, chains 1 and 5 5,204   ``scan_in[k]``, ``scan_out[k]``,
                                                            ``clk``
    7                    1,060                              ``scan_in[7]``, ``scan_out[7]``,
                                                            ``pclk``
-   partition chains     680, 681, 680 and 680              inside the partitions
+   partition chains     683, 683, 682 and 683              inside the partitions
    ===================  =================================  ================================
 
 A shift runs with ``test_mode`` and ``scan_en`` high and both clocks at
-10 ns (100 MHz) from one source, so a full load takes 5,199 cycles, or
-52.0 us. A capture cycle runs with ``scan_en`` low and ``test_mode`` high.
+10 ns (100 MHz) from one source, so a full load takes 5,205 cycles, or
+52.05 us. A capture cycle runs with ``scan_en`` low and ``test_mode`` high.
 ``test_mode`` opens every clock gate and bypasses both reset synchronisers,
 so ``rst_n`` and ``presetn`` act directly. ``scan_en`` and ``test_mode``
 are plain buffered nets, never on a chain.
@@ -535,10 +576,9 @@ Each top chain ends on a flop that its own domain's reset clears, and its
 outside test mode and changes after the rising edge of the chain's clock
 in test mode. The top has no lockup latch; each partition chain leaves its
 partition through the partition's own latch. ``SDFHx1`` has only an
-inverted output, so a chain inverts its data once per flop. On the fifth
-pass's structure, ``make OWN_SCAN_STAGE=final own-scan-top`` shifted every
-chain of the final netlists without an error; the split chains have been
-shifted only on a tree netlist (runs/scan_split.rst).
+inverted output, so a chain inverts its data once per flop. On the ninth
+pass, ``make OWN_SCAN_STAGE=final own-scan-top`` shifted every chain of
+the final netlists without an error (runs/top_ninth_pass.rst, section 6).
 
 8 Resets
 ========
@@ -559,6 +599,11 @@ specification. The minimum lengths are listed below.
    ``presetn``  4 ``pclk`` cycles   ``apb_pready`` low from the first ``pclk`` edge
                                     after the fall to the third after the rise
    ===========  ==================  =================================================
+
+A four-state simulation of the ninth pass's final netlists (``make
+OWN_XCHECK_STAGE=final own-xcheck-netlist``) leaves no control output
+unknown after reset. It ran 2,024 ``clk`` and 200 ``pclk`` cycles
+and checked 12 reads without an unknown value or an error.
 
 9 Registers
 ===========
@@ -590,45 +635,52 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-The design is not signed off. The items below are open on the eighth pass
-(the seventh pass's routed database through the ECO stage,
-runs/top_eighth_pass.rst), each with its figure and the run that gave it.
-Figures elsewhere in these notes that name the fifth pass have not been
-measured again on the eighth.
+The design is not signed off. The items below are open on the ninth pass,
+each with its figure and the run that gave it. Figures elsewhere in these
+notes that name an older pass have not been taken again from the ninth
+pass's runs.
 
-.. list-table:: Open items on the eighth pass
+.. list-table:: Open items on the ninth pass
    :header-rows: 1
    :widths: 30 45 25
 
    * - Item
      - Figure
      - Run
-   * - clock pin slew at TT, top
-     - 61.2 ps against 60 ps on 3 of 26,581 register clock pins, all on one leaf of ``u_issue/g_stream[0].u_sequencer``, whose slew its wire makes
-     - ``sta`` with the kit's TT views on the eighth pass's final database
+   * - removal at FF, shift mode
+     - -0.24 ps from ``rst_n`` to the ``RESETN`` pins of ``u_core_reset.stage1`` and ``stage2``, 2 of 4 endpoints, in the slack check; the ninth pass's ECO repaired hold in the functional mode only, where ``rst_n`` has no minimum input delay; the ECO now repairs the shift mode too, which has not yet run through routing
+     - top sign-off, ninth pass
    * - clock-path slew against the constraints' 70 ps
-     - the trunk's buffer inputs up to 79.1 ps at SS and 75.2 ps at TT, the ECO's split copy of a tap at 88.5 ps at SS, and one partition tree buffer input at 71.0 ps at SS in each copy
-     - ``make report-slew``, eighth pass
-   * - flat hold at FF
-     - -1.7 ps at two partition pixel-input registers (``u_quarter2/pix_bank_q[1]``, ``u_quarter0/pix_data_q[121]``) in both modes; the top's timing through the partition views passes them, and flat timing reads them 6 to 7 ps worse
-     - ``make report-flat``, eighth pass
+     - the trunk's buffer input ``clk_trunk_east_9/A`` at 75.5 ps at SS, 72.0 ps at TT and 71.7 ps at FF, and the partition tree buffer input ``clkbuf_4_10_0_u_extractor0/coarse_clock/A`` at 71.0 ps at SS in each copy; the ninth pass keeps the eighth pass's trunk, without the centre taps' feed buffers of runs/top_ninth_pass.rst, section 3.2, and the partition keeps its tree, since a sizing of its clock drivers that took it to 60.5 ps missed setup (section 3.3 of that record)
+     - ``make report-slew``, ninth pass
    * - a routed ECO that adds cells
-     - the router stops with ``DRT-1231`` on pins of untouched nets when only the touched nets are routed again; the last repairs use flavour swaps alone
+     - the router stops with ``DRT-1231`` on pins of untouched nets when only the touched nets are routed again, so the ECO routes every signal net again
      - runs/top_eighth_pass.rst
+   * - the flow behind the database
+     - the ninth pass ran from a copy of the flow taken before the fixes listed in runs/top_ninth_pass.rst, section 4, and differs from the committed flow in those points
+     - runs/top_ninth_pass.rst
    * - release
      - ``make signoff`` from a clean checkout has not been run since these changes
      - \-
 
-The rows without a colon in ``signoff/pending`` hold the same items with
-their causes.
+The flat timing, clock latency and area reports pass on the ninth pass.
+Flat timing of both levels with extracted parasitics times every endpoint
+and gives setup +8.4 ps at SS in the functional mode and hold +4.2 ps at
+FF in both modes (``make report-flat``). The clock latency and skew report passes at SS
+and FF (section 4.3). The hold buffers take 5.47% of the top's
+standard-cell area (8,871 cells), and no cell is SLVT (``make
+report-area``). Each miss of the project's own reports also stands in
+``signoff/pending`` with its cause.
 
 12 Runs
 =======
 
-The figures come from the runs below. Run H5 is the hand-off of the fifth
-pass, by the scripts of commit 7a54f0a, on the top's routed database of
-the flow of commit 9bc4c27 and the partition's first pass (flow of commit
-2d199c6, which the flow of 9bc4c27 rebuilds byte for byte).
+The figures come from the runs below. The ninth pass's database
+(``build/eco9/dongola_roi``) was made outside make, with the stage
+commands that make prints. Run H9 is its hand-off, made with
+``build/dongola_roi`` pointing at ``build/eco9/dongola_roi`` and the
+partition's second closure in ``build/roi_quarter``. It took 15 min 6 s,
+and its check passed (``HANDOFF CHECK: PASS``).
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -637,18 +689,24 @@ the flow of commit 9bc4c27 and the partition's first pass (flow of commit
    * - Run
      - Command
      - Record
-   * - H5
-     - ``make handoff BUILD_ROOT=build/pass5 QUARTER=build/roi_quarter THREADS=2``
-     - runs/handoff_fifth_pass.rst
-   * - top sign-off, fifth pass
-     - ``signoff run signoff/dongola_roi.toml -D top=build/pass5/dongola_roi``, in five parts
-     - runs/top_fifth_pass.rst, section 6
-   * - partition sign-off, first pass
-     - ``signoff run signoff/roi_quarter.toml --record``
-     - runs/first_full_pass.rst, runs/signoff.csv
-   * - scan flush
-     - ``make OWN_SCAN_STAGE=final own-scan-top`` on the fifth pass
-     - runs/top_fifth_pass.rst, section 5
+   * - H9
+     - ``make handoff HANDOFF_DIR=build/handoff9 THREADS=2``
+     - runs/top_ninth_pass.rst
+   * - own reports, ninth pass
+     - ``make REPORT_TOP_DIR=build/eco9/dongola_roi REPORT_QUARTER_DIR=build/roi_quarter report-clocks report-slew report-area report-flat``
+     - runs/top_ninth_pass.rst
+   * - four-state check, ninth pass
+     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``
+     - runs/top_ninth_pass.rst
+   * - scan flush, ninth pass
+     - ``make OWN_SCAN_STAGE=final own-scan-top``
+     - runs/top_ninth_pass.rst, section 6
+   * - top sign-off, ninth pass
+     - ``signoff run signoff/dongola_roi.toml -D top=build/eco9/dongola_roi -D quarter=build/roi_quarter --record -j 8 --out build/signoff/e9_full``
+     - runs/top_ninth_pass.rst, section 8
+   * - partition sign-off, second closure
+     - ``signoff run signoff/roi_quarter.toml --out build/signoff/q_final -j 4 --record``
+     - runs/partition_second_closure.rst, section 7
    * - bump map
      - ``flow/bumps.tcl`` on ``build/pass5/dongola_roi/pdn.odb``
      - signoff/dongola_roi.bumps.toml

@@ -61,3 +61,5 @@ top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,detail route (12 thre
 top seventh pass (commits 6367e12 and ff3ecdb),dongola_roi,finish (extracted; flow's own report),-31.8,-51.0,-7.6,,0,126630,top_sixth_pass.rst
 top eighth pass (seventh pass through the ECO stage),dongola_roi,eco first routing (11 threads; finish's extracted report),-22.9,-22.9,-3.7,,0,,top_eighth_pass.rst
 top eighth pass (seventh pass through the ECO stage),dongola_roi,eco flavour swaps (finish's extracted report),9.7,0,0.5,,0,,top_eighth_pass.rst
+top ninth pass (eighth pass through the ECO stage again),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),8.4,0,4.5,,0,,top_ninth_pass.rst
+top ninth pass (eighth pass through the ECO stage again),dongola_roi,sign-off (signoff run --record -j 8; removal -0.24 ps in the shift mode at FF),8.4,,-0.24,,0,16557,top_ninth_pass.rst

@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, fifth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M4 and M5 (orange) and M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, ninth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -36,34 +36,41 @@ seventh passes (`runs/top_sixth_pass.rst`): a designed clock trunk to the
 four partition clock pins, scan chains split by clock, M7 straps over each
 partition, hold repair of both modes at global routing, and the partition's
 second closure. Its eighth pass is the seventh pass's routed database
-through the ECO stage (`runs/top_eighth_pass.rst`): clock drivers resized
-or split on the extracted wires, repairs of slew, setup and hold, every
-signal net routed again (37,648 violations to 0 in 7 iterations), and
-last a few cells swapped between LVT and RVT, which changes no wire. The
-flow's extraction then gives setup +9.7 ps at SS, hold +0.5 ps at FF and no
-pin over the slew limit (the seventh pass: -31.8 ps, -7.6 ps, 34 pins).
+through the ECO stage (`runs/top_eighth_pass.rst`), and its ninth pass the
+eighth pass's through the ECO stage once more (`runs/top_ninth_pass.rst`):
+the clock leaf that missed sign-off's clock pin slew split, hold at the
+partitions' inputs repaired with 8 ps of margin for flat timing, every
+signal net routed again (37,611 violations to 0 in 8 iterations).
 
-A whole recorded sign-off run of the eighth pass (`signoff run
-signoff/dongola_roi.toml -D top=build/eco8/dongola_roi -D
-quarter=build/roi_quarter --record -j 10`, 97.5 min) gave **SIGNOFF OPEN**:
-28 checks pass, among them slack (setup +9.7 ps at SS, hold +0.5 ps at
-FF, both modes), electrical, DRC (357 of 1,785 windows), traced LVS, IR
-drop (VSS 1.92%, VDD 1.93%), port skew, levels and goals, and one check is
-open: clock pin slew at TT, 61.2 ps against 60 ps on 3 of 26,573 register
-clock pins, all on one leaf (`signoff/pending`). Its figures are in
-`runs/signoff.csv`.
+A whole recorded sign-off run of the ninth pass (`signoff run
+signoff/dongola_roi.toml -D top=build/eco9/dongola_roi -D
+quarter=build/roi_quarter --record -j 8`, 90 min) gave **SIGNOFF FAIL**
+on one item: removal at the core reset synchroniser from `rst_n` in the
+shift mode at FF, -0.24 ps on 2 of 4 endpoints, which the ECO's
+functional hold repair did not see (now listed in `signoff/pending`).
+28 checks pass, among them clocks (clock pin slew at TT 58.2 ps against
+60 ps, the eighth pass's open item), electrical, DRC (357 of 1,785
+windows), traced LVS, IR drop (VDD 1.93%, VSS 1.92%), port skew, levels
+and goals; setup is +8.4 ps at SS and hold +0.75 ps at FF. Its figures
+are in `runs/signoff.csv`. The ECO stage now repairs the shift mode's
+hold before its functional repairs, with 10 ps of margin at the
+registers behind the inputs; that flow has not yet run through routing.
 
-The project's own reports on the eighth pass: flat timing of both levels
-passes setup in both modes and misses hold at FF by 1.7 ps at two
-partition pixel-input registers (`make report-flat`); clocks pass, every
-one of the 36,471 sinks within 461.2 to 559.3 ps at SS with 98.1 ps of
-skew (`make report-clocks`); the clock-path slew report, now judged against
-the constraints' 70 ps at every corner and mode, fails on the trunk's
-buffer inputs (up to 79.1 ps at SS), on the ECO's split copy of a tap
-(88.5 ps) and on one partition tree buffer input (71.0 ps)
-(`make report-slew`); hold buffers are 5.40% of the top's cell area
-(`make report-area`); the four-state check passes on the final netlists
-(`make OWN_XCHECK_STAGE=final own-xcheck-netlist`).
+The project's own reports on the ninth pass: flat timing of both levels
+passes (setup +8.4 ps at SS, hold +4.2 ps at FF in both modes; `make
+report-flat`); clocks pass, the 36,471 sinks within 457.7 to 554.9 ps at
+SS with 97.2 ps of skew (`make report-clocks`); the clock-path slew report
+fails on the trunk's input `clk_trunk_east_9/A` (75.5 ps at SS against
+the constraints' 70 ps) and on one partition tree buffer input (71.0 ps)
+(`make report-slew`); hold buffers are 5.47% of the top's cell area (`make
+report-area`); the four-state check and the scan flush pass on the final
+netlists. The flow now gives the trunk's two centre nets, whose ten tap
+loads make that slew, a feed buffer for their taps; it has run through the
+tree stage only. A clock driver sizing in the partition took its slew to
+60.5 ps but missed the partition's setup by 39.0 ps, and was not taken.
+
+Release 1.0 (a clean-checkout `make signoff` and `signoff run --release`
+on each level) has not been made.
 
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -96,7 +103,12 @@ decks part, so DRC and LVS of that pass have not run. The "eighth pass" is the s
 pass's routed database through the top's ECO stage of commit b4d16cf (11
 threads; `runs/top_eighth_pass.rst`), and "top sign-off, eighth pass" its
 whole `signoff run signoff/dongola_roi.toml -D top=build/eco8/dongola_roi
--D quarter=build/roi_quarter --record -j 10`.
+-D quarter=build/roi_quarter --record -j 10`. The "ninth pass" is the
+eighth pass's ECO database through the ECO stage as first changed after
+the eighth pass, before the review fixes of commit c81e13d (11 threads;
+`runs/top_ninth_pass.rst`), and "top
+sign-off, ninth pass" its whole `signoff run signoff/dongola_roi.toml -D
+top=build/eco9/dongola_roi -D quarter=build/roi_quarter --record -j 8`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -107,11 +119,11 @@ whole `signoff run signoff/dongola_roi.toml -D top=build/eco8/dongola_roi
 | Clock pin slew at TT, `roi_quarter` | 60 ps | 45.4 ps | partition second closure |
 | Static IR drop, partition | 0.5% | 0.160% (1.12 mV, VSS) | partition second closure |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
-| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows; the seventh pass failed M6.W.3 and M7.W.3 on its trunk of twice the minimum width) | top sign-off, eighth pass |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows; the seventh pass failed M6.W.3 and M7.W.3 on its trunk of twice the minimum width) | top sign-off, ninth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, eighth pass |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, eighth pass |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, ninth pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, ninth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -121,25 +133,25 @@ whole `signoff run signoff/dongola_roi.toml -D top=build/eco8/dongola_roi
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 461.2 to 559.3 ps at SS over all 36,471 sinks, skew 98.1 ps (273.8 to 365.9 ps, 92.1 ps at FF); seventh pass 462.4 to 553.6 ps, 91.2 ps; fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, eighth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 269.5 to 282.9 ps, 13.4 ps apart (seventh pass 10.9 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, eighth pass |
-| Flat setup WNS at SS, routed top | 0 | +9.7 ps in the functional mode, +353.2 ps in the shift mode (seventh pass -31.8 ps, fifth pass -57.1 ps) | `make report-flat`, eighth pass |
-| Flat hold WNS at FF, routed top | 0 | -1.7 ps at two partition pixel-input registers in both modes, **miss**; +14.8 ps at SS; every endpoint timed, the shift mode's behind clock gates too (seventh pass -7.6 ps, fifth pass -64.6 ps) | `make report-flat`, eighth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 457.7 to 554.9 ps at SS over all 36,471 sinks, skew 97.2 ps (272.4 to 362.2 ps, 89.8 ps at FF); eighth pass 461.2 to 559.3 ps, 98.1 ps; fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, ninth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 265.9 to 278.5 ps, 12.6 ps apart (eighth pass 13.4 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, ninth pass |
+| Flat setup WNS at SS, routed top | 0 | +8.4 ps in the functional mode, +360.1 ps in the shift mode (seventh pass -31.8 ps, fifth pass -57.1 ps) | `make report-flat`, ninth pass |
+| Flat hold WNS at FF, routed top | 0 | +4.2 ps in both modes, +13.5 ps at SS; every endpoint timed, the shift mode's behind clock gates too (eighth pass -1.7 ps, fifth pass -64.6 ps) | `make report-flat`, ninth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations (48.5 min, 12 threads) | top `detail_route`, seventh pass |
-| Detailed routing violations after the ECO, top | 0 | 0 after 7 iterations (37,648 after the first; 67.7 min for the stage, 11 threads) | top ECO stage, eighth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 8 iterations (37,611 after the first; 59.3 min for the session, 11 threads; eighth pass 0 after 7) | top ECO stage, ninth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup +9.7 ps at SS, hold +0.5 ps at FF, both modes; output hold passes (seventh pass: -31.8 ps, -7.6 ps; fifth pass: -57.1 ps, -39.6 ps, -50.7 ps in shift, -60.1 ps) | top sign-off, eighth pass |
-| Static IR drop, top | 2.5% | VSS 1.92% (13.4 mV), VDD 1.93% (13.5 mV), 262.7 mW (fifth pass VSS 2.520%) | top sign-off, eighth pass |
-| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 280.9 ps (seventh pass: 34 pins, 373 ps; fifth pass: 55, 385.9 ps) | top sign-off, eighth pass |
-| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained and exceptions pass | top sign-off, eighth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 61.2 ps at 3 of 26,573 clock pins, **miss**; port skew 20.1 ps at SS (seventh pass: 65.0 ps at 5 pins; fifth pass: 121.7 ps, 72.5 ps) | top sign-off, eighth pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 79.1 ps at the trunk's buffer inputs and 88.5 ps at the ECO's split copy of a tap at SS, 75.2 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (the seventh pass's 66.0 ps came from a report that held register clock pins to 320 ps) | `make report-slew`, eighth pass |
-| Hold buffers, top | under 10% of cell area | 5.40% (8,745 cells; seventh pass 5.28%) | `make report-area`, eighth pass |
+| Top sign-off setup and hold, routed | 0 | setup +8.4 ps at SS, hold +0.75 ps at FF in both modes, output hold passes; removal in the shift mode at FF -0.24 ps at the core reset synchroniser from `rst_n`, **miss** (eighth pass: +9.7 ps, +0.5 ps; seventh pass: -31.8 ps, -7.6 ps) | top sign-off, ninth pass |
+| Static IR drop, top | 2.5% | VDD 1.93% (13.5 mV), VSS 1.92% (13.4 mV), 262.7 mW (fifth pass VSS 2.520%) | top sign-off, ninth pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 274.3 ps (seventh pass: 34 pins, 373 ps; fifth pass: 55, 385.9 ps) | top sign-off, ninth pass |
+| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained and exceptions pass | top sign-off, ninth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 58.2 ps, 0 of 26,573 clock pins over; port skew 17.5 ps at SS (eighth pass: 61.2 ps at 3 pins; fifth pass: 121.7 ps, 72.5 ps) | top sign-off, ninth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 75.5 ps at the trunk's input `clk_trunk_east_9/A` at SS, 72.0 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (eighth pass: 79.1 ps at the trunk, 88.5 ps at the ECO's copy of a tap) | `make report-slew`, ninth pass |
+| Hold buffers, top | under 10% of cell area | 5.47% (8,871 cells; eighth pass 5.40%) | `make report-area`, ninth pass |
 
 ## Documents
 
