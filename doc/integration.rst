@@ -19,15 +19,23 @@ specification. This document gives what is needed to place, clock, power
 and test the block.
 
 The design is not signed off. Every figure below names its run and comes
-from the ninth pass of the top, unless it names an older one. The ninth
-pass is the eighth pass's ECO database taken through a second ECO round
-(runs/top_ninth_pass.rst), with the partition's second closure
+from the tenth pass of the top, unless it names an older one. The tenth
+pass is the ninth pass's ECO database taken through the top's ECO stage
+of commit e5d4c38, which repairs the shift mode's hold in a session of its
+own (runs/top_tenth_pass.rst), with the partition's second closure
 (runs/partition_second_closure.rst) in all four places. The figures are
-to be replaced from the final database. The top's whole recorded
-sign-off run of the ninth pass (runs/top_ninth_pass.rst, section 8) gave
-SIGNOFF FAIL on one item, a removal miss of 0.24 ps in the shift mode at
-FF (section 11); its 28 other checks pass. Section 11 lists what is still
-open, and section 12 the runs.
+to be replaced from the final database.
+
+The tenth pass's whole recorded sign-off run is given in
+runs/top_tenth_pass.rst. No figure of it is taken into these notes, so
+the figures that only sign-off gives (its verdict, the static drop, the
+power, the skew at the port registers and sign-off's own mean clock
+arrival) are still those of the ninth pass, and each names it. The top's
+whole recorded sign-off run of the ninth pass (runs/top_ninth_pass.rst,
+section 8) gave SIGNOFF FAIL on one item, a removal miss of 0.24 ps in
+the shift mode at FF, and its 28 other checks passed. The tenth pass's
+ECO repairs that path in the flow's own timing (section 11). Section 11
+lists what is still open, and section 12 the runs.
 
 2 Views
 =======
@@ -91,7 +99,7 @@ Every signal pin is a rectangle of 0.024 x 0.192 um at the south or the
 west edge. The groups are listed below from the hand-off LEF, with the
 centres of bit 0 and of the last bit (``reports/pins.txt``).
 
-.. list-table:: Pins of ``dongola_roi`` (run H9)
+.. list-table:: Pins of ``dongola_roi`` (run H10)
    :header-rows: 1
    :widths: 38 8 8 8 38
 
@@ -204,13 +212,13 @@ clocked at the same phase sees exactly the budgets of section 5. The
 phase at each corner is given below (``reports/budgets.txt``, functional
 mode). It closes case 2.4 of the Dongola-ROI design review.
 
-.. table:: Clock phase from the clock port, functional mode (run H9, ps)
+.. table:: Clock phase from the clock port, functional mode (run H10, ps)
 
    ===============  =========  ========  ========  ========
    Level            Clock      SS        TT        FF
    ===============  =========  ========  ========  ========
-   ``dongola_roi``  ``clk``    469.3     357.3     293.5
-   ``dongola_roi``  ``pclk``   314.8     229.9     182.6
+   ``dongola_roi``  ``clk``    470.1     358.0     294.1
+   ``dongola_roi``  ``pclk``   314.6     229.8     182.5
    ``roi_quarter``  ``clk``    251.0     185.4     148.6
    ===============  =========  ========  ========  ========
 
@@ -232,13 +240,17 @@ The hand-off constraints name one register as the reference pin of each
 clock, the one nearest the mean at SS. At TT and FF the register nearest
 the mean is another one, so a tool that reads the hand-off constraints at
 TT or FF counts the ports from that SS register. For ``clk`` of the top it
-lies 4.5 ps before the mean at TT and 7.8 ps before it at FF, and every
+lies 4.3 ps before the mean at TT and 6.3 ps before it at FF, and every
 reference pin of both levels and both modes lies within 8 ps of the mean
-(``reports/budgets.txt``, run H9). The offset matters for hold at the
-inputs: on the ninth pass, the flow's own session and sign-off each chose
+(``reports/budgets.txt``, run H10). The offset matters for hold at the
+inputs. On the ninth pass, the flow's own session and sign-off each chose
 their reference register for ``rst_n`` in the shift mode, 7.9 ps apart at
 FF, and sign-off found the removal miss of section 11 where the flow read
-+7.6 ps.
++7.6 ps. The tenth pass's ECO repairs hold in the shift mode with 20 ps
+of hold uncertainty at the clock pins of the 1,511 registers that the
+inputs reach through logic, 10 ps more than the constraints' and more
+than that offset (runs/top_ninth_pass.rst, section 10, and
+runs/top_tenth_pass.rst, section 2).
 
 4.3 Skew at the boundary
 ------------------------
@@ -260,7 +272,7 @@ of the mean at every corner. On the ninth pass, sign-off found the
 TT and 22.2 ps at FF (runs/top_ninth_pass.rst, section 8). The clock latency of each group
 of sinks is given below (``reports/clock_tree.txt``, functional mode).
 
-.. list-table:: Clock latency of ``clk`` from the clock port (run H9, ps)
+.. list-table:: Clock latency of ``clk`` from the clock port (run H10, ps)
    :header-rows: 1
    :widths: 30 20 12 20 12
 
@@ -270,24 +282,24 @@ of sinks is given below (``reports/clock_tree.txt``, functional mode).
      - FF, first to last
      - FF skew
    * - partition 0 registers
-     - 517.2 to 549.7
+     - 518.2 to 550.6
      - 32.4
-     - 328.6 to 357.6
+     - 329.3 to 358.2
      - 29.0
    * - partition 1 registers
-     - 522.5 to 554.9
+     - 523.8 to 556.2
      - 32.4
-     - 333.2 to 362.2
+     - 334.2 to 363.1
      - 29.0
    * - partition 2 registers
-     - 519.3 to 551.8
+     - 521.4 to 553.8
      - 32.4
-     - 331.6 to 360.6
+     - 333.5 to 362.5
      - 29.0
    * - partition 3 registers
-     - 509.6 to 542.1
+     - 511.7 to 544.1
      - 32.4
-     - 322.9 to 351.8
+     - 324.8 to 353.8
      - 29.0
    * - bank pairs, each partition, before its own registers' mean
      - 25.5 to 43.0 earlier
@@ -295,30 +307,30 @@ of sinks is given below (``reports/clock_tree.txt``, functional mode).
      - 10.9 to 19.5 earlier
      - 0.9 to 16.9 in a pair
    * - top registers
-     - 457.7 to 522.6
-     - 64.9
-     - 278.9 to 327.2
-     - 48.4
+     - 458.6 to 523.5
+     - 64.8
+     - 279.5 to 328.2
+     - 48.7
    * - stream buffers 0 to 3, before the top registers' mean
-     - 20.0, 31.7, 33.0, 9.8 earlier
+     - 20.2, 31.6, 33.4, 11.1 earlier
      - \-
-     - 23.7, 28.5, 30.9, 18.0 earlier
+     - 23.9, 28.5, 31.2, 19.0 earlier
      - \-
    * - every sink
-     - 457.7 to 554.9
-     - 97.2
-     - 272.4 to 362.2
-     - 89.8
+     - 458.6 to 556.2
+     - 97.6
+     - 272.5 to 363.1
+     - 90.7
    * - partition clock pins 0 to 3
-     - 273.4, 278.5, 275.3, 265.9
+     - 274.4, 279.8, 277.4, 268.0
      - \-
-     - 187.7, 192.2, 190.6, 182.1
+     - 188.4, 193.2, 192.5, 184.0
      - \-
 
 The specification limits insertion to 600 ps and skew to 100 ps across
 the core domain, and both limits are met at SS and FF. The plan gives
-230 ps to each partition's clock pin at SS, and the pins arrive 35.9 to
-48.5 ps later than that. The banks of each partition lead its registers
+230 ps to each partition's clock pin at SS, and the pins arrive 38.0 to
+49.8 ps later than that. The banks of each partition lead its registers
 by the same amounts in all four copies, since the partition is one
 layout.
 
@@ -334,7 +346,7 @@ section 4.2, with the worst slack that the block leaves inside at SS and FF
 hold checks assume. A ``rd_`` or ``pix_`` path between the top and a
 partition is inside the block and does not appear here.
 
-.. list-table:: Port budgets, functional mode (run H9, ps)
+.. list-table:: Port budgets, functional mode (run H10, ps)
    :header-rows: 1
    :widths: 34 8 14 11 11 11
 
@@ -347,33 +359,33 @@ partition is inside the block and does not appear here.
    * - ``pix_data``, ``pix_frame_start``, ``pix_row_start``, ``pix_row_end``
      - ``clk``
      - 400, 0
-     - 127.7
-     - 71.2
-     - 13.1
+     - 125.5
+     - 67.0
+     - 13.0
    * - ``out_ready``
      - ``clk``
      - 500, 0
-     - 37.7
-     - 45.1
-     - 14.9
+     - 17.3
+     - 61.4
+     - 25.5
    * - ``out_data``, ``out_valid``, ``out_last``
      - ``clk``
      - 450, 0
-     - 246.7
-     - 71.2
-     - 21.8
+     - 246.2
+     - 71.4
+     - 20.0
    * - ``row_hold``
      - ``clk``
      - 550, 0
-     - 173.0
-     - 204.1
-     - 116.3
+     - 175.7
+     - 205.8
+     - 115.2
    * - ``scan_in[6:0]``
      - ``clk``
      - 500, 0
-     - 61.0
-     - 45.6
-     - 25.8
+     - 58.8
+     - 42.9
+     - 26.4
    * - ``scan_out[6:0]``
      - ``clk``
      - 300, 0
@@ -383,9 +395,9 @@ partition is inside the block and does not appear here.
    * - ``scan_in[7]``
      - ``pclk``
      - 4000, 0
-     - 5706.8
-     - 96.2
-     - 76.1
+     - 5710.1
+     - 100.3
+     - 76.6
    * - ``scan_out[7]``
      - ``pclk``
      - 4000, 0
@@ -395,15 +407,15 @@ partition is inside the block and does not appear here.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
      - 4000, 0
-     - 360.1
-     - 178.5
-     - 87.2
+     - 350.4
+     - 183.3
+     - 87.8
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4000, 0
-     - 360.1
-     - 226.4
-     - 120.4
+     - 350.4
+     - 220.8
+     - 119.7
 
 The ``scan_out`` pins are held low outside test mode, so this mode has no
 path to them and the report reads them as constant. The constraints still
@@ -424,7 +436,7 @@ each way, and ``rst_n`` and ``presetn`` are plain inputs, since
 ``test_mode`` bypasses their synchronisers. The budgets and slacks are
 listed below.
 
-.. list-table:: Port budgets, shift mode (run H9, ps)
+.. list-table:: Port budgets, shift mode (run H10, ps)
    :header-rows: 1
    :widths: 34 8 14 11 11 11
 
@@ -437,62 +449,64 @@ listed below.
    * - ``scan_en``, ``scan_in[6:0]``
      - ``clk``
      - 4000, 0
-     - 4247.8
-     - 45.3
-     - 22.8
+     - 4245.4
+     - 44.4
+     - 22.9
    * - ``scan_out[6:0]``
      - ``clk``
      - 4000, 0
-     - 5370.2
-     - 150.4
-     - 83.9
+     - 5372.8
+     - 150.9
+     - 83.5
    * - ``rst_n``
      - ``clk``
      - 4000, 0
-     - 5055.3
-     - 85.7
-     - 13.1
+     - 4943.9
+     - 159.2
+     - 49.9
    * - ``pix_*``, ``out_ready``
      - ``clk``
      - 4000, 0
-     - 5529.9
-     - 44.8
-     - 14.1
+     - 5521.2
+     - 62.9
+     - 13.5
    * - ``out_data``, ``out_valid``, ``out_last``, ``row_hold``
      - ``clk``
      - 4000, 0
-     - 5694.5
-     - 71.5
-     - 20.8
+     - 5692.3
+     - 69.9
+     - 19.5
    * - ``presetn`` and the APB inputs
      - ``pclk``
      - 4000, 0
-     - 360.1
-     - 117.3
-     - 36.5
+     - 350.4
+     - 117.7
+     - 36.7
    * - the APB outputs
      - ``pclk``
      - 4000, 0
-     - 360.1
-     - 223.9
-     - 117.1
+     - 350.4
+     - 221.8
+     - 116.2
    * - ``scan_in[7]``
      - ``pclk``
      - 4000, 0
-     - 5711.8
-     - 98.6
-     - 79.5
+     - 5711.4
+     - 99.3
+     - 80.0
    * - ``scan_out[7]``
      - ``pclk``
      - 4000, 0
-     - 5711.5
-     - 210.4
-     - 113.8
+     - 5713.3
+     - 208.7
+     - 113.2
 
-Every group also passes at TT. Sign-off's removal check of ``rst_n`` at
-the core reset synchroniser misses by 0.24 ps in this mode at FF, though
-the budgets report gives the ``rst_n`` group +13.1 ps of hold
-(section 11).
+Every group also passes at TT. On the ninth pass, sign-off's removal
+check of ``rst_n`` at the core reset synchroniser missed by 0.24 ps in
+this mode at FF, though run H9 gave the ``rst_n`` group +13.1 ps of hold.
+The tenth pass's ECO repairs hold in this mode on its own constraints,
+and run H10 gives the group +49.9 ps at FF. Sign-off has not been read on
+the tenth pass (section 11).
 
 6 Power
 =======
@@ -552,7 +566,7 @@ chain 7 alone, and its ``clk`` flops and the partitions' chains, four in
 each partition, share chains 0 to 6. Each partition chain joins the top
 chain whose flops lie nearest to its pins. The chains are listed below.
 
-.. table:: Scan chains (chain trace of the scan flush, ninth pass)
+.. table:: Scan chains (chain trace of the scan flush, tenth pass)
 
    ===================  =================================  ================================
    Chain                Flops                              Ports and clock
@@ -579,6 +593,8 @@ partition through the partition's own latch. ``SDFHx1`` has only an
 inverted output, so a chain inverts its data once per flop. On the ninth
 pass, ``make OWN_SCAN_STAGE=final own-scan-top`` shifted every chain of
 the final netlists without an error (runs/top_ninth_pass.rst, section 6).
+The same flush on the tenth pass's final netlists traced the chains of
+the table above, and its result is not taken into these notes.
 
 8 Resets
 ========
@@ -600,7 +616,7 @@ specification. The minimum lengths are listed below.
                                     after the fall to the third after the rise
    ===========  ==================  =================================================
 
-A four-state simulation of the ninth pass's final netlists (``make
+A four-state simulation of the tenth pass's final netlists (``make
 OWN_XCHECK_STAGE=final own-xcheck-netlist``) leaves no control output
 unknown after reset. It ran 2,024 ``clk`` and 200 ``pclk`` cycles
 and checked 12 reads without an unknown value or an error.
@@ -635,12 +651,12 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-The design is not signed off. The items below are open on the ninth pass,
+The design is not signed off. The items below are open on the tenth pass,
 each with its figure and the run that gave it. Figures elsewhere in these
-notes that name an older pass have not been taken again from the ninth
+notes that name an older pass have not been taken again from the tenth
 pass's runs.
 
-.. list-table:: Open items on the ninth pass
+.. list-table:: Open items on the tenth pass
    :header-rows: 1
    :widths: 30 45 25
 
@@ -648,39 +664,43 @@ pass's runs.
      - Figure
      - Run
    * - removal at FF, shift mode
-     - -0.24 ps from ``rst_n`` to the ``RESETN`` pins of ``u_core_reset.stage1`` and ``stage2``, 2 of 4 endpoints, in the slack check; the ninth pass's ECO repaired hold in the functional mode only, where ``rst_n`` has no minimum input delay; the ECO now repairs the shift mode too, which has not yet run through routing
-     - top sign-off, ninth pass
+     - -0.24 ps from ``rst_n`` to the ``RESETN`` pins of ``u_core_reset.stage1`` and ``stage2``, 2 of 4 endpoints, in the slack check of the ninth pass, whose ECO repaired hold in the functional mode only, where ``rst_n`` has no minimum input delay; the tenth pass's ECO repairs the shift mode in a session of its own, which took this removal check from -2.4 to +36.6 ps with its margin before routing; sign-off has not been read on the tenth pass
+     - top sign-off, ninth pass; ECO, tenth pass
    * - clock-path slew against the constraints' 70 ps
-     - the trunk's buffer input ``clk_trunk_east_9/A`` at 75.5 ps at SS, 72.0 ps at TT and 71.7 ps at FF, and the partition tree buffer input ``clkbuf_4_10_0_u_extractor0/coarse_clock/A`` at 71.0 ps at SS in each copy; the ninth pass keeps the eighth pass's trunk, without the centre taps' feed buffers of runs/top_ninth_pass.rst, section 3.2, and the partition keeps its tree, since a sizing of its clock drivers that took it to 60.5 ps missed setup (section 3.3 of that record)
-     - ``make report-slew``, ninth pass
+     - the trunk's buffer input ``clk_trunk_east_9/A`` at 80.4 ps at SS, 77.2 ps at TT and 77.0 ps at FF, and the partition tree buffer input ``clkbuf_4_10_0_u_extractor0/coarse_clock/A`` at 71.0 ps at SS in each copy; the trunk's input read 79.1, 75.5 and 80.4 ps at SS in ``make report-slew`` on the eighth, ninth and tenth passes, whose routings of the centre net differ (runs/top_tenth_pass.rst, section 3); the tenth pass keeps the eighth pass's trunk, without the centre taps' feed buffers of runs/top_ninth_pass.rst, section 3.2, and the partition keeps its tree, since a sizing of its clock drivers that took it to 60.5 ps missed setup (section 3.3 of that record)
+     - ``make report-slew``, tenth pass
    * - a routed ECO that adds cells
      - the router stops with ``DRT-1231`` on pins of untouched nets when only the touched nets are routed again, so the ECO routes every signal net again
      - runs/top_eighth_pass.rst
    * - the flow behind the database
-     - the ninth pass ran from a copy of the flow taken before the fixes listed in runs/top_ninth_pass.rst, section 4, and differs from the committed flow in those points
-     - runs/top_ninth_pass.rst
+     - the tenth pass ran outside make from a copy of the flow of commit e5d4c38, which differs from that commit's flow in no file, but it starts from the ninth pass's ECO database, which came from a copy of the flow taken before the fixes listed in runs/top_ninth_pass.rst, section 4
+     - runs/top_tenth_pass.rst, runs/top_ninth_pass.rst
    * - release
      - ``make signoff`` from a clean checkout has not been run since these changes
      - \-
 
-The flat timing, clock latency and area reports pass on the ninth pass.
+The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint
-and gives setup +8.4 ps at SS in the functional mode and hold +4.2 ps at
-FF in both modes (``make report-flat``). The clock latency and skew report passes at SS
-and FF (section 4.3). The hold buffers take 5.47% of the top's
-standard-cell area (8,871 cells), and no cell is SLVT (``make
+and gives setup +11.6 ps at SS in the functional mode and hold +4.5 ps at
+FF in both modes (``make report-flat``). The clock latency and skew report
+passes at SS, from 458.6 to 556.2 ps with 97.6 ps of skew, and at FF, from
+272.5 to 363.1 ps with 90.7 ps (section 4.3). The hold buffers take 5.78%
+of the top's standard-cell area (9,414 cells), and no cell is SLVT (``make
 report-area``). Each miss of the project's own reports also stands in
 ``signoff/pending`` with its cause.
 
 12 Runs
 =======
 
-The figures come from the runs below. The ninth pass's database
-(``build/eco9/dongola_roi``) was made outside make, with the stage
-commands that make prints. Run H9 is its hand-off, made with
-``build/dongola_roi`` pointing at ``build/eco9/dongola_roi`` and the
-partition's second closure in ``build/roi_quarter``. It took 15 min 6 s,
-and its check passed (``HANDOFF CHECK: PASS``).
+The figures come from the runs below. The tenth pass's database
+(``build/eco10/dongola_roi``) was made outside make, with the stage
+commands that make prints, from the ECO database of the ninth pass
+(``build/eco9/dongola_roi``), which was made the same way. Run H10 is the
+tenth pass's hand-off, made with ``build/dongola_roi`` pointing at
+``build/eco10/dongola_roi`` and the partition's second closure in
+``build/roi_quarter``. It took 15 min 33 s, and its check passed
+(``HANDOFF CHECK: PASS``). Its pins are those of run H9, the ninth pass's
+hand-off.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -689,15 +709,27 @@ and its check passed (``HANDOFF CHECK: PASS``).
    * - Run
      - Command
      - Record
+   * - H10
+     - ``make handoff HANDOFF_DIR=build/handoff10 THREADS=2``
+     - runs/top_tenth_pass.rst
+   * - ECO, tenth pass
+     - the ECO stage's sessions of commit e5d4c38 on ``build/eco9/dongola_roi/eco.odb``, in ``build/eco10/dongola_roi``
+     - runs/top_tenth_pass.rst, section 2
+   * - own reports, tenth pass
+     - ``make REPORT_TOP_DIR=build/eco10/dongola_roi REPORT_QUARTER_DIR=build/roi_quarter report-slew report-clocks report-area report-flat``
+     - runs/top_tenth_pass.rst, section 3
+   * - four-state check, tenth pass
+     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``
+     - runs/top_tenth_pass.rst
+   * - scan flush, tenth pass
+     - ``make OWN_SCAN_STAGE=final own-scan-top``
+     - runs/top_tenth_pass.rst
    * - H9
      - ``make handoff HANDOFF_DIR=build/handoff9 THREADS=2``
-     - runs/top_ninth_pass.rst
+     - runs/top_ninth_pass.rst, section 7
    * - own reports, ninth pass
      - ``make REPORT_TOP_DIR=build/eco9/dongola_roi REPORT_QUARTER_DIR=build/roi_quarter report-clocks report-slew report-area report-flat``
-     - runs/top_ninth_pass.rst
-   * - four-state check, ninth pass
-     - ``make OWN_XCHECK_STAGE=final own-xcheck-netlist``
-     - runs/top_ninth_pass.rst
+     - runs/top_ninth_pass.rst, section 6
    * - scan flush, ninth pass
      - ``make OWN_SCAN_STAGE=final own-scan-top``
      - runs/top_ninth_pass.rst, section 6
