@@ -18,24 +18,23 @@ interface specification, and its plan in the Dongola-ROI block
 specification. This document gives what is needed to place, clock, power
 and test the block.
 
-The design is not signed off. Every figure below names its run and comes
-from the tenth pass of the top, unless it names an older one. The tenth
-pass is the ninth pass's ECO database taken through the top's ECO stage
-of commit e5d4c38, which repairs the shift mode's hold in a session of its
-own (runs/top_tenth_pass.rst), with the partition's second closure
-(runs/partition_second_closure.rst) in all four places. The figures are
-to be replaced from the final database.
+Both levels pass the sign-off command's checks on their own recorded
+runs: the partition on its second closure, the top on its tenth pass
+(SIGNOFF PASS, 29 checks, runs/top_tenth_pass.rst, section 5). The design
+is not released: one of the project's own reports still fails (section
+11). Every figure below names its run and comes from the tenth pass of
+the top, unless it names an older one. The tenth pass is the ninth pass's
+ECO database taken through the top's ECO stage of commit e5d4c38, which
+repairs the shift mode's hold in a session of its own
+(runs/top_tenth_pass.rst), with the partition's second closure
+(runs/partition_second_closure.rst) in all four places.
 
-The tenth pass's whole recorded sign-off run is given in
-runs/top_tenth_pass.rst. No figure of it is taken into these notes, so
-the figures that only sign-off gives (its verdict, the static drop, the
-power, the skew at the port registers and sign-off's own mean clock
-arrival) are still those of the ninth pass, and each names it. The top's
-whole recorded sign-off run of the ninth pass (runs/top_ninth_pass.rst,
-section 8) gave SIGNOFF FAIL on one item, a removal miss of 0.24 ps in
-the shift mode at FF, and its 28 other checks passed. The tenth pass's
-ECO repairs that path in the flow's own timing (section 11). Section 11
-lists what is still open, and section 12 the runs.
+The figures that only sign-off gives (the static drop, the power, the skew
+at the port registers and sign-off's own mean clock arrival) are quoted
+from the ninth pass's sign-off where they name it; the tenth pass's gave
+VDD 1.93%, VSS 1.92%, 262.8 mW and a port skew of 17.1 ps for ``clk`` at
+SS (runs/top_tenth_pass.rst, section 5). Section 11 lists what is still
+open, and section 12 the runs.
 
 2 Views
 =======

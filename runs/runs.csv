@@ -64,3 +64,4 @@ top eighth pass (seventh pass through the ECO stage),dongola_roi,eco flavour swa
 top ninth pass (eighth pass through the ECO stage again),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),8.4,0,4.5,,0,,top_ninth_pass.rst
 top ninth pass (eighth pass through the ECO stage again),dongola_roi,sign-off (signoff run --record -j 8; removal -0.24 ps in the shift mode at FF),8.4,,-0.24,,0,16557,top_ninth_pass.rst
 top tenth pass (ninth pass through the ECO stage with shift-mode repair; commit e5d4c38),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),16.0,0,4.8,,0,,top_tenth_pass.rst
+top tenth pass (ninth pass through the ECO stage with shift-mode repair; commit e5d4c38),dongola_roi,sign-off (signoff run --record -j 10; SIGNOFF PASS),16.0,,2.6,,0,16616,top_tenth_pass.rst

@@ -127,3 +127,63 @@ again: ``signoff run signoff/dongola_roi.toml -D top=build/eco10/dongola_roi
 The removal row of the ninth pass was taken off signoff/pending before
 both runs, since the flow's own timing reads that check at +36.6 ps with
 its margin.
+
+The second run took 95 min (the last check at 4,360 s, then routing,
+grid, levels and goals). Verdict: **SIGNOFF PASS**, 29 checks passed, and
+frozen, antenna, rebuilt, faults and record not applicable (the record
+check wrote 17 figures to runs/signoff.csv).
+
+.. table:: Sign-off of the tenth pass
+
+   ============================  ========  ===================================================
+   Check                         Result    Figure
+   ============================  ========  ===================================================
+   slack                         pass      45 of 45 items; setup +16.0 ps at SS
+                                           (``u_packetizer2/u_buffer.u_macro/addr_in[1]``);
+                                           hold +2.6 ps at FF in both modes (``pix_data[394]``
+                                           to ``u_station3/slice_input[10]``), +14.7 ps at SS;
+                                           removal in the shift mode at FF +33.3 ps
+                                           (``presetn``; ninth pass -0.24 ps from ``rst_n``);
+                                           output hold +30.3 ps at FF
+   clocks                        pass      clock pin slew at TT 51.0 ps, 0 of 26,573 pins over;
+                                           port skew 17.1 ps (``clk``) at SS
+   electrical                    pass      0 pins over; worst slew 274.7 ps at SS
+   drc                           pass      357 of 1,785 windows; no rule beyond a stock block's
+   lvs                           pass      traced, 7 items
+   ir                            pass      VDD 1.93% (13.5 mV), VSS 1.92% (13.4 mV)
+   power                         pass      262.8 mW
+   levels, goals                 pass      die 176,370 um2 against 180,000
+   lock, design, size,           pass
+   structure, bench, coverage,
+   equiv, rtl, gatesim,
+   mutants, placement,
+   crossings, parasitics,
+   corners, grid, macros,
+   routing, sdc, constrained,
+   exceptions
+   ============================  ========  ===================================================
+
+6 Scan flush
+============
+
+``make OWN_SCAN_STAGE=final own-scan-top`` on the tenth pass's final
+netlists passed: 8 chains (7 of 5,204 or 5,205 flops on ``clk``, 1,060 on
+``pclk``), 0 errors.
+
+7 Failed, open or unchecked
+===========================
+
+- The project's clock-path slew report fails on the trunk's input
+  ``clk_trunk_east_9/A`` (80.4 ps at SS against the constraints' 70 ps)
+  and on the partition's ``clkbuf_4_10_0_u_extractor0/coarse_clock/A``
+  (71.0 ps at SS); the trunk's feed buffers of the committed flow have not
+  run through routing.
+- Hold at FF is +2.6 ps at a pixel input, whose delay counts from a
+  reference register that sign-off and the flow may choose 8 ps apart;
+  the ECO's functional repair has no input margin.
+- The database was made outside make, from the ninth pass's, which came
+  from a copy of the flow before the review fixes of
+  runs/top_ninth_pass.rst, section 4. The clean-checkout ``make signoff``
+  of the committed flow (release 1.0) has not finished: it was started
+  from commit 1c3f387 and had built the partition when this record was
+  written.

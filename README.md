@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, ninth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, ninth pass (the tenth has the same placement and trunk): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -17,7 +17,13 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The design is **not signed off**.
+Both levels pass the `signoff` command's sign-off, each on its own
+recorded run: the partition on its second closure, the top on its tenth
+pass (**SIGNOFF PASS**, 29 checks). The design is not yet released: one
+of the project's own reports (clock-path slew against the constraints'
+70 ps) still fails, the top's database was made outside make from earlier
+passes, and the clean-checkout `make signoff` of release 1.0 has not
+finished.
 
 The partition `roi_quarter` passes its own sign-off: a whole
 `signoff run signoff/roi_quarter.toml --record` gave SIGNOFF PASS with 27
@@ -44,30 +50,34 @@ signal net routed again (37,611 violations to 0 in 8 iterations).
 
 A whole recorded sign-off run of the ninth pass (`signoff run
 signoff/dongola_roi.toml -D top=build/eco9/dongola_roi -D
-quarter=build/roi_quarter --record -j 8`, 90 min) gave **SIGNOFF FAIL**
-on one item: removal at the core reset synchroniser from `rst_n` in the
-shift mode at FF, -0.24 ps on 2 of 4 endpoints, which the ECO's
-functional hold repair did not see (now listed in `signoff/pending`).
-28 checks pass, among them clocks (clock pin slew at TT 58.2 ps against
-60 ps, the eighth pass's open item), electrical, DRC (357 of 1,785
-windows), traced LVS, IR drop (VDD 1.93%, VSS 1.92%), port skew, levels
-and goals; setup is +8.4 ps at SS and hold +0.75 ps at FF. Its figures
-are in `runs/signoff.csv`. The ECO stage now repairs the shift mode's
-hold before its functional repairs, with 10 ps of margin at the
-registers behind the inputs; that flow has not yet run through routing.
+quarter=build/roi_quarter --record -j 8`, 90 min) failed on one item,
+removal at the core reset synchroniser from `rst_n` in the shift mode at
+FF (-0.24 ps), which the ECO's functional hold repair did not see. The ECO
+stage now repairs the shift mode's hold in a session of its own before
+its functional repairs, with 10 ps of margin at the registers behind the
+inputs, and the tenth pass is the ninth pass's database through that
+stage (`runs/top_tenth_pass.rst`). Its whole recorded sign-off run
+(`signoff run signoff/dongola_roi.toml -D top=build/eco10/dongola_roi -D
+quarter=build/roi_quarter --record -j 10`, 95 min) gave **SIGNOFF PASS**:
+29 checks pass, among them slack (setup +16.0 ps at SS, hold +2.6 ps at
+FF, removal +33.3 ps), clocks (clock pin slew at TT 51.0 ps against 60 ps,
+port skew 17.1 ps), electrical, DRC (357 of 1,785 windows), traced LVS,
+IR drop (VDD 1.93%, VSS 1.92%) and levels. Its figures are in
+`runs/signoff.csv`.
 
-The project's own reports on the ninth pass: flat timing of both levels
-passes (setup +8.4 ps at SS, hold +4.2 ps at FF in both modes; `make
-report-flat`); clocks pass, the 36,471 sinks within 457.7 to 554.9 ps at
-SS with 97.2 ps of skew (`make report-clocks`); the clock-path slew report
-fails on the trunk's input `clk_trunk_east_9/A` (75.5 ps at SS against
-the constraints' 70 ps) and on one partition tree buffer input (71.0 ps)
-(`make report-slew`); hold buffers are 5.47% of the top's cell area (`make
-report-area`); the four-state check and the scan flush pass on the final
-netlists. The flow now gives the trunk's two centre nets, whose ten tap
-loads make that slew, a feed buffer for their taps; it has run through the
-tree stage only. A clock driver sizing in the partition took its slew to
-60.5 ps but missed the partition's setup by 39.0 ps, and was not taken.
+The project's own reports on the tenth pass: flat timing of both levels
+passes (setup +11.6 ps at SS, hold +4.5 ps at FF in both modes; `make
+report-flat`); clocks pass, the 36,471 sinks within 458.6 to 556.2 ps at
+SS with 97.6 ps of skew (`make report-clocks`); hold buffers are 5.78% of
+the top's cell area (`make report-area`); the four-state check and the
+scan flush pass on the final netlists; the clock-path slew report fails on
+the trunk's input `clk_trunk_east_9/A` (80.4 ps at SS against the
+constraints' 70 ps; 79.1 and 75.5 ps on the eighth and ninth passes) and
+on one partition tree buffer input (71.0 ps) (`make report-slew`). The
+flow now gives the trunk's two centre nets, whose ten tap loads make that
+slew, a feed buffer for their taps; it has run through the tree stage
+only. A clock driver sizing in the partition took its slew to 60.5 ps but
+missed the partition's setup by 39.0 ps, and was not taken.
 
 Release 1.0 (a clean-checkout `make signoff` and `signoff run --release`
 on each level) has not been made.
@@ -109,6 +119,10 @@ the eighth pass, before the review fixes of commit c81e13d (11 threads;
 `runs/top_ninth_pass.rst`), and "top
 sign-off, ninth pass" its whole `signoff run signoff/dongola_roi.toml -D
 top=build/eco9/dongola_roi -D quarter=build/roi_quarter --record -j 8`.
+The "tenth pass" is the ninth pass's ECO database through the ECO stage
+of commit e5d4c38 (`runs/top_tenth_pass.rst`), and "top sign-off, tenth
+pass" its whole `signoff run signoff/dongola_roi.toml -D
+top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -119,11 +133,11 @@ top=build/eco9/dongola_roi -D quarter=build/roi_quarter --record -j 8`.
 | Clock pin slew at TT, `roi_quarter` | 60 ps | 45.4 ps | partition second closure |
 | Static IR drop, partition | 0.5% | 0.160% (1.12 mV, VSS) | partition second closure |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
-| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows; the seventh pass failed M6.W.3 and M7.W.3 on its trunk of twice the minimum width) | top sign-off, ninth pass |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (DRC on 357 of 1,785 windows; the seventh pass failed M6.W.3 and M7.W.3 on its trunk of twice the minimum width) | top sign-off, tenth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, ninth pass |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, ninth pass |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors (the tree netlist of `build/s6` before hold repair showed 824 capture errors) | `make OWN_SCAN_STAGE=final own-scan-top`, tenth pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make OWN_XCHECK_STAGE=final own-xcheck-netlist`, tenth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -133,25 +147,25 @@ top=build/eco9/dongola_roi -D quarter=build/roi_quarter --record -j 8`.
 | Mutants (partition), with the partition bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | partition second closure |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 457.7 to 554.9 ps at SS over all 36,471 sinks, skew 97.2 ps (272.4 to 362.2 ps, 89.8 ps at FF); eighth pass 461.2 to 559.3 ps, 98.1 ps; fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, ninth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 265.9 to 278.5 ps, 12.6 ps apart (eighth pass 13.4 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, ninth pass |
-| Flat setup WNS at SS, routed top | 0 | +8.4 ps in the functional mode, +360.1 ps in the shift mode (seventh pass -31.8 ps, fifth pass -57.1 ps) | `make report-flat`, ninth pass |
-| Flat hold WNS at FF, routed top | 0 | +4.2 ps in both modes, +13.5 ps at SS; every endpoint timed, the shift mode's behind clock gates too (eighth pass -1.7 ps, fifth pass -64.6 ps) | `make report-flat`, ninth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 458.6 to 556.2 ps at SS over all 36,471 sinks, skew 97.6 ps (272.5 to 363.1 ps, 90.7 ps at FF); fifth pass 479.5 to 644.9 ps, 165.4 ps | `make report-clocks`, tenth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 268.0 to 279.8 ps, 11.8 ps apart; over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, tenth pass |
+| Flat setup WNS at SS, routed top | 0 | +11.6 ps in the functional mode, +350.4 ps in the shift mode (seventh pass -31.8 ps, fifth pass -57.1 ps) | `make report-flat`, tenth pass |
+| Flat hold WNS at FF, routed top | 0 | +4.5 ps in both modes, +14.7 ps at SS; every endpoint timed (eighth pass -1.7 ps, fifth pass -64.6 ps) | `make report-flat`, tenth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations (48.5 min, 12 threads) | top `detail_route`, seventh pass |
-| Detailed routing violations after the ECO, top | 0 | 0 after 8 iterations (37,611 after the first; 59.3 min for the session, 11 threads; eighth pass 0 after 7) | top ECO stage, ninth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 6 iterations (38,323 after the first; 61.3 min for the session, 11 threads) | top ECO stage, tenth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup +8.4 ps at SS, hold +0.75 ps at FF in both modes, output hold passes; removal in the shift mode at FF -0.24 ps at the core reset synchroniser from `rst_n`, **miss** (eighth pass: +9.7 ps, +0.5 ps; seventh pass: -31.8 ps, -7.6 ps) | top sign-off, ninth pass |
-| Static IR drop, top | 2.5% | VDD 1.93% (13.5 mV), VSS 1.92% (13.4 mV), 262.7 mW (fifth pass VSS 2.520%) | top sign-off, ninth pass |
-| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 274.3 ps (seventh pass: 34 pins, 373 ps; fifth pass: 55, 385.9 ps) | top sign-off, ninth pass |
-| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained and exceptions pass | top sign-off, ninth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 58.2 ps, 0 of 26,573 clock pins over; port skew 17.5 ps at SS (eighth pass: 61.2 ps at 3 pins; fifth pass: 121.7 ps, 72.5 ps) | top sign-off, ninth pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 75.5 ps at the trunk's input `clk_trunk_east_9/A` at SS, 72.0 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (eighth pass: 79.1 ps at the trunk, 88.5 ps at the ECO's copy of a tap) | `make report-slew`, ninth pass |
-| Hold buffers, top | under 10% of cell area | 5.47% (8,871 cells; eighth pass 5.40%) | `make report-area`, ninth pass |
+| Top sign-off setup and hold, routed | 0 | setup +16.0 ps at SS, hold +2.6 ps at FF in both modes, removal +33.3 ps in the shift mode at FF, output hold passes (ninth pass: removal -0.24 ps; seventh pass: -31.8 ps, -7.6 ps) | top sign-off, tenth pass |
+| Static IR drop, top | 2.5% | VDD 1.93% (13.5 mV), VSS 1.92% (13.4 mV), 262.8 mW (fifth pass VSS 2.520%) | top sign-off, tenth pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 274.7 ps (seventh pass: 34 pins, 373 ps; fifth pass: 55, 385.9 ps) | top sign-off, tenth pass |
+| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained and exceptions pass | top sign-off, tenth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 51.0 ps, 0 of 26,573 clock pins over; port skew 17.1 ps at SS (eighth pass: 61.2 ps at 3 pins; fifth pass: 121.7 ps, 72.5 ps) | top sign-off, tenth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 80.4 ps at the trunk's input `clk_trunk_east_9/A` at SS, 77.2 ps at TT; 71.0 ps at one partition tree buffer input at SS, **miss** (ninth pass 75.5 ps, eighth pass 79.1 ps at the trunk) | `make report-slew`, tenth pass |
+| Hold buffers, top | under 10% of cell area | 5.78% (9,414 cells; ninth pass 5.47%) | `make report-area`, tenth pass |
 
 ## Documents
 
