@@ -405,15 +405,28 @@ check-bumps-fails: $(TOP)/pdn.odb
 # signoff-checks builds both levels from the sources to GDS, runs sign-off
 # on each, then the project's own reports and simulations on the final
 # views. make signoff runs them and then the hand-off (section below).
-signoff-checks: OWN_SCAN_STAGE   := final
-signoff-checks: OWN_XCHECK_STAGE := final
-signoff-checks: signoff-roi_quarter signoff-dongola_roi reports own-scan own-xcheck-netlist
+# The own reports, scan flush and four-state check name no stage as a
+# prerequisite, so that they also run on other build folders: they run in
+# a second make, once both levels are built, so that make -j cannot start
+# them on missing databases. The partition's sign-off runs beside the
+# top's build.
+signoff-checks:
+	@status=0; \
+	$(MAKE) -k signoff-roi_quarter $(TOP)/final.gds || status=1; \
+	$(MAKE) -k signoff-final OWN_SCAN_STAGE=final OWN_XCHECK_STAGE=final || status=1; \
+	exit $$status
+
+signoff-final: signoff-dongola_roi reports own-scan own-xcheck-netlist
+
+# SIGNOFF_FLAGS passes flags to both runs: --release for the release bars,
+# --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 signoff-roi_quarter: $(QUARTER)/final.gds $(QUARTER_VIEWS)
-	signoff run signoff/roi_quarter.toml --out build/signoff/roi_quarter -j $(THREADS)
+	signoff run signoff/roi_quarter.toml $(SIGNOFF_FLAGS) --out build/signoff/roi_quarter -j $(THREADS)
 
 signoff-dongola_roi: $(TOP)/final.gds $(QUARTER_VIEWS) $(QUARTER)/final.gds
-	signoff run signoff/dongola_roi.toml --out build/signoff/dongola_roi -j $(THREADS)
+	signoff run signoff/dongola_roi.toml $(SIGNOFF_FLAGS) --out build/signoff/dongola_roi -j $(THREADS)
 
 signoff-design:
 	signoff run signoff/dongola_roi.toml --only lock,design,bench,coverage,mutants --out build/signoff/dongola_roi.design -j $(THREADS)
@@ -468,7 +481,7 @@ HANDOFF_VIEWS := $(call handoff_level,roi_quarter) $(call handoff_level,dongola_
 	$(HANDOFF_CORNERS:%=$(HANDOFF.roi_quarter)/roi_quarter_%.lib)
 HANDOFF_REPORT_FILES := $(addprefix $(HANDOFF_REPORTS)/,budgets.txt flat_timing.txt clock_tree.txt pins.txt)
 
-.PHONY: signoff-checks handoff handoff-views handoff-reports handoff-check handoff-check-fails
+.PHONY: signoff-checks signoff-final handoff handoff-views handoff-reports handoff-check handoff-check-fails
 
 # Sign-off runs every part, then the hand-off, and fails if any of them did.
 signoff:
