@@ -15,36 +15,12 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "dongola_roi_tb",
-    "instance": "dut.u_quarter0",
-    "files": [
-      "rtl/roi_pkg.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/haul_pipe.sv",
-      "rtl/apb_regs.sv",
-      "rtl/table_crossing.sv",
-      "rtl/roi_sorter.sv",
-      "rtl/table_copies.sv",
-      "rtl/commit_control.sv",
-      "rtl/row_framing.sv",
-      "rtl/bank_tracker.sv",
-      "rtl/window_builder.sv",
-      "rtl/task_source.sv",
-      "rtl/roi_scheduler.sv",
-      "rtl/stream_sequencer.sv",
-      "rtl/segment_issue.sv",
-      "rtl/station.sv",
-      "rtl/reorder_crossbar.sv",
-      "rtl/packetizer.sv",
-      "rtl/dongola_roi.sv",
-      "model/roi_model.sv",
-      "tb/dongola_roi_tb.sv"
-    ],
+    "top": "roi_quarter_ports_tb",
+    "files": ["tb/roi_quarter_ports_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=ports +seed=1", "+test=keep +seed=1", "+test=keep +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/roi_model.sv",

@@ -310,9 +310,16 @@ out, and that a reset empties every mask. The ``keep`` runs also check
 that a beat whose mask bit is 0 keeps what the bank held. The top-level
 bench cannot see these, because the top reads only beats inside windows.
 
-Sign-off runs it for the partition as an extra bench (``+test=ports`` and
-``+test=keep`` with two seeds), which counts for the mutants check but not
-at a release. ``make bench-quarter`` runs it alone, and
+It is the partition's own bench in sign-off (``+test=ports`` and
+``+test=keep`` with two seeds), so it gives the partition's coverage,
+mutants, gate-level runs and, from its first run, the activity for the
+partition's power. A release counts only a design's own bench. With the
+top-level bench in that place, a release run of the partition caught 23 of
+the 30 drawn mutants against a bar of 26 (the workload run alone), and a
+run of the mutants check with all twelve runs of that bench caught 24. The
+six left wrote bank beats outside every window or kept a lane outside
+``rd_mask``, which the top never sends. The top-level bench still tests each partition
+where it stands, in the top's sign-off. ``make bench-quarter`` runs it alone, and
 ``make bench-quarter-fails`` shows that a writer whose window end takes in
 the whole 16-beat group of ``win_last`` fails the ``keep`` runs.
 

@@ -8,7 +8,7 @@ QUARTER_OUT    := $(abspath $(QUARTER_BUILD))
 FLOW_HOME      ?= /opt/orfs/flow
 QUARTER_CELLS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 QUARTER_CASE   := $(QUARTER_ROOT)/tests/cases/window_end_group.patch
-QUARTER_CONFIG := $(QUARTER_ROOT)/signoff/roi_quarter.toml
+QUARTER_CONFIG := $(QUARTER_ROOT)/designs/roi_quarter.json
 QUARTER_COMMA  := ,
 
 # partition files in their order, then the memory model, the cells and the bench
@@ -17,9 +17,9 @@ QUARTER_RTL   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 QUARTER_BENCH := $(QUARTER_ROOT)/sim/fakeram_256x128.sv $(QUARTER_CELLS) $(QUARTER_ROOT)/tb/roi_quarter_ports_tb.sv
 
 # the runs that sign-off makes, one per line, spaces as commas
-QUARTER_RUNS := $(shell python3 -c 'import tomllib, sys; \
-                  runs = [r for b in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] \
-                          if b["top"] == "roi_quarter_ports_tb" for r in b["plusargs"]]; \
+QUARTER_RUNS := $(shell python3 -c 'import json, sys; \
+                  bench = json.load(open(sys.argv[1]))["bench"]; \
+                  runs = bench["plusargs"] if bench["top"] == "roi_quarter_ports_tb" else []; \
                   print(" ".join(r.replace(" ", ",") for r in runs))' $(QUARTER_CONFIG))
 
 # The kit's cell model carries specify blocks that Verilator warns about,
