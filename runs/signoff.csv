@@ -16,10 +16,6 @@ dongola_roi,setup_slack_ns,0.015981
 dongola_roi,synth_cells,74579
 dongola_roi,timed_endpoints,137033
 dongola_roi,wire_length_um,1.07198e+06
-roi_quarter,bench_cycles,46661
-roi_quarter,bench_pixels_per_cycle,31.26
-roi_quarter,bench_steady_end_ns,6465
-roi_quarter,bench_steady_start_ns,2289
 roi_quarter,cell_area_um2,2032.51
 roi_quarter,core_area_um2,25231.6
 roi_quarter,die_area_um2,26087.7
@@ -27,7 +23,7 @@ roi_quarter,excepted_endpoints,0
 roi_quarter,exceptions,3
 roi_quarter,hold_slack_ns,0.004865
 roi_quarter,period_ns,1
-roi_quarter,power_mw,50.6881
+roi_quarter,power_mw,55.6513
 roi_quarter,setup_slack_ns,0.011548
 roi_quarter,synth_cells,10292
 roi_quarter,timed_endpoints,16457
