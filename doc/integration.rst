@@ -18,22 +18,24 @@ interface specification, and its plan in the Dongola-ROI block
 specification. This document gives what is needed to place, clock, power
 and test the block.
 
-Both levels pass the sign-off command's checks on their own recorded
-runs: the partition on its second closure, the top on its tenth pass
-(SIGNOFF PASS, 29 checks, runs/top_tenth_pass.rst, section 5). The design
-is not released: one of the project's own reports still fails (section
-11). Every figure below names its run and comes from the tenth pass of
-the top, unless it names an older one. The tenth pass is the ninth pass's
-ECO database taken through the top's ECO stage of commit e5d4c38, which
-repairs the shift mode's hold in a session of its own
-(runs/top_tenth_pass.rst), with the partition's second closure
-(runs/partition_second_closure.rst) in all four places.
+Release 1.0 is the block as a clean checkout builds it, with the record
+of its ``make signoff`` in runs/release_1.0.rst. On that build the
+partition passes sign-off with the release bars; the top fails it on two checks, shift-mode hold at FF (-2.95 ps at two
+scan-enable pins) and clock pin slew at TT (61.2 ps at one ``pclk``
+register). The top's
+tenth pass, a database made outside make from earlier passes' databases,
+passed a whole recorded sign-off run (SIGNOFF PASS, 29 checks,
+runs/top_tenth_pass.rst, section 5), and the figures below come from it,
+with the partition's second closure (runs/partition_second_closure.rst) in
+all four places, unless they name another run. Both builds have the same
+floorplan, pins, grid and constraints. The design is not signed off
+(section 11).
 
 The figures that only sign-off gives (the static drop, the power, the skew
 at the port registers and sign-off's own mean clock arrival) are quoted
 from the ninth pass's sign-off where they name it; the tenth pass's gave
-VDD 1.93%, VSS 1.92%, 262.8 mW and a port skew of 17.1 ps for ``clk`` at
-SS (runs/top_tenth_pass.rst, section 5). Section 11 lists what is still
+VDD 1.93%, VSS 1.92% and a port skew of 17.1 ps for ``clk`` at SS
+(runs/top_tenth_pass.rst, section 5). Section 11 lists what is still
 open, and section 12 the runs.
 
 2 Views
@@ -534,9 +536,12 @@ joins them only through these bumps. The bump rows are listed below.
 6.2 Power and static drop
 -------------------------
 
-The block draws 262.7 mW by sign-off's power check on the ninth pass. The
-macros' models carry no power, so each of the 36 macros is taken as 3 mW,
-108 mW of that figure, which is therefore an estimate. The static drop
+The block draws 282.7 mW by sign-off's power check on the release build
+(runs/release_1.0.rst), where each partition copy counts at its own
+bench's activity, 55.7 mW. At the top-level workload's activity the
+partitions read 50.7 mW, and the tenth pass 262.8 mW. The macros' models
+carry no power, so each of the 36 macros is taken as 3 mW, 108 mW of that
+figure, which is therefore an estimate. The static drop
 limit of 3% of the supply is shared between the levels, because their
 drops add: 0.5% inside each partition and 2.5% in the top, from the bumps
 to every cell. The chip's own drop up to the bumps is not part of it. The
@@ -674,9 +679,9 @@ pass's runs.
    * - the flow behind the database
      - the tenth pass ran outside make from a copy of the flow of commit e5d4c38, which differs from that commit's flow in no file, but it starts from the ninth pass's ECO database, which came from a copy of the flow taken before the fixes listed in runs/top_ninth_pass.rst, section 4
      - runs/top_tenth_pass.rst, runs/top_ninth_pass.rst
-   * - release
-     - ``make signoff`` from a clean checkout has not been run since these changes
-     - \-
+   * - release 1.0
+     - the clean-checkout ``make signoff`` (runs/release_1.0.rst) gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top: hold -2.95 ps at FF in the shift mode from ``scan_en``, clock pin slew 61.2 ps at TT at one ``pclk`` register behind a wire repeater of global routing; its own reports fail on clock skew (121.9 ps at SS) and clock-path slew (116.4 ps at SS); the figures of these notes stay those of the tenth pass
+     - release 1.0
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

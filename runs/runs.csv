@@ -65,3 +65,7 @@ top ninth pass (eighth pass through the ECO stage again),dongola_roi,eco routing
 top ninth pass (eighth pass through the ECO stage again),dongola_roi,sign-off (signoff run --record -j 8; removal -0.24 ps in the shift mode at FF),8.4,,-0.24,,0,16557,top_ninth_pass.rst
 top tenth pass (ninth pass through the ECO stage with shift-mode repair; commit e5d4c38),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),16.0,0,4.8,,0,,top_tenth_pass.rst
 top tenth pass (ninth pass through the ECO stage with shift-mode repair; commit e5d4c38),dongola_roi,sign-off (signoff run --record -j 10; SIGNOFF PASS),16.0,,2.6,,0,16616,top_tenth_pass.rst
+release 1.0 (clean-checkout make signoff of commit fe2c8c4),roi_quarter,sign-off (signoff run --release -j 11; SIGNOFF PASS),11.5,,4.9,,0,2033,release_1.0.rst
+release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,detail_route (11 threads),,,,0,0,,release_1.0.rst
+release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),5.3,0,1.8,,0,,release_1.0.rst
+release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,sign-off (signoff run --release -j 11; SIGNOFF FAIL on slack and clocks),5.3,,-2.95,,0,16691,release_1.0.rst
