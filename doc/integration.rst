@@ -224,7 +224,10 @@ mode). It closes case 2.4 of the Dongola-ROI design review.
    ===============  =========  ========  ========  ========
 
 The means are taken over 36,487 ``clk`` and 1,062 ``pclk`` registers at
-the top and 2,743 in the partition. The report holds the enable pin
+the top and 2,743 in the partition. On the release build
+(runs/release_1.0.rst) the top's phases are 2 to 6 ps earlier: 464.1,
+353.0 and 289.7 ps for ``clk`` and 309.1, 226.5 and 180.3 ps for ``pclk``
+at SS, TT and FF, with the partition's unchanged. The report holds the enable pin
 ``SE`` of every clock gate at 0 in both modes, so that the gates pass the
 clock in the shift mode as well, and the shift mode then gives the same
 phase over the same registers. The partition's figures are its own, from

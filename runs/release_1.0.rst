@@ -278,8 +278,17 @@ The skew miss comes from the top's earliest registers
 (``u_scheduler/u_banks/bank_frame[75]`` at 428.7 ps at SS, 30 ps earlier
 than the tenth pass's earliest); the tree stage already read 97.8 ps.
 
-The hand-off, the last part of ``make signoff``, had not ended when this
-record was written.
+The hand-off, the last part of ``make signoff``, built every view of both
+levels into ``build/handoff``, and its check passed (``HANDOFF CHECK:
+PASS``). Every port budget of both levels passes in both modes at SS, TT
+and FF. The top's clock phase, the mean insertion at which its port
+budgets count, is 464.1 ps for ``clk`` and 309.1 ps for ``pclk`` at SS,
+353.0 and 226.5 ps at TT, and 289.7 and 180.3 ps at FF (tenth pass, run
+H10, in doc/integration.rst). Its clock latency report repeats the skew
+miss of the own report at SS.
+
+``make signoff`` took 139.6 min and ended with exit status 2, since the
+top's sign-off run and two own reports failed.
 
 8 Failed, open or unchecked
 ===========================
