@@ -196,11 +196,14 @@ ECO_SCRIPTS.roi_quarter := flow/eco.tcl
 ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco_clock.tcl flow/dongola_roi/eco_shift.tcl \
 	flow/dongola_roi/eco.tcl flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour_shift.tcl \
 	flow/dongola_roi/eco_flavour.tcl
+# The scripts of each level's ECO sessions and the files that they source.
+ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter)
+ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_choice.tcl
 
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
 
 $(BUILD_ROOT)/%/eco.sha256: $(BUILD_ROOT)/%/detail_route.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) $(ECO_SCRIPTS.$*),$(FLOW_VT)$(if $(call eco_off,$*), eco off))
+	$(call stamp,$< $(TREE_INPUTS) $(ECO_INPUTS.$*),$(FLOW_VT)$(if $(call eco_off,$*), eco off))
 
 define eco_stage
 	@echo "$(1) eco"

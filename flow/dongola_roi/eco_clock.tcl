@@ -99,8 +99,84 @@ proc split_clock_net {inst} {
     puts "eco: [llength $moved] of [llength $loads] loads of [$inst getName] moved to [$copy getName]"
 }
 
+# A chain of COUNT buffers of MASTER from the driver DRIVER (an iterm) to
+# the load LOAD, evenly spaced on the line between them; the load leaves
+# the driver's net for the chain's last net (flow/dongola_roi/
+# eco_clock_choice.tcl).
+proc chain_to_load {driver load master count label} {
+    global block db
+    lassign [iterm_centre $driver] x0 y0
+    lassign [iterm_centre $load] x1 y1
+    set feed [$driver getNet]
+    $load disconnect
+    for {set step 1} {$step <= $count} {incr step} {
+        set name "[[$driver getInst] getName]_${::clock_out}_${label}_$step"
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+        set output [odb::dbNet_create $block "${name}_clock"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}] \
+            [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+        $buffer setPlacementStatus PLACED
+        set feed $output
+    }
+    $load connect $feed
+}
+
+# A repeater's far loads each get a chain of their own.
+proc repeat_clock_net {inst master loads} {
+    global block
+    set output [$inst findITerm Y]
+    set index 0
+    foreach load $loads {
+        lassign $load name pin count
+        set sink [$block findInst $name]
+        if {$sink eq "NULL" || [$sink findITerm $pin] eq "NULL"} {
+            error "eco: load $name/$pin of clock repeater [$inst getName] not found"
+        }
+        if {[[$sink findITerm $pin] getNet] ne [$output getNet]} {
+            error "eco: $name/$pin is not a load of clock repeater [$inst getName]"
+        }
+        incr index
+        chain_to_load $output [$sink findITerm $pin] $master $count repeat${index}
+        puts "eco: $count buffers ($master) from [$inst getName] to $name/$pin"
+    }
+}
+
+# A clock gate's output net moves behind COUNT buffers of MASTER beside
+# the gate, in series.
+proc delay_gate_output {inst master count} {
+    global block db
+    set output [$inst findITerm GCLK]
+    set loads  [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+        error "eco: clock gate [$inst getName] has no load to delay"
+    }
+    lassign [iterm_centre $output] x y
+    set feed [$output getNet]
+    for {set step 1} {$step <= $count} {incr step} {
+        set name "[$inst getName]_${::clock_out}_delay_$step"
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+        set net    [odb::dbNet_create $block "${name}_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $net
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $feed
+    }
+    puts "eco: $count delay buffers ($master) after clock gate [$inst getName], [llength $loads] loads"
+}
+
 set resized_clocks 0
 set split_clocks   0
+set repeated       0
+set delayed        0
 foreach line [split [string trim [read_file $build/$clock_list]] "\n"] {
     if {$line eq ""} continue
     lassign $line name master
@@ -113,13 +189,29 @@ foreach line [split [string trim [read_file $build/$clock_list]] "\n"] {
         incr split_clocks
         continue
     }
+    if {$master eq "repeat"} {
+        if {[$db findMaster [lindex $line 3]] eq "NULL"} {
+            error "eco: master [lindex $line 3] not found"
+        }
+        repeat_clock_net $inst [lindex $line 3] [lrange $line 4 end]
+        incr repeated
+        continue
+    }
+    if {$master eq "delay"} {
+        if {[$db findMaster [lindex $line 3]] eq "NULL"} {
+            error "eco: master [lindex $line 3] not found"
+        }
+        delay_gate_output $inst [lindex $line 3] [lindex $line 4]
+        incr delayed
+        continue
+    }
     if {[$db findMaster $master] eq "NULL"} {
         error "eco: master $master not found"
     }
     $inst swapMaster [$db findMaster $master]
     incr resized_clocks
 }
-puts "eco: $resized_clocks clock drivers resized, $split_clocks split"
+puts "eco: $resized_clocks clock drivers resized, $split_clocks split, $repeated repeaters given chains, $delayed clock gates delayed"
 
 
 # Only the changed cells move while the others are locked.
