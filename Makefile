@@ -197,8 +197,10 @@ ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco
 	flow/dongola_roi/eco.tcl flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour_shift.tcl \
 	flow/dongola_roi/eco_flavour.tcl
 # The scripts of each level's ECO sessions and the files that they source.
+# The shift-mode sessions also read the shift constraints.
 ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter)
-ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_choice.tcl
+ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_choice.tcl flow/dongola_roi/eco_margins.tcl \
+	flow/constraints/dongola_roi_shift.sdc
 
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
 

@@ -48,6 +48,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/eco_before.spef
 }
 partition_hold_uncertainty
+source flow/dongola_roi/eco_margins.tcl
+input_setup_margin
 report_stage eco_before
 
 # ==========================================================================

@@ -1,6 +1,8 @@
 # ==========================================================================
-# eco_clock.tcl : Dongola-ROI clock drivers resized or split on the routed
-# top, in a session of its own, before the ECO's repairs
+# eco_clock.tcl : Dongola-ROI clock drivers resized, split, chained or
+# delayed on a routed level, in a session of its own, before the ECO's
+# repairs (the top's, and the partition's through flow/roi_quarter/
+# eco_clock.tcl)
 # ==========================================================================
 
 source flow/platform.tcl
@@ -173,12 +175,25 @@ proc delay_gate_output {inst master count} {
     puts "eco: $count delay buffers ($master) after clock gate [$inst getName], [llength $loads] loads"
 }
 
+# The chains go first, so that a split copy of a chained load joins the
+# chain's last net rather than the repeater's long wire; the delays go last
+# (review finding 8.1 in doc/design_review.rst).
+set lines [lsearch -all -inline -not -exact [split [string trim [read_file $build/$clock_list]] "\n"] ""]
+set ordered {}
+foreach action {repeat other delay} {
+    foreach line $lines {
+        set kind [lindex $line 1]
+        if {$kind eq $action || ($action eq "other" && $kind ni {repeat delay})} {
+            lappend ordered $line
+        }
+    }
+}
+
 set resized_clocks 0
 set split_clocks   0
 set repeated       0
 set delayed        0
-foreach line [split [string trim [read_file $build/$clock_list]] "\n"] {
-    if {$line eq ""} continue
+foreach line $ordered {
     lassign $line name master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

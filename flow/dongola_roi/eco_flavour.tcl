@@ -34,9 +34,13 @@ foreach corner {slow fast} {
 # The hold rounds below repair the partitions' inputs to the hold margin of
 # the ECO's repair (flow/tree.tcl), also where a setup swap took it away.
 partition_hold_uncertainty
+source flow/dongola_roi/eco_margins.tcl
 if {$flavour_mode eq "shift"} {
     unset_case_analysis [get_ports test_mode]
     input_hold_uncertainty
+    scan_enable_hold_margin
+} else {
+    input_setup_margin
 }
 report_stage ${stage}_before
 

@@ -59,15 +59,10 @@ foreach corner {slow fast} {
 partition_hold_uncertainty
 input_hold_uncertainty
 
-# The scan enable is left out of input_hold_uncertainty, which would give
-# the margin to every scan hop of the registers that it reaches. Its own
-# paths take the margin instead, as a minimum input delay that much below
-# the constraints' 0: on the release build sign-off read -2.95 ps at FF at
-# u_station0/slice_input[83] SE, where this session's timing read +1.2 ps
-# (runs/release_1.0.rst); 2 of its endpoints were then under 10 ps.
-set scan_enable_hold_margin 10
-set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_enable_hold_margin}] [get_ports scan_en]
-puts "hold margin $scan_enable_hold_margin ps on the paths from scan_en"
+# The scan enable's own paths take their margin
+# (flow/dongola_roi/eco_margins.tcl).
+source flow/dongola_roi/eco_margins.tcl
+scan_enable_hold_margin
 report_stage eco_shift_before
 
 # ==========================================================================

@@ -1,0 +1,77 @@
+# ==========================================================================
+# eco_margins.tcl : Dongola-ROI hold margin on the scan enable's paths in
+# the ECO's shift-mode sessions
+# ==========================================================================
+
+# The scan enable is left out of input_hold_uncertainty (flow/tree.tcl),
+# which would give the margin to every scan hop of the registers that it
+# reaches. Its own paths take the margin instead, as a minimum input delay
+# that much below the constraints' 0: on the release build sign-off read
+# -2.95 ps at FF at u_station0/slice_input[83] SE, where a session on the
+# constraints alone read +1.2 ps (runs/release_1.0.rst,
+# runs/top_eleventh_pass.rst). Both shift-mode sessions set it, the repair
+# before the rerouting and the flavour swaps after it (review finding 8.11
+# in doc/design_review.rst).
+set scan_enable_hold_margin 10
+
+proc scan_enable_hold_margin {} {
+    global scan_enable_hold_margin
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference -min [expr {-$scan_enable_hold_margin}] [get_ports scan_en]
+    puts "hold margin $scan_enable_hold_margin ps on the paths from scan_en, input delay counted from $reference"
+}
+
+# ==========================================================================
+# setup on the input paths
+# ==========================================================================
+
+# An input's delay counts from the register whose clock arrival is nearest
+# the mean of the registers' (at_mean_arrival). Sign-off and the flat
+# reports take that mean over the partitions' registers too, which arrive
+# later than the top's, and choose at one corner; the top's sessions count
+# the top's registers alone and, with the slow and fast corners loaded,
+# choose the register nearest the mean at both. On the eleventh pass the
+# flat session at SS counted the inputs from a register at 501.0 ps and read
+# -18.4 ps from scan_in[4] to u_station0/slice_align[0] SI, where the ECO's
+# sessions counted from u_packetizer3/out_data[28] at 474.6 ps and read
+# +8.0 ps (runs/top_eleventh_pass.rst). A clock uncertainty on the
+# registers' clock pins did not reach these paths, which start at a port. The
+# ECO's functional sessions therefore raise each input's maximum delay of
+# the constraints by input_setup_margin ps, on the reference that the
+# session chooses; the minimum delays stay.
+set input_setup_margin 30
+
+proc input_setup_margin {} {
+    global input_setup_margin
+    set channel [open $::env(SDC)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set references [dict create]
+    set groups     [dict create]
+    set raised 0
+    foreach line $lines {
+        if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
+            dict set references $name $clock
+        } elseif {[regexp {^\s*set\s+(\w+)\s+(\[get_ports\s.*\])\s*$} $line -> name ports]} {
+            dict set groups $name $ports
+        } elseif {[regexp {^\s*set_input_delay\s+\{\*\}\$(\w+)\s+-max\s+([0-9.]+)\s+(.+?)\s*$} $line -> name delay ports]} {
+            if {![dict exists $references $name]} {
+                error "input setup margin: no reference for \$$name in: $line"
+            }
+            if {[regexp {^\$(\w+)$} $ports -> group]} {
+                if {![dict exists $groups $group]} {
+                    error "input setup margin: no port group \$$group in: $line"
+                }
+                set ports [dict get $groups $group]
+            }
+            set targets [uplevel #0 [list subst $ports]]
+            set_input_delay {*}[at_mean_arrival [dict get $references $name]] \
+                -max [expr {$delay + $input_setup_margin}] $targets
+            incr raised [llength $targets]
+        }
+    }
+    if {!$raised} {
+        error "input setup margin: no maximum input delay in $::env(SDC)"
+    }
+    puts "setup margin $input_setup_margin ps on the maximum delays of $raised inputs"
+}
