@@ -185,20 +185,20 @@ $(eval $(call tree_stage,global_route,shift_hold))
 $(eval $(call tree_stage,detail_route,global_route))
 # The ECO stage repairs the routed level on its extracted wires and routes
 # every signal net again, which takes about as long as the first detailed
-# route. The top's extracts and picks the clock drivers to resize in a
-# session of its own, changes them in another, repairs the shift mode's
-# hold in a third, and then repairs the functional mode
+# route. Each level extracts and picks the clock drivers to resize in a
+# session of its own and changes them in another; the top then repairs the
+# shift mode's hold in a third, and then the functional mode
 # (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
 # routed database as it is, and its misses stand.
 ECO_REPAIR.roi_quarter ?= 1
 ECO_REPAIR.dongola_roi ?= 1
-ECO_SCRIPTS.roi_quarter := flow/eco.tcl
+ECO_SCRIPTS.roi_quarter := flow/roi_quarter/eco_extract.tcl flow/roi_quarter/eco_clock.tcl flow/eco.tcl
 ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco_clock.tcl flow/dongola_roi/eco_shift.tcl \
 	flow/dongola_roi/eco.tcl flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour_shift.tcl \
 	flow/dongola_roi/eco_flavour.tcl
 # The scripts of each level's ECO sessions and the files that they source.
 # The shift-mode sessions also read the shift constraints.
-ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter)
+ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter) flow/dongola_roi/eco_clock.tcl
 ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_choice.tcl flow/dongola_roi/eco_margins.tcl \
 	flow/constraints/dongola_roi_shift.sdc
 

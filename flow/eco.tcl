@@ -1,10 +1,13 @@
 # ==========================================================================
-# eco.tcl : timing repair on the routed level, then routing again
+# eco.tcl : timing repair on the routed partition, then routing again
 # ==========================================================================
+
+# The partition's clock drivers were resized before, in sessions of their
+# own (flow/roi_quarter/eco_extract.tcl, flow/roi_quarter/eco_clock.tcl).
 
 source flow/platform.tcl
 source flow/tree.tcl
-open_tree_stage $build/detail_route.odb
+open_tree_stage $build/eco_clock.odb
 
 set block [ord::get_db_block]
 
