@@ -15,8 +15,9 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below has a failing case. Section 2 holds the findings against
 the first plan, section 3 the cases of a second reading of the plan, and
 section 4 the findings against the changes that the implementation made to
-the plan, section 5 those against the closure plan and section 6 those
-against the closure changes. The tests named are runs of the top-level
+the plan, section 5 those against the closure plan, section 6 those
+against the closure changes, section 7 those against the ninth pass's flow
+changes and section 8 those against the eleventh pass's ECO changes. The tests named are runs of the top-level
 testbench (Dongola-ROI verification plan) and checks of the flow, and their status is
 given in the run records.
 
@@ -527,3 +528,152 @@ bear out.
      - none
      - none
      - the CTS trial's log and the OpenSTA session above
+
+8 Findings against the eleventh pass's ECO changes
+==================================================
+
+The top ECO's three changes of commit d0ca2ff (chains behind wire
+repeaters on clock nets, delay buffers after early clock gates, and a
+hold margin on the scan enable's paths; runs/top_eleventh_pass.rst,
+section 3) were reviewed like the plan, by one reviewer, while the
+eleventh pass's ECO ran. The review read the changed scripts, the
+Makefile's stamp, ``flow/tree.tcl``, ``flow/cts.tcl``,
+``flow/dongola_roi/eco.tcl``, ``flow/dongola_roi/eco_flavour.tcl``, the
+sign-off's SDC procedures and the release record; it ran Tcl snippets,
+OpenSTA on a three-register netlist, and lookups in the kit's SS tables,
+and nothing on a design database. The eleventh pass's list of clock
+changes (``eco_clock_sizes.txt``) and the clock session's log were read
+afterwards for the conditional faults: none of their cases arose in that
+run. The faults are not yet fixed in the flow.
+
+.. list-table:: Findings against the eleventh pass's ECO changes
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1
+     - A far load of a repeater that ``choose_clock_drivers`` also lists
+       for a split: the list applies splits before chains, so the split
+       copy's input joins the repeater's long wire and gets no chain.
+     - fault (conditional; in the eleventh pass no load of a chain was
+       split)
+     - Apply the chains before the splits, or keep a chain's loads out of
+       the split.
+     - the list file; ``make report-slew`` after the ECO
+   * - 8.2
+     - A gate that is both resized and delayed, or already ICGx4 or
+       ICGx5: after the delay, the last BUFx4 drives the gate's old loads,
+       about as strongly as an ICGx4 and less than an ICGx5 (65 against
+       53 ps at 20 fF in the SS tables), so a gate resized for slew ends
+       over the limit again.
+     - fault (conditional; in the eleventh pass no delayed gate was
+       resized, and each drives one root buffer)
+     - Size the last delay buffer from the gate, and drop the resize of a
+       delayed gate.
+     - the list file; clock-path slew at the loads of each delayed gate
+   * - 8.3
+     - The chain's buffers go on the straight line to the load; on a
+       diagonal across the T-shaped placeable area they can fall inside a
+       partition, far from any row, where legalization can fail or move
+       them, and a wire of the chain can then exceed 80 um.
+     - fault (conditional; the eleventh pass's two chains run along the
+       band, and legalization moved no cell more than 4.2 um)
+     - Place the points on the net's routing guides or an L path inside
+       the rows, and measure each wire of the chain after legalization.
+     - the clock session's log; ``check_placement``
+   * - 8.4
+     - Chains may also reach ``clk`` gate feeds or partition clock pins,
+       whose delay the gate-delay choice does not count, and each far
+       load gets its own chain even beside another.
+     - weakness
+     - Keep partition pins and gate feeds out of chains, or count the
+       chain's delay; share a chain between close loads.
+     - ``make report-clocks`` after the ECO
+   * - 8.5
+     - A load over 60 ps within 80 um of a repeater that has a farther
+       load gets no chain and no message.
+     - weakness
+     - Report every load over the limit that gets no chain.
+     - the extraction session's log
+   * - 8.6
+     - The count takes 25 ps a delay buffer, but the first buffer after a
+       gate also unloads the gate: after an ICGx1 the SS tables give
+       +12 ps at 5 fF and less at higher loads. The scratch run's 485.8 to
+       495.1 ps came before the changed nets were routed.
+     - weakness
+     - Choose the count from the gate's own load, or by a trial
+       insertion on placement estimates.
+     - ``make report-clocks`` on the final database (section 7 of the
+       run record)
+   * - 8.7
+     - In the shift-mode and functional repairs, the nets changed by the
+       clock session keep the extraction of their old wires, and the new
+       nets have none, so hold at the delayed registers is repaired on
+       clock arrivals that differ from the routed ones.
+     - weakness
+     - Estimate the changed nets from placement in those sessions.
+     - hold at FF in both modes on the final database
+   * - 8.8
+     - The 360 delayed registers lose as much setup on the paths that
+       they launch and hold on the paths that they capture as their clock
+       moves; the count is capped on skew alone.
+     - weakness
+     - Cap a gate's count by the setup slack of the paths that its
+       registers launch.
+     - setup at SS and hold at FF on the final database
+   * - 8.9
+     - ``at_mean_arrival`` in the shift-mode session picks the reference
+       register again on the extracted wires, so the scan enable's margin
+       counts from another register than the session's other inputs.
+     - weakness
+     - Print the chosen register and its arrival beside the constraints'
+       choice.
+     - the shift-mode session's log; sign-off's shift-mode hold at FF
+   * - 8.10
+     - The two failing registers of the release build are also behind a
+       pixel input, so their clock pins already had the 10 ps margin of
+       ``input_hold_uncertainty`` in the release build's shift session;
+       the margin was therefore lost after that session, in the rerouting
+       and the flavour swaps, and the new margin on the scan enable adds
+       to it there.
+     - weakness
+     - Measure the change of the scan enable's slack from the shift
+       session to the final database.
+     - sign-off's shift-mode hold at FF
+   * - 8.11
+     - The last shift-mode session (``eco_flavour_shift.tcl``), after the
+       rerouting, swaps flavours to 0 ps without the scan enable's margin.
+     - weakness
+     - Give that session the same minimum input delay.
+     - sign-off's shift-mode hold at FF
+   * - 8.12
+     - The top's ECO stamp leaves out the shift-mode constraints, which
+       two of its sessions read, so a change to them alone does not
+       rebuild the ECO.
+     - weakness
+     - Add the shift constraints to ``ECO_INPUTS.dongola_roi`` only.
+     - the stamp after a change of the shift constraints
+   * - 8.13
+     - When the predicted skew stays over 100 ps (ungated early sinks, a
+       gate capped to no buffer, the partitions' early sinks), the ECO
+       only prints it and goes on.
+     - weakness
+     - Predict the skew after the changes and stop, or list the miss.
+     - ``make report-clocks``
+   * - 8.14
+     - Suspected and dropped: the ``lmap`` idiom with ``continue`` and an
+       empty list; names with escaped brackets through the list file;
+       ``set_input_delay -min`` adding to rather than replacing the
+       constraints' 0 (it replaces it and keeps ``-max``); a change of the
+       partition's ECO stamp (same file list and order); the cap pushing a
+       gate past the latest sink at one or two buffers; the latest sink
+       read from the views (same figure as flat timing within the 35 ps
+       margin); clock gates counted as sinks; the port budgets' mean
+       (under 1 ps); name collisions of the new cells.
+     - none
+     - none
+     - the reviewer's snippets and OpenSTA session

@@ -685,6 +685,9 @@ pass's runs.
    * - release 1.0
      - the clean-checkout ``make signoff`` (runs/release_1.0.rst) gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top: hold -2.95 ps at FF in the shift mode from ``scan_en``, clock pin slew 61.2 ps at TT at one ``pclk`` register behind a wire repeater of global routing; its own reports fail on clock skew (121.9 ps at SS) and clock-path slew (116.4 ps at SS); the figures of these notes stay those of the tenth pass
      - release 1.0
+   * - eleventh pass
+     - the clean-checkout ``make signoff`` of commit 9be926b (runs/top_eleventh_pass.rst) gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on setup at SS alone, -3.0 ps on two input paths from ``scan_in`` (flat timing -18.4 ps; the hand-off's budgets of ``scan_in[0..6]`` and ``out_ready*`` fail at SS); shift-mode hold (+1.7 ps), clock pin slew at TT (58.9 ps) and the own clock skew (89.4 ps) pass; the own clock-path slew report fails (89.4 ps at SS at a split copy's input, 77.8 ps at TT at ``clk_trunk_east_9/A``, 71.0 ps in each partition); the clock phase for ``clk`` is 464.5, 353.4 and 290.0 ps at SS, TT and FF; the figures of these notes stay those of the tenth pass
+     - eleventh pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

@@ -69,3 +69,8 @@ release 1.0 (clean-checkout make signoff of commit fe2c8c4),roi_quarter,sign-off
 release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,detail_route (11 threads),,,,0,0,,release_1.0.rst
 release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),5.3,0,1.8,,0,,release_1.0.rst
 release 1.0 (clean-checkout make signoff of commit fe2c8c4),dongola_roi,sign-off (signoff run --release -j 11; SIGNOFF FAIL on slack and clocks),5.3,,-2.95,,0,16691,release_1.0.rst
+eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),dongola_roi,eco routing and flavour swaps (11 threads; finish's extracted report),8.0,0,1.7,,0,,top_eleventh_pass.rst
+eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),dongola_roi,flat timing of both levels (make report-flat),-18.4,-42.5,1.7,,,,top_eleventh_pass.rst
+eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),roi_quarter,sign-off (signoff run --release -j 10; SIGNOFF PASS),11.5,,4.9,,0,2033,top_eleventh_pass.rst
+eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),dongola_roi,sign-off (signoff run --release -j 10; SIGNOFF FAIL on slack),-3.0,-3.6,1.7,,0,16717,top_eleventh_pass.rst
+partition ECO clock sizing (make THREADS=4 quarter of commit d29787b from the release build's routed partition),roi_quarter,sign-off (signoff run; SIGNOFF PASS),23.0,,4.1,,0,2033,top_eleventh_pass.rst
