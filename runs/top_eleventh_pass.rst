@@ -154,6 +154,12 @@ stage and those after it ran again:
 stage; the partition and the top's stages before the ECO are therefore
 those of release 1.0 (runs/release_1.0.rst, section 2).
 
+The top's pictures ``runs/dongola_roi_routed.png`` and
+``runs/dongola_roi_small.png`` were drawn from this pass's final DEF
+(``make runs/dongola_roi_routed.png runs/dongola_roi_small.png
+BUILD_ROOT=`` this build); the partition's are those of its second
+closure, which this pass keeps.
+
 5 The top's ECO stage
 =====================
 

@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, ninth pass (the tenth has the same placement and trunk): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, eleventh pass (the clean-checkout build; placement and trunk of release 1.0): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
