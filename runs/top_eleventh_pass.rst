@@ -438,8 +438,8 @@ The top's ECO stage of commit 1812d50 was started on a copy of this
 pass's routed top (``make THREADS=11``, oom score 1000, beside this pass's
 sign-off); the kernel stopped it for memory in its detailed routing while
 the sign-off ran. Its repairs had chosen 10 setup endpoints under the
-input margin, resized 14 cells and inserted 65 hold buffers. A second start
-after the sign-off had not ended when this record was written.
+input margin, resized 14 cells and inserted 65 hold buffers. Its second
+start, after the sign-off, is section 13.
 
 12 Failed, open or unchecked
 ============================
@@ -466,3 +466,51 @@ after the sign-off had not ended when this record was written.
   delay of each buffer was not measured on its own.
 - Thread counts: ECO 11, sign-off 10; the stages before the ECO are those
   of release 1.0 (section 4).
+
+13 The next pass's top ECO on this pass's routed top
+====================================================
+
+The top's ECO stage of commit 1812d50 ran again after this pass's sign-off
+had ended, by ``make THREADS=12 build/dongola_roi/final.gds`` in a clean
+clone of that commit, on a copy of this pass's build up to the top's
+detailed routing (the partition of release 1.0, not that of commit
+d29787b). It is not a clean-checkout build of any commit: with commit
+d29787b the partition changes, and with it the top from its floorplan.
+
+.. table:: The ECO of commit 1812d50 on the eleventh pass's routed top (12 threads)
+
+   ==============================  ==============================================
+   Session                         Result
+   ==============================  ==============================================
+   ``eco_shift.tcl``               735 endpoints, 687 hold buffers (the same);
+                                   scan enable margin 10 ps
+   ``eco.tcl``                     input margin 30 ps on 574 inputs; 10 setup
+                                   endpoints, 14 cells resized; 65 hold buffers;
+                                   94,569 nets routed again, 38,012 violations
+                                   after the first iteration, 0 after the eighth
+   ``eco_flavour_shift.tcl``       8 cells to RVT, hold -2.7 to +0.9 ps with the
+                                   margins
+   ``eco_flavour.tcl``             input margin 30 ps; 9 cells to LVT, setup
+                                   +3.0 to +5.7 ps with the margin
+   ``finish``                      setup +5.7 ps at SS; hold -1.3 ps at FF at
+                                   ``u_station2/slice_input[92]`` D, in the
+                                   session's own reading (two corners loaded)
+   ==============================  ==============================================
+
+On that database:
+
+- ``make report-flat``: PASS; setup +5.7 ps at SS in the functional mode,
+  +376.9 ps in the shift mode; hold +2.4 ps at FF and +16.6 ps at SS in
+  both modes.
+- ``signoff run signoff/dongola_roi.toml --only slack -j 8`` (21 min):
+  slack PASS, 45 of 45 items, setup +5.7 ps, hold +2.4 ps (SIGNOFF PARTIAL,
+  every other check not run).
+
+``finish``'s session reads the pixel inputs' hold at FF from another
+reference register than sign-off and flat timing do, and so reads -1.3 ps
+where both read +2.4 ps; the input margin's call of ``at_mean_arrival``
+after the parasitics are read chooses the reference again, so the ECO's
+functional sessions, ``finish`` and sign-off each count the inputs from
+their own register. The clocks, electrical, DRC, LVS, IR and record
+checks have not run on this database, and its clock changes are those of
+this pass.

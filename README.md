@@ -48,8 +48,12 @@ next pass: the top's ECO gives the input paths a 30 ps setup margin (on a
 copy of the eleventh pass's database its swaps took flat setup to
 +11.6 ps), and the partition's ECO resizes the clock driver behind its
 71.0 ps (`make quarter` on that flow: 63.9 ps, partition SIGNOFF PASS).
-The top has not been built on either; since the partition's views change,
-the next top build starts from its floorplan.
+On a copy of the eleventh pass's routed top, the ECO stage of commit
+1812d50 alone gave sign-off's slack check PASS (setup +5.7 ps at SS, hold
++2.4 ps at FF; `signoff run --only slack`, the other checks not run) and
+flat timing PASS (`runs/top_eleventh_pass.rst`, section 13). No
+clean-checkout build of either commit exists yet; since the partition's
+views change, the next top build starts from its floorplan.
 
 Release 1.0 is the commit that holds `runs/release_1.0.rst`, the record of
 the first clean-checkout `make signoff` with the release bars (a clean
