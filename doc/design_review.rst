@@ -535,8 +535,8 @@ bear out.
 The top ECO's three changes of commit d0ca2ff (chains behind wire
 repeaters on clock nets, delay buffers after early clock gates, and a
 hold margin on the scan enable's paths; runs/top_eleventh_pass.rst,
-section 3) were reviewed like the plan, by one reviewer, while the
-eleventh pass's ECO ran. The review read the changed scripts, the
+section 3) were reviewed like the plan while the eleventh pass's ECO
+ran. The review read the changed scripts, the
 Makefile's stamp, ``flow/tree.tcl``, ``flow/cts.tcl``,
 ``flow/dongola_roi/eco.tcl``, ``flow/dongola_roi/eco_flavour.tcl``, the
 sign-off's SDC procedures and the release record; it ran Tcl snippets,
