@@ -22,7 +22,10 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # The core clock runs on a designed trunk from its port buffer to the four
 # partitions' clock pins (flow/trunk.tcl), on M6 and M7 at twice the width
 # and spacing, with a buffer at least every trunk_spacing um. The 70 ps
-# clock-path limit at SS sets that spacing. The band's and the centre
+# clock-path limit at SS sets that spacing: at 100 um, the 88 um of M6
+# from clk_trunk_east_8 gave clk_trunk_east_9/A 81.2 ps at SS and 77.8 ps
+# at TT on the eleventh pass (runs/top_eleventh_pass.rst, section 9), so
+# the legs are kept to 70 um. The band's and the centre
 # column's sinks are grouped by areas of tap_width x tap_height um, gates
 # apart, and each group's tree grows below a tap that delay buffers match
 # to the partitions' registers, each delay buffer about 25 ps at SS, so a
@@ -46,7 +49,7 @@ set trunk_rule          clock_trunk
 set trunk_width         {M6:M7 0.048}
 set trunk_width_spacing {M6:M7 *2}
 set trunk_buffer        BUFx16f_ASAP7_75t_L
-set trunk_spacing       100
+set trunk_spacing       70
 set trunk_clearance     3
 set tap_width           105
 set tap_height          70
