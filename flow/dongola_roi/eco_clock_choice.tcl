@@ -1,7 +1,8 @@
 # ==========================================================================
 # eco_clock_choice.tcl : Dongola-ROI clock changes that the routed top's ECO
-# chooses beside choose_clock_drivers (flow/tree.tcl): chains on long
-# clock wires behind wire repeaters, and delay after early clock gates
+# chooses beside choose_clock_drivers (flow/tree.tcl): larger feeds for
+# split clock buffers, chains on long clock wires behind wire repeaters,
+# and delay after early clock gates
 # ==========================================================================
 
 # ==========================================================================
@@ -73,6 +74,129 @@ proc choose_clock_repeaters {file} {
 
 
 # ==========================================================================
+# the feeds of split clock buffers
+# ==========================================================================
+
+# A split copy hangs on its buffer's input net, whose driver choose_clock_
+# drivers leaves as it is. On the eleventh pass the copy of
+# clkbuf_0_u_packetizer1/out_clk (BUFx16f) shared the output of its clock
+# gate, an ICGx1, with the buffer, and its input read 89.4 ps at SS against
+# the constraints' 70 ps (runs/top_eleventh_pass.rst, section 9). The
+# driver of each split buffer's input net therefore takes, from
+# clock_sizes or gate_sizes, the smallest size whose drive (the number
+# after "x" in the cell's name) is at least its present drive times the
+# net's loads after the split over those before, when the buffer's input
+# sees more than eco_clock_slew at SS once scaled by that ratio. The
+# loads are counted as equal, since the copy's input is the buffer's. A
+# driver that the list already resizes keeps the larger of the two sizes;
+# the trunk's, the port's and the tap feeds' buffers are left out, as in
+# choose_clock_drivers.
+proc drive_of {master} {
+    if {![regexp {x(\d+)} $master -> drive]} {
+        error "eco: no drive in the cell name $master"
+    }
+    return $drive
+}
+
+proc choose_split_feeds {file} {
+    global clock_trunk gate_sizes clock_sizes eco_clock_slew
+    set block [ord::get_db_block]
+    set rows  [lsearch -all -inline -not -exact [split [string trim [read_file $file]] "\n"] ""]
+    set index [dict create]
+    set position 0
+    foreach row $rows {
+        dict set index [lindex $row 0] $position
+        incr position
+    }
+    set fed 0
+    foreach row $rows {
+        lassign $row name action
+        if {$action ne "split"} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: split clock buffer $name not found"
+        }
+        set feed [[$inst findITerm A] getNet]
+        set slew [get_property [get_pins [timing_pin_name $inst A]] slew_max]
+        set driver ""
+        set loads 0
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq ""} {
+            puts "eco: split clock buffer $name has no driver of its own on [$feed getName], left as it is"
+            continue
+        }
+        set source [$driver getInst]
+        set source_name [$source getName]
+        if {[string match "${clock_trunk}_trunk_*" $source_name] || [string match "${clock_trunk}_port_clock_buffer_*" $source_name]
+            || [string match "${clock_trunk}_tap_feed_*" $source_name] || [$source getPlacementStatus] eq "FIRM"} {
+            puts [format "eco: split clock buffer %s sees %.1f ps at its input, %d loads to be %d; feed %s is fixed, left as it is" \
+                $name $slew $loads [expr {$loads + 1}] $source_name]
+            continue
+        }
+        set master [[$source getMaster] getName]
+        if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
+            set sizes [lmap size $gate_sizes {string cat $size _ $suffix}]
+        } else {
+            set sizes $clock_sizes
+        }
+        if {[lsearch -exact $sizes $master] < 0} {
+            puts "eco: split clock buffer $name is fed by $source_name ($master), not a clock size, left as it is"
+            continue
+        }
+        if {[dict exists $index $source_name]} {
+            set listed [lindex $rows [dict get $index $source_name] 1]
+            if {[lsearch -exact $sizes $listed] >= 0} {
+                set master $listed
+            } elseif {$listed eq "split"} {
+                puts "eco: split clock buffer $name is fed by $source_name, itself split, left as it is"
+                continue
+            }
+        }
+        set ratio [expr {($loads + 1) / double($loads)}]
+        if {$slew * $ratio <= $eco_clock_slew} {
+            puts [format "eco: split clock buffer %s sees %.1f ps at its input, %.1f ps scaled by %.2f, feed %s left as it is" \
+                $name $slew [expr {$slew * $ratio}] $ratio $source_name]
+            continue
+        }
+        set wanted [expr {[drive_of $master] * $ratio}]
+        set chosen [lindex $sizes end]
+        foreach size $sizes {
+            if {[drive_of $size] >= $wanted} {
+                set chosen $size
+                break
+            }
+        }
+        if {$chosen eq $master} {
+            puts "eco: split clock buffer $name is fed by $source_name, already $master, the largest size"
+            continue
+        }
+        set line [list $source_name $chosen [format %.1f $slew]]
+        if {[dict exists $index $source_name]} {
+            lset rows [dict get $index $source_name] $line
+        } else {
+            dict set index $source_name [llength $rows]
+            lappend rows $line
+        }
+        puts [format "eco: split clock buffer %s sees %.1f ps at its input, %d loads to be %d: feed %s to be %s" \
+            $name $slew $loads [expr {$loads + 1}] $source_name $chosen]
+        incr fed
+    }
+    set channel [open $file w]
+    foreach row $rows {
+        puts $channel $row
+    }
+    close $channel
+    puts "eco: $fed feeds of split clock buffers to resize"
+}
+
+
+# ==========================================================================
 # early gated branches
 # ==========================================================================
 
@@ -83,7 +207,8 @@ proc choose_clock_repeaters {file} {
 # (runs/release_1.0.rst). A clock gate whose registers' and macros'
 # earliest arrival at SS lies more than eco_skew_limit less
 # eco_skew_margin before the latest sink gets, after its output, as many
-# tap_delay_buffer cells (tap_delay_step ps each) as bring that earliest
+# delay buffers (tap_delay_buffer, or a clock size as strong as the gate,
+# counted at tap_delay_step ps each) as bring that earliest
 # arrival within it, and no more than keep its latest sink before the
 # design's latest less the margin. The partitions' latest sinks are their
 # clock pins' arrival plus their slow views' longest clock tree path.
@@ -116,8 +241,14 @@ proc sink_gate {iterm} {
 }
 
 proc choose_gate_delays {file} {
-    global eco_skew_limit eco_skew_margin tap_delay_buffer tap_delay_step clock_trunk
+    global eco_skew_limit eco_skew_margin tap_delay_buffer tap_delay_step clock_trunk clock_sizes
     set block  [ord::get_db_block]
+    set listed [dict create]
+    foreach row [split [string trim [read_file $file]] "\n"] {
+        if {[llength $row] >= 2} {
+            dict set listed [lindex $row 0] [lindex $row 1]
+        }
+    }
     set latest 0.0
     set gates  [dict create]
     set ungated {}
@@ -161,9 +292,26 @@ proc choose_gate_delays {file} {
         while {$count > 0 && $late + $count * $tap_delay_step > $latest - $eco_skew_margin} {
             incr count -1
         }
-        puts [format "eco: clock gate %s clocks at %.1f to %.1f ps at SS, %d delay buffers" $gate $early $late $count]
+        # The last delay buffer drives the gate's loads in its place, so
+        # it is no weaker than the gate, as the list resizes it (review
+        # finding 8.2 in doc/design_review.rst): the smallest clock size
+        # whose drive is at least the gate's and tap_delay_buffer's.
+        set gate_master [[[$block findInst $gate] getMaster] getName]
+        if {[dict exists $listed $gate] && [string match ICG* [dict get $listed $gate]]} {
+            set gate_master [dict get $listed $gate]
+        }
+        set drive  [expr {max([drive_of $gate_master], [drive_of $tap_delay_buffer])}]
+        set buffer [lindex $clock_sizes end]
+        foreach size $clock_sizes {
+            if {[drive_of $size] >= $drive} {
+                set buffer $size
+                break
+            }
+        }
+        puts [format "eco: clock gate %s (%s) clocks at %.1f to %.1f ps at SS, %d delay buffers (%s)" \
+            $gate $gate_master $early $late $count $buffer]
         if {$count > 0} {
-            lappend rows [list $gate delay [format %.1f $early] $tap_delay_buffer $count]
+            lappend rows [list $gate delay [format %.1f $early] $buffer $count]
         }
     }
     set early_ungated [lmap arrival $ungated {expr {$arrival < $target ? $arrival : [continue]}}]

@@ -26,8 +26,10 @@ foreach corner {slow fast} {
 # Drivers whose loads see more than eco_clock_slew at SS (flow/tree.tcl).
 choose_clock_drivers $build/eco_clock_sizes.txt
 
-# Chains on long clock wires behind wire repeaters, and delay after early
-# clock gates (flow/dongola_roi/eco_clock_choice.tcl).
+# The feeds of split buffers, chains on long clock wires behind wire
+# repeaters, and delay after early clock gates (flow/dongola_roi/
+# eco_clock_choice.tcl).
 source flow/dongola_roi/eco_clock_choice.tcl
+choose_split_feeds $build/eco_clock_sizes.txt
 choose_clock_repeaters $build/eco_clock_sizes.txt
 choose_gate_delays $build/eco_clock_sizes.txt

@@ -14,11 +14,31 @@
 # in doc/design_review.rst).
 set scan_enable_hold_margin 10
 
+# The register that the constraints counted a clock's inputs from when the
+# session read them (at_mean_arrival records its choice). Chosen again
+# after the extracted wires are read, it can be another register, and a
+# new set_input_delay on it moves the minimum delays too: the next pass's
+# ECO, tried on a copy of the eleventh pass's routed top, then read hold
+# at -1.3 ps at FF on pixel inputs in its final session, with the minimum
+# delays counted from the constraints' register (runs/top_eleventh_pass.rst,
+# section 13). The margins below therefore keep the constraints' register.
+# A session that read the constraints more than once, with two registers
+# chosen, stops here.
+proc constraints_reference {clock} {
+    set pins [lsort -unique [lmap key [array names ::clock_arrival::chosen $clock,*] {
+        string range $key [string length $clock,] end
+    }]]
+    if {[llength $pins] != 1} {
+        error "eco margins: [llength $pins] registers chosen for the inputs of $clock ($pins), expected the constraints' one"
+    }
+    return [list -clock $clock -reference_pin [get_pins [lindex $pins 0]]]
+}
+
 proc scan_enable_hold_margin {} {
     global scan_enable_hold_margin
-    set reference [at_mean_arrival clk]
+    set reference [constraints_reference clk]
     set_input_delay {*}$reference -min [expr {-$scan_enable_hold_margin}] [get_ports scan_en]
-    puts "hold margin $scan_enable_hold_margin ps on the paths from scan_en, input delay counted from $reference"
+    puts "hold margin $scan_enable_hold_margin ps on the paths from scan_en, input delay counted from [get_full_name [lindex $reference 3]]"
 }
 
 # ==========================================================================
@@ -37,8 +57,8 @@ proc scan_enable_hold_margin {} {
 # +8.0 ps (runs/top_eleventh_pass.rst). A clock uncertainty on the
 # registers' clock pins did not reach these paths, which start at a port. The
 # ECO's functional sessions therefore raise each input's maximum delay of
-# the constraints by input_setup_margin ps, on the reference that the
-# session chooses; the minimum delays stay.
+# the constraints by input_setup_margin ps, counted from the constraints'
+# register; the minimum delays stay.
 set input_setup_margin 30
 
 proc input_setup_margin {} {
@@ -65,7 +85,7 @@ proc input_setup_margin {} {
                 set ports [dict get $groups $group]
             }
             set targets [uplevel #0 [list subst $ports]]
-            set_input_delay {*}[at_mean_arrival [dict get $references $name]] \
+            set_input_delay {*}[constraints_reference [dict get $references $name]] \
                 -max [expr {$delay + $input_setup_margin}] $targets
             incr raised [llength $targets]
         }
