@@ -25,7 +25,10 @@ set clock_tree_options {-macro_clustering_size 8 -macro_clustering_max_diameter 
 # clock-path limit at SS sets that spacing: at 100 um, the 88 um of M6
 # from clk_trunk_east_8 gave clk_trunk_east_9/A 81.2 ps at SS and 77.8 ps
 # at TT on the eleventh pass (runs/top_eleventh_pass.rst, section 9), so
-# the legs are kept to 70 um. The band's and the centre
+# the legs are kept to 70 um. Any spacing from 66.1 to 88 um gives the
+# same trunk, seven buffers to each partition's clock pin (five at 100 um),
+# about 30 ps more insertion at SS, and the spacing sets the tap chains'
+# stops too (review findings 9.1 to 9.3 in doc/design_review.rst). The band's and the centre
 # column's sinks are grouped by areas of tap_width x tap_height um, gates
 # apart, and each group's tree grows below a tap that delay buffers match
 # to the partitions' registers, each delay buffer about 25 ps at SS, so a
