@@ -17,7 +17,8 @@ the first plan, section 3 the cases of a second reading of the plan, and
 section 4 the findings against the changes that the implementation made to
 the plan, section 5 those against the closure plan, section 6 those
 against the closure changes, section 7 those against the ninth pass's flow
-changes and section 8 those against the eleventh pass's ECO changes. The tests named are runs of the top-level
+changes, section 8 those against the eleventh pass's ECO changes and
+section 9 those against the twelfth pass's trunk and ECO changes. The tests named are runs of the top-level
 testbench (Dongola-ROI verification plan) and checks of the flow, and their status is
 given in the run records.
 
@@ -677,3 +678,149 @@ run. The faults are not yet fixed in the flow.
      - none
      - none
      - the reviewer's snippets and OpenSTA session
+
+9 Findings against the twelfth pass's trunk and ECO changes
+==========================================================
+
+The changes of commits baf266a, 2d57e8b and 357894d (a trunk buffer at
+least every 70 um; a larger driver for a split clock buffer's input and
+delay buffers as strong as their gate; the input margins on the
+constraints' reference register) were reviewed like the plan before the
+twelfth pass's ECO ran. The review read the changed scripts and what they
+call (``flow/trunk.tcl``, ``flow/tree.tcl``, ``flow/platform.tcl``,
+``flow/dongola_roi/eco_clock.tcl``, the ECO's sessions, the Makefile's
+stamp, the sign-off's SDC procedures), the eleventh pass's list of clock
+changes and logs, and the log of an earlier tree trial at a 75 um spacing;
+it ran the eleventh pass's list file through the new parsing in
+``tclsh``, the kit's SS tables for the gate and buffer sizes in OpenSTA,
+and the margin procedures on an eight-cell netlist. It opened no design
+database; the figures of 9.1 and 9.4 are projections from the trial's
+placement estimates. The ECO's choices were then run once on the
+eleventh pass's routed top with its extracted wires (a session outside
+make): one feed chosen, ``u_packetizer1/u_out_gate`` from ICGx1 to ICGx2;
+the constraints' register ``u_issue/own_valid[12]`` at 492.1 ps at SS,
+17.5 ps later than the register that the eleventh pass's sessions chose
+again (474.6 ps), so the case of 9.10 did not arise there; and the
+maximum input delays raised by 30 ps with the minimum path from
+``scan_in[4]`` unchanged at +28.95 ps.
+
+.. list-table:: Findings against the twelfth pass's trunk and ECO changes
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9.1
+     - Any spacing from 66.1 to 88 um gives seven trunk buffers to each
+       partition pin (four side legs of 66.1 um, two pin legs of 47.6 um;
+       five at 100 um). The 75 um trial put the pins and the partitions'
+       registers about 30 ps later at SS on estimates, which projects the
+       eleventh pass's latest sink from 550.3 to about 580 ps against the
+       specification's 600 ps.
+     - weakness (a fault if routing adds more than about 20 ps)
+     - Have the tree stage stop when the predicted latest sink exceeds
+       600 ps less a routing allowance.
+     - the tree stage's log; ``make report-clocks``
+   * - 9.2
+     - The side legs' count steps 15.8 um from the present ``clk`` port
+       position (35.8 um at 100 um); past that the sides get different
+       stage counts and ``flow/trunk.tcl`` stops.
+     - weakness
+     - Note the tolerance beside the spacing, or count one side's stops
+       for both.
+     - the tree stage's error
+   * - 9.3
+     - The spacing also sets the tap chains' stops: taps 70 to 100 um
+       from the trunk gain a fixed BUFx16f.
+     - weakness (documentation; the settings' comment now says so)
+     - none further
+     - the tree stage's tap lines
+   * - 9.4
+     - More of each branch's latency lies after the trunk's split point
+       (more tap delay buffers), which adds a few ps of on-chip-variation
+       pessimism to paths between the top and the partitions, whose hold
+       was +1.7 to +2.4 ps at FF.
+     - weakness
+     - Compare FF skew and the hold buffers at the partition inputs with
+       the eleventh pass's.
+     - ``make report-clocks`` at FF; flat hold at FF
+   * - 9.5
+     - The feed of a split buffer is only logged when it is fixed (every
+       tap buffer), already the largest size, not a clock size, or itself
+       split; nothing fails and the miss shows only after routing.
+     - fault (conditional; in the eleventh pass's list the one fixed feed
+       saw 16.2 ps before the split)
+     - Keep trunk and tap buffers out of splits, or stop on a feed left
+       as it is.
+     - the extraction session's log; ``make report-slew``
+   * - 9.6
+     - The size is chosen from the drive number in the cell's name times
+       the load ratio, which is no slew model: the copy's input wire and
+       unequal pin loads are left out, and the kit's tables do not follow
+       the numbers (BUFx12f to BUFx16f: 29.1 to 25.5 ps at 20 fF). A feed
+       whose slew comes from its wire stays over the limit.
+     - fault (conditional; the eleventh pass's case, ICGx1 to ICGx2,
+       reads 89.6 to 47.6 ps in the tables)
+     - Choose by a trial swap with the copy's load in the session.
+     - ``make report-slew`` at each split copy's input
+   * - 9.7
+     - Two splits on one feed compound the ratio ((L+1)/L squared), which
+       can oversize the feed by one step.
+     - weakness
+     - Count the splits on a feed first, then choose once.
+     - the extraction session's log
+   * - 9.8
+     - The delay row's cell applies to every buffer of the chain, still
+       counted at 25 ps a buffer, and a delayed gate keeps its resize.
+     - weakness
+     - Give the last buffer its own cell, and drop a delayed gate's
+       resize.
+     - ``make report-clocks`` at the delayed registers
+   * - 9.9
+     - A resized feed moves the arrivals below it, which the gate-delay
+       choice does not see; the eleventh pass's case moves the 128
+       registers behind it about 16 ps earlier, back near their arrival
+       before the split.
+     - weakness
+     - Predict each changed branch's arrival before the delays are
+       chosen.
+     - port skew in sign-off; ``make report-clocks``
+   * - 9.10
+     - The 30 ps setup margin was measured against the register that the
+       sessions chose again on the extracted wires; it now counts from the
+       constraints' register, whose arrival on those wires nothing
+       printed. If that register lies more than 3.6 ps earlier at SS,
+       flat setup from ``scan_in`` and ``out_ready`` misses again.
+     - fault (conditional; on the eleventh pass's wires the constraints'
+       register lies 17.5 ps later)
+     - The functional sessions now print the register, its arrival and
+       the registers' mean at SS.
+     - the ECO's session logs; ``make report-flat``
+   * - 9.11
+     - The ECO's minimum input delays now equal the final session's, but
+       sign-off's register lay 3.7 ps later at FF, so the ECO may add
+       hold buffers on input paths that sign-off does not need, at a cost
+       in setup on those paths.
+     - weakness
+     - Log the hold buffers on input paths and the setup they leave.
+     - sign-off's setup at SS from ``scan_in`` and ``out_ready``
+   * - 9.12
+     - ``constraints_reference`` reads the sign-off procedures' record of
+       the chosen register by name; its error for none or two registers
+       was seen only on the eight-cell netlist (none: it stops).
+     - weakness
+     - Take the stored pin itself.
+     - the error text in a session's log
+   * - 9.13
+     - Suspected and dropped: escaped names through the list file;
+       ``pclk`` matching the ``clk`` pattern; two registers chosen in one
+       session (each reads its constraints once); unbalanced partition
+       pins (seven stages at all four); slew of the 66 um legs; a feed
+       also delayed or chained; the order of resizes and splits; the
+       partition's ECO (it never splits).
+     - none
+     - none
+     - the review's runs above

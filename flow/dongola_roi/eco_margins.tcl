@@ -93,5 +93,13 @@ proc input_setup_margin {} {
     if {!$raised} {
         error "input setup margin: no maximum input delay in $::env(SDC)"
     }
+    # The margin was measured against a register 26.4 ps before flat
+    # timing's; the register's arrival on this session's wires shows how
+    # much of it remains (review finding 9.10 in doc/design_review.rst).
+    foreach clock [lsort -unique [dict values $references]] {
+        set pin [lindex [constraints_reference $clock] 3]
+        puts [format "inputs of %s counted from %s: %.1f ps at SS, registers' mean %.1f ps at SS" $clock \
+            [get_full_name $pin] [get_property $pin arrival_max_rise] [mean_clock_arrival $clock slow]]
+    }
     puts "setup margin $input_setup_margin ps on the maximum delays of $raised inputs"
 }
