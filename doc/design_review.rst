@@ -680,7 +680,7 @@ run. The faults are not yet fixed in the flow.
      - the reviewer's snippets and OpenSTA session
 
 9 Findings against the twelfth pass's trunk and ECO changes
-==========================================================
+===========================================================
 
 The changes of commits baf266a, 2d57e8b and 357894d (a trunk buffer at
 least every 70 um; a larger driver for a split clock buffer's input and

@@ -658,7 +658,10 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-The design is not signed off. The items below are open on the tenth pass,
+Sign-off passes at both levels on the twelfth pass, the latest
+clean-checkout build (last row below), which misses one of the project's
+own targets, the constraints' 70 ps clock-path slew at one pin. The
+other items below are open on the tenth pass,
 each with its figure and the run that gave it. Figures elsewhere in these
 notes that name an older pass have not been taken again from the tenth
 pass's runs.
@@ -688,6 +691,9 @@ pass's runs.
    * - eleventh pass
      - the clean-checkout ``make signoff`` of commit 9be926b (runs/top_eleventh_pass.rst) gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on setup at SS alone, -3.0 ps on two input paths from ``scan_in`` (flat timing -18.4 ps; the hand-off's budgets of ``scan_in[0..6]`` and ``out_ready*`` fail at SS); shift-mode hold (+1.7 ps), clock pin slew at TT (58.9 ps) and the own clock skew (89.4 ps) pass; the own clock-path slew report fails (89.4 ps at SS at a split copy's input, 77.8 ps at TT at ``clk_trunk_east_9/A``, 71.0 ps in each partition); the clock phase for ``clk`` is 464.5, 353.4 and 290.0 ps at SS, TT and FF; the figures of these notes stay those of the tenth pass
      - eleventh pass
+   * - twelfth pass
+     - the clean-checkout ``make signoff`` of commit cecdd77 (runs/top_twelfth_pass.rst) gives SIGNOFF PASS for both levels (top setup +11.1 ps at SS, hold +4.3 ps at FF in both modes, clock pin slew at TT 56.0 ps, port skew 20.7 ps); flat timing, the clock latency report (skew 80.8 ps at SS, latest sink 566.3 ps), the hand-off's budgets and checks pass; the own clock-path slew report misses at ``wire14222/A``, 70.0 ps at SS, the first repeater on the ``pclk`` port's net; the clock phase for ``clk`` is 483.2, 365.3 and 298.3 ps at SS, TT and FF, and for ``pclk`` 311.7, 228.0 and 181.2 ps; the figures of these notes stay those of the tenth pass
+     - twelfth pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

@@ -75,3 +75,6 @@ eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),r
 eleventh pass (clean-checkout make signoff of commit 9be926b; flow of d0ca2ff),dongola_roi,sign-off (signoff run --release -j 10; SIGNOFF FAIL on slack),-3.0,-3.6,1.7,,0,16717,top_eleventh_pass.rst
 partition ECO clock sizing (make THREADS=4 quarter of commit d29787b from the release build's routed partition),roi_quarter,sign-off (signoff run; SIGNOFF PASS),23.0,,4.1,,0,2033,top_eleventh_pass.rst
 ECO of commit 1812d50 on a copy of the eleventh pass routed top (12 threads; not a clean-checkout build),dongola_roi,slack (signoff run --only slack -j 8; slack PASS; other checks not run),5.7,,2.4,,,,top_eleventh_pass.rst
+twelfth pass (clean-checkout make signoff of commit cecdd77; top from its floorplan),dongola_roi,detail_route (12 threads),,,,0,0,,top_twelfth_pass.rst
+twelfth pass (clean-checkout make signoff of commit cecdd77; top from its floorplan),dongola_roi,sign-off (signoff run --release -j 10; SIGNOFF PASS),11.1,0.0,4.3,,0,16690,top_twelfth_pass.rst
+twelfth pass (clean-checkout make signoff of commit cecdd77; partition of make THREADS=4 quarter on d29787b),roi_quarter,sign-off (signoff run --release -j 10; SIGNOFF PASS),23.0,,4.1,,0,2033,top_twelfth_pass.rst

@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, eleventh pass (the clean-checkout build; placement and trunk of release 1.0): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, twelfth pass (the clean-checkout build): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -17,43 +17,30 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The design is not signed off.
+Both levels give **SIGNOFF PASS** with the release bars in the latest
+clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
+`make -j2 signoff THREADS=10 SIGNOFF_FLAGS=--release` in a clean clone of
+commit cecdd77, with the partition carried by content hash from `make
+THREADS=4 quarter` on commit d29787b and the top built anew from its
+floorplan. The partition passes 29 checks, the top 30: setup +11.1 ps at
+SS, hold +4.3 ps at FF in both modes, clock pin slew at TT 56.0 ps, port
+skew 20.7 ps, IR drop VDD 2.12% and VSS 2.11% at 282.7 mW, DRC clean,
+traced LVS, and the record 19 of 19 within 2%. Its figures below are
+marked "twelfth pass".
 
-The latest clean-checkout build is the top's eleventh pass
-(`runs/top_eleventh_pass.rst`): `make -j2 signoff THREADS=10
-SIGNOFF_FLAGS=--release` in a clean clone of commit 9be926b (flow of
-commit d0ca2ff), with the partition and the top's stages up to detailed
-routing carried by content hash from the release 1.0 build and the top's
-ECO stage built anew. Its figures below are marked "eleventh pass". The
-partition gives **SIGNOFF PASS** with the release bars (29 checks). The
-top gives **SIGNOFF FAIL** on one item of 45 in its slack check, setup at
-SS by -3.0 ps on two input paths from `scan_in`, with 29 checks passing:
-hold +1.7 ps at FF in both modes (release 1.0's shift-mode miss of
--2.95 ps is gone), clock pin slew at TT 58.9 ps (61.2 ps in release 1.0),
-port skew 17.1 ps, IR drop VDD 2.12% and VSS 2.11% at 282.8 mW, DRC
-clean, traced LVS, and the record within 2%.
-
-The project's own reports on that build: the clock latency report passes
-(skew 89.4 ps at SS over all 36,471 sinks, 121.9 ps in release 1.0), and
-so do the area report, the scan flush and the four-state check. Flat
-timing of both levels fails setup at SS (-18.4 ps on the same input
-paths), since flat timing counts input delays from a later register than
-the top's sessions do; the clock-path slew report fails at a split copy's
-input (89.4 ps at SS), at the trunk's `clk_trunk_east_9/A` (77.8 ps at
-TT) and in each partition (71.0 ps). Each miss stands in `signoff/pending`
-with its cause.
-
-Commits 1812d50 and d29787b, after that build, change the flow for the
-next pass: the top's ECO gives the input paths a 30 ps setup margin (on a
-copy of the eleventh pass's database its swaps took flat setup to
-+11.6 ps), and the partition's ECO resizes the clock driver behind its
-71.0 ps (`make quarter` on that flow: 63.9 ps, partition SIGNOFF PASS).
-On a copy of the eleventh pass's routed top, the ECO stage of commit
-1812d50 alone gave sign-off's slack check PASS (setup +5.7 ps at SS, hold
-+2.4 ps at FF; `signoff run --only slack`, the other checks not run) and
-flat timing PASS (`runs/top_eleventh_pass.rst`, section 13). No
-clean-checkout build of either commit exists yet; since the partition's
-views change, the next top build starts from its floorplan.
+The project's own reports on that build pass but one: flat timing of both
+levels (setup +11.1 ps at SS, hold +3.9 ps at FF), the clock latency
+report (skew 80.8 ps at SS over all 36,471 sinks, latest sink 566.3 ps
+against 600 ps, partition clock pins 6.4 ps apart), the area report, the
+scan flush, the four-state check and the hand-off's checks pass. The
+clock-path slew report misses the constraints' 70 ps at SS: its worst
+top pin, `wire14222/A`, reads 70.0 ps (slack -0.0 ps; the report prints
+each group's worst pin only). That pin is the first repeater on the
+`pclk` port's net, 72 um from the pin and driven by the constraints'
+driving cell alone; at TT the top's worst clock-path slew is 56.0 ps. So
+`make signoff` exits with a failure, the miss stands in
+`signoff/pending` with its cause and fix (a buffer beside the `pclk` pin,
+at the tree stage), and the clock targets of the closure are not all met.
 
 Release 1.0 is the commit that holds `runs/release_1.0.rst`, the record of
 the first clean-checkout `make signoff` with the release bars (a clean
@@ -66,7 +53,10 @@ the own clock-path slew report; the integration notes keep its figures.
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The figures below name the run that gave each. "eleventh pass" is the
+The figures below name the run that gave each. "twelfth pass" is the
+clean-checkout `make signoff` of `runs/top_twelfth_pass.rst` (commit
+cecdd77), and "top sign-off, twelfth pass" and "partition sign-off,
+twelfth pass" its `signoff run --release` of each level. "eleventh pass" is the
 clean-checkout `make signoff` of `runs/top_eleventh_pass.rst` (commit
 9be926b), and "top sign-off, eleventh pass" its `signoff run --release` of
 the top. "release 1.0" is the
@@ -117,14 +107,14 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Partition clock insertion at SS | 280 ps | 251.1 ps (mean) | partition second closure |
 | Partition clock skew | 100 ps | 32.7 ps (registers); 67.6 ps at SS with the banks, flat | partition second closure; `make report-clocks` with the fifth pass's top |
 | Clock pin slew at TT, `roi_quarter` | 60 ps | 45.4 ps | partition second closure |
-| Partition clock-path slew against the constraints, with the ECO's clock sizing | 70 ps at SS | 63.9 ps (71.0 ps without it, as in the eleventh pass); setup +23.0 ps, hold +4.1 ps, SIGNOFF PASS | `make THREADS=4 quarter` and `signoff run` on the flow of commit d29787b (`runs/top_eleventh_pass.rst`, section 9) |
+| Partition clock-path slew against the constraints, with the ECO's clock sizing | 70 ps at SS | 63.9 ps in each copy, flat in the top (71.0 ps without the sizing, as in the eleventh pass); setup +23.0 ps, hold +4.1 ps, SIGNOFF PASS | `make report-slew` and partition sign-off, twelfth pass (the partition of `make THREADS=4 quarter` on commit d29787b) |
 | Static IR drop, partition | 0.5% | 0.177% (1.24 mV, VDD) at its own bench's 55.7 mW (0.160% at 50.7 mW) | partition release run, release 1.0 |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
-| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (0 violations; release 1.0 and the tenth pass the same) | top sign-off, eleventh pass |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (0 violations; the eleventh pass, release 1.0 and the tenth pass the same) | top sign-off, twelfth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors; partition 4 chains, 0 errors (release 1.0 the same) | `make signoff`, eleventh pass |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make signoff`, eleventh pass |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors; partition 4 chains, 0 errors (eleventh pass and release 1.0 the same) | `make signoff`, twelfth pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make signoff`, twelfth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -134,25 +124,25 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Mutants (partition), with its port bench as its own bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (23 of 30 with the top-level bench, which a release counts alone) | partition release run, release 1.0 |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 460.8 to 550.3 ps at SS over all 36,471 sinks, skew 89.4 ps (FF 274.2 to 359.0 ps, 84.8 ps); release 1.0 121.9 ps, a miss | `make report-clocks`, eleventh pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 264.2 to 273.9 ps, 9.7 ps apart; over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, eleventh pass |
-| Flat setup WNS at SS, routed top | 0 | **-18.4 ps** in the functional mode on input paths from `scan_in` (3 endpoints), +381.6 ps in the shift mode; release 1.0 +5.3 ps, tenth pass +11.6 ps | `make report-flat`, eleventh pass |
-| Flat hold WNS at FF, routed top | 0 | +1.7 ps in both modes, +16.6 ps at SS; every endpoint timed (release 1.0 +1.8 ps, tenth pass +4.5 ps) | `make report-flat`, eleventh pass |
-| Detailed routing violations, top | 0 | 0 after 5 iterations (37,471 after the first; 63 min, 11 threads) | top `detail_route`, release 1.0 |
-| Detailed routing violations after the ECO, top | 0 | 0 after 5 iterations (38,092 after the first; 56 min for the session, 11 threads) | top ECO stage, eleventh pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 485.5 to 566.3 ps at SS over all 36,471 sinks, skew 80.8 ps (FF 290.4 to 362.7 ps, 72.3 ps); eleventh pass 460.8 to 550.3 ps, 89.4 ps, with five trunk buffers to each partition instead of seven; release 1.0 121.9 ps, a miss | `make report-clocks`, twelfth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 285.2 to 291.6 ps, 6.4 ps apart (eleventh pass 264.2 to 273.9 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, twelfth pass |
+| Flat setup WNS at SS, routed top | 0 | +11.1 ps in the functional mode, +413.3 ps in the shift mode (eleventh pass -18.4 ps on input paths from `scan_in`, a miss; release 1.0 +5.3 ps) | `make report-flat`, twelfth pass |
+| Flat hold WNS at FF, routed top | 0 | +3.9 ps in both modes, +9.0 ps at SS; every endpoint timed (eleventh pass +1.7 ps, release 1.0 +1.8 ps) | `make report-flat`, twelfth pass |
+| Detailed routing violations, top | 0 | 0 after 8 iterations (37,302 after the first; 47 min, 12 threads; release 1.0 0 after 5 in 63 min, 11 threads) | top `detail_route`, twelfth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 6 iterations (38,384 after the first; 55 min for the session, 10 threads) | top ECO stage, twelfth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup **-3.0 ps** at SS (`scan_in[4]` to `u_station0/slice_align[0]` SI, 2 of 54,672 endpoints); hold +1.7 ps at FF in both modes; removal +31.9 ps; output hold passes (release 1.0: +5.3 ps, hold -2.95 ps in the shift mode; tenth pass: +16.0 ps, +2.6 ps) | top sign-off, eleventh pass |
-| Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.8 mW with each partition at its own bench's 55.7 mW (release 1.0 the same at 282.7 mW; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, eleventh pass |
-| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 269.3 ps (release 1.0 292.5 ps, tenth pass 274.7 ps) | top sign-off, eleventh pass |
-| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, eleventh pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 58.9 ps, 0 of 26,573 clock pins over; port skew 17.1 ps at SS (release 1.0 61.2 ps, a miss, and 16.1 ps; tenth pass 51.0 ps, 17.1 ps) | top sign-off, eleventh pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 89.4 ps at SS at the input of a split copy behind an ICGx1 (`clkbuf_0_u_packetizer1/out_clk_eco_clock_split/A`), 77.8 ps at TT at `clk_trunk_east_9/A`, 71.0 ps at one partition tree buffer input, **miss** (release 1.0 116.4 ps behind a `pclk` wire repeater; tenth pass 80.4 ps at the trunk) | `make report-slew`, eleventh pass |
-| Hold buffers, top | under 10% of cell area | 6.39% (10,472 cells; release 1.0 6.26%, tenth pass 5.78%) | `make report-area`, eleventh pass |
+| Top sign-off setup and hold, routed | 0 | setup +11.1 ps at SS (`u_issue/issue_partition[0]` to `u_issue/cmd_beat[60]`); hold +4.3 ps at FF in both modes; removal +18.7 ps; output hold +31.9 ps (eleventh pass: setup -3.0 ps, a miss, hold +1.7 ps; release 1.0: hold -2.95 ps in the shift mode) | top sign-off, twelfth pass |
+| Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (eleventh pass and release 1.0 the same; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, twelfth pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
+| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 56.0 ps, 0 of 26,573 clock pins over; port skew 20.7 ps at SS (eleventh pass 58.9 ps and 17.1 ps; release 1.0 61.2 ps, a miss) | top sign-off, twelfth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 70.0 ps at SS (slack -0.0 ps) at `wire14222/A`, the first repeater on the `pclk` port's net, 72 um from the pin, **miss** (the report prints each group's worst pin only); 56.0 ps at TT, 56.1 ps at FF (eleventh pass 89.4 ps at SS at a split copy's input and 81.2 ps at `clk_trunk_east_9/A`; release 1.0 116.4 ps) | `make report-slew`, twelfth pass |
+| Hold buffers, top | under 10% of cell area | 6.18% (10,107 cells; eleventh pass 6.39%, release 1.0 6.26%) | `make report-area`, twelfth pass |
 
 ## Documents
 
