@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. top_twelfth_pass.rst : the top rebuilt with a shorter trunk leg and the ECO's margins
+.. top_twelfth_pass.rst : the top rebuilt from its floorplan and signed off
 .. ==========================================================================
 
 =======================================================================
@@ -68,7 +68,8 @@ views:
    make build/dongola_roi/detail_route.odb THREADS=12
    make -j2 signoff THREADS=10 SIGNOFF_FLAGS=--release
 
-The clone was moved forward to commits 2d57e8b, 357894d, 9dcd11d and
+The first command started on commit baf266a. The clone was moved
+forward to commits 2d57e8b, 357894d, 9dcd11d and
 cecdd77 while the first command ran, each before the first stage whose
 inputs it changes (the tree settings' comment of 357894d before the tree
 stage started, the ECO's files before the ECO), and the second command
