@@ -17,6 +17,10 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
+The design is not signed off against all of its closure targets: both
+levels pass sign-off, and one of the project's own targets, the
+constraints' clock-path slew, is missed at one pin (below).
+
 Both levels give **SIGNOFF PASS** with the release bars in the latest
 clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
 `make -j2 signoff THREADS=10 SIGNOFF_FLAGS=--release` in a clean clone of
