@@ -617,8 +617,14 @@ specification. The minimum lengths are listed below.
    ===========  ==================  =================================================
    Reset        Minimum low time    Ports during and after it
    ===========  ==================  =================================================
-   ``rst_n``    16 ``clk`` cycles   ``out_valid`` low, ``row_hold`` high, and for up
-                                    to 16 cycles after it
+   ``rst_n``    16 ``clk`` cycles   ``out_valid`` low and ``row_hold`` high from the
+                                    second ``clk`` edge after the fall, or the third
+                                    if the fall comes too late for the first, and
+                                    ``row_hold`` for up to 16 cycles after the
+                                    reset. A packet that the reset cuts ends
+                                    without ``out_last``. The framing pins are
+                                    taken from the third ``clk`` cycle after the
+                                    first edge that sees the rise.
    ``presetn``  4 ``pclk`` cycles   ``apb_pready`` low from the first ``pclk`` edge
                                     after the fall to the third after the rise
    ===========  ==================  =================================================

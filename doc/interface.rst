@@ -71,9 +71,9 @@ with beat 255 and in no other cycle of the row.
 
 Rows are numbered within a frame. ``pix_frame_start`` sets the number of the
 next row start to 0, and every row start after it, accepted or dropped,
-advances the number by one. The frame number is the count of frame starts
-since the last core reset, modulo 65,536, so rows before the first frame
-start belong to frame 0 and are numbered from 0.
+advances the number by one, modulo 4,096. The frame number is the count of
+frame starts since the last core reset, modulo 65,536, so rows before the
+first frame start belong to frame 0 and are numbered from 0.
 
 3.2 Row hold and row acceptance
 -------------------------------
@@ -91,21 +91,23 @@ the following hold:
 A row start that breaks a rule is a protocol error: its row is dropped and
 the matching error counter advances by one (section 6.3). An accepted row is
 dropped and counted when ``pix_row_end`` is high in one of its beats 0 to 254
-(early end) or low in beat 255 (missing end). A row end outside beat 255 of
-an accepted row, and outside every accepted row, is counted and otherwise
-ignored. A row end inside a row that was already dropped is not counted
-again. A dropped row sends no line on any stream.
+(early end) or low in beat 255 (missing end). A row end counts in
+``ERRSTRAY`` whenever no accepted row covers its cycle, also after a row
+start that was refused for the hold or gap rule, and is otherwise ignored.
+A row end inside a row that was already dropped is not counted again. A
+dropped row sends no line on any stream.
 
-``row_hold`` is high during a core reset and for at most 16 cycles after it,
-while no row bank is free, while the window list of the next row is not
-ready (for at most 64 cycles after each row start), and while the row 0
-window list of the next frame is being built (during a commit, and after a
-frame start that came while it was being built). When
-``row_hold`` was low in cycle ``t-1``, a row start in cycle ``t`` that keeps
-the other rules is always stored, and a frame start in cycle ``t-1`` always
-takes effect for it.
+``row_hold`` is high during a core reset, from the edge that section 7.2
+gives, and for at most 16 cycles after it, while no row bank is free, while
+the window list of the next row is not ready (for at most 64 cycles after
+each row start), and while the row 0 window list of the next frame is being
+built (during a commit, and after a frame start that came while it was being
+built). When ``row_hold`` was low in cycle ``t-1``, a row start in cycle
+``t`` that keeps the other rules is always stored, and a frame start in
+cycle ``t-1`` always takes effect for it.
 
-A frame start always takes effect and is never an error. A frame start in
+Outside a core reset and the two cycles after it that section 7.1 gives, a
+frame start always takes effect and is never an error. A frame start in
 the middle of an accepted row does not disturb that row, which keeps its
 number and frame.
 
@@ -153,11 +155,13 @@ Software writes a staging copy of the table over APB and then writes
 the row 0 window list from it, and acknowledges, after which ``COMMIT.busy``
 clears. The pending table becomes the active table at the first frame start
 after the core has finished the commit, which is no later than the first
-frame start after ``COMMIT.busy`` reads 0. A frame start while
-``COMMIT.busy`` is 1 may find the new table pending or not yet finished, so
-which table it activates is free, and a timing generator that needs a known
-table waits for ``COMMIT.busy`` to read 0. A second commit before that frame
-start replaces the pending table.
+frame start after ``COMMIT.busy`` reads 0. A commit discards a pending
+table when it copies the staged table, so a frame start while
+``COMMIT.busy`` is 1 activates the table that an earlier commit left
+pending, the new one, or none, in which case the active table stays. Which
+of these occurs is free, and a timing generator that needs a known table
+waits for ``COMMIT.busy`` to read 0. A second commit before that frame start
+replaces the pending table.
 
 While ``COMMIT.busy`` is 1, writes to the staging table and to ``COMMIT``
 are refused with ``apb_pslverr`` and change nothing. Reads are always
@@ -207,11 +211,8 @@ stay stable until the beat is transferred. ``out_valid`` may fall between
 the beats of a packet. With ``out_ready`` held high and no other stream
 reading the same banks, a stream sends a 2,048-pixel line in 257 cycles. A
 bank conflict or an extractor that another stream holds costs the waiting
-stream one cycle or more, and neither changes the data or its order. With
-``out_ready[k]`` held high, the lines of one row on stream ``k`` that lie in
-one partition and are at most 1,024 pixels wide follow each other without an
-idle cycle, each header in the cycle after the last beat of the line before,
-unless another stream reads that row's bank in the same partition.
+stream one cycle or more, and neither changes the data or its order. Idle
+cycles between the lines of a stream are free.
 
 A stream whose ``out_ready`` stays low stops only its own packets. It keeps
 the banks of the rows that it has not yet sent, so a long stall ends in
@@ -260,7 +261,7 @@ The registers are listed below with their reset values (``presetn``).
 The entries of ROI ``i`` (``i`` below ``ROI_COUNT``) are at 0x100 + 16i.
 Address 0x10C + 16i is reserved: it reads 0 without an error, and a write
 to it is refused with ``apb_pslverr``. Writing 0 to ``COMMIT[0]`` does
-nothing.
+nothing, and is refused with ``apb_pslverr`` while ``COMMIT.busy`` is 1.
 
 6.3 Counters
 ------------
@@ -270,6 +271,9 @@ cleared by a core reset only. They are carried into the ``pclk`` domain in
 Gray code, so a read returns a value that the counter held within the last
 four ``pclk`` cycles. A row start that breaks both the hold rule and the gap
 rule counts in ``ERRHOLD`` only.
+
+A counter counts an event at the second ``clk`` edge after the event is at
+the pins.
 
 7 Resets
 ========
@@ -289,23 +293,28 @@ synchroniser in their own domain. The clocks must run during a reset.
    presetn    4 ``pclk`` cycles      the staging table, ``COMMIT`` and the APB side of the crossing
    =========  =====================  ===========================================
 
-The first access after a reset may come in the first cycle after its
-release. An APB access in the first ``pclk`` cycle after ``presetn`` rises
-is held by ``apb_pready`` until the synchroniser has released the APB side,
-and then completes. A row start may come in the first cycle after one in
-which ``row_hold`` was low.
+The core takes ``pix_frame_start``, ``pix_row_start`` and ``pix_row_end``
+from the third ``clk`` cycle after the first ``clk`` edge that sees
+``rst_n`` high, and ignores them before, because the release passes the
+synchroniser and one more register in each unit. An APB access in the first
+``pclk`` cycle after ``presetn`` rises is held by ``apb_pready`` until the
+synchroniser has released the APB side, and then completes. A row start
+may come in the first cycle after one in which ``row_hold`` was low.
 
 7.2 Core reset alone
 --------------------
 
 A core reset drops every stored row and every packet not yet sent, clears
 the active and pending tables to all disabled, clears the counters and the
-frame number, and drives ``out_valid`` low and ``row_hold`` high. The
-staging table keeps its contents. A commit that the core has not yet
-acknowledged completes after the core reset ends, so the staged table
-becomes the pending table and is active from the next frame start. A commit
-that the core had already acknowledged is lost with the pending table, and
-``COMMIT.busy`` clears when the handshake ends.
+frame number, and drives ``out_valid`` low and ``row_hold`` high. Both take
+these values at the second ``clk`` edge after ``rst_n`` falls, or at the
+third when the fall comes too late in the cycle for the first edge to take
+it, and keep them to the end of the reset. A packet that the reset cuts
+ends without ``out_last``. The staging table keeps its contents. A commit
+that the core has not yet acknowledged completes after the core reset ends,
+so the staged table becomes the pending table and is active from the next
+frame start. A commit that the core had already acknowledged is lost with
+the pending table, and ``COMMIT.busy`` clears when the handshake ends.
 
 7.3 APB reset alone
 -------------------
@@ -358,7 +367,9 @@ section that states the rule.
      - the second table replaces the pending one
      - 4.2
    * - Frame start while ``COMMIT.busy`` is 1
-     - the old or the new table becomes active, the order is free
+     - the table that an earlier commit left pending, the new one or none
+       becomes active, and with none the active table stays, the order is
+       free
      - 4.2
    * - Frame start during an accepted row
      - the row keeps its number, frame and table

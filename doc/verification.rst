@@ -82,7 +82,8 @@ reset has acted. Sections are those of the interface specification.
    * - Packet spacing
      - Where a run arms it, the next line of a row on a stream with
        ``out_ready`` high starts in the cycle after the last beat of the
-       previous line (section 5).
+       previous line. Idle cycles between lines are free, so this checks
+       the design, not the interface (section 5).
      - 5.2
    * - Watchdog
      - A run fails after 400,000 cycles, or after 60,000 cycles waiting for
@@ -355,12 +356,13 @@ no other frame start before that read, none while a commit cut by an APB
 reset may or may not have completed, and no row end inside a row already
 dropped for an early end.
 
-The packet spacing check measures a rule that the interface specification
-does not state: with ``out_ready`` held high, the lines of one row on one
-stream that lie in one partition follow each other without an idle cycle,
-unless another stream reads that row's bank in the same partition. It is
-armed only in the workload run, where the table keeps every other stream
-off that row.
+Idle cycles between the lines of a stream are free in the interface
+specification. The packet spacing check requires none where it is armed,
+which is only in the workload run, on lines of 250 to 680 pixels of one row
+that start in one partition, with ``out_ready`` held high and the table
+keeping every other stream off that row. The design leaves no idle cycle
+there, so a change that adds one fails the run without breaking a rule of
+the interface.
 
 The rule that a 2,048-pixel line with ``out_ready`` held high takes 257
 consecutive cycles is measured and printed at the end of each run but not
