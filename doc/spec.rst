@@ -366,8 +366,17 @@ register, and never the skid's read select.
 
 The APB register file, the staging table and the APB side of the crossing
 are the only ``pclk`` logic. Every crossing is a two-flop synchroniser
-(commit request, acknowledge, counter bits in Gray code) or data held
-stable under a synchronised qualifier (the staged table).
+(commit request, acknowledge, core reset flag, counter bits in Gray code) or
+data held stable under a synchronised qualifier (the staged table).
+
+Outside a core reset each counter's Gray word changes in one bit at a time.
+A core reset clears every word in one step, so ``table_crossing`` registers
+a core reset flag from the synchronised reset, holds the Gray words in the
+flag's first cycle and clears them from its second. The ``pclk`` copy loads
+0 while the synchronised flag is high, and never a word that may be taken
+part old and part new. The flag stays high for the whole reset, at least 16
+``clk`` cycles, so the cleared words have passed the synchroniser before the
+copy takes them again.
 
 Each domain has one reset synchroniser, whose output is bypassed by
 ``test_mode``. All other registers use synchronous resets. Each top-level

@@ -116,10 +116,14 @@ set_false_path -hold -from [get_cells u_apb/commit_req*] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_scheduler/u_commit/commit_ack*] -to [get_clocks pclk]
 set_false_path -hold -from [get_cells u_scheduler/u_commit/commit_ack*] -to [get_clocks pclk]
 
-# The counters cross in Gray code, one bit changing at a time. The bound
-# keeps the bits of a word within one clk period of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_crossing/gray_c*] -to [get_clocks pclk]
-set_false_path -hold -from [get_cells u_crossing/gray_c*] -to [get_clocks pclk]
+# The counters cross in Gray code. Outside a core reset one bit of a word
+# changes at a time; in a core reset the word is cleared in one step, two clk
+# cycles after the core reset flag rises, and the pclk side loads 0 instead
+# of the word while the synchronised flag is high. The bound keeps the bits
+# of a word within one clk period of each other, and the flag within one clk
+# period, so that it is taken no later than the first bit of the cleared word.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_crossing/gray_c* u_crossing/clear_flag_c*}] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells {u_crossing/gray_c* u_crossing/clear_flag_c*}] -to [get_clocks pclk]
 
 # The staged table is held still from the last APB write until the commit
 # acknowledge, and the core copies it at least two clk cycles after the
