@@ -98,8 +98,13 @@ set input_hold_skip       {scan_en test_mode}
 set gate_clocks         {}
 # scan runs put in the order of their clock leaves (see cts.tcl)
 set scan_reorder        1
-# clock ports that get a buffer of their own beside the pin
-set port_clock_buffers  {}
+# Clock ports that get a buffer of their own beside the pin. The pclk
+# port's net ran 72 um from the pin at the west edge to its first tree
+# buffer, driven only by the constraints' driving cell, and read 70.0 ps at
+# SS there on the twelfth pass (runs/top_twelfth_pass.rst); a buffer at the
+# pin takes that wire. The clk port feeds its trunk's first buffer beside
+# the pin already.
+set port_clock_buffers  {pclk}
 # Rounds of gate balancing (the last only measures), the offset in ps that
 # a change needs, and the highest tree level that a gate buffer may join:
 # levels 0 and 1 are the trunk. A gate buffer stands beside its net's
