@@ -450,11 +450,11 @@ early-dongola_roi-placed: $(TOP)/detail_place.odb
 ci:
 	$(MAKE) ci-checks VIEW_SOURCE=detail_place
 
-ci-checks: signoff-design units own-xcheck-rtl own-xcheck-fails quarter-placed check-floorplan-roi_quarter \
+ci-checks: signoff-design units unit-crossing-fails own-xcheck-rtl own-xcheck-fails quarter-placed check-floorplan-roi_quarter \
 	check-floorplan-fails check-flow-fails early-roi_quarter early-dongola_roi
 
 # unit benches of the partition, the scheduler and the issue side
-units: unit-quarter unit-scheduler unit-issue unit-top
+units: unit-quarter unit-scheduler unit-issue unit-top unit-crossing
 
 clean:
 	rm -rf $(QUARTER) $(TOP) $(LIB_DIR)
@@ -697,6 +697,7 @@ include tests/unit/scheduler.mk
 include tests/unit/issue.mk
 include tests/unit/case3.mk
 include tests/unit/quarter_bench.mk
+include tests/unit/crossing.mk
 include tests/own/own.mk
 include tests/own/reports.mk
 include model/murphi/model.mk

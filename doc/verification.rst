@@ -324,6 +324,31 @@ where it stands, in the top's sign-off. ``make bench-quarter`` runs it alone, an
 ``make bench-quarter-fails`` shows that a writer whose window end takes in
 the whole 16-beat group of ``win_last`` fails the ``keep`` runs.
 
+3.4 Counter crossing bench
+--------------------------
+
+``tests/unit/table_crossing_tb.sv`` drives ``table_crossing`` alone, with
+``clk`` at 1 ns and ``pclk`` at 10.0173 ns from a random phase, so that
+``pclk`` edges fall at every offset from the ``clk`` edges. It stands for
+the core's five counters, which count in bursts of 1 to 300 steps and are
+cleared one or two ``clk`` edges after the core reset falls, and makes 1,000
+core resets of 16 to 56 cycles that fall at any time within a cycle. In
+this bench alone, ``tests/unit/sync_2ff_paths.sv`` replaces the
+synchroniser. It delays every change of every bit by its own random
+0 to 1,000 ps, the bound of the functional constraints, and gives the first
+flop a random value when a bit arrives within 5 ps of its edge.
+
+Every ``pclk`` cycle, each counter read from ``counters_p`` must be a value
+that the counter held within the last four ``pclk`` cycles (with 2 ns of
+margin), must never step back, and must read 0 after each core reset and
+count on from there. ``make unit-crossing`` runs it (seed 1). ``make
+unit-crossing-fails`` runs it on a copy whose Gray register is cleared with
+the core reset in one step and that has no core reset flag: seed 1 gives
+181 reads of values never held, such as ``ERRHOLD`` read as 131 after it
+was cleared. The bench does not test the flag's lead beyond the bound: a
+copy that clears the Gray words one cycle after the flag, rather than two,
+passes, since it fails only when flag and word arrive at the same instant.
+
 4 Running
 =========
 
