@@ -143,8 +143,12 @@ set tree_setup_repair   {-repair_tns 100}
 # non-default rules off round by round (15 iterations a round, 1.4 minutes
 # an iteration with 8 threads). The rules come off first, and detailed
 # routing starts with up to route_overflow_limit overflows left, for the
-# first routed top to show where its wires do not fit.
-set route_iterations     10
+# first routed top to show where its wires do not fit. With 10 iterations
+# a round, the routing after the repairs of the thirteenth pass kept 522
+# overflows on M6 along the trunk net clk_trunk_east_14_clock, whose detour
+# put u_quarter2's clock pin 57 ps after u_quarter0's; the same database
+# routed with up to 30 iterations had none after 7.
+set route_iterations     30
 set route_overflow_limit 20000
 set clock_ndr            0
 # The electrical repair on routed estimates had not ended its first pass
