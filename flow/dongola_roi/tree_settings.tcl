@@ -174,5 +174,11 @@ set route_shift_hold             1
 # detailed routing of the top ends after this many iterations, violations
 # left or not
 set route_end_iter       16
-set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The east trunk runs on M6 just above the VDD strap at y = 61.5 to 61.8 um,
+# which leaves its routing cells little room. At 0.25 on M6 and M7, the
+# thirteenth pass's tap delay nets took that room, and the trunk detoured
+# over M5, 294 um of guides against 114 um straight, with u_quarter2's
+# clock pin 57 ps late. At 0.1 a trial routing kept it straight (112 um).
+# M6 and M7 carry 16% and 3% of the routing demand.
+set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
