@@ -17,6 +17,17 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
+The counter crossing's mend (commit 33a81ed) changed the top's RTL, so
+both levels were laid out again as the thirteenth pass
+(`runs/top_thirteenth_pass.rst`). Its partition gives **SIGNOFF PASS**
+again with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps), and
+its top was routed with 0 violations and ended the flow at setup +8.4 ps
+at SS and hold +3.8 ps at FF on the flow's own extraction. The top's
+sign-off run and the own reports of the thirteenth pass have not given
+their results in this record, so the top of the current RTL is not
+signed off. The figures below marked "twelfth pass" are of the RTL before
+the mend.
+
 The design is not signed off against all of its closure targets: both
 levels pass sign-off, and one of the project's own targets, the
 constraints' clock-path slew, is missed at one pin (below).
