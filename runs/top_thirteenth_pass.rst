@@ -191,3 +191,64 @@ passed in 1,044 s.
    * - ``finish``, GDS
      - 4 min
      - setup +8.38 ps at SS, hold +3.77 ps at FF on the flow's extraction
+
+6 The project's own reports
+===========================
+
+``make -j3 reports own-scan own-xcheck-netlist`` ran on the final netlists
+and extracted parasitics of both levels, with the partitions' copies flat
+in the top. The clock-path slew report failed, and make then started no
+further job, so the top's sign-off run, which the same command was to
+start, was started by hand after it (section 7), and the top's scan flush
+by ``make own-scan-top OWN_SCAN_STAGE=final``.
+
+.. list-table:: Own reports, thirteenth pass
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Report
+     - Result
+     - Figures
+   * - Clock latency and skew (``make report-clocks``)
+     - PASS
+     - SS: 36,472 sinks from 485.3 to 563.8 ps, skew 78.5 ps (twelfth
+       pass 485.5 to 566.3 ps, 80.8 ps); partition clock pins 282.1 to
+       289.0 ps, 6.9 ps apart; FF: 292.5 to 360.7 ps, skew 68.2 ps; every
+       bank group within its lead
+   * - Flat timing (``make report-flat``)
+     - PASS
+     - functional mode: setup +8.4 ps at SS, hold +15.4 ps at SS and
+       +2.3 ps at FF; shift mode: setup +436.5 ps at SS, hold +2.3 ps at
+       FF; every endpoint timed (twelfth pass: setup +11.1 ps, hold
+       +3.9 ps)
+   * - Clock-path slew against the constraints' 70 ps (``make report-slew``)
+     - **FAIL**
+     - 107.5 ps at SS, 103.9 ps at TT and 103.5 ps at FF at
+       ``clkbuf_leaf_15_pclk_regs_split_81/A`` (twelfth pass: 70.0 ps at
+       SS at ``wire14222/A``); the partitions' worst is 63.9 ps at SS
+   * - Area (``make report-area``)
+     - PASS
+     - top hold buffers 5.84% of standard-cell area (9,504 cells; twelfth
+       pass 6.18%); partition 2.10% (418 cells); no SLVT cell
+   * - Scan flush of the final netlists
+     - PASS, partition
+     - the partition's four chains, 0 errors
+   * - Four-state reset check (``make own-xcheck-netlist``)
+     - PASS
+     - 0 unknown outputs, 12 reads checked
+
+The slew miss is at a copy of a ``pclk`` leaf buffer (BUFx16f) that the
+repairs after the tree placed at x = 87.0 um, 168 um from its driver
+``clkbuf_1_0__f_pclk_regs`` at x = 255.5 um, on net
+``clknet_1_0__leaf_pclk_regs``. It read 112.9 ps at global routing in all
+three runs of section 4. The ECO's clock sessions split that driver, which
+leaves the long wire as it is; a repeater on the wire, or the copy placed
+beside its driver, would mend it, and neither has been built. The report
+prints each group's worst pin only, so whether the ``pclk`` port's wire,
+which now has a buffer beside the pin, meets the limit is not printed.
+
+The hand-off (``make handoff``, run beside the reports) gave **HANDOFF
+CHECK PASS**: the port budgets pass at every corner in both modes, and the
+phase of ``clk`` is 488.0, 368.5 and 300.6 ps at SS, TT and FF (twelfth
+pass 483.2, 365.3 and 298.3 ps), that of ``pclk`` 300.4, 224.8 and
+182.2 ps over 1,064 registers.

@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, twelfth pass (the clean-checkout build): the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, thirteenth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -20,17 +20,16 @@ The routed pictures of both levels, with their signal wires, are
 The counter crossing's mend (commit 33a81ed) changed the top's RTL, so
 both levels were laid out again as the thirteenth pass
 (`runs/top_thirteenth_pass.rst`). Its partition gives **SIGNOFF PASS**
-again with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps), and
-its top was routed with 0 violations and ended the flow at setup +8.4 ps
-at SS and hold +3.8 ps at FF on the flow's own extraction. The top's
-sign-off run and the own reports of the thirteenth pass have not given
-their results in this record, so the top of the current RTL is not
-signed off. The figures below marked "twelfth pass" are of the RTL before
-the mend.
-
-The design is not signed off against all of its closure targets: both
-levels pass sign-off, and one of the project's own targets, the
-constraints' clock-path slew, is missed at one pin (below).
+again with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its
+top was routed with 0 violations; flat timing passes (setup +8.4 ps at
+SS, hold +2.3 ps at FF), and so do the clock latency report (skew 78.5 ps,
+latest sink 563.8 ps), the area report, the four-state check and the
+hand-off's checks. The own clock-path slew report misses the constraints'
+70 ps: 107.5 ps at SS and 103.9 ps at TT at one `pclk` leaf buffer's
+input, 168 um from its driver, which stands in `signoff/pending`. The
+top's sign-off run of the thirteenth pass has not given its result in
+this record, so the top of the current RTL is not signed off. The figures
+below marked "twelfth pass" are of the RTL before the mend.
 
 Both levels give **SIGNOFF PASS** with the release bars in the latest
 clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
@@ -68,7 +67,12 @@ the own clock-path slew report; the integration notes keep its figures.
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The figures below name the run that gave each. "twelfth pass" is the
+The figures below name the run that gave each. "thirteenth pass" is the
+build of `runs/top_thirteenth_pass.rst`: `make THREADS=4 quarter` and
+`make THREADS=12 top` from an empty build folder (top flow of commit
+0e18b76), the own reports and `make handoff` on it, and "top sign-off,
+thirteenth pass" its `signoff run signoff/dongola_roi.toml --release -j
+14`. "twelfth pass" is the
 clean-checkout `make signoff` of `runs/top_twelfth_pass.rst` (commit
 cecdd77), and "top sign-off, twelfth pass" and "partition sign-off,
 twelfth pass" its `signoff run --release` of each level. "eleventh pass" is the
@@ -139,12 +143,12 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Mutants (partition), with its port bench as its own bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (23 of 30 with the top-level bench, which a release counts alone) | partition release run, release 1.0 |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 485.5 to 566.3 ps at SS over all 36,471 sinks, skew 80.8 ps (FF 290.4 to 362.7 ps, 72.3 ps); eleventh pass 460.8 to 550.3 ps, 89.4 ps, with five trunk buffers to each partition instead of seven; release 1.0 121.9 ps, a miss | `make report-clocks`, twelfth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 285.2 to 291.6 ps, 6.4 ps apart (eleventh pass 264.2 to 273.9 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, twelfth pass |
-| Flat setup WNS at SS, routed top | 0 | +11.1 ps in the functional mode, +413.3 ps in the shift mode (eleventh pass -18.4 ps on input paths from `scan_in`, a miss; release 1.0 +5.3 ps) | `make report-flat`, twelfth pass |
-| Flat hold WNS at FF, routed top | 0 | +3.9 ps in both modes, +9.0 ps at SS; every endpoint timed (eleventh pass +1.7 ps, release 1.0 +1.8 ps) | `make report-flat`, twelfth pass |
-| Detailed routing violations, top | 0 | 0 after 8 iterations (37,302 after the first; 47 min, 12 threads; release 1.0 0 after 5 in 63 min, 11 threads) | top `detail_route`, twelfth pass |
-| Detailed routing violations after the ECO, top | 0 | 0 after 6 iterations (38,384 after the first; 55 min for the session, 10 threads) | top ECO stage, twelfth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 485.3 to 563.8 ps at SS over all 36,472 sinks, skew 78.5 ps (FF 292.5 to 360.7 ps, 68.2 ps); twelfth pass 485.5 to 566.3 ps, 80.8 ps; release 1.0 121.9 ps, a miss | `make report-clocks`, thirteenth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 282.1 to 289.0 ps, 6.9 ps apart (twelfth pass 285.2 to 291.6 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, thirteenth pass |
+| Flat setup WNS at SS, routed top | 0 | +8.4 ps in the functional mode, +436.5 ps in the shift mode (twelfth pass +11.1 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, thirteenth pass |
+| Flat hold WNS at FF, routed top | 0 | +2.3 ps in both modes, +15.4 ps at SS; every endpoint timed (twelfth pass +3.9 ps) | `make report-flat`, thirteenth pass |
+| Detailed routing violations, top | 0 | 0 after 5 iterations (36,870 after the first; 46 min, 12 threads; twelfth pass 0 after 8) | top `detail_route`, thirteenth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 8 iterations (37,368 after the first; 48.5 min, 12 threads; twelfth pass 0 after 6) | top ECO stage, thirteenth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
@@ -156,8 +160,8 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
 | Top clock pin slew at TT, port skew | 60 ps, 50 ps | 56.0 ps, 0 of 26,573 clock pins over; port skew 20.7 ps at SS (eleventh pass 58.9 ps and 17.1 ps; release 1.0 61.2 ps, a miss) | top sign-off, twelfth pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 70.0 ps at SS (slack -0.0 ps) at `wire14222/A`, the first repeater on the `pclk` port's net, 72 um from the pin, **miss** (the report prints each group's worst pin only); 56.0 ps at TT, 56.1 ps at FF (eleventh pass 89.4 ps at SS at a split copy's input and 81.2 ps at `clk_trunk_east_9/A`; release 1.0 116.4 ps) | `make report-slew`, twelfth pass |
-| Hold buffers, top | under 10% of cell area | 6.18% (10,107 cells; eleventh pass 6.39%, release 1.0 6.26%) | `make report-area`, twelfth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 107.5 ps at SS, 103.9 ps at TT, 103.5 ps at FF at `clkbuf_leaf_15_pclk_regs_split_81/A`, a copy of a `pclk` leaf buffer 168 um from its driver, **miss** (the report prints each group's worst pin only); twelfth pass 70.0 ps at SS at `wire14222/A`, the `pclk` port's first repeater, a miss | `make report-slew`, thirteenth pass |
+| Hold buffers, top | under 10% of cell area | 5.84% (9,504 cells; twelfth pass 6.18%) | `make report-area`, thirteenth pass |
 
 ## Documents
 
@@ -190,7 +194,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own reports (`make reports`: flat timing, clock latency and skew, clock slew, area) and the scan shift and four-state simulations on the final netlists, and last `make handoff`; it fails if any part fails |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, netlist, SPEF per corner, SDC per mode, and the partition's Liberty per corner) and the hand-off reports (budgets and clock phase per corner, flat timing, clock latency and skew per partition and SRAM group, pins) from the routed databases, into `build/handoff`; `BUILD_ROOT`, `QUARTER` and `HANDOFF_DIR` point it at other builds |
 | `make docs-check` | every document and run record built by docutils, failing on any warning |
-| `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails`, `make handoff-check-fails`, `make docs-check-fails` | each own check on its bad input, which it must reject |
+| `make reports-fails`, `make own-fails`, `make check-bumps-fails`, `make bench-quarter-fails`, `make bench-row-zero-fails`, `make unit-crossing-fails`, `make handoff-check-fails`, `make docs-check-fails` | each own check on its bad input, which it must reject |
 | `make model` | the Murphi models of the bank protocol and the issue pipeline |
 | `make pictures` | the layout pictures under `runs/` |
 | `make runs/dongola_roi_congestion.png` | the overflow map of a global routing that stopped, from its congestion report |
