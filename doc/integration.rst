@@ -664,9 +664,10 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-Sign-off passes at both levels on the twelfth pass, the latest
-clean-checkout build (last row below), which misses one of the project's
-own targets, the constraints' 70 ps clock-path slew at one pin. The
+Sign-off passed at both levels on the twelfth pass, and the thirteenth
+pass, the latest build, lays out the current RTL (last row below). Both
+miss one of the project's own targets, the constraints' 70 ps clock-path
+slew at one pin. The
 other items below are open on the tenth pass,
 each with its figure and the run that gave it. Figures elsewhere in these
 notes that name an older pass have not been taken again from the tenth
@@ -700,6 +701,9 @@ pass's runs.
    * - twelfth pass
      - the clean-checkout ``make signoff`` of commit cecdd77 (runs/top_twelfth_pass.rst) gives SIGNOFF PASS for both levels (top setup +11.1 ps at SS, hold +4.3 ps at FF in both modes, clock pin slew at TT 56.0 ps, port skew 20.7 ps); flat timing, the clock latency report (skew 80.8 ps at SS, latest sink 566.3 ps), the hand-off's budgets and checks pass; the own clock-path slew report misses at ``wire14222/A``, 70.0 ps at SS, the first repeater on the ``pclk`` port's net; the clock phase for ``clk`` is 483.2, 365.3 and 298.3 ps at SS, TT and FF, and for ``pclk`` 311.7, 228.0 and 181.2 ps; the figures of these notes stay those of the tenth pass
      - twelfth pass
+   * - thirteenth pass
+     - both levels laid out again for the counter crossing's core reset flag (runs/top_thirteenth_pass.rst); the partition gives SIGNOFF PASS; the top's flat timing (setup +8.4 ps at SS, hold +2.3 ps at FF), clock latency report (skew 78.5 ps at SS, latest sink 563.8 ps), scan flush, four-state check and hand-off checks pass; the own clock-path slew report misses at ``clkbuf_leaf_15_pclk_regs_split_81/A``, 107.5 ps at SS and 103.9 ps at TT, a ``pclk`` leaf buffer's copy 168 um from its driver; the clock phase for ``clk`` is 488.0, 368.5 and 300.6 ps at SS, TT and FF, and for ``pclk`` 300.4, 224.8 and 182.2 ps; the figures of these notes stay those of the tenth pass
+     - thirteenth pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

@@ -231,8 +231,10 @@ by ``make own-scan-top OWN_SCAN_STAGE=final``.
      - top hold buffers 5.84% of standard-cell area (9,504 cells; twelfth
        pass 6.18%); partition 2.10% (418 cells); no SLVT cell
    * - Scan flush of the final netlists
-     - PASS, partition
-     - the partition's four chains, 0 errors
+     - PASS
+     - the top's eight chains (seven ``clk`` chains of 5,204 and 5,205
+       flops, the ``pclk`` chain of 1,062) and the partition's four, 0
+       errors
    * - Four-state reset check (``make own-xcheck-netlist``)
      - PASS
      - 0 unknown outputs, 12 reads checked
@@ -252,3 +254,16 @@ CHECK PASS**: the port budgets pass at every corner in both modes, and the
 phase of ``clk`` is 488.0, 368.5 and 300.6 ps at SS, TT and FF (twelfth
 pass 483.2, 365.3 and 298.3 ps), that of ``pclk`` 300.4, 224.8 and
 182.2 ps over 1,064 registers.
+
+7 Sign-off run of the top
+=========================
+
+``signoff run signoff/dongola_roi.toml --release --out
+build/signoff/dongola_roi -j 14`` started at 02:56 on commit 2ddb488,
+whose sign-off files are those of commit 0e18b76. These checks passed
+within the times shown (seconds from its start): lock, size, design,
+structure, bench, equiv, coverage, placement, gatesim, rtl, mutants, grid
+(829), crossings (1,064, with the core reset flag's new entry), LVS
+(1,921), DRC (2,128), power (2,864), electrical (3,159), parasitics,
+corners, slack (45 of 45 items) and macros (3,164). Antenna, rebuilt and
+frozen are not applicable.

@@ -23,12 +23,14 @@ both levels were laid out again as the thirteenth pass
 again with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its
 top was routed with 0 violations; flat timing passes (setup +8.4 ps at
 SS, hold +2.3 ps at FF), and so do the clock latency report (skew 78.5 ps,
-latest sink 563.8 ps), the area report, the four-state check and the
-hand-off's checks. The own clock-path slew report misses the constraints'
+latest sink 563.8 ps), the area report, the scan flush, the four-state
+check and the hand-off's checks. The own clock-path slew report misses the constraints'
 70 ps: 107.5 ps at SS and 103.9 ps at TT at one `pclk` leaf buffer's
-input, 168 um from its driver, which stands in `signoff/pending`. The
-top's sign-off run of the thirteenth pass has not given its result in
-this record, so the top of the current RTL is not signed off. The figures
+input, 168 um from its driver, which stands in `signoff/pending`. In the
+top's sign-off run of the thirteenth pass, every check that had ended
+when this was written passed, DRC, LVS, crossings and slack among them
+(`runs/top_thirteenth_pass.rst`, section 7), but the run had not given
+its verdict, so the top of the current RTL is not signed off. The figures
 below marked "twelfth pass" are of the RTL before the mend.
 
 Both levels give **SIGNOFF PASS** with the release bars in the latest
@@ -129,11 +131,11 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Partition clock-path slew against the constraints, with the ECO's clock sizing | 70 ps at SS | 63.9 ps in each copy, flat in the top (71.0 ps without the sizing, as in the eleventh pass); setup +23.0 ps, hold +4.1 ps, SIGNOFF PASS | `make report-slew` and partition sign-off, twelfth pass (the partition of `make THREADS=4 quarter` on commit d29787b) |
 | Static IR drop, partition | 0.5% | 0.177% (1.24 mV, VDD) at its own bench's 55.7 mW (0.160% at 50.7 mW) | partition release run, release 1.0 |
 | DRC, LVS (traced), equivalence, `roi_quarter` | clean | pass | partition second closure |
-| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (0 violations; the eleventh pass, release 1.0 and the tenth pass the same) | top sign-off, twelfth pass |
+| DRC, LVS (traced), equivalence, `dongola_roi` | clean | pass (0 violations; the twelfth pass the same) | top sign-off, thirteenth pass |
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
-| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,060, 0 errors; partition 4 chains, 0 errors (eleventh pass and release 1.0 the same) | `make signoff`, twelfth pass |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown (fifth pass: 876 errors on `scan_out`) | `make signoff`, twelfth pass |
+| Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,062, 0 errors; partition 4 chains, 0 errors (twelfth pass the same, with a `pclk` chain of 1,060) | `make own-scan`, thirteenth pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown, 12 reads checked (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist`, thirteenth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
