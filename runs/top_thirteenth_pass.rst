@@ -267,3 +267,40 @@ structure, bench, equiv, coverage, placement, gatesim, rtl, mutants, grid
 (1,921), DRC (2,128), power (2,864), electrical (3,159), parasitics,
 corners, slack (45 of 45 items) and macros (3,164). Antenna, rebuilt and
 frozen are not applicable.
+
+Later in the run, exceptions, constrained and sdc passed (4,865 s), and
+clocks failed (4,864 s):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 4864 s
+     fail slew/func/TT: 68.674 ps (at most 60), u_issue/g_stream[0].u_sequencer/active_row[3]$_DFF_P_/CLK; 11 of 26576 pins over
+     fail slew/shift/TT: 68.674 ps (at most 60), u_issue/g_stream[0].u_sequencer/active_row[3]$_DFF_P_/CLK; 11 of 26576 pins over
+
+The registers are below ``u_issue/g_stream[0].u_sequencer/u_active_gate``,
+whose load read 73.5 ps at SS on the routed wires before the ECO, which
+sized the gate to ICGx2, split one of the branch's buffers and resized
+another (section 5); the branch still misses at TT after the ECO's
+routing. So the top of the thirteenth pass is not signed off. The checks
+ir, routing, levels, goals and record had not ended when this record was
+written, and the run's verdict line is not recorded here. Both misses
+stand in ``signoff/pending``.
+
+8 Failed, open or unchecked
+===========================
+
+- Sign-off's clock pin slew at TT misses at 11 pins (68.7 ps against 60
+  ps, section 7); the top of the current RTL is not signed off.
+- The own clock-path slew report misses at one ``pclk`` pin (107.5 ps at
+  SS, section 6). The twelfth pass's miss at the ``pclk`` port's wire is
+  not printed any more, but whether it passes is not shown either.
+- The top's sign-off checks ir, routing, levels, goals and record had not
+  ended when this record was written.
+- The route iterations' comment in ``flow/dongola_roi/tree_settings.tcl``
+  gives the first run's overflow and the trunk's detour together; the
+  detour's cause was the M6 derating (section 4), and the comment was
+  left as it is, since a change to that file reruns the top from its tree
+  stage.
+- The hold at FF is +2.3 ps in flat timing, against +3.9 ps on the
+  twelfth pass; the shift-mode hold repair took 680 buffers (twelfth pass
+  36).

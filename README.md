@@ -26,11 +26,14 @@ SS, hold +2.3 ps at FF), and so do the clock latency report (skew 78.5 ps,
 latest sink 563.8 ps), the area report, the scan flush, the four-state
 check and the hand-off's checks. The own clock-path slew report misses the constraints'
 70 ps: 107.5 ps at SS and 103.9 ps at TT at one `pclk` leaf buffer's
-input, 168 um from its driver, which stands in `signoff/pending`. In the
-top's sign-off run of the thirteenth pass, every check that had ended
-when this was written passed, DRC, LVS, crossings and slack among them
-(`runs/top_thirteenth_pass.rst`, section 7), but the run had not given
-its verdict, so the top of the current RTL is not signed off. The figures
+input, 168 um from its driver, which stands in `signoff/pending`. The top's
+sign-off run of the thirteenth pass fails on clock pin slew at TT, 68.7 ps
+against 60 ps at 11 of 26,576 register clock pins below one clock gate
+(`u_issue/g_stream[0].u_sequencer/u_active_gate`), while DRC, LVS,
+crossings, slack and every other check that had ended passed; its checks
+ir, routing, levels, goals and record had not ended when this was written
+(`runs/top_thirteenth_pass.rst`, section 7). So the top of the current
+RTL is not signed off, and both misses stand in `signoff/pending`. The figures
 below marked "twelfth pass" are of the RTL before the mend.
 
 Both levels give **SIGNOFF PASS** with the release bars in the latest
@@ -161,7 +164,7 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (eleventh pass and release 1.0 the same; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, twelfth pass |
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 56.0 ps, 0 of 26,573 clock pins over; port skew 20.7 ps at SS (eleventh pass 58.9 ps and 17.1 ps; release 1.0 61.2 ps, a miss) | top sign-off, twelfth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 68.7 ps at `u_issue/g_stream[0].u_sequencer/active_row[3]`, 11 of 26,576 clock pins over, **miss** (twelfth pass 56.0 ps, 0 over, port skew 20.7 ps) | top sign-off, thirteenth pass |
 | Top clock-path slew against the constraints | 70 ps at every corner and mode | 107.5 ps at SS, 103.9 ps at TT, 103.5 ps at FF at `clkbuf_leaf_15_pclk_regs_split_81/A`, a copy of a `pclk` leaf buffer 168 um from its driver, **miss** (the report prints each group's worst pin only); twelfth pass 70.0 ps at SS at `wire14222/A`, the `pclk` port's first repeater, a miss | `make report-slew`, thirteenth pass |
 | Hold buffers, top | under 10% of cell area | 5.84% (9,504 cells; twelfth pass 6.18%) | `make report-area`, thirteenth pass |
 
