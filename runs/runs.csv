@@ -78,3 +78,5 @@ ECO of commit 1812d50 on a copy of the eleventh pass routed top (12 threads; not
 twelfth pass (clean-checkout make signoff of commit cecdd77; top from its floorplan),dongola_roi,detail_route (12 threads),,,,0,0,,top_twelfth_pass.rst
 twelfth pass (clean-checkout make signoff of commit cecdd77; top from its floorplan),dongola_roi,sign-off (signoff run --release -j 10; SIGNOFF PASS),11.1,0.0,4.3,,0,16690,top_twelfth_pass.rst
 twelfth pass (clean-checkout make signoff of commit cecdd77; partition of make THREADS=4 quarter on d29787b),roi_quarter,sign-off (signoff run --release -j 10; SIGNOFF PASS),23.0,,4.1,,0,2033,top_twelfth_pass.rst
+thirteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; top flow of commit 0e18b76),roi_quarter,sign-off (signoff run --release -j 3; SIGNOFF PASS),23.0,,4.1,,0,2033,top_thirteenth_pass.rst
+thirteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; top flow of commit 0e18b76),dongola_roi,final (after ECO),8.4,0,3.8,0,0,,top_thirteenth_pass.rst
