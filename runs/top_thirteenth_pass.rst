@@ -281,9 +281,9 @@ The registers are below ``u_issue/g_stream[0].u_sequencer/u_active_gate``,
 whose load read 73.5 ps at SS on the routed wires before the ECO, which
 sized the gate to ICGx2, split one of the branch's buffers and resized
 another (section 5); the branch still misses at TT after the ECO's
-routing. So the top of the thirteenth pass is not signed off. The checks
-ir, routing, levels, goals and record had not ended when this record was
-written, and the run's verdict line is not recorded here. Both misses
+routing. So the top of the thirteenth pass is not signed off. The IR drop check
+passed at 5,436 s. The checks routing, levels, goals and record had not
+ended when this record was written, and the run's verdict line is not recorded here. Both misses
 stand in ``signoff/pending``.
 
 8 Failed, open or unchecked
@@ -294,7 +294,7 @@ stand in ``signoff/pending``.
 - The own clock-path slew report misses at one ``pclk`` pin (107.5 ps at
   SS, section 6). The twelfth pass's miss at the ``pclk`` port's wire is
   not printed any more, but whether it passes is not shown either.
-- The top's sign-off checks ir, routing, levels, goals and record had not
+- The top's sign-off checks routing, levels, goals and record had not
   ended when this record was written.
 - The route iterations' comment in ``flow/dongola_roi/tree_settings.tcl``
   gives the first run's overflow and the trunk's detour together; the

@@ -30,8 +30,8 @@ input, 168 um from its driver, which stands in `signoff/pending`. The top's
 sign-off run of the thirteenth pass fails on clock pin slew at TT, 68.7 ps
 against 60 ps at 11 of 26,576 register clock pins below one clock gate
 (`u_issue/g_stream[0].u_sequencer/u_active_gate`), while DRC, LVS,
-crossings, slack and every other check that had ended passed; its checks
-ir, routing, levels, goals and record had not ended when this was written
+crossings, slack and every other check that had ended passed; IR drop passed, and its checks
+routing, levels, goals and record had not ended when this was written
 (`runs/top_thirteenth_pass.rst`, section 7). So the top of the current
 RTL is not signed off, and both misses stand in `signoff/pending`. The figures
 below marked "twelfth pass" are of the RTL before the mend.
