@@ -162,7 +162,11 @@ $(BUILD_ROOT)/%/detail_place.odb: $(BUILD_ROOT)/%/detail_place.sha256
 
 # Stages on the built tree, each from the checkpoint before it, with the
 # settings and repairs of their own.
-TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl flow/trunk.tcl flow/$*/tree_settings.tcl
+# The designed trunk (flow/trunk.tcl) is built at the top only, where the
+# tree settings name a trunk clock.
+TRUNK_INPUTS.roi_quarter :=
+TRUNK_INPUTS.dongola_roi := flow/trunk.tcl
+TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl $(TRUNK_INPUTS.$*) flow/$*/tree_settings.tcl
 
 define tree_stage
 $$(BUILD_ROOT)/%/$(1).sha256: $$(BUILD_ROOT)/%/$(2).odb FORCE

@@ -320,9 +320,14 @@ repair_long_clock_wires "after the tree builder"
 # clock_slew_margin gets the next larger size, a buffer from clock_sizes
 # and a clock gate from gate_sizes, in rounds. A buffer of the largest size
 # gives the half of its loads away from it, along the net's longer side, to
-# a copy of itself at their centre: at global routing a 98 um leaf of eight
-# lockup latches read 138 ps behind a BUFx16f. The trunk's buffers and the
-# taps' feeds keep their size, so that both sides stay alike.
+# a copy of itself halfway between it and those loads' centre, so that the
+# copy's input wire and its output wires each take about half of the
+# distance: at global routing a 98 um leaf of eight lockup latches read
+# 138 ps behind a BUFx16f, and a copy placed at its loads' centre put its
+# own input 168 um from the net's driver, 112.9 ps at SS at global routing
+# and 107.5 ps on the routed wires of the thirteenth pass
+# (runs/top_thirteenth_pass.rst). The trunk's buffers and the taps' feeds
+# keep their size, so that both sides stay alike.
 if {![regexp -line {^set_max_transition\s+(\S+)\s+-clock_path} [read_file $::env(SDC)] -> slew_limit]} {
     error "no clock-path transition limit in $::env(SDC)"
 }
@@ -365,47 +370,150 @@ proc split_clock_net {inst} {
         incr sum_x $x
         incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    set centre_x [expr {$sum_x / [llength $moved]}]
+    set centre_y [expr {$sum_y / [llength $moved]}]
+    $copy setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
     $copy setPlacementStatus PLACED
     return 1
 }
 
-for {set round 0} {$round < $clock_size_rounds} {incr round} {
-    estimate_placement
-    set resized 0
-    set split   0
-    foreach inst [$block getInsts] {
-        set name   [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]
-            || [string match "${clock_trunk}_tap_feed_*" $name]} continue
-        if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
-            set output GCLK
-            set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
-        } else {
-            set output Y
-            set sizes  $clock_sizes
+proc size_clock_drivers {pass} {
+    global block db clock_trunk gate_sizes clock_sizes slew_target clock_size_rounds
+    for {set round 0} {$round < $clock_size_rounds} {incr round} {
+        estimate_placement
+        set resized 0
+        set split   0
+        foreach inst [$block getInsts] {
+            set name   [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_port_clock_buffer_*" $name]
+                || [string match "${clock_trunk}_tap_feed_*" $name]} continue
+            if {[regexp {^(ICG[^_]+)_(.*)$} $master -> kind suffix]} {
+                set output GCLK
+                set sizes  [lmap size $gate_sizes {string cat $size _ $suffix}]
+            } else {
+                set output Y
+                set sizes  $clock_sizes
+            }
+            set size [lsearch -exact $sizes $master]
+            if {$size < 0} continue
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL" || ![sta::is_clock [get_pins [timing_pin_name $inst $output]]]} continue
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst <= $slew_target} continue
+            if {$size < [llength $sizes] - 1} {
+                $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+                incr resized
+            } elseif {$output eq "Y"} {
+                incr split [split_clock_net $inst]
+            }
         }
-        set size [lsearch -exact $sizes $master]
-        if {$size < 0} continue
-        set net [[$inst findITerm $output] getNet]
-        if {$net eq "NULL" || ![sta::is_clock [get_pins [timing_pin_name $inst $output]]]} continue
-        set worst 0.0
+        puts "clock drivers over $slew_target ps, pass $pass, round $round: $resized sized up, $split split"
+        if {!$resized && !$split} break
+    }
+}
+
+# A clock load farther than clock_load_reach um from its net's driver
+# (along x and y, which routing can only lengthen) and over
+# clock_load_slew at SS on the estimates takes a chain of
+# clock_repeat_buffer cells, evenly spaced on the line from the driver to
+# it, the last beside it, so that no wire of the chain is longer than the
+# reach; loads within half the reach of the farthest share its chain. The
+# nets of the trunk, its taps and its port buffer, placed by design, are
+# left out. The chains come after the sizing, whose splits move copies,
+# and the sizing runs again on them.
+proc repeat_far_clock_loads {pass} {
+    global block db clock_trunk trunk_rule clock_load_reach clock_load_slew clock_repeat_buffer units
+    estimate_placement
+    set reach [expr {$clock_load_reach * $units}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_rule} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[string match "${clock_trunk}_trunk_*" [$inst getName]] || [string match "${clock_trunk}_tap_*" [$inst getName]]
+            || [string match "${clock_trunk}_port_clock_buffer_*" [$inst getName]]} continue
+        if {![sta::is_clock [get_pins [timing_pin_name $inst [[$driver getMTerm] getName]]]]} continue
+        lappend nets $net
+    }
+    set chains  0
+    set buffers 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        lassign [pin_centre $driver] x0 y0
+        set far {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
+            lassign [pin_centre $iterm] x y
+            set length [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$length <= $reach} continue
             set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
-            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $clock_load_slew} continue
+            lappend far [list $x $y $length $slew $iterm]
         }
-        if {$worst <= $slew_target} continue
-        if {$size < [llength $sizes] - 1} {
-            $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
-            incr resized
-        } elseif {$output eq "Y"} {
-            incr split [split_clock_net $inst]
+        set far [lsort -real -decreasing -index 2 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed_x seed_y length slew
+            set group {}
+            set rest  {}
+            foreach load $far {
+                lassign $load x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 0]
+                incr sum_y [lindex $load 1]
+            }
+            set x1 [expr {$sum_x / [llength $group]}]
+            set y1 [expr {$sum_y / [llength $group]}]
+            set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($reach))))}]
+            set feed  $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set number [incr ::clock_repeats]
+                set name   "[[$driver getInst] getName]_reach_$number"
+                set buffer [odb::dbInst_create $block [$db findMaster $clock_repeat_buffer] $name]
+                set output [odb::dbNet_create $block "${name}_clock"]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm Y] connect $output
+                $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
+                $buffer setPlacementStatus PLACED
+                set feed $output
+            }
+            foreach load $group {
+                set iterm [lindex $load 4]
+                $iterm disconnect
+                $iterm connect $feed
+            }
+            incr chains
+            incr buffers $count
+            puts [format "clock reach, pass %d: %d loads of %s up to %.1f um away, %.1f ps at SS, on a chain of %d" \
+                $pass [llength $group] [$net getName] [micron $length] $slew $count]
         }
     }
-    puts "clock drivers over $slew_target ps, round $round: $resized sized up, $split split"
-    if {!$resized && !$split} break
+    puts "clock loads over $clock_load_reach um and $clock_load_slew ps, pass $pass: $chains chains, $buffers buffers"
+    return $chains
+}
+
+size_clock_drivers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![repeat_far_clock_loads $pass]} break
+    size_clock_drivers $pass
 }
 
 # ==========================================================================

@@ -102,15 +102,25 @@ proc split_clock_net {inst} {
 }
 
 # A chain of COUNT buffers of MASTER from the driver DRIVER (an iterm) to
-# the load LOAD, evenly spaced on the line between them; the load leaves
-# the driver's net for the chain's last net (flow/dongola_roi/
-# eco_clock_choice.tcl).
-proc chain_to_load {driver load master count label} {
+# the centre of the loads LOADS (iterms), evenly spaced on the line between
+# them, the last at that centre; the loads leave the driver's net for the
+# chain's last net (flow/dongola_roi/eco_clock_choice.tcl).
+proc chain_to_loads {driver loads master count label} {
     global block db
     lassign [iterm_centre $driver] x0 y0
-    lassign [iterm_centre $load] x1 y1
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [iterm_centre $load] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x1 [expr {$sum_x / [llength $loads]}]
+    set y1 [expr {$sum_y / [llength $loads]}]
     set feed [$driver getNet]
-    $load disconnect
+    foreach load $loads {
+        $load disconnect
+    }
     for {set step 1} {$step <= $count} {incr step} {
         set name "[[$driver getInst] getName]_${::clock_out}_${label}_$step"
         set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -118,31 +128,42 @@ proc chain_to_load {driver load master count label} {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}] \
-            [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] \
+            [expr {$y0 + ($y1 - $y0) * $step / $count}]
         $buffer setPlacementStatus PLACED
         set feed $output
     }
-    $load connect $feed
+    foreach load $loads {
+        $load connect $feed
+    }
 }
 
-# A repeater's far loads each get a chain of their own.
-proc repeat_clock_net {inst master loads} {
+# A clock driver's far loads get chains, each chain a buffer count and its
+# loads, each an instance and a pin.
+proc repeat_clock_net {inst master chains} {
     global block
     set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
     set index 0
-    foreach load $loads {
-        lassign $load name pin count
-        set sink [$block findInst $name]
-        if {$sink eq "NULL" || [$sink findITerm $pin] eq "NULL"} {
-            error "eco: load $name/$pin of clock repeater [$inst getName] not found"
-        }
-        if {[[$sink findITerm $pin] getNet] ne [$output getNet]} {
-            error "eco: $name/$pin is not a load of clock repeater [$inst getName]"
+    foreach chain $chains {
+        set count [lindex $chain 0]
+        set loads {}
+        foreach load [lrange $chain 1 end] {
+            lassign $load name pin
+            set sink [$block findInst $name]
+            if {$sink eq "NULL" || [$sink findITerm $pin] eq "NULL"} {
+                error "eco: load $name/$pin of clock driver [$inst getName] not found"
+            }
+            if {[[$sink findITerm $pin] getNet] ne [$output getNet]} {
+                error "eco: $name/$pin is not a load of clock driver [$inst getName]"
+            }
+            lappend loads [$sink findITerm $pin]
         }
         incr index
-        chain_to_load $output [$sink findITerm $pin] $master $count repeat${index}
-        puts "eco: $count buffers ($master) from [$inst getName] to $name/$pin"
+        chain_to_loads $output $loads $master $count repeat${index}
+        puts "eco: $count buffers ($master) from [$inst getName] to [llength $loads] loads"
     }
 }
 
@@ -176,7 +197,7 @@ proc delay_gate_output {inst master count} {
 }
 
 # The chains go first, so that a split copy of a chained load joins the
-# chain's last net rather than the repeater's long wire; the delays go last
+# chain's last net rather than the driver's long wire; the delays go last
 # (review finding 8.1 in doc/design_review.rst).
 set lines [lsearch -all -inline -not -exact [split [string trim [read_file $build/$clock_list]] "\n"] ""]
 set ordered {}
@@ -226,7 +247,7 @@ foreach line $ordered {
     $inst swapMaster [$db findMaster $master]
     incr resized_clocks
 }
-puts "eco: $resized_clocks clock drivers resized, $split_clocks split, $repeated repeaters given chains, $delayed clock gates delayed"
+puts "eco: $resized_clocks clock drivers resized, $split_clocks split, $repeated given chains to far loads, $delayed clock gates delayed"
 
 
 # Only the changed cells move while the others are locked.

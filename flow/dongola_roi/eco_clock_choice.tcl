@@ -1,44 +1,71 @@
 # ==========================================================================
 # eco_clock_choice.tcl : Dongola-ROI clock changes that the routed top's ECO
-# chooses beside choose_clock_drivers (flow/tree.tcl): larger feeds for
-# split clock buffers, chains on long clock wires behind wire repeaters,
-# and delay after early clock gates
+# chooses beside choose_clock_drivers (flow/tree.tcl): chains to far clock
+# loads, larger feeds for split clock buffers, and delay after early clock
+# gates
 # ==========================================================================
 
 # ==========================================================================
-# clock wire repeaters
+# limits
 # ==========================================================================
 
-# A buffer that global routing's electrical repair put on a clock net (a
-# wire repeater, of a cell outside clock_sizes) is passed over by
-# choose_clock_drivers. On the release build two of them, on the APB
-# clock, left 116.4 ps at SS at a leaf buffer 188 um from wire14223
-# (BUFx4f) and 65.4 ps at a register 94 um from wire14225 (BUFx10), 61.2 ps
-# at TT against sign-off's 60 ps (runs/release_1.0.rst). Driven by a
-# BUFx10 with 25.5 ps at its output, the second wire alone makes most of
-# that slew, so a larger driver does not cure it. Each load of such a
-# repeater that sees more than eco_clock_slew at SS and lies more than
-# eco_repeat_length um away (along x and y) is fed instead through a chain
-# of eco_repeat_buffer cells, evenly spaced on the line to it, so that no
-# wire of the chain is longer than eco_repeat_length. A wire of 47 um on the
-# leaf layers makes about a quarter of the slew of one of 94 um.
-set eco_repeat_length 80
+# The routed ECO changes the clock drivers whose loads see more than this at
+# SS on the extracted wires (ps): sign-off's 60 ps at TT, since a leaf whose
+# wire makes its slew read 0.945 of its SS slew at TT on the seventh pass,
+# less 5 ps, since the ECO routes every net again: on the thirteenth pass a
+# branch whose gate and buffers it changed from 73.5 ps at SS read 68.7 ps
+# at TT after that routing (runs/top_thirteenth_pass.rst, section 7).
+set eco_clock_slew      55
+# A clock buffer over this at SS is split rather than resized: on the
+# seventh pass's ECO, every buffer resized from up to 66.0 ps met 60 ps at
+# SS on the routed wires, and the one resized from 68.8 ps read 64.1 ps at
+# SS and 61.2 ps at TT, over sign-off's 60 ps (runs/top_eighth_pass.rst).
+set eco_clock_split     67
+
+# ==========================================================================
+# far clock loads
+# ==========================================================================
+
+# A clock load far from its driver reads its slew from the wire, which a
+# larger driver does not cure. On the release build a wire repeater of the
+# APB clock left 116.4 ps at SS at a leaf buffer 188 um from it
+# (runs/release_1.0.rst), and on the thirteenth pass the copy of a pclk
+# leaf buffer, 168 um from its driver (BUFx16f), read 107.5 ps at SS on the
+# routed wires after the driver was split (runs/top_thirteenth_pass.rst).
+# For every clock driver, buffer or gate, of the tree and its repairs,
+# each load that sees more than eco_clock_slew at SS on the extracted wires
+# and lies more than eco_repeat_length um away (along x and y) is fed
+# instead through a chain of eco_repeat_buffer cells on the line to it,
+# evenly spaced, the last beside it, so that no wire of the chain is longer
+# than eco_repeat_length; far loads within half that length of the
+# farthest share its chain. The trunk's, its taps' and the port's buffers,
+# placed by design, are left out.
+set eco_repeat_length 70
 set eco_repeat_buffer BUFx8_ASAP7_75t_L
 
-# The loads' names and the chain's lengths are written to FILE after the
-# clock drivers: the repeater's name, "repeat", the slew its loads see, the
-# buffer cell, then for each far load its instance, pin and buffer count.
+# The chains are written to FILE after the clock drivers: the driver's
+# name, "repeat", the worst slew of its loads, the buffer cell, then for
+# each chain its buffer count and its loads, each an instance and a pin.
 proc choose_clock_repeaters {file} {
-    global clock_sizes eco_clock_slew eco_repeat_length eco_repeat_buffer
+    global clock_trunk eco_clock_slew eco_repeat_length eco_repeat_buffer
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {$eco_repeat_length * $dbu}]
     set rows  {}
     foreach inst [$block getInsts] {
+        set name   [$inst getName]
         set master [[$inst getMaster] getName]
-        if {![string match BUF* $master] || [lsearch -exact $clock_sizes $master] >= 0} continue
-        set output [$inst findITerm Y]
+        if {[string match "${clock_trunk}_trunk_*" $name] || [string match "${clock_trunk}_tap_*" $name]
+            || [string match "${clock_trunk}_port_clock_buffer_*" $name]} continue
+        if {[string match ICG* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[string match BUF* $master]} {
+            set output [$inst findITerm Y]
+        } else {
+            continue
+        }
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        if {![sta::is_clock [get_pins [timing_pin_name $inst Y]]]} continue
+        if {![sta::is_clock [get_pins [timing_pin_name $inst [[$output getMTerm] getName]]]]} continue
         lassign [iterm_centre $output] x0 y0
         set worst 0.0
         set far   {}
@@ -48,28 +75,53 @@ proc choose_clock_repeaters {file} {
             set slew [get_property [get_pins [timing_pin_name [$iterm getInst] $pin]] slew_max]
             set worst [expr {max($worst, $slew)}]
             lassign [iterm_centre $iterm] x y
-            set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-            if {$slew > $eco_clock_slew && $length > $eco_repeat_length} {
-                set count [expr {int(ceil($length / $eco_repeat_length)) - 1}]
-                lappend far [list [[$iterm getInst] getName] $pin $count]
-                puts [format "eco: clock repeater %s (%s): %s/%s %.1f um away sees %.1f ps at SS, %d buffers" \
-                    [$inst getName] $master [[$iterm getInst] getName] $pin $length $slew $count]
+            set length [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$slew > $eco_clock_slew && $length > $reach} {
+                lappend far [list $x $y $length $slew [[$iterm getInst] getName] $pin]
             }
         }
-        if {$worst <= $eco_clock_slew} continue
-        if {![llength $far]} {
-            puts [format "eco: clock repeater %s (%s) sees %.1f ps and has no load over %s um away" \
-                [$inst getName] $master $worst $eco_repeat_length]
-            continue
+        if {![llength $far]} continue
+        set far    [lsort -real -decreasing -index 2 $far]
+        set chains {}
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed_x seed_y
+            set group {}
+            set rest  {}
+            foreach load $far {
+                lassign $load x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 0]
+                incr sum_y [lindex $load 1]
+            }
+            set x1 [expr {$sum_x / [llength $group]}]
+            set y1 [expr {$sum_y / [llength $group]}]
+            set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($reach))))}]
+            set chain [list $count]
+            foreach load $group {
+                lassign $load x y length slew load_name pin
+                lappend chain [list $load_name $pin]
+                puts [format "eco: clock driver %s (%s): %s/%s %.1f um away sees %.1f ps at SS, chain of %d" \
+                    $name $master $load_name $pin [expr {$length / double($dbu)}] $slew $count]
+            }
+            lappend chains $chain
         }
-        lappend rows [concat [list [$inst getName] repeat [format %.1f $worst] $eco_repeat_buffer] $far]
+        lappend rows [concat [list $name repeat [format %.1f $worst] $eco_repeat_buffer] $chains]
     }
     set channel [open $file a]
     foreach row $rows {
         puts $channel $row
     }
     close $channel
-    puts "eco: [llength $rows] clock repeaters to give chains"
+    puts "eco: [llength $rows] clock drivers to give chains to far loads"
 }
 
 
@@ -245,7 +297,7 @@ proc choose_gate_delays {file} {
     set block  [ord::get_db_block]
     set listed [dict create]
     foreach row [split [string trim [read_file $file]] "\n"] {
-        if {[llength $row] >= 2} {
+        if {[llength $row] >= 2 && [string match ICG* [lindex $row 1]]} {
             dict set listed [lindex $row 0] [lindex $row 1]
         }
     }
@@ -327,3 +379,34 @@ proc choose_gate_delays {file} {
     puts "eco: [llength $rows] clock gates to delay"
 }
 
+
+
+# ==========================================================================
+# clock pins over a slew
+# ==========================================================================
+
+# Every clock pin that a net drives, with its slew at SS on the session's
+# parasitics over LIMIT: the count, and the worst COUNT of them by name.
+proc report_clock_pins_over {limit {count 20}} {
+    set over {}
+    set pins 0
+    foreach inst [sta::network_leaf_instances] {
+        set iterator [$inst pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {![sta::is_clock $pin] || [$pin net] eq "NULL" || [$pin is_driver]} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} continue
+            incr pins
+            if {$slew > $limit} {
+                lappend over [list [get_full_name $pin] $slew]
+            }
+        }
+        $iterator finish
+    }
+    set over [lsort -real -decreasing -index 1 $over]
+    puts [format "clock pins: %d of %d over %.1f ps at SS" [llength $over] $pins $limit]
+    foreach entry [lrange $over 0 [expr {$count - 1}]] {
+        puts [format "clock pin over %.1f ps: %s %.1f ps" $limit {*}$entry]
+    }
+}

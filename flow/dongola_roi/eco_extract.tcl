@@ -23,13 +23,12 @@ foreach corner {slow fast} {
 # clock drivers to resize
 # ==========================================================================
 
-# Drivers whose loads see more than eco_clock_slew at SS (flow/tree.tcl).
-choose_clock_drivers $build/eco_clock_sizes.txt
-
-# The feeds of split buffers, chains on long clock wires behind wire
-# repeaters, and delay after early clock gates (flow/dongola_roi/
-# eco_clock_choice.tcl).
+# Drivers whose loads see more than eco_clock_slew at SS (flow/tree.tcl),
+# the feeds of split buffers, chains to far clock loads, and delay after
+# early clock gates (flow/dongola_roi/eco_clock_choice.tcl, which sets the
+# limits).
 source flow/dongola_roi/eco_clock_choice.tcl
+choose_clock_drivers $build/eco_clock_sizes.txt
 choose_split_feeds $build/eco_clock_sizes.txt
 choose_clock_repeaters $build/eco_clock_sizes.txt
 choose_gate_delays $build/eco_clock_sizes.txt

@@ -78,6 +78,38 @@ proc path_cells {path} {
 set margin_setup $setup_margin
 set margin_hold  $hold_margin
 
+# Clock gates: the first run gives each RVT clock gate whose loads see more
+# than the ECO's clock slew at SS on the routed wires (flow/dongola_roi/
+# eco_clock_choice.tcl) its LVT flavour, the flavour of the clock buffers,
+# which drives harder with the same layout. On the thirteenth pass the
+# loads of one RVT gate, resized by the ECO, still missed sign-off's clock
+# slew after its routing (runs/top_thirteenth_pass.rst, section 7). The
+# setup and hold rounds below then see the gates' new delays.
+source flow/dongola_roi/eco_clock_choice.tcl
+if {$flavour_mode eq "shift"} {
+    report_clock_pins_over $eco_clock_slew
+    set swapped_gates 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG*_R [$master getName]]} continue
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [timing_pin_name [$iterm getInst] [[$iterm getMTerm] getName]]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst <= $eco_clock_slew} continue
+        set faster [flavour_of $master L]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped_gates
+        puts [format "eco: clock gate %s (%s) drives %.1f ps at SS: to %s" [$inst getName] [$master getName] $worst [$faster getName]]
+    }
+    puts "eco: $swapped_gates clock gates to LVT"
+}
+
 # Setup: every RVT data cell on a failing path becomes LVT. The paths'
 # cells are collected before any swap, since a swap changes the timing.
 set swapped_setup 0
@@ -147,5 +179,7 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts "eco: $swapped_setup cells to LVT for setup, $swapped_hold to RVT for hold"
 report_stage ${stage}_after
+# The clock pins over the ECO's clock slew on the routed wires.
+report_clock_pins_over $eco_clock_slew
 
 write_db $build/eco.odb

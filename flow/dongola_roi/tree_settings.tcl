@@ -68,19 +68,20 @@ set clock_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set gate_sizes          {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_slew_margin   10
 set clock_size_rounds   8
+# A clock load farther than clock_load_reach um from its driver and over
+# clock_load_slew at SS on the placement estimates gets a chain of
+# clock_repeat_buffer cells (flow/trunk.tcl). The trunk's legs are kept to
+# 70 um on M6 for the 70 ps limit; the leaf layers have more resistance,
+# but a chain's wires are at most as long and each has a buffer of its own
+# as driver. The slew bound leaves room for the up to 13 ps that global
+# routing reads above the placement estimate.
+set clock_load_reach    70
+set clock_load_slew     45
+set clock_repeat_buffer BUFx8_ASAP7_75t_L
 set clock_leaf_layer    M3
 set stream_buffer_lead  5
 set stream_buffer_rounds 4
-# The routed ECO sizes clock drivers whose loads see more than this at SS
-# on the extracted wires (ps): sign-off's 60 ps at TT, since a leaf whose
-# wire makes its slew read 0.945 of its SS slew at TT on the seventh pass.
-set eco_clock_slew      60
-# A clock buffer over this at SS is split rather than resized: on the
-# seventh pass's ECO, every buffer resized from up to 66.0 ps met
-# eco_clock_slew on the routed wires, and the one resized from 68.8 ps
-# read 64.1 ps at SS and 61.2 ps at TT, over sign-off's 60 ps
-# (runs/top_eighth_pass.rst).
-set eco_clock_split     67
+# The routed ECO's clock settings are in flow/dongola_roi/eco_clock_choice.tcl.
 # Hold at the partitions' inputs is repaired with this much more clock
 # uncertainty than the constraints give, since flat timing of both levels
 # read those inputs 6 to 7 ps worse than the top's timing through the
@@ -145,9 +146,10 @@ set tree_setup_repair   {-repair_tns 100}
 # routing starts with up to route_overflow_limit overflows left, for the
 # first routed top to show where its wires do not fit. With 10 iterations
 # a round, the routing after the repairs of the thirteenth pass kept 522
-# overflows on M6 along the trunk net clk_trunk_east_14_clock, whose detour
-# put u_quarter2's clock pin 57 ps after u_quarter0's; the same database
-# routed with up to 30 iterations had none after 7.
+# overflows on M6; the same database routed with up to 30 iterations had
+# none after 7 (runs/top_thirteenth_pass.rst, section 4). The trunk's
+# detour over M5 came from the derating of M6 (route_adjustments below),
+# not from the overflow.
 set route_iterations     30
 set route_overflow_limit 20000
 set clock_ndr            0

@@ -99,10 +99,12 @@ if {$clock_path_limit ne ""} {
     }
 }
 
-# worst pin of each level, by slack and by slew
+# worst pin of each level, by slack and by slew, and the pins over their
+# limit
 set worst {}
 set highest {}
 set counts {}
+set over {}
 set unlimited {}
 dict for {name pin} $clock_pins {
     if {![dict exists $checks $name]} {
@@ -117,6 +119,9 @@ dict for {name pin} $clock_pins {
         }
     }
     dict incr counts $owner
+    if {[lindex $check 2] < 0} {
+        dict lappend over $owner [list $name [lindex $check 1] [lindex $check 0]]
+    }
     if {![dict exists $worst $owner] || [lindex $check 2] < [lindex [dict get $worst $owner] 3]} {
         dict set worst $owner [list $name {*}$check]
     }
@@ -136,6 +141,13 @@ foreach owner [concat $quarters top] {
         [verdict [expr {$slack >= 0}]]]
     lassign [dict get $highest $owner] name limit slew slack
     put_line [format "%-14s %6s %8.1f %8.1f %8.1f  %s  (highest slew)" "" "" $slew $limit $slack $name]
+    # every pin over its limit is counted, and the worst ten are named
+    set missed [expr {[dict exists $over $owner] ? [lsort -real -decreasing -index 1 [dict get $over $owner]] : {}}]
+    put_line [format "%-14s %6d pins over their limit" "" [llength $missed]]
+    foreach entry [lrange $missed 0 9] {
+        lassign $entry name slew limit
+        put_line [format "%-14s %6s %8.1f %8.1f  %s" "" over $slew $limit $name]
+    }
 }
 put_line [format "%-14s %6d" "without net" $floating]
 put_line [format "%-14s %6d  %s" "without limit" [llength $unlimited] [verdict [expr {![llength $unlimited]}]]]
