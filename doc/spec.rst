@@ -519,6 +519,15 @@ The trees are built by the flow's clock tree stage as follows.
   clock gates and stream buffers hang on leaf trees that the tree builder
   grows below taps of the trunk. The APB clock's tree comes from the same
   run of the tree builder, from its own port.
+- At the top, a clock driver whose loads see more than the clock-path
+  limit less 10 ps at SS on the placement estimates takes the next size,
+  and a buffer of the largest size gives half of its loads to a copy of
+  itself halfway between it and them. A clock load more than 70 um from
+  its driver that sees more than 45 ps at SS is fed through a chain of
+  buffers whose wires are at most 70 um long. The routed top's ECO does
+  the same on the extracted wires against 55 ps at SS, and a clock gate
+  of the RVT flavour whose loads still see more after the ECO's routing
+  takes the LVT flavour, whose layout is the same.
 - The banks' 50 ps input hold is met by hold repair, which may use the HB
   delay cells.
 - Each run of directly joined flops of one clock in a top scan chain is

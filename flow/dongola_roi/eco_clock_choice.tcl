@@ -23,6 +23,68 @@ set eco_clock_slew      55
 set eco_clock_split     67
 
 # ==========================================================================
+# wire-bound leaves and clock gates
+# ==========================================================================
+
+# The top's leaf nets run on M2 to M4, and their routed wires make most of
+# their loads' slew: on the fourteenth pass's routed top a BUFx12f whose
+# output read 25.2 ps drove 13 registers, 33 to 58 um away, at up to
+# 58.8 ps at SS, and on the thirteenth pass such a leaf, resized, still
+# missed sign-off at TT (runs/top_thirteenth_pass.rst, section 7). A larger
+# driver cures only the part of the slew that the driver makes. A buffer
+# that choose_clock_drivers resizes is split instead when its wire makes
+# more than eco_wire_share of its worst load's slew (that slew less the
+# buffer's output slew), so that each half of its loads gets a shorter
+# wire. A clock gate that it resizes takes the LVT flavour of the new
+# size, the flavour of the clock buffers, which drives harder with the
+# same layout.
+set eco_wire_share 0.5
+
+proc prefer_splits {file} {
+    global eco_wire_share
+    set block [ord::get_db_block]
+    set rows  [lsearch -all -inline -not -exact [split [string trim [read_file $file]] "\n"] ""]
+    set split 0
+    set gates 0
+    set out {}
+    foreach row $rows {
+        lassign $row name action worst
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: clock driver $name not found"
+        }
+        if {[regexp {^(ICG[^_]+_ASAP7_75t_)R$} $action -> base]} {
+            set row [lreplace $row 1 1 ${base}L]
+            incr gates
+            puts "eco: clock gate $name to be ${base}L"
+        } elseif {[string match BUF* $action]} {
+            set output [$inst findITerm Y]
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            set driven [get_property [get_pins [timing_pin_name $inst Y]] slew_max]
+            if {$loads >= 2 && $worst - $driven > $eco_wire_share * $worst} {
+                set row [lreplace $row 1 1 split]
+                incr split
+                puts [format "eco: clock driver %s drives %.1f ps, its loads see %.1f ps at SS: to be split, not %s" \
+                    $name $driven $worst $action]
+            }
+        }
+        lappend out $row
+    }
+    set channel [open $file w]
+    foreach row $out {
+        puts $channel $row
+    }
+    close $channel
+    puts "eco: $split resizes of wire-bound clock drivers made splits, $gates clock gates to LVT"
+}
+
+
+# ==========================================================================
 # far clock loads
 # ==========================================================================
 

@@ -30,6 +30,7 @@ foreach corner {slow fast} {
 source flow/dongola_roi/eco_clock_choice.tcl
 report_clock_pins_over $eco_clock_slew 60
 choose_clock_drivers $build/eco_clock_sizes.txt
+prefer_splits $build/eco_clock_sizes.txt
 choose_split_feeds $build/eco_clock_sizes.txt
 choose_clock_repeaters $build/eco_clock_sizes.txt
 choose_gate_delays $build/eco_clock_sizes.txt
