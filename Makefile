@@ -52,6 +52,8 @@ KEEP_REGISTERS.dongola_roi := 1
 FLATTEN := sram_256x128 clock_gate sync_2ff reset_sync haul_pipe
 
 # Vt flavours: LVT flops and clock buffers, LVT and RVT logic. SLVT stays out.
+# The top's ECO gives some clock gates the LVT flavour and some clock
+# buffers of early branches the RVT one.
 FLOP_VT   := LVT
 SYNTH_VT  := LVT RVT
 FLOW_VT   := LVT RVT
@@ -192,14 +194,16 @@ $(eval $(call tree_stage,detail_route,global_route))
 # route. Each level extracts and picks the clock drivers to resize in a
 # session of its own and changes them in another; the top then repairs the
 # shift mode's hold in a third, and then the functional mode
-# (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
+# (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst); after the routing
+# and the flavour swaps, its last session slows early clock branches by
+# flavour alone (runs/top_fourteenth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
 # routed database as it is, and its misses stand.
 ECO_REPAIR.roi_quarter ?= 1
 ECO_REPAIR.dongola_roi ?= 1
 ECO_SCRIPTS.roi_quarter := flow/roi_quarter/eco_extract.tcl flow/roi_quarter/eco_clock.tcl flow/eco.tcl
 ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco_clock.tcl flow/dongola_roi/eco_shift.tcl \
 	flow/dongola_roi/eco.tcl flow/dongola_roi/eco_touchup_extract.tcl flow/dongola_roi/eco_flavour_shift.tcl \
-	flow/dongola_roi/eco_flavour.tcl
+	flow/dongola_roi/eco_flavour.tcl flow/dongola_roi/eco_skew.tcl
 # The scripts of each level's ECO sessions and the files that they source.
 # The shift-mode sessions also read the shift constraints.
 ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter) flow/dongola_roi/eco_clock.tcl
