@@ -80,3 +80,6 @@ twelfth pass (clean-checkout make signoff of commit cecdd77; top from its floorp
 twelfth pass (clean-checkout make signoff of commit cecdd77; partition of make THREADS=4 quarter on d29787b),roi_quarter,sign-off (signoff run --release -j 10; SIGNOFF PASS),23.0,,4.1,,0,2033,top_twelfth_pass.rst
 thirteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; top flow of commit 0e18b76),roi_quarter,sign-off (signoff run --release -j 3; SIGNOFF PASS),23.0,,4.1,,0,2033,top_thirteenth_pass.rst
 thirteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; top flow of commit 0e18b76),dongola_roi,final (after ECO),8.4,0,3.8,0,0,,top_thirteenth_pass.rst
+fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),roi_quarter,sign-off (signoff run --release -j 3; SIGNOFF PASS),23.0,,4.1,,0,,top_fourteenth_pass.rst
+fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,global_route (after the repairs; 12 threads),10.15,,2.43,0,,,top_fourteenth_pass.rst
+fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,final (after the ECO and eco_skew.tcl),8.1,,3.6,0,0,,top_fourteenth_pass.rst

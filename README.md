@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, thirteenth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, fourteenth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -17,24 +17,22 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The counter crossing's mend (commit 33a81ed) changed the top's RTL, so
-both levels were laid out again as the thirteenth pass
-(`runs/top_thirteenth_pass.rst`). Its partition gives **SIGNOFF PASS**
-again with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its
-top was routed with 0 violations; flat timing passes (setup +8.4 ps at
-SS, hold +2.3 ps at FF), and so do the clock latency report (skew 78.5 ps,
-latest sink 563.8 ps), the area report, the scan flush, the four-state
-check and the hand-off's checks. The own clock-path slew report misses the constraints'
-70 ps: 107.5 ps at SS and 103.9 ps at TT at one `pclk` leaf buffer's
-input, 168 um from its driver, which stands in `signoff/pending`. The top's
-sign-off run of the thirteenth pass fails on clock pin slew at TT, 68.7 ps
-against 60 ps at 11 of 26,576 register clock pins below one clock gate
-(`u_issue/g_stream[0].u_sequencer/u_active_gate`), while DRC, LVS,
-crossings, slack and every other check that had ended passed; IR drop passed, and its checks
-routing, levels, goals and record had not ended when this was written
-(`runs/top_thirteenth_pass.rst`, section 7). So the top of the current
-RTL is not signed off, and both misses stand in `signoff/pending`. The figures
-below marked "twelfth pass" are of the RTL before the mend.
+The fourteenth pass (`runs/top_fourteenth_pass.rst`) lays both levels out
+again with the clock slew mend: at the top's tree stage a split buffer's
+copy stands halfway to its loads and far clock loads get chains of
+buffers; the routed top's ECO splits wire-bound clock leaves, gives
+resized clock gates the LVT flavour, and in a last session slows early
+clock branches by flavour alone. Its partition gives **SIGNOFF PASS**
+with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its top
+was routed with 0 violations, and after the ECO the flow reads setup
++8.1 ps at SS, hold +3.6 ps at FF, and its worst clock pin at 67.1 ps at SS
+(a trunk buffer's input), registers and gates at most 59.5 ps. The top's
+sign-off run and the own reports on that layout had not ended when this
+was written, so the top of the current RTL is not signed off yet. On
+the thirteenth pass, the top missed sign-off's clock pin slew at TT
+(68.7 ps against 60 ps) and the own clock-path slew report (107.5 ps at
+SS against 70 ps); the figures below marked "thirteenth pass" and
+"twelfth pass" are of those builds.
 
 Both levels give **SIGNOFF PASS** with the release bars in the latest
 clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
