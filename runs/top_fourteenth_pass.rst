@@ -248,8 +248,46 @@ had passed). Both ran again on the second finish (sections 6.1 and 7).
 -----------------
 
 ``make -k -j2 reports own-scan own-xcheck-netlist OWN_SCAN_STAGE=final
-OWN_XCHECK_STAGE=final THREADS=2`` started at 20:43 on the second finish.
-Its results had not ended when this section was written.
+OWN_XCHECK_STAGE=final THREADS=2`` started at 20:43 on the second finish,
+on the final netlists and extracted parasitics of both levels, with the
+partitions' copies flat in the top:
+
+.. list-table:: Own reports, fourteenth pass (second finish)
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Report
+     - Result
+     - Figures
+   * - Clock latency and skew (``make report-clocks``)
+     - PASS
+     - SS: 36,472 sinks from 484.0 to 579.9 ps, skew 96.0 ps (thirteenth
+       pass 78.5 ps), the earliest ``u_packetizer1/g_skid[3].entry[96]``,
+       the latest a ``u_quarter2`` bank register; FF: 288.9 to 374.3 ps,
+       skew 85.3 ps
+   * - Flat timing (``make report-flat``)
+     - PASS
+     - functional mode: setup +8.1 ps at SS, hold +18.8 ps at SS and
+       +1.8 ps at FF; shift mode: setup +426.2 ps at SS, hold +1.8 ps at
+       FF; 0 failing endpoints (thirteenth pass: setup +8.4 ps, hold
+       +2.3 ps)
+   * - Clock-path slew against the constraints' 70 ps (``make report-slew``)
+     - PASS
+     - top: 67.1 ps at SS, 63.5 ps at TT and 63.0 ps at FF at
+       ``clk_trunk_east_12/A``, 0 pins over their limit in each of the six
+       corner and mode runs; partitions 63.9 ps at SS at
+       ``clkbuf_4_10_0_u_extractor0/coarse_clock/A`` (thirteenth pass:
+       107.5 ps at SS, a miss)
+   * - Area (``make report-area``)
+     - PASS
+     - top hold buffers 6.16% of standard-cell area (10,061 cells;
+       thirteenth pass 5.84%); no SLVT cell
+   * - Four-state reset check (``make own-xcheck-netlist``)
+     - PASS
+     - 0 unknown outputs, 12 reads checked
+   * - Scan flush of the final netlists (``make own-scan``)
+     - not ended when this section was written
+     -
 
 7 Sign-off run of the top
 =========================
@@ -262,7 +300,7 @@ section 3. Its verdict had not come when this section was written.
 8 Failed, open or unchecked
 ===========================
 
-- The top's sign-off verdict and the own reports of the second finish are
+- The top's sign-off verdict and the scan flush of the second finish are
   not in this record yet (sections 6.1 and 7).
 - The trunk took 182 um of guides on M5 against 112 um on the
   thirteenth pass, and the east partitions' clock pins came 17 to 25 ps

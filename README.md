@@ -26,9 +26,13 @@ clock branches by flavour alone. Its partition gives **SIGNOFF PASS**
 with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its top
 was routed with 0 violations, and after the ECO the flow reads setup
 +8.1 ps at SS, hold +3.6 ps at FF, and its worst clock pin at 67.1 ps at SS
-(a trunk buffer's input), registers and gates at most 59.5 ps. The top's
-sign-off run and the own reports on that layout had not ended when this
-was written, so the top of the current RTL is not signed off yet. On
+(a trunk buffer's input), registers and gates at most 59.5 ps. The own
+reports on that layout pass: clock-path slew at most 67.1 ps at SS, 63.5
+ps at TT and 63.0 ps at FF against 70 ps at every clock pin, flat skew
+96.0 ps at SS, flat setup +8.1 ps at SS and hold +1.8 ps at FF, area and
+the four-state check (`runs/top_fourteenth_pass.rst`, section 6.1). The
+top's sign-off run and the scan flush had not ended when this was
+written, so the top of the current RTL is not signed off yet. On
 the thirteenth pass, the top missed sign-off's clock pin slew at TT
 (68.7 ps against 60 ps) and the own clock-path slew report (107.5 ps at
 SS against 70 ps); the figures below marked "thirteenth pass" and
