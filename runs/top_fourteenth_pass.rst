@@ -304,7 +304,9 @@ section 3. Its verdict had not come when this section was written.
   not in this record yet (sections 6.1 and 7).
 - The trunk took 182 um of guides on M5 against 112 um on the
   thirteenth pass, and the east partitions' clock pins came 17 to 25 ps
-  after the west ones at SS. The flat skew limit holds through
+  after the west ones at SS: 280.6 to 305.2 ps in flat timing, 24.6 ps
+  apart, which misses the plan's target of 15 ps between the four pins
+  (the sign-off limit on port skew, 50 ps, is another figure). The flat skew limit holds through
   ``eco_skew.tcl``, which slows the top's early branches towards them;
   the trunk's detour itself was not looked into on this pass.
 - The two tap delay buffers ``clk_tap_gates_3_1_74`` and ``_4_1_68``

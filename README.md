@@ -74,7 +74,12 @@ the own clock-path slew report; the integration notes keep its figures.
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The figures below name the run that gave each. "thirteenth pass" is the
+The figures below name the run that gave each. "fourteenth pass" is the
+build of `runs/top_fourteenth_pass.rst`: `make THREADS=4 quarter` and
+`make THREADS=12 top` from an empty build folder (flow of commit 9d76aaf),
+the own reports and `make handoff` on it, and "top sign-off, fourteenth
+pass" its `signoff run signoff/dongola_roi.toml --release -j 11`.
+"thirteenth pass" is the
 build of `runs/top_thirteenth_pass.rst`: `make THREADS=4 quarter` and
 `make THREADS=12 top` from an empty build folder (top flow of commit
 0e18b76), the own reports and `make handoff` on it, and "top sign-off,
@@ -140,7 +145,7 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Scan flush of the final netlists, both levels | every chain | 8 top chains of 4,681 and 4,682 flops, 0 errors | `make OWN_SCAN_STAGE=final own-scan-top`, fifth pass |
 | Top scan chains | `clk` chains within 10%, no change of clock, ends cleared by reset | 7 `clk` chains of 5,198 and 5,199 flops (0.0% apart), `pclk` chain of 1,060, no lockup latch | `make check-floorplan-dongola_roi`, scan split run |
 | Scan flush, chains split by clock | every chain | 7 `clk` chains of 5,204 and 5,205 flops and the `pclk` chain of 1,062, 0 errors; partition 4 chains, 0 errors (twelfth pass the same, with a `pclk` chain of 1,060) | `make own-scan`, thirteenth pass |
-| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown, 12 reads checked (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist`, thirteenth pass |
+| Four-state reset check, top | `scan_out` and control outputs known | pass, 0 unknown, 12 reads checked (fifth pass: 876 errors on `scan_out`) | `make own-xcheck-netlist`, fourteenth pass |
 | Hold buffers, `roi_quarter` | under 10% of cell area | 2.08% (415 cells; 11.58% in the first pass) | `make report-area`, partition second closure |
 | SLVT share of cells | 35% at most | 0% (SLVT is not used) | `flow/reports/area.tcl` on the first pass |
 | Partition starting utilization | 52% | 51.4% (52.6% final) on the same outline, 10,292 cells after synthesis (12,279 in the first pass) | `make report-area`, partition second closure |
@@ -150,12 +155,12 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Mutants (partition), with its port bench as its own bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (23 of 30 with the top-level bench, which a release counts alone) | partition release run, release 1.0 |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 485.3 to 563.8 ps at SS over all 36,472 sinks, skew 78.5 ps (FF 292.5 to 360.7 ps, 68.2 ps); twelfth pass 485.5 to 566.3 ps, 80.8 ps; release 1.0 121.9 ps, a miss | `make report-clocks`, thirteenth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 282.1 to 289.0 ps, 6.9 ps apart (twelfth pass 285.2 to 291.6 ps); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, thirteenth pass |
-| Flat setup WNS at SS, routed top | 0 | +8.4 ps in the functional mode, +436.5 ps in the shift mode (twelfth pass +11.1 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, thirteenth pass |
-| Flat hold WNS at FF, routed top | 0 | +2.3 ps in both modes, +15.4 ps at SS; every endpoint timed (twelfth pass +3.9 ps) | `make report-flat`, thirteenth pass |
-| Detailed routing violations, top | 0 | 0 after 5 iterations (36,870 after the first; 46 min, 12 threads; twelfth pass 0 after 8) | top `detail_route`, thirteenth pass |
-| Detailed routing violations after the ECO, top | 0 | 0 after 8 iterations (37,368 after the first; 48.5 min, 12 threads; twelfth pass 0 after 6) | top ECO stage, thirteenth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 484.0 to 579.9 ps at SS over all 36,472 sinks, skew 96.0 ps (FF 288.9 to 374.3 ps, 85.3 ps); 118.9 ps before the ECO's last session, a miss; thirteenth pass 78.5 ps; release 1.0 121.9 ps, a miss | `make report-clocks`, fourteenth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 280.6 to 305.2 ps, 24.6 ps apart, **miss** (the trunk's detour over M5; thirteenth pass 282.1 to 289.0 ps, 6.9 ps apart); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, fourteenth pass |
+| Flat setup WNS at SS, routed top | 0 | +8.1 ps in the functional mode, +426.2 ps in the shift mode (thirteenth pass +8.4 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, fourteenth pass |
+| Flat hold WNS at FF, routed top | 0 | +1.8 ps in both modes, +18.8 ps at SS; 0 failing endpoints (thirteenth pass +2.3 ps) | `make report-flat`, fourteenth pass |
+| Detailed routing violations, top | 0 | 0 after 8 iterations (36,693 after the first; 47.7 min, 12 threads; thirteenth pass 0 after 5) | top `detail_route`, fourteenth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 7 iterations (37,104 after the first; 49.8 min, 12 threads; thirteenth pass 0 after 8) | top ECO stage, fourteenth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
@@ -167,8 +172,8 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
 | Top clock pin slew at TT, port skew | 60 ps, 50 ps | 68.7 ps at `u_issue/g_stream[0].u_sequencer/active_row[3]`, 11 of 26,576 clock pins over, **miss** (twelfth pass 56.0 ps, 0 over, port skew 20.7 ps) | top sign-off, thirteenth pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 107.5 ps at SS, 103.9 ps at TT, 103.5 ps at FF at `clkbuf_leaf_15_pclk_regs_split_81/A`, a copy of a `pclk` leaf buffer 168 um from its driver, **miss** (the report prints each group's worst pin only); twelfth pass 70.0 ps at SS at `wire14222/A`, the `pclk` port's first repeater, a miss | `make report-slew`, thirteenth pass |
-| Hold buffers, top | under 10% of cell area | 5.84% (9,504 cells; twelfth pass 6.18%) | `make report-area`, thirteenth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 67.1 ps at SS, 63.5 ps at TT, 63.0 ps at FF at `clk_trunk_east_12/A`, 0 pins over in each corner and mode; partitions 63.9 ps at SS (thirteenth pass 107.5 ps at SS at a `pclk` leaf buffer's copy 168 um from its driver, a miss) | `make report-slew`, fourteenth pass |
+| Hold buffers, top | under 10% of cell area | 6.16% (10,061 cells; thirteenth pass 5.84%) | `make report-area`, fourteenth pass |
 
 ## Documents
 
