@@ -83,3 +83,4 @@ thirteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty bu
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),roi_quarter,sign-off (signoff run --release -j 3; SIGNOFF PASS),23.0,,4.1,,0,,top_fourteenth_pass.rst
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,global_route (after the repairs; 12 threads),10.15,,2.43,0,,,top_fourteenth_pass.rst
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,final (after the ECO and eco_skew.tcl),8.1,,3.6,0,0,,top_fourteenth_pass.rst
+fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,sign-off (signoff run --release -j 11; SIGNOFF FAIL on record alone),8.1,,3.6,,0,16659,top_fourteenth_pass.rst

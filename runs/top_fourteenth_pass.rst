@@ -286,8 +286,9 @@ partitions' copies flat in the top:
      - PASS
      - 0 unknown outputs, 12 reads checked
    * - Scan flush of the final netlists (``make own-scan``)
-     - not ended when this section was written
-     -
+     - partition PASS; top not ended
+     - partition: 4 chains, 0 errors; the top's flush had not ended when
+       this record was last written
 
 7 Sign-off run of the top
 =========================
@@ -295,13 +296,38 @@ partitions' copies flat in the top:
 ``signoff run signoff/dongola_roi.toml --release --out
 build/signoff/dongola_roi -j 11`` started at 20:43 on the second finish,
 with the sign-off files of commit 9d76aaf and the partition's files of
-section 3. Its verdict had not come when this section was written.
+section 3. Its verdict:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 3442, recorded as 3440 (within 0.02)
+   SIGNOFF FAIL dongola_roi (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the layout passed: lock, size, design, structure, bench,
+coverage, equiv, rtl, gatesim, mutants, placement, grid, crossings,
+electrical, parasitics, corners, slack (45 of 45), power, LVS, DRC,
+exceptions, constrained, clocks (16 of 16), sdc, macros, IR, routing,
+levels and goals. Its figures: setup +8.1 ps at SS and hold +3.6 ps at FF
+in both modes; clock pin slew at TT 54.1 ps (thirteenth pass 68.7 ps, a
+miss); IR drop 2.12% (14.8 mV) at 282.6 mW; 1,065,472 um of wire.
+
+The one miss is the record: the functional constraints' excepted
+endpoints count 3,442 against 3,440 in ``runs/signoff.csv``, whose top
+figures date from the tenth pass; the counter crossing's core reset flag
+(commit 33a81ed) added its two false-path endpoints. A release run cannot
+renew the record (sign-off refuses ``--record`` with ``--release``), and
+``signoff run signoff/dongola_roi.toml --record --only constrained`` was
+started after it to renew that figure; the whole release run was not
+repeated in this session. So the top is not signed off on this pass.
 
 8 Failed, open or unchecked
 ===========================
 
-- The top's sign-off verdict and the scan flush of the second finish are
-  not in this record yet (sections 6.1 and 7).
+- The top's release run gives SIGNOFF FAIL on the record alone
+  (excepted endpoints 3,442 against 3,440 recorded); the whole release run
+  was not repeated after the record's renewal (section 7).
+- The top's scan flush of the second finish had not ended.
 - The trunk took 182 um of guides on M5 against 112 um on the
   thirteenth pass, and the east partitions' clock pins came 17 to 25 ps
   after the west ones at SS: 280.6 to 305.2 ps in flat timing, 24.6 ps

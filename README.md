@@ -31,8 +31,14 @@ reports on that layout pass: clock-path slew at most 67.1 ps at SS, 63.5
 ps at TT and 63.0 ps at FF against 70 ps at every clock pin, flat skew
 96.0 ps at SS, flat setup +8.1 ps at SS and hold +1.8 ps at FF, area and
 the four-state check (`runs/top_fourteenth_pass.rst`, section 6.1). The
-top's sign-off run and the scan flush had not ended when this was
-written, so the top of the current RTL is not signed off yet. On
+top's release run (`signoff run --release -j 11`) passes every check of
+the layout, among them slack (setup +8.1 ps, hold +3.6 ps), clocks (clock
+pin slew at TT 54.1 ps), DRC, LVS and IR drop (2.12%), but gives **SIGNOFF
+FAIL** on the record alone: the constraints' excepted endpoints count
+3,442 against 3,440 in `runs/signoff.csv`, the two added by the counter
+crossing's core reset flag. The record's renewal and a repeated release
+run were not finished in this session, so the top of the current RTL is
+not signed off (`runs/top_fourteenth_pass.rst`, section 7). On
 the thirteenth pass, the top missed sign-off's clock pin slew at TT
 (68.7 ps against 60 ps) and the own clock-path slew report (107.5 ps at
 SS against 70 ps); the figures below marked "thirteenth pass" and
@@ -171,7 +177,7 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (eleventh pass and release 1.0 the same; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, twelfth pass |
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 68.7 ps at `u_issue/g_stream[0].u_sequencer/active_row[3]`, 11 of 26,576 clock pins over, **miss** (twelfth pass 56.0 ps, 0 over, port skew 20.7 ps) | top sign-off, thirteenth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 54.1 ps (thirteenth pass 68.7 ps at 11 of 26,576 clock pins, a miss) | top sign-off, fourteenth pass |
 | Top clock-path slew against the constraints | 70 ps at every corner and mode | 67.1 ps at SS, 63.5 ps at TT, 63.0 ps at FF at `clk_trunk_east_12/A`, 0 pins over in each corner and mode; partitions 63.9 ps at SS (thirteenth pass 107.5 ps at SS at a `pclk` leaf buffer's copy 168 um from its driver, a miss) | `make report-slew`, fourteenth pass |
 | Hold buffers, top | under 10% of cell area | 6.16% (10,061 cells; thirteenth pass 5.84%) | `make report-area`, fourteenth pass |
 
