@@ -187,7 +187,19 @@ $(BUILD_ROOT)/%/shift_hold.sha256: $(BUILD_ROOT)/%/cts_repair.odb FORCE
 $(BUILD_ROOT)/%/shift_hold.odb: $(BUILD_ROOT)/%/shift_hold.sha256
 	$(call openroad_stage,$*,shift_hold,SDC=flow/constraints/$*_shift.sdc)
 
-$(eval $(call tree_stage,global_route,shift_hold))
+# At the top, a second session gives the trunk's legs the guides of their
+# designed row once the level is routed globally
+# (flow/dongola_roi/trunk_guides.tcl).
+ROUTE_GUIDES.roi_quarter :=
+ROUTE_GUIDES.dongola_roi := flow/dongola_roi/trunk_guides.tcl
+
+$(BUILD_ROOT)/%/global_route.sha256: $(BUILD_ROOT)/%/shift_hold.odb FORCE
+	$(call stamp,$< $(TREE_INPUTS) flow/global_route.tcl $(ROUTE_GUIDES.$*),$(FLOW_VT))
+
+$(BUILD_ROOT)/%/global_route.odb: $(BUILD_ROOT)/%/global_route.sha256
+	$(call openroad_stage,$*,global_route)
+	$(if $(ROUTE_GUIDES.$*),@echo "$* trunk guides"; $(call tool_env,$*) openroad -exit -no_init -no_splash $(ROUTE_GUIDES.$*) \
+		> $(BUILD_ROOT)/$*/trunk_guides.log 2>&1 || { tail -30 $(BUILD_ROOT)/$*/trunk_guides.log; exit 1; })
 $(eval $(call tree_stage,detail_route,global_route))
 # The ECO stage repairs the routed level on its extracted wires and routes
 # every signal net again, which takes about as long as the first detailed

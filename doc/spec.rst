@@ -541,12 +541,21 @@ The trees are built by the flow's clock tree stage as follows.
 --------------------
 
 The trunk starts at a BUFx12f beside the ``clk`` port at the south centre
-(x = 421.5 um). It rises to a row 3 um below the partitions' south edge,
-runs west and east to the midpoint of each pair of partition clock pins,
-and branches there to a buffer 3 um below each pin. The pin positions are
+(x = 421.5 um). It rises to a row at least 3 um below the partitions'
+clock pins, runs west and east to the midpoint of each pair of partition
+clock pins, and branches there to a buffer on the row below each pin. The
+row lies 0.6 um clear of the power straps on M6, the only horizontal layer
+of the clock nets' range, so that the global routing tile that holds the
+trunk keeps all of its M6 tracks: on the current floorplan the first row
+3 um below the pins shares its tiles with a VDD strap, and the trunk runs
+at y = 60.5 um, 4.4 um below the pins. The pin positions and the straps are
 read from the placed design, and the flow places the trunk's BUFx16f
-buffers at equal steps of at most 100 um along each leg. Every partition
-clock pin therefore sees the port buffer and five trunk buffers over the
+buffers at equal steps of at most 70 um along each leg. Once the level is
+routed globally, each trunk net along the row gets guides straight along
+it, a via stack in each pin's tile and one M6 guide, so that detailed
+routing lays the legs out as planned rather than round the row's crowded
+tiles, where the global router sends them. Every partition
+clock pin therefore sees the port buffer and seven trunk buffers over the
 same wire length, and the inner partitions take their shorter distance
 from the centre back on the leg from the midpoint. The trunk's nets carry
 a non-default rule of twice the width and twice the spacing on M6 and M7,
@@ -559,10 +568,10 @@ below).
    ============================  ======  =====  ======
    Leg                           Length  Steps  Step
    ============================  ======  =====  ======
-   port buffer to trunk row      59.5    1      59.5
-   centre to pair midpoint       264.2   3      88.1
-   midpoint to below each pin    95.2    1      95.2
-   buffer to partition pin       3.0     1      3.0
+   port buffer to trunk row      58.9    1      58.9
+   centre to pair midpoint       264.2   4      66.1
+   midpoint to below each pin    95.2    2      47.6
+   buffer to partition pin       4.4     1      4.4
    ============================  ======  =====  ======
 
 The step is set by the clock-path transition limit of 70 ps at SS. The

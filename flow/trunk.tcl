@@ -106,6 +106,49 @@ foreach item [concat $west $east] {
 }
 set trunk_y [expr {$trunk_y - round($trunk_clearance * $units)}]
 
+# The trunk's legs run along one row of global routing tiles on
+# trunk_row_layer, the only horizontal layer of the clock nets' range. A
+# power strap on that layer in the row takes most of its tracks: 3 um below
+# the pins, the fourteenth pass's trunk shared its row with the VDD strap at
+# y = 61.5 to 61.8 um, and global routing sent its east leg round the row's
+# crowded tiles over M5 (182 um of M5 guides against 112 um straight), with
+# the east partitions' clock pins 17 to 25 ps late
+# (runs/top_fourteenth_pass.rst). The row moves down
+# until it lies trunk_row_clearance um clear of every special wire on that
+# layer across the trunk's span, so that whichever tile holds it has all
+# its tracks.
+set span_low  [tcl::mathfunc::min {*}[lmap item [concat $west $east] {lindex $item 1}] [$port_box xMin]]
+set span_high [tcl::mathfunc::max {*}[lmap item [concat $west $east] {lindex $item 1}] [$port_box xMax]]
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $trunk_row_layer} continue
+            if {[$wire xMax] < $span_low || [$wire xMin] > $span_high} continue
+            lappend straps [list [$wire yMin] [$wire yMax]]
+        }
+    }
+}
+set clearance [expr {round($trunk_row_clearance * $units)}]
+set first_y   $trunk_y
+set moved     1
+while {$moved} {
+    set moved 0
+    foreach strap $straps {
+        lassign $strap low high
+        if {$trunk_y + $clearance > $low && $trunk_y - $clearance < $high} {
+            set trunk_y [expr {$low - $clearance}]
+            set moved 1
+        }
+    }
+}
+if {$trunk_y < [$core yMin] + 1000} {
+    error "trunk: no row clear of the $trunk_row_layer straps below the partitions' clock pins"
+}
+puts [format "trunk: row at y = %.3f um, %.3f um below the first choice, %.2f um clear of %d %s strap pieces" \
+    [micron $trunk_y] [micron [expr {$first_y - $trunk_y}]] $trunk_row_clearance [llength $straps] $trunk_row_layer]
+
 # Root leg up from the port buffer, then a side leg to each pair's midpoint
 # and a leg from there to a buffer below each pin. With equal legs on both
 # sides, every pin sees the same stages and wire, and the inner partitions

@@ -54,6 +54,11 @@ set trunk_width_spacing {M6:M7 *2}
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_spacing       70
 set trunk_clearance     3
+# The trunk's row keeps this far from the power straps on M6, more than a
+# global routing tile (0.57 um), so that the tile that holds
+# it has all of its M6 tracks (flow/trunk.tcl).
+set trunk_row_layer     M6
+set trunk_row_clearance 0.6
 set tap_width           105
 set tap_height          70
 set tap_delay_buffer    BUFx4_ASAP7_75t_L
@@ -147,9 +152,7 @@ set tree_setup_repair   {-repair_tns 100}
 # first routed top to show where its wires do not fit. With 10 iterations
 # a round, the routing after the repairs of the thirteenth pass kept 522
 # overflows on M6; the same database routed with up to 30 iterations had
-# none after 7 (runs/top_thirteenth_pass.rst, section 4). The trunk's
-# detour over M5 came from the derating of M6 (route_adjustments below),
-# not from the overflow.
+# none after 7 (runs/top_thirteenth_pass.rst, section 4).
 set route_iterations     30
 set route_overflow_limit 20000
 set clock_ndr            0
@@ -176,11 +179,8 @@ set route_shift_hold             1
 # detailed routing of the top ends after this many iterations, violations
 # left or not
 set route_end_iter       16
-# The east trunk runs on M6 just above the VDD strap at y = 61.5 to 61.8 um,
-# which leaves its routing cells little room. At 0.25 on M6 and M7, the
-# thirteenth pass's tap delay nets took that room, and the trunk detoured
-# over M5, 294 um of guides against 114 um straight, with u_quarter2's
-# clock pin 57 ps late. At 0.1 a trial routing kept it straight (112 um).
-# M6 and M7 carry 16% and 3% of the routing demand.
+# M6 and M7 carry 16% and 3% of the routing demand and are derated by 0.1
+# only, which leaves the trunk's row more of its M6 tracks (see
+# trunk_row_clearance above).
 set route_adjustments  {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

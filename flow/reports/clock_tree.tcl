@@ -100,7 +100,13 @@ foreach quarter $quarters {
 }
 
 # Arrival at each quarter's clock pin, read at the leaf pins just inside
-# it, against the budget of the specification.
+# it, against the budget of the specification. The pins are to lie within
+# PIN_SPREAD ps of each other at SS (README targets; the design review's
+# fix of finding 6.1 gives that spread 10 ps of the skew limit), since each
+# port between top and partition launches and captures on different
+# trees. The other corners' delays are shorter, so the spread is judged at
+# SS and only shown at the others.
+set pin_arrivals {}
 foreach quarter $quarters {
     set arrivals {}
     set connected [[get_pins $quarter/$::env(QUARTER_CLOCK_PIN)] connected_pin_iterator]
@@ -114,7 +120,15 @@ foreach quarter $quarters {
     if {![llength $arrivals]} {
         error "no leaf pin on the clock pin of $quarter"
     }
-    put_line [format "%-26s %15.1f  budget %s at SS" "$quarter clock pin" [tcl::mathfunc::max {*}$arrivals] $::env(PIN_BUDGET)]
+    lappend pin_arrivals [tcl::mathfunc::max {*}$arrivals]
+    put_line [format "%-26s %15.1f  budget %s at SS" "$quarter clock pin" [lindex $pin_arrivals end] $::env(PIN_BUDGET)]
+}
+set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
+if {$::env(CORNER) eq "slow"} {
+    put_line [format "%-26s %15.1f  limit %s  %s" "clock pin spread" $spread $::env(PIN_SPREAD) \
+        [verdict [expr {$spread <= $::env(PIN_SPREAD)}]]]
+} else {
+    put_line [format "%-26s %15.1f  limit %s at SS, not judged at this corner" "clock pin spread" $spread $::env(PIN_SPREAD)]
 }
 put_line [format "earliest sink %8.1f  %s" [lindex $earliest 1] [lindex $earliest 0]]
 put_line [format "latest sink   %8.1f  %s" [lindex $latest 1] [lindex $latest 0]]

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--resistance", type=float, default=400.0)
     parser.add_argument("--capacitance", type=float, default=10.0)
+    parser.add_argument("--load", metavar="INSTANCE:PIN",
+                        help="detour the net that drives this pin rather than the first clock leaf")
     options = parser.parse_args()
 
     with open(options.source) as spef:
@@ -98,7 +100,11 @@ def main():
             delimiter = line.split()[1]
 
     # The cut takes the first data net with a cell driver and a load, the
-    # detour the first clock leaf net with at least two flops on it.
+    # detour the first clock leaf net with at least two flops on it, or the
+    # net that drives the named load.
+    if options.load and options.defect != "detour":
+        sys.exit("--load names the net of a detour only")
+    load = tuple(options.load.rsplit(":", 1)) if options.load else None
     chosen = None
     for index, block in enumerate(blocks):
         if not block[0].startswith("*D_NET"):
@@ -110,11 +116,16 @@ def main():
         if options.defect == "cut" and drivers and loads and not flops:
             chosen = index
             break
-        if options.defect == "detour" and len(flops) >= 2:
+        if options.defect == "detour" and load:
+            if any(pin[0] == "*I" and pin[3] == "I" and (plain(pin[1]), pin[2]) == load for pin in pins):
+                chosen = index
+                break
+        elif options.defect == "detour" and len(flops) >= 2:
             chosen = index
             break
     if chosen is None:
-        sys.exit(f"no net in {options.source} suits the {options.defect}")
+        wanted = f" to {options.load}" if load else ""
+        sys.exit(f"no net{wanted} in {options.source} suits the {options.defect}")
 
     block = blocks[chosen]
     net = names.get(block[0].split()[1], block[0].split()[1])

@@ -25,13 +25,15 @@ REPORT_VT       ?= LVT RVT SLVT
 REPORT_MACRO    := fakeram_256x128
 REPORT_QUARTERS := u_quarter0 u_quarter1 u_quarter2 u_quarter3
 
-# limits of the block specification, in ps and percent, and the planned
-# latency to a quarter's clock pin at SS
+# limits of the block specification, in ps and percent, the planned
+# latency to a quarter's clock pin at SS, and the spread allowed between
+# the quarters' clock pins at SS
 REPORT_INSERTION  := 600
 REPORT_SKEW       := 100
 REPORT_HOLD       := 10
 REPORT_SLVT       := 35
 REPORT_PIN_BUDGET := 230
+REPORT_PIN_SPREAD := 15
 
 .PHONY: reports reports-fails report-flat report-clocks report-area report-slew \
 	report-flat-fails report-clocks-fails report-area-fails report-slew-fails
@@ -52,7 +54,7 @@ report_flat_env = TOP_DESIGN=dongola_roi QUARTER_DESIGN=roi_quarter QUARTER_INST
 	LIB_DIR=$(REPORT_LIB_DIR) VT_FLAVOURS="$(REPORT_VT)" \
 	MACRO_LIB=$(REPORT_LIB_DIR)/$(REPORT_MACRO).lib MACRO_CELLS=$(REPORT_MACRO) \
 	CLOCK=clk QUARTER_CLOCK_PIN=clk INSERTION_LIMIT=$(REPORT_INSERTION) SKEW_LIMIT=$(REPORT_SKEW) \
-	PIN_BUDGET=$(REPORT_PIN_BUDGET)
+	PIN_BUDGET=$(REPORT_PIN_BUDGET) PIN_SPREAD=$(REPORT_PIN_SPREAD)
 
 # One session: script, mode, corner, report, then settings of a bad case.
 report_session = $(report_flat_env) MODE=$(2) CORNER=$(3) SDC=$(REPORT_ROOT)/flow/constraints/dongola_roi_$(2).sdc \
@@ -158,12 +160,21 @@ $(REPORT_BAD)/detour.spef: $(REPORT_QUARTER_DIR)/final.spef $(REPORT_CASES)/repo
 	@head -n 2 $(REPORT_BAD)/detour.txt
 	@sed -n 's/^detoured sink //p' $(REPORT_BAD)/detour.txt > $(REPORT_BAD)/detour_sinks.txt
 
-report-clocks-fails: $(REPORT_BAD)/detour.spef
+# The top's wire into the last quarter's clock pin with 100 times its
+# resistance: that pin comes late, and the pins' spread fails.
+$(REPORT_BAD)/pin_detour.spef: $(REPORT_TOP_DIR)/final.spef $(REPORT_CASES)/reports_spef_defect.py
+	@mkdir -p $(REPORT_BAD)
+	@python3 $(REPORT_CASES)/reports_spef_defect.py detour $< $@ --load u_quarter3:clk --resistance 100 --capacitance 1
+
+report-clocks-fails: $(REPORT_BAD)/detour.spef $(REPORT_BAD)/pin_detour.spef
 	@! $(call report_session,clock_tree,func,slow,$(REPORT_BAD)/clock_tree.txt,QUARTER_SPEF=$<) \
 		> $(REPORT_BAD)/clock_tree.log 2>&1
 	@grep "^latest sink" $(REPORT_BAD)/clock_tree.txt | grep -F -f $(REPORT_BAD)/detour_sinks.txt
 	@grep -E "^all sinks .* FAIL$$" $(REPORT_BAD)/clock_tree.txt
-	@echo "report-clocks-fails: the detoured leaf broke latency and skew"
+	@! $(call report_session,clock_tree,func,slow,$(REPORT_BAD)/clock_pins.txt,TOP_SPEF=$(REPORT_BAD)/pin_detour.spef) \
+		> $(REPORT_BAD)/clock_pins.log 2>&1
+	@grep -E "^clock pin spread .* FAIL$$" $(REPORT_BAD)/clock_pins.txt
+	@echo "report-clocks-fails: the detoured leaf broke latency and skew, and the detoured pin wire the pins' spread"
 
 # The detoured leaf breaks the slew limit, and a macro view without its
 # default max transition leaves the macro clock pins with no limit.
