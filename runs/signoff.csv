@@ -6,7 +6,7 @@ dongola_roi,bench_steady_start_ns,2289
 dongola_roi,cell_area_um2,16691
 dongola_roi,core_area_um2,173563
 dongola_roi,die_area_um2,176374
-dongola_roi,excepted_endpoints,3440
+dongola_roi,excepted_endpoints,3442
 dongola_roi,exceptions,15
 dongola_roi,hold_slack_ns,0.002639
 dongola_roi,max_delays_ns,3
@@ -14,7 +14,7 @@ dongola_roi,period_ns,1
 dongola_roi,power_mw,282.696
 dongola_roi,setup_slack_ns,0.015981
 dongola_roi,synth_cells,74579
-dongola_roi,timed_endpoints,137033
+dongola_roi,timed_endpoints,137048
 dongola_roi,wire_length_um,1.07198e+06
 roi_quarter,cell_area_um2,2032.51
 roi_quarter,core_area_um2,25231.6
