@@ -664,10 +664,11 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-Sign-off passed at both levels on the twelfth pass, and the thirteenth
-pass, the latest build, lays out the current RTL (last row below). Both
-miss one of the project's own targets, the constraints' 70 ps clock-path
-slew at one pin. The
+Sign-off passed at both levels on the twelfth pass. The fifteenth pass,
+the latest build, lays out the current RTL (last row below): its
+partition passes sign-off, and its top passes every check but
+``electrical``, three pins on one net over the slew limit at SS, so the
+top of the current RTL is not signed off. The
 other items below are open on the tenth pass,
 each with its figure and the run that gave it. Figures elsewhere in these
 notes that name an older pass have not been taken again from the tenth
@@ -704,6 +705,12 @@ pass's runs.
    * - thirteenth pass
      - both levels laid out again for the counter crossing's core reset flag (runs/top_thirteenth_pass.rst); the partition gives SIGNOFF PASS; the top's flat timing (setup +8.4 ps at SS, hold +2.3 ps at FF), clock latency report (skew 78.5 ps at SS, latest sink 563.8 ps), scan flush, four-state check and hand-off checks pass; the own clock-path slew report misses at ``clkbuf_leaf_15_pclk_regs_split_81/A``, 107.5 ps at SS and 103.9 ps at TT, a ``pclk`` leaf buffer's copy 168 um from its driver; the clock phase for ``clk`` is 488.0, 368.5 and 300.6 ps at SS, TT and FF, and for ``pclk`` 300.4, 224.8 and 182.2 ps; the figures of these notes stay those of the tenth pass
      - thirteenth pass
+   * - fourteenth pass
+     - both levels laid out again with the clock slew mend (runs/top_fourteenth_pass.rst); the partition gives SIGNOFF PASS; the top's release run passes every check of the layout (setup +8.1 ps at SS, hold +3.6 ps at FF, clock pin slew at TT 54.1 ps) and fails on the record alone (excepted endpoints 3,442 against 3,440 recorded); the own reports pass, but the partitions' clock pins are 24.6 ps apart at SS, against 15 ps, from the trunk's detour over M5; the figures of these notes stay those of the tenth pass
+     - fourteenth pass
+   * - fifteenth pass
+     - the top laid out again with the trunk's row clear of the M6 straps and its legs guided along it (runs/top_fifteenth_pass.rst); ``make signoff`` in a clean clone of commit 1672a71 gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose one failing check is ``electrical``: 3 pins over 320 ps at SS on one net, ``u_crossbar/wire29282/A`` at 344.8 ps, a repeater of the ECO's repair whose net the ECO's routing took round a crowded area; setup +10.3 ps at SS and hold +2.9 ps at FF in flat timing; partition clock pins 5.1 ps apart and flat skew 94.9 ps at SS; clock-path slew 67.4 ps at SS; the figures of these notes stay those of the tenth pass
+     - fifteenth pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

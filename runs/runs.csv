@@ -84,3 +84,7 @@ fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty bu
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,global_route (after the repairs; 12 threads),10.15,,2.43,0,,,top_fourteenth_pass.rst
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,final (after the ECO and eco_skew.tcl),8.1,,3.6,0,0,,top_fourteenth_pass.rst
 fourteenth pass (make THREADS=4 quarter and make THREADS=12 top from an empty build; flow of commit 9d76aaf),dongola_roi,sign-off (signoff run --release -j 11; SIGNOFF FAIL on record alone),8.1,,3.6,,0,16659,top_fourteenth_pass.rst
+fifteenth pass (make THREADS=12 top on commit 830336c; partition and top placement carried from the fourteenth pass),dongola_roi,global_route (after the repairs; before the trunk guides; 12 threads),2.32,,1.77,0,,,top_fifteenth_pass.rst
+fifteenth pass (make THREADS=12 top on commit 830336c; partition and top placement carried from the fourteenth pass),dongola_roi,final (after the ECO and eco_skew.tcl),10.25,,2.93,0,0,,top_fifteenth_pass.rst
+fifteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 1672a71),roi_quarter,sign-off (SIGNOFF PASS),23.0,,4.1,,0,2032.9,top_fifteenth_pass.rst
+fifteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 1672a71),dongola_roi,sign-off (SIGNOFF FAIL on electrical alone),10.3,,2.9,,0,16698,top_fifteenth_pass.rst

@@ -17,32 +17,33 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The fourteenth pass (`runs/top_fourteenth_pass.rst`) lays both levels out
-again with the clock slew mend: at the top's tree stage a split buffer's
-copy stands halfway to its loads and far clock loads get chains of
-buffers; the routed top's ECO splits wire-bound clock leaves, gives
-resized clock gates the LVT flavour, and in a last session slows early
-clock branches by flavour alone. Its partition gives **SIGNOFF PASS**
-with the release bars (29 checks, setup +23.0 ps, hold +4.1 ps). Its top
-was routed with 0 violations, and after the ECO the flow reads setup
-+8.1 ps at SS, hold +3.6 ps at FF, and its worst clock pin at 67.1 ps at SS
-(a trunk buffer's input), registers and gates at most 59.5 ps. The own
-reports on that layout pass: clock-path slew at most 67.1 ps at SS, 63.5
-ps at TT and 63.0 ps at FF against 70 ps at every clock pin, flat skew
-96.0 ps at SS, flat setup +8.1 ps at SS and hold +1.8 ps at FF, area and
-the four-state check (`runs/top_fourteenth_pass.rst`, section 6.1). The
-top's release run (`signoff run --release -j 11`) passes every check of
-the layout, among them slack (setup +8.1 ps, hold +3.6 ps), clocks (clock
-pin slew at TT 54.1 ps), DRC, LVS and IR drop (2.12%), but gives **SIGNOFF
-FAIL** on the record alone: the constraints' excepted endpoints count
-3,442 against 3,440 in `runs/signoff.csv`, the two added by the counter
-crossing's core reset flag. The record's renewal and a repeated release
-run were not finished in this session, so the top of the current RTL is
-not signed off (`runs/top_fourteenth_pass.rst`, section 7). On
-the thirteenth pass, the top missed sign-off's clock pin slew at TT
-(68.7 ps against 60 ps) and the own clock-path slew report (107.5 ps at
-SS against 70 ps); the figures below marked "thirteenth pass" and
-"twelfth pass" are of those builds.
+The fifteenth pass (`runs/top_fifteenth_pass.rst`) lays the top out again
+with the trunk's mend: the trunk's row now lies clear of the M6 power
+straps, and after global routing its legs get guides straight along that
+row. The four partition clock pins read 278.6 to 283.8 ps at SS in flat
+timing of the routed top, **5.1 ps apart** (fourteenth pass 24.6 ps, a
+miss). The build is `make THREADS=12 top` on commit 830336c, carried by
+content hash into `make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release`
+in a clean clone of commit 1672a71, which rebuilt nothing and ran every
+part of the sign-off (the partition's stages and the top's placement come
+from the fourteenth pass's build, whose inputs this pass does not change).
+
+The partition gives **SIGNOFF PASS** (29 checks, setup +23.0 ps, hold
++4.1 ps). The top gives **SIGNOFF FAIL**: every check passes but
+`electrical`, where three pins on one net read over the 320 ps slew limit
+at SS in both modes (`u_crossbar/wire29282/A` 344.8 ps). The ECO's
+electrical repair placed that repeater on a 42 um placement estimate, and
+the ECO's routing then took the net round a crowded area over about 130
+um; nothing checks the electrical limits on the ECO's routed wires. The
+miss stands in `signoff/pending` with that cause, so the top of the
+current RTL is **not signed off**. Its slack check passes (setup +10.3 ps
+at SS, hold +2.9 ps at FF), as do clocks, DRC, LVS and IR drop
+(clock pin slew at TT 49.2 ps, IR drop VDD 2.12% and VSS 2.11% at 282.7 mW, 0 routing opens or shorts). The project's own reports on this build pass: flat timing
+(setup +10.3 ps at SS, hold +2.9 ps at FF), clock latency and skew (94.9
+ps at SS over all sinks, latest sink 558.6 ps, partition pins 5.1 ps
+apart), clock-path slew (67.4 ps at SS, 64.9 ps at TT, 64.2 ps at FF at
+the tap delay buffer `clk_tap_gates_3_1_74/A`, 0 pins over 70 ps), area
+(hold buffers 6.38%), the four-state check and the scan flush (the top's eight chains and the partition's four, 0 errors); `make handoff` gives HANDOFF CHECK: PASS. No ECO script became unused: `eco_skew.tcl` still runs and moved 8 clock cells to RVT.
 
 Both levels give **SIGNOFF PASS** with the release bars in the latest
 clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
@@ -80,7 +81,9 @@ the own clock-path slew report; the integration notes keep its figures.
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The figures below name the run that gave each. "fourteenth pass" is the
+The figures below name the run that gave each. "fifteenth pass" is the
+build and sign-off of `runs/top_fifteenth_pass.rst` described above, and
+"top sign-off, fifteenth pass" its top `signoff run --release -j 12`. "fourteenth pass" is the
 build of `runs/top_fourteenth_pass.rst`: `make THREADS=4 quarter` and
 `make THREADS=12 top` from an empty build folder (flow of commit 9d76aaf),
 the own reports and `make handoff` on it, and "top sign-off, fourteenth
@@ -161,8 +164,8 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Mutants (partition), with its port bench as its own bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (23 of 30 with the top-level bench, which a release counts alone) | partition release run, release 1.0 |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 484.0 to 579.9 ps at SS over all 36,472 sinks, skew 96.0 ps (FF 288.9 to 374.3 ps, 85.3 ps); 118.9 ps before the ECO's last session, a miss; thirteenth pass 78.5 ps; release 1.0 121.9 ps, a miss | `make report-clocks`, fourteenth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 280.6 to 305.2 ps, 24.6 ps apart, **miss** (the trunk's detour over M5; thirteenth pass 282.1 to 289.0 ps, 6.9 ps apart); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, fourteenth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 463.8 to 558.6 ps at SS over all 36,472 sinks, skew 94.9 ps (FF 280.0 to 357.3 ps, 77.3 ps); fourteenth pass 96.0 ps | `make report-clocks`, fifteenth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 278.6 to 283.8 ps, 5.1 ps apart (fourteenth pass 24.6 ps, a miss, from the trunk's detour over M5); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, fifteenth pass |
 | Flat setup WNS at SS, routed top | 0 | +8.1 ps in the functional mode, +426.2 ps in the shift mode (thirteenth pass +8.4 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, fourteenth pass |
 | Flat hold WNS at FF, routed top | 0 | +1.8 ps in both modes, +18.8 ps at SS; 0 failing endpoints (thirteenth pass +2.3 ps) | `make report-flat`, fourteenth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations (36,693 after the first; 47.7 min, 12 threads; thirteenth pass 0 after 5) | top `detail_route`, fourteenth pass |
@@ -177,7 +180,8 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (eleventh pass and release 1.0 the same; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, twelfth pass |
 | Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
 | Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 54.1 ps (thirteenth pass 68.7 ps at 11 of 26,576 clock pins, a miss) | top sign-off, fourteenth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 49.2 ps (fourteenth pass 54.1 ps; thirteenth pass 68.7 ps, a miss) | top sign-off, fifteenth pass |
+| Slew at SS, routed top, sign-off's electrical check | 320 ps | 344.8 ps at `u_crossbar/wire29282/A`, 3 pins on one net, **miss** (listed in `signoff/pending`) | top sign-off, fifteenth pass |
 | Top clock-path slew against the constraints | 70 ps at every corner and mode | 67.1 ps at SS, 63.5 ps at TT, 63.0 ps at FF at `clk_trunk_east_12/A`, 0 pins over in each corner and mode; partitions 63.9 ps at SS (thirteenth pass 107.5 ps at SS at a `pclk` leaf buffer's copy 168 um from its driver, a miss) | `make report-slew`, fourteenth pass |
 | Hold buffers, top | under 10% of cell area | 6.16% (10,061 cells; thirteenth pass 5.84%) | `make report-area`, fourteenth pass |
 
