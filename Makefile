@@ -206,9 +206,11 @@ $(eval $(call tree_stage,detail_route,global_route))
 # route. Each level extracts and picks the clock drivers to resize in a
 # session of its own and changes them in another; the top then repairs the
 # shift mode's hold in a third, and then the functional mode
-# (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst); after the routing
-# and the flavour swaps, its last session slows early clock branches by
-# flavour alone (runs/top_fourteenth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
+# (runs/top_eighth_pass.rst, runs/top_ninth_pass.rst); its repair session
+# checks the touched nets' slew on their global routes before the
+# detailed routing (flow/dongola_roi/eco_route_electrical.tcl); after the
+# routing and the flavour swaps, its last session slows early clock
+# branches by flavour alone (runs/top_fourteenth_pass.rst). With ECO_REPAIR.LEVEL = 0 the level keeps its
 # routed database as it is, and its misses stand.
 ECO_REPAIR.roi_quarter ?= 1
 ECO_REPAIR.dongola_roi ?= 1
@@ -220,6 +222,7 @@ ECO_SCRIPTS.dongola_roi := flow/dongola_roi/eco_extract.tcl flow/dongola_roi/eco
 # The shift-mode sessions also read the shift constraints.
 ECO_INPUTS.roi_quarter := $(ECO_SCRIPTS.roi_quarter) flow/dongola_roi/eco_clock.tcl
 ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_choice.tcl flow/dongola_roi/eco_margins.tcl \
+	flow/dongola_roi/eco_route_electrical.tcl \
 	flow/constraints/dongola_roi_shift.sdc
 
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))

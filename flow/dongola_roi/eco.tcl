@@ -161,6 +161,12 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched, wires of $destroyed destroyed"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# The touched nets are checked on their global routes, and a net that
+# misses its slew limit there gets a buffer beside its driver
+# (flow/dongola_roi/eco_route_electrical.tcl).
+source flow/dongola_roi/eco_route_electrical.tcl
+route_electrical_repair $touched
+
 # ==========================================================================
 # detailed routing
 # ==========================================================================

@@ -133,10 +133,29 @@ for {set round 0} {$round < 5} {incr round} {
     if {!$changed} break
 }
 
+# Whether a pin on a cell's output nets reads more than the slew limit at
+# SS on the extracted wires. A swap to RVT weakens the cell's drive, and
+# no session after this one routes or checks its wires again.
+proc drives_over {inst limit} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set slew [get_property [get_pins [timing_pin_name [$load getInst] [[$load getMTerm] getName]]] slew_max]
+            if {[string is double -strict $slew] && $slew > $limit} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+source flow/dongola_roi/eco_route_electrical.tcl
+set slew_limit [route_slew_limit]
+
 # Hold: LVT data cells on a failing path become RVT, one at a time from the
 # endpoint back and then the launching register, until the endpoint meets
-# hold, as long as setup keeps its
-# margin, or the worst setup slack before, if that is less.
+# hold, as long as setup keeps its margin, or the worst setup slack before,
+# if that is less, and no pin on the cell's outputs goes over the slew
+# limit.
 set setup_floor [expr {min($margin_setup, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set swapped_hold 0
 for {set round 0} {$round < 5} {incr round} {
@@ -166,7 +185,8 @@ for {set round 0} {$round < 5} {incr round} {
             if {$slower eq "NULL"} continue
             set faster [$inst getMaster]
             $inst swapMaster $slower
-            if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+            if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor
+                || [drives_over $inst $slew_limit]} {
                 $inst swapMaster $faster
                 continue
             }
