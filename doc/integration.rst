@@ -664,12 +664,8 @@ but their clock arcs include the banks' clock pin load from the same view.
 11 Open items
 =============
 
-Sign-off passed at both levels on the twelfth pass. The fifteenth pass,
-the latest build, lays out the current RTL (last row below): its
-partition passes sign-off, and its top passes every check but
-``electrical``, three pins on one net over the slew limit at SS, so the
-top of the current RTL is not signed off. The
-other items below are open on the tenth pass,
+Sign-off passes at both levels on the sixteenth pass, the latest build,
+which lays out the current RTL (last row below). The other items below are open on the tenth pass,
 each with its figure and the run that gave it. Figures elsewhere in these
 notes that name an older pass have not been taken again from the tenth
 pass's runs.
@@ -711,6 +707,9 @@ pass's runs.
    * - fifteenth pass
      - the top laid out again with the trunk's row clear of the M6 straps and its legs guided along it (runs/top_fifteenth_pass.rst); ``make signoff`` in a clean clone of commit 1672a71 gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose one failing check is ``electrical``: 3 pins over 320 ps at SS on one net, ``u_crossbar/wire29282/A`` at 344.8 ps, a repeater of the ECO's repair whose net the ECO's routing took round a crowded area; setup +10.3 ps at SS and hold +2.9 ps at FF in flat timing; partition clock pins 5.1 ps apart and flat skew 94.9 ps at SS; clock-path slew 67.4 ps at SS; the figures of these notes stay those of the tenth pass
      - fifteenth pass
+   * - sixteenth pass
+     - the top's ECO stage run again with a check of its touched nets' slew on their global routes, which buffered the net that failed the fifteenth pass (runs/top_sixteenth_pass.rst); ``make signoff`` in a clean clone of commit 8696748 gives SIGNOFF PASS for both levels: top setup +10.0 ps at SS and hold +2.8 ps at FF in both modes, worst slew 287.2 ps at SS, clock pin slew at TT 48.5 ps, IR drop 2.12%; partition clock pins 5.5 ps apart and flat skew 95.6 ps at SS; clock-path slew 67.5 ps at SS; the figures of these notes stay those of the tenth pass
+     - sixteenth pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.
 Flat timing of both levels with extracted parasitics times every endpoint

@@ -88,3 +88,6 @@ fifteenth pass (make THREADS=12 top on commit 830336c; partition and top placeme
 fifteenth pass (make THREADS=12 top on commit 830336c; partition and top placement carried from the fourteenth pass),dongola_roi,final (after the ECO and eco_skew.tcl),10.25,,2.93,0,0,,top_fifteenth_pass.rst
 fifteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 1672a71),roi_quarter,sign-off (SIGNOFF PASS),23.0,,4.1,,0,2032.9,top_fifteenth_pass.rst
 fifteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 1672a71),dongola_roi,sign-off (SIGNOFF FAIL on electrical alone),10.3,,2.9,,0,16698,top_fifteenth_pass.rst
+sixteenth pass (make THREADS=12 top on commit 4ac8fbe; partition and top stages up to detailed routing carried from the fifteenth pass),dongola_roi,final (after the ECO and eco_skew.tcl),10.00,,2.84,0,0,,top_sixteenth_pass.rst
+sixteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 8696748),roi_quarter,sign-off (SIGNOFF PASS),23.0,,4.1,,0,2032.9,top_sixteenth_pass.rst
+sixteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of 8696748),dongola_roi,sign-off (SIGNOFF PASS),10.0,,2.8,,0,16698,top_sixteenth_pass.rst

@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as four column-quarter partitions
 (`roi_quarter`) under a top level (`dongola_roi`), with 36
 `fakeram_256x128` macros.
 
-![dongola_roi, fourteenth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
+![dongola_roi, sixteenth pass: the four partitions (white outlines), the 36 macros (blue) and the clock nets on M5 (orange) and on the trunk's M6 and M7 (yellow)](runs/dongola_roi_small.png)
 
 The routed pictures of both levels, with their signal wires, are
 `runs/dongola_roi_routed.png` and `runs/roi_quarter_routed.png`
@@ -17,58 +17,38 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The fifteenth pass (`runs/top_fifteenth_pass.rst`) lays the top out again
-with the trunk's mend: the trunk's row now lies clear of the M6 power
-straps, and after global routing its legs get guides straight along that
-row. The four partition clock pins read 278.6 to 283.8 ps at SS in flat
-timing of the routed top, **5.1 ps apart** (fourteenth pass 24.6 ps, a
-miss). The build is `make THREADS=12 top` on commit 830336c, carried by
-content hash into `make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release`
-in a clean clone of commit 1672a71, which rebuilt nothing and ran every
-part of the sign-off (the partition's stages and the top's placement come
-from the fourteenth pass's build, whose inputs this pass does not change).
+The sixteenth pass (`runs/top_sixteenth_pass.rst`) is the latest build
+and sign-off. It runs the top's ECO stage again with a check of the
+ECO's touched nets on their global routes: after the router's session
+ends, each touched net's slew at SS is read from the global routes, and
+a net over the slew limit less 15% gets a buffer beside its driver
+before the detailed routing (`flow/dongola_roi/eco_route_electrical.tcl`).
+The check buffered the one net that the fifteenth pass's sign-off had
+failed on (`u_crossbar/_0948_`, 311.1 ps on its global route). The build
+is `make THREADS=12 top` on commit 4ac8fbe, carried by content hash into
+`make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of
+commit 8696748, which rebuilt nothing and ran every part of the sign-off
+(the partition's stages and the top's stages up to its detailed routing
+come from the fifteenth pass's build, whose inputs this pass does not
+change).
 
-The partition gives **SIGNOFF PASS** (29 checks, setup +23.0 ps, hold
-+4.1 ps). The top gives **SIGNOFF FAIL**: every check passes but
-`electrical`, where three pins on one net read over the 320 ps slew limit
-at SS in both modes (`u_crossbar/wire29282/A` 344.8 ps). The ECO's
-electrical repair placed that repeater on a 42 um placement estimate, and
-the ECO's routing then took the net round a crowded area over about 130
-um; nothing checks the electrical limits on the ECO's routed wires. The
-miss stands in `signoff/pending` with that cause, so the top of the
-current RTL is **not signed off**. Its slack check passes (setup +10.3 ps
-at SS, hold +2.9 ps at FF), as do clocks, DRC, LVS and IR drop
-(clock pin slew at TT 49.2 ps, IR drop VDD 2.12% and VSS 2.11% at 282.7 mW, 0 routing opens or shorts). The project's own reports on this build pass: flat timing
-(setup +10.3 ps at SS, hold +2.9 ps at FF), clock latency and skew (94.9
-ps at SS over all sinks, latest sink 558.6 ps, partition pins 5.1 ps
-apart), clock-path slew (67.4 ps at SS, 64.9 ps at TT, 64.2 ps at FF at
-the tap delay buffer `clk_tap_gates_3_1_74/A`, 0 pins over 70 ps), area
-(hold buffers 6.38%), the four-state check and the scan flush (the top's eight chains and the partition's four, 0 errors); `make handoff` gives HANDOFF CHECK: PASS. No ECO script became unused: `eco_skew.tcl` still runs and moved 8 clock cells to RVT.
+Both levels give **SIGNOFF PASS** with the release bars in that run, so
+the design of the current RTL is **signed off**. The partition passes 29
+checks (setup +23.0 ps at SS, hold +4.1 ps at FF). The top passes 30:
+setup +10.0 ps at SS and hold +2.8 ps at FF in both modes, electrical
+(worst slew at SS 287.2 ps at `u_crossbar/_8238_/A1` against 320 ps),
+clocks (clock pin slew at TT 48.5 ps against 60 ps, port skew of `clk`
+29.5 ps at SS against 50 ps), IR drop VDD 2.12% and VSS 2.11% at 282.7
+mW, DRC, traced LVS, routing (0 opens, 0 shorts) and the record 19 of 19.
 
-Both levels give **SIGNOFF PASS** with the release bars in the latest
-clean-checkout build, the top's twelfth pass (`runs/top_twelfth_pass.rst`):
-`make -j2 signoff THREADS=10 SIGNOFF_FLAGS=--release` in a clean clone of
-commit cecdd77, with the partition carried by content hash from `make
-THREADS=4 quarter` on commit d29787b and the top built anew from its
-floorplan. The partition passes 29 checks, the top 30: setup +11.1 ps at
-SS, hold +4.3 ps at FF in both modes, clock pin slew at TT 56.0 ps, port
-skew 20.7 ps, IR drop VDD 2.12% and VSS 2.11% at 282.7 mW, DRC clean,
-traced LVS, and the record 19 of 19 within 2%. Its figures below are
-marked "twelfth pass".
-
-The project's own reports on that build pass but one: flat timing of both
-levels (setup +11.1 ps at SS, hold +3.9 ps at FF), the clock latency
-report (skew 80.8 ps at SS over all 36,471 sinks, latest sink 566.3 ps
-against 600 ps, partition clock pins 6.4 ps apart), the area report, the
-scan flush, the four-state check and the hand-off's checks pass. The
-clock-path slew report misses the constraints' 70 ps at SS: its worst
-top pin, `wire14222/A`, reads 70.0 ps (slack -0.0 ps; the report prints
-each group's worst pin only). That pin is the first repeater on the
-`pclk` port's net, 72 um from the pin and driven by the constraints'
-driving cell alone; at TT the top's worst clock-path slew is 56.0 ps. So
-`make signoff` exits with a failure, the miss stands in
-`signoff/pending` with its cause and fix (a buffer beside the `pclk` pin,
-at the tree stage), and the clock targets of the closure are not all met.
+The project's own reports on this build pass: flat timing (setup +10.0
+ps at SS, hold +2.8 ps at FF, both modes), clock latency and skew (95.6
+ps at SS over all 36,472 sinks, latest sink 558.8 ps, partition clock
+pins 5.5 ps apart), clock-path slew (67.5 ps at SS, 64.9 ps at TT, 64.2
+ps at FF at the tap delay buffer `clk_tap_gates_3_1_74/A`, 0 pins over
+70 ps), area (hold buffers 6.38%), the four-state check and the scan
+flush (the top's eight chains and the partition's four, 0 errors); `make handoff` gives HANDOFF CHECK: PASS. No ECO script became
+unused: `eco_skew.tcl` still runs and moved 8 clock cells to RVT.
 
 Release 1.0 is the commit that holds `runs/release_1.0.rst`, the record of
 the first clean-checkout `make signoff` with the release bars (a clean
@@ -81,9 +61,13 @@ the own clock-path slew report; the integration notes keep its figures.
 **RTL freeze** is declared at commit 471ffe1. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The figures below name the run that gave each. "fifteenth pass" is the
-build and sign-off of `runs/top_fifteenth_pass.rst` described above, and
-"top sign-off, fifteenth pass" its top `signoff run --release -j 12`. "fourteenth pass" is the
+The figures below name the run that gave each. "sixteenth pass" is the
+build and sign-off of `runs/top_sixteenth_pass.rst` described above, and
+"top sign-off, sixteenth pass" its top `signoff run --release -j 12`.
+"fifteenth pass" is `make THREADS=12 top` on commit 830336c and the
+clean-checkout `make signoff` of commit 1672a71
+(`runs/top_fifteenth_pass.rst`), and "top sign-off, fifteenth pass" its
+top `signoff run --release -j 12`. "fourteenth pass" is the
 build of `runs/top_fourteenth_pass.rst`: `make THREADS=4 quarter` and
 `make THREADS=12 top` from an empty build folder (flow of commit 9d76aaf),
 the own reports and `make handoff` on it, and "top sign-off, fourteenth
@@ -164,26 +148,25 @@ top=build/eco10/dongola_roi -D quarter=build/roi_quarter --record -j 10`.
 | Mutants (partition), with its port bench as its own bench | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (23 of 30 with the top-level bench, which a release counts alone) | partition release run, release 1.0 |
 | Cells, all levels | about 110,000 | 115,755 synthesized (4 x 10,292 + 74,587) | partition second closure; `synth.stat` of the seventh pass |
 | Cells, top level (size check) | 210,000 (1.5 x 140,000) | 69,611 | `signoff run --only logic`, fifth pass |
-| Top clock insertion and skew, flat | 600 ps, 100 ps | 463.8 to 558.6 ps at SS over all 36,472 sinks, skew 94.9 ps (FF 280.0 to 357.3 ps, 77.3 ps); fourteenth pass 96.0 ps | `make report-clocks`, fifteenth pass |
-| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 278.6 to 283.8 ps, 5.1 ps apart (fourteenth pass 24.6 ps, a miss, from the trunk's detour over M5); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, fifteenth pass |
-| Flat setup WNS at SS, routed top | 0 | +8.1 ps in the functional mode, +426.2 ps in the shift mode (thirteenth pass +8.4 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, fourteenth pass |
-| Flat hold WNS at FF, routed top | 0 | +1.8 ps in both modes, +18.8 ps at SS; 0 failing endpoints (thirteenth pass +2.3 ps) | `make report-flat`, fourteenth pass |
+| Top clock insertion and skew, flat | 600 ps, 100 ps | 463.2 to 558.8 ps at SS over all 36,472 sinks, skew 95.6 ps (FF 279.3 to 357.5 ps, 78.2 ps); fifteenth pass 94.9 ps | `make report-clocks`, sixteenth pass |
+| Clock at the partitions' pins, SS | within 15 ps of each other (230 ps budget of the first plan) | 278.5 to 283.9 ps, 5.5 ps apart (fourteenth pass 24.6 ps, a miss, from the trunk's detour over M5); over the first plan's 230 ps, which the trunk's port phase replaces | `make report-clocks`, sixteenth pass |
+| Flat setup WNS at SS, routed top | 0 | +10.0 ps in the functional mode, +436.6 ps in the shift mode (fifteenth pass +10.3 ps; eleventh pass -18.4 ps, a miss) | `make report-flat`, sixteenth pass |
+| Flat hold WNS at FF, routed top | 0 | +2.8 ps in both modes, +19.0 ps at SS; 0 failing endpoints (fifteenth pass +2.9 ps) | `make report-flat`, sixteenth pass |
 | Detailed routing violations, top | 0 | 0 after 8 iterations (36,693 after the first; 47.7 min, 12 threads; thirteenth pass 0 after 5) | top `detail_route`, fourteenth pass |
-| Detailed routing violations after the ECO, top | 0 | 0 after 7 iterations (37,104 after the first; 49.8 min, 12 threads; thirteenth pass 0 after 8) | top ECO stage, fourteenth pass |
+| Detailed routing violations after the ECO, top | 0 | 0 after 6 iterations (38,586 after the first; 45.9 min, 12 threads; fifteenth pass 0 after 5) | top ECO stage, sixteenth pass |
 | Top setup and hold after tree repair | 0 | setup -16.4 ps, hold -5.1 ps, **miss** | top `cts_repair`, fifth pass |
 | Top setup and hold after tree repair, chains split by clock | 0 | setup +5.8 ps, hold 0.0 ps (placement estimates) | top `cts_repair`, scan split run |
 | Top global routing overflow | 0 | 0 (7,462 in the fourth pass) | top `global_route`, fifth pass |
 | Top setup and hold on the router's estimates, closure flow | 0 | setup +3.9 ps, hold +0.9 ps at SS | top `global_route`, seventh pass |
 | Top clock at the end of global routing, closure flow | pins within 15 ps, sinks 600 ps, skew 100 ps, clock pins 70 ps at SS | pins 263.7 to 274.9 ps (11.2 ps apart), sinks 451.1 to 534.7 ps (83.7 ps), 6 clock pins over 70 ps, **open** | top `global_route`, seventh pass (router's estimates) |
 | Top setup and hold on the router's estimates | 0 | setup -9.2 ps in `clk`, hold -26.4 ps, **miss** (fourth pass: -357.5 ps, -234.4 ps) | top `global_route`, fifth pass |
-| Top sign-off setup and hold, routed | 0 | setup +11.1 ps at SS (`u_issue/issue_partition[0]` to `u_issue/cmd_beat[60]`); hold +4.3 ps at FF in both modes; removal +18.7 ps; output hold +31.9 ps (eleventh pass: setup -3.0 ps, a miss, hold +1.7 ps; release 1.0: hold -2.95 ps in the shift mode) | top sign-off, twelfth pass |
-| Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (eleventh pass and release 1.0 the same; tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, twelfth pass |
-| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over, worst 276.1 ps (eleventh pass 269.3 ps, release 1.0 292.5 ps) | top sign-off, twelfth pass |
-| Logic, function and layout checks, routed top | pass | size, structure, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, twelfth pass |
-| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 49.2 ps (fourteenth pass 54.1 ps; thirteenth pass 68.7 ps, a miss) | top sign-off, fifteenth pass |
-| Slew at SS, routed top, sign-off's electrical check | 320 ps | 344.8 ps at `u_crossbar/wire29282/A`, 3 pins on one net, **miss** (listed in `signoff/pending`) | top sign-off, fifteenth pass |
-| Top clock-path slew against the constraints | 70 ps at every corner and mode | 67.1 ps at SS, 63.5 ps at TT, 63.0 ps at FF at `clk_trunk_east_12/A`, 0 pins over in each corner and mode; partitions 63.9 ps at SS (thirteenth pass 107.5 ps at SS at a `pclk` leaf buffer's copy 168 um from its driver, a miss) | `make report-slew`, fourteenth pass |
-| Hold buffers, top | under 10% of cell area | 6.16% (10,061 cells; thirteenth pass 5.84%) | `make report-area`, fourteenth pass |
+| Top sign-off setup and hold, routed | 0 | setup +10.0 ps at SS (`u_issue/issue_valid[1]` to `u_issue/cmd_phase[21]`); hold +2.8 ps at FF in both modes (`u_station1/capture_data[99]` to `u_crossbar/g_haul[1].u_beat.stage[395]`); output hold +29.9 ps at FF (twelfth pass setup +11.1 ps, hold +4.3 ps; eleventh pass setup -3.0 ps, a miss; release 1.0: hold -2.95 ps in the shift mode) | top sign-off, sixteenth pass |
+| Static IR drop, top | 2.5% | VDD 2.12% (14.8 mV), VSS 2.11% (14.8 mV), 282.7 mW with each partition at its own bench's 55.65 mW (tenth pass 1.93%, 262.8 mW at the top-level workload) | top sign-off, sixteenth pass |
+| Slew, capacitance and fanout, routed top | 320 ps at SS | 0 pins over in both modes, worst slew 287.2 ps at SS at `u_crossbar/_8238_/A1`, worst capacitance 13.7 fF against 23.04 fF (fifteenth pass 344.8 ps at `u_crossbar/wire29282/A`, 3 pins on one net, a miss) | top sign-off, sixteenth pass |
+| Logic, function and layout checks, routed top | pass | size, structure, design, equiv, crossings, rtl, gatesim, bench, coverage, mutants, placement, grid, power, macros, routing, parasitics, corners, sdc, constrained, exceptions, levels, goals and record pass | top sign-off, sixteenth pass |
+| Top clock pin slew at TT, port skew | 60 ps, 50 ps | 48.5 ps at `u_issue/g_stream[0].u_sequencer/header_fields[46]`, 0 of 26,576 pins over, both modes; `clk` port skew 29.5 ps at SS (fifteenth pass 49.2 ps; thirteenth pass 68.7 ps, a miss) | top sign-off, sixteenth pass |
+| Top clock-path slew against the constraints | 70 ps at every corner and mode | 67.5 ps at SS, 64.9 ps at TT, 64.2 ps at FF at the tap delay buffer `clk_tap_gates_3_1_74/A`, 0 pins over in each corner and mode; partitions 63.9 ps at SS (thirteenth pass 107.5 ps at SS at a `pclk` leaf buffer's copy 168 um from its driver, a miss) | `make report-slew`, sixteenth pass |
+| Hold buffers, top | under 10% of cell area | 6.38% (10,446 cells; fourteenth pass 6.16%) | `make report-area`, sixteenth pass |
 
 ## Documents
 
