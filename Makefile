@@ -59,8 +59,18 @@ SYNTH_VT  := LVT RVT
 FLOW_VT   := LVT RVT
 PERIOD_PS := 1000
 
+# Each level's OpenROAD sessions run at a thread count of its own, whatever
+# THREADS says: global placement and detailed routing lay out a level
+# differently at another count, so the layout that was signed off is
+# rebuilt only at these counts. THREADS sets how many sign-off and report
+# jobs run side by side. The count is part of every stage's settings, so a
+# change of it reruns the level's stages.
+FLOW_THREADS.roi_quarter := 4
+FLOW_THREADS.dongola_roi := 12
+stage_settings = $(FLOW_VT) threads $(FLOW_THREADS.$(1))
+
 tool_env = DESIGN=$(1) BUILD=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
-	THREADS=$(THREADS) FLOW_VT="$(FLOW_VT)" SDC=flow/constraints/$(1)_func.sdc \
+	THREADS=$(FLOW_THREADS.$(1)) FLOW_VT="$(FLOW_VT)" SDC=flow/constraints/$(1)_func.sdc \
 	MACRO_LEFS="$(MACRO_LEFS.$(1))" MACRO_LIBS="$(MACRO_LIBS.$(1))"
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten
@@ -121,43 +131,43 @@ STAGE_INPUTS = flow/platform.tcl flow/$*/settings.tcl flow/constraints/$*_func.s
 FLOORPLAN_INPUTS = $(STAGE_INPUTS) flow/floorplan.tcl flow/$*/floorplan.tcl
 
 $(BUILD_ROOT)/%/floorplan.sha256: $(BUILD_ROOT)/%/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_INPUTS) $(MACRO_LEFS.$*) $(MACRO_LIB_FILES.$*),$(FLOW_VT))
+	$(call stamp,$< $(FLOORPLAN_INPUTS) $(MACRO_LEFS.$*) $(MACRO_LIB_FILES.$*),$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.sha256
 	$(call openroad_stage,$*,floorplan)
 
 $(BUILD_ROOT)/%/scan_swap.sha256: $(BUILD_ROOT)/%/floorplan.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/scan_swap.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/scan_swap.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/scan_swap.odb: $(BUILD_ROOT)/%/scan_swap.sha256
 	$(call openroad_stage,$*,scan_swap)
 
 $(BUILD_ROOT)/%/tapcell.sha256: $(BUILD_ROOT)/%/scan_swap.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/tapcell.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/tapcell.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/tapcell.odb: $(BUILD_ROOT)/%/tapcell.sha256
 	$(call openroad_stage,$*,tapcell)
 
 $(BUILD_ROOT)/%/pdn.sha256: $(BUILD_ROOT)/%/tapcell.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/pdn.tcl flow/$*/pdn.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/pdn.tcl flow/$*/pdn.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/pdn.odb: $(BUILD_ROOT)/%/pdn.sha256
 	$(call openroad_stage,$*,pdn)
 
 $(BUILD_ROOT)/%/place.sha256: $(BUILD_ROOT)/%/pdn.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/place.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/place.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/place.sha256
 	$(call openroad_stage,$*,place)
 
 $(BUILD_ROOT)/%/scan_stitch.sha256: $(BUILD_ROOT)/%/place.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/scan_stitch.tcl flow/scan_reset.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/scan_stitch.tcl flow/scan_reset.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/scan_stitch.odb: $(BUILD_ROOT)/%/scan_stitch.sha256
 	$(call openroad_stage,$*,scan_stitch)
 
 $(BUILD_ROOT)/%/detail_place.sha256: $(BUILD_ROOT)/%/scan_stitch.odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/detail_place.tcl,$(FLOW_VT))
+	$(call stamp,$< $(STAGE_INPUTS) flow/detail_place.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/detail_place.odb: $(BUILD_ROOT)/%/detail_place.sha256
 	$(call openroad_stage,$*,detail_place)
@@ -172,7 +182,7 @@ TREE_INPUTS = $(STAGE_INPUTS) flow/tree.tcl $(TRUNK_INPUTS.$*) flow/$*/tree_sett
 
 define tree_stage
 $$(BUILD_ROOT)/%/$(1).sha256: $$(BUILD_ROOT)/%/$(2).odb FORCE
-	$$(call stamp,$$< $$(TREE_INPUTS) flow/$(1).tcl,$$(FLOW_VT))
+	$$(call stamp,$$< $$(TREE_INPUTS) flow/$(1).tcl,$$(call stage_settings,$$*))
 
 $$(BUILD_ROOT)/%/$(1).odb: $$(BUILD_ROOT)/%/$(1).sha256
 	$$(call openroad_stage,$$*,$(1))
@@ -182,7 +192,7 @@ $(eval $(call tree_stage,cts,detail_place))
 $(eval $(call tree_stage,cts_repair,cts))
 # The shift hold repair reads the shift constraints.
 $(BUILD_ROOT)/%/shift_hold.sha256: $(BUILD_ROOT)/%/cts_repair.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) flow/shift_hold.tcl flow/constraints/$*_shift.sdc,$(FLOW_VT))
+	$(call stamp,$< $(TREE_INPUTS) flow/shift_hold.tcl flow/constraints/$*_shift.sdc,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/shift_hold.odb: $(BUILD_ROOT)/%/shift_hold.sha256
 	$(call openroad_stage,$*,shift_hold,SDC=flow/constraints/$*_shift.sdc)
@@ -194,7 +204,7 @@ ROUTE_GUIDES.roi_quarter :=
 ROUTE_GUIDES.dongola_roi := flow/dongola_roi/trunk_guides.tcl
 
 $(BUILD_ROOT)/%/global_route.sha256: $(BUILD_ROOT)/%/shift_hold.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) flow/global_route.tcl $(ROUTE_GUIDES.$*),$(FLOW_VT))
+	$(call stamp,$< $(TREE_INPUTS) flow/global_route.tcl $(ROUTE_GUIDES.$*),$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/global_route.odb: $(BUILD_ROOT)/%/global_route.sha256
 	$(call openroad_stage,$*,global_route)
@@ -228,7 +238,7 @@ ECO_INPUTS.dongola_roi := $(ECO_SCRIPTS.dongola_roi) flow/dongola_roi/eco_clock_
 eco_off = $(filter 0,$(ECO_REPAIR.$(1)))
 
 $(BUILD_ROOT)/%/eco.sha256: $(BUILD_ROOT)/%/detail_route.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) $(ECO_INPUTS.$*),$(FLOW_VT)$(if $(call eco_off,$*), eco off))
+	$(call stamp,$< $(TREE_INPUTS) $(ECO_INPUTS.$*),$(call stage_settings,$*)$(if $(call eco_off,$*), eco off))
 
 define eco_stage
 	@echo "$(1) eco"
@@ -244,7 +254,7 @@ $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.sha256
 
 # The last stage writes the final database, netlist and parasitics.
 $(BUILD_ROOT)/%/finish.sha256: $(BUILD_ROOT)/%/eco.odb FORCE
-	$(call stamp,$< $(TREE_INPUTS) flow/finish.tcl,$(FLOW_VT))
+	$(call stamp,$< $(TREE_INPUTS) flow/finish.tcl,$(call stage_settings,$*))
 
 $(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/finish.sha256
 	$(call openroad_stage,$*,finish)
@@ -288,7 +298,7 @@ $(TOP)/final.gds: $(QUARTER)/final.gds
 VIEW_SOURCE ?= final
 
 $(BUILD_ROOT)/%/abstract.sha256: $(BUILD_ROOT)/%/$(VIEW_SOURCE).odb FORCE
-	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl,$(FLOW_VT) $(VIEW_SOURCE))
+	$(call stamp,$< $(STAGE_INPUTS) flow/abstract.tcl,$(call stage_settings,$*) $(VIEW_SOURCE))
 
 $(BUILD_ROOT)/roi_quarter/roi_quarter.lef: $(BUILD_ROOT)/roi_quarter/abstract.sha256
 	@echo "roi_quarter abstract"
