@@ -17,20 +17,29 @@ The routed pictures of both levels, with their signal wires, are
 
 ## Status
 
-The sixteenth pass (`runs/top_sixteenth_pass.rst`) is the latest build
-and sign-off. It runs the top's ECO stage again with a check of the
-ECO's touched nets on their global routes: after the router's session
-ends, each touched net's slew at SS is read from the global routes, and
-a net over the slew limit less 15% gets a buffer beside its driver
-before the detailed routing (`flow/dongola_roi/eco_route_electrical.tcl`).
-The check buffered the one net that the fifteenth pass's sign-off had
-failed on (`u_crossbar/_0948_`, 311.1 ps on its global route). The build
-is `make THREADS=12 top` on commit 4ac8fbe, carried by content hash into
+The seventeenth pass (`runs/top_seventeenth_pass.rst`) is the latest
+build: both levels from an empty build folder with the flow of commit
+c651497, in which each level's OpenROAD sessions run at a fixed thread
+count (4 for the partition, 12 for the top) whatever `THREADS` says. Its
+stage figures equal those of the sixteenth pass (`runs/top_sixteenth_pass.rst`)
+at every stage read: partition setup +22.99 ps and hold +4.11 ps, the
+top's detailed routing and ECO routing to 0 violations in the same
+iterations, the ECO's route check buffering `u_crossbar/_0948_`
+(311.1 ps on its global route), and top setup +10.00 ps and hold
++2.84 ps at the finish.
+In `make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone
+of commit c651497, which rebuilt nothing, the partition gives SIGNOFF
+PASS (29 checks, setup +23.0 ps, hold +4.1 ps); the top's sign-off of
+this build had not ended when this was written. The figures below are
+the sixteenth pass's.
+
+The sixteenth pass added the ECO's route check: after the router's
+session ends, each net that the ECO touched has its slew at SS read from
+the global routes, and a net over the slew limit less 15% gets a buffer
+beside its driver before the detailed routing
+(`flow/dongola_roi/eco_route_electrical.tcl`). Its sign-off is
 `make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of
-commit 8696748, which rebuilt nothing and ran every part of the sign-off
-(the partition's stages and the top's stages up to its detailed routing
-come from the fifteenth pass's build, whose inputs this pass does not
-change).
+commit 8696748, on a build made at the same thread counts.
 
 Both levels give **SIGNOFF PASS** with the release bars in that run, so
 the design of the current RTL is **signed off**. The partition passes 29
@@ -205,4 +214,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` needs
 | `make runs/dongola_roi_congestion.png` | the overflow map of a global routing that stopped, from its congestion report |
 
 A stage reruns when the content of its inputs changes. `build/` is kept out
-of the repository.
+of the repository. Each level's OpenROAD sessions run at a fixed thread
+count, 4 for the partition and 12 for the top (`FLOW_THREADS` in the
+Makefile), whatever `THREADS` says, since the placer and the router lay a
+level out differently at another count and only the layouts of these
+counts have been signed off; the count is part of every stage's settings.
+`THREADS` (8 unless given) sets how many sign-off and report jobs run side
+by side.
