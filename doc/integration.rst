@@ -712,7 +712,7 @@ pass's runs.
      - the top's ECO stage run again with a check of its touched nets' slew on their global routes, which buffered the net that failed the fifteenth pass (runs/top_sixteenth_pass.rst); ``make signoff`` in a clean clone of commit 8696748 gives SIGNOFF PASS for both levels: top setup +10.0 ps at SS and hold +2.8 ps at FF in both modes, worst slew 287.2 ps at SS, clock pin slew at TT 48.5 ps, IR drop 2.12%; partition clock pins 5.5 ps apart and flat skew 95.6 ps at SS; clock-path slew 67.5 ps at SS; the figures of these notes stay those of the tenth pass
      - sixteenth pass
    * - seventeenth pass
-     - both levels laid out again from an empty build folder with each level's OpenROAD sessions at a fixed thread count, 4 for the partition and 12 for the top (runs/top_seventeenth_pass.rst); every stage figure read equals the sixteenth pass's (top setup +10.00 ps and hold +2.84 ps at the finish); ``make signoff`` in a clean clone of commit c651497 gives SIGNOFF PASS for the partition, and the top's sign-off of this build had not ended when this row was written; a build at 8 threads (the default of ``THREADS``, which the stages took before) failed the top's ``electrical`` check with one pin at 333.8 ps at SS; the figures of these notes stay those of the tenth pass
+     - both levels laid out again from an empty build folder with each level's OpenROAD sessions at a fixed thread count, 4 for the partition and 12 for the top (runs/top_seventeenth_pass.rst); every stage figure read equals the sixteenth pass's (top setup +10.00 ps and hold +2.84 ps at the finish); ``make signoff`` in a clean clone of commit c651497 gives SIGNOFF PASS for both levels with the sixteenth pass's figures (top setup +10.0 ps, hold +2.8 ps, worst slew 287.2 ps at SS, IR drop 2.12%), and the own reports and the hand-off pass; a build at 8 threads (the default of ``THREADS``, which the stages took before) failed the top's ``electrical`` check with one pin at 333.8 ps at SS; the figures of these notes stay those of the tenth pass
      - seventeenth pass
 
 The flat timing, clock latency and area reports pass on the tenth pass.

@@ -94,3 +94,4 @@ sixteenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean c
 seventeenth pass (make quarter and make top from an empty build folder on commit c651497; fixed thread counts 4 and 12),roi_quarter,final (after the ECO),22.99,,4.11,0,0,,top_seventeenth_pass.rst
 seventeenth pass (make quarter and make top from an empty build folder on commit c651497; fixed thread counts 4 and 12),dongola_roi,final (after the ECO and eco_skew.tcl),10.00,,2.84,0,0,,top_seventeenth_pass.rst
 seventeenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of c651497),roi_quarter,sign-off (SIGNOFF PASS),23.0,,4.1,,0,2032.9,top_seventeenth_pass.rst
+seventeenth pass (make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release in a clean clone of c651497),dongola_roi,sign-off (SIGNOFF PASS),10.0,,2.8,,0,16698,top_seventeenth_pass.rst

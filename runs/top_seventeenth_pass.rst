@@ -38,9 +38,10 @@ and every flow script are those of the sixteenth pass
 folder. The partition's sign-off ran beside the top's build in a clean
 clone of commit c651497, from 10:30 to 10:45 (``make signoff-roi_quarter
 SIGNOFF_FLAGS=--release THREADS=3``; it found every stage up to date).
-``make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release`` started at 14:02
-in the same clean clone; it found every stage up to date, and its
-partition sign-off ended at 14:13.
+``make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release`` ran from 14:02
+to 16:00 in the same clean clone; it found every stage up to date and ran
+the partition's sign-off, the top's sign-off, the own reports, the scan
+flush, the four-state check and the hand-off, and exited with 0.
 
 3 The build against the sixteenth pass
 ======================================
@@ -83,8 +84,25 @@ top stages up to the detailed routing the sixteenth pass carried).
 - Partition, in ``make signoff``: **SIGNOFF PASS**, 29 checks, setup
   +23.0 ps at SS, hold +4.1 ps at FF, record 14 of 14 (the same in the
   earlier ``make signoff-roi_quarter`` run).
-- Top: its sign-off run in ``make signoff`` had not ended when this
-  record was written; nothing of it is read here.
+- Top: **SIGNOFF PASS**, 30 checks; not applicable: frozen, antenna,
+  rebuilt, faults. Setup +10.0 ps at SS, hold +2.8 ps at FF in both
+  modes; worst slew at SS 287.2 ps at ``u_crossbar/_8238_/A1`` against
+  320 ps in both modes; clock pin slew at TT 48.5 ps; IR drop 2.12%
+  (14.8 mV) at 282.7 mW; DRC, LVS, routing; record 19 of 19. These are
+  the sixteenth pass's figures.
+- Own reports in the same run, all PASS: flat timing at SS and FF in both
+  modes, clock latency and skew at SS and FF, clock-path slew at every
+  corner in both modes, area (top hold buffers 6.38%, 10,446 cells;
+  partition 2.10%), the scan flush of both levels, the four-state check,
+  the budgets of both levels, and ``HANDOFF CHECK: PASS``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2676 s
+   PASS  slack        45 of 45 items passed, 2679 s
+   PASS  clocks       16 of 16 items passed, 4662 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dongola_roi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 5 Failed, open or unchecked
 ===========================
@@ -99,9 +117,11 @@ top stages up to the detailed routing the sixteenth pass carried).
   nets that the ECO touched, on their global routes, but the ECO's
   detailed routing routes every signal net again, so an untouched net can
   come out longer than on the first detailed routing, and no session
-  after that routing adds or moves a cell. The top sign-off of this pass has not
-  been read.
+  after that routing adds or moves a cell. On this pass the worst slew at SS is
+  287.2 ps, 32.8 ps inside the limit.
 - The route check's 15% margin rests on one net's gap between its global
   route and its extracted wires (``runs/top_sixteenth_pass.rst``).
-- The own reports, the scan flush, the four-state check and the
-  hand-off of this pass have not been read.
+- The own reports' detailed figures (clock skew, clock-path slew at the
+  tap delay buffer) were not read one by one on this pass; only their
+  verdicts and the area figures were. The sixteenth pass's record gives
+  them for the same layout.

@@ -27,11 +27,12 @@ top's detailed routing and ECO routing to 0 violations in the same
 iterations, the ECO's route check buffering `u_crossbar/_0948_`
 (311.1 ps on its global route), and top setup +10.00 ps and hold
 +2.84 ps at the finish.
-In `make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone
-of commit c651497, which rebuilt nothing, the partition gives SIGNOFF
-PASS (29 checks, setup +23.0 ps, hold +4.1 ps); the top's sign-off of
-this build had not ended when this was written. The figures below are
-the sixteenth pass's.
+`make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone
+of commit c651497, which rebuilt nothing, gives SIGNOFF PASS at both
+levels with the sixteenth pass's figures (below), every own report
+passes, and `make handoff` gives HANDOFF CHECK: PASS. A build at any other
+thread count has not been signed off: at 8 threads the top read one pin
+at 333.8 ps against the 320 ps slew limit at SS.
 
 The sixteenth pass added the ECO's route check: after the router's
 session ends, each net that the ECO touched has its slew at SS read from
